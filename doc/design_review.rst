@@ -1,0 +1,206 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed by reviewers who had no part in
+it and were given only the requirements and the plan, each looking for faults
+that could be shown with a concrete failing case. The plan was then fixed, and
+the specification states it as fixed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Each group's rows add up to the all-ones vector, so H and its parity
+       part have rank at most 2,045. A search for an invertible parity part
+       never ends.
+     - high
+     - A parity part of rank 2,045 is accepted. The encoder drops one
+       dependent row per group after the first and sets the three parity bits
+       without a pivot to zero.
+     - model tests: rank of H and H_p, zero syndrome of every encoded codeword
+   * - R2
+     - A staging buffer that asks the dispatcher for a target only once it is
+       full starts draining 2 cycles late, so ``cw_in_ready`` drops for 2
+       cycles per codeword (146 cycles, 112.2 bits a cycle).
+     - high
+     - The dispatcher keeps the next load target posted in the front end.
+     - ``test=workload`` (at least 113), ``test=refill`` (no ready gap at
+       handover)
+   * - R3
+     - With the load after the unload, a slot takes 144 + 576 I + 128 cycles
+       and breaks even at 3.53 iterations. Codewords alternating between 2 and
+       4 iterations (mean 3) give about 109 bits a cycle, because the two
+       staging buffers cannot queue.
+     - high
+     - The load writes only the channel RAM and overlaps the previous unload.
+       Iteration 0 takes the hard decision from the channel word, and the first
+       turn waits for the unload. Break-even moves to 3.75. The model
+       simulates the slot pool with errors drawn independently per codeword.
+     - model slot-pool simulation, ``test=workload``
+   * - R4
+     - The unload bus had no flow control. One cycle of ``sec_out_ready`` low
+       sent the rest of the sector through the one-port sector buffer (about
+       257 cycles a sector, 64 bits a cycle), and a long ``sts_out_ready``
+       stall overflowed the status FIFO.
+     - high
+     - Credits on the unload bus with a flop skid FIFO sized to the round
+       trip. An unload is granted only with a status entry reserved. (The
+       sector buffer rule is revised by S1.)
+     - ``test=stall``
+   * - R5
+     - After an even number of settings transfers, a core reset leaves the core
+       on default settings while the ring reads back the programmed ones. A
+       core reset can also fake or tear a counter snapshot.
+     - high
+     - The handshake flops at both ends are reset by either reset, synchronized
+       into each domain. After any reset the ring sends the settings again and
+       no slot is loaded until they arrive. The snapshot hold register has no
+       reset.
+     - ``test=core_reset``, ``test=ring_reset``, ``test=settings``
+   * - R6
+     - Framing by beat count is lost after a core reset alone at beat 60.
+       Every later codeword is shifted and fails at the limit (about 7 bits a
+       cycle).
+     - high
+     - ``cw_in_first`` and ``sec_out_last`` ports. After a reset the front end
+       drops beats until a first beat, and a partial codeword is discarded.
+     - ``test=core_reset``, ``test=framing``
+   * - R7
+     - A handshake port whose flop resets synchronously completes a transfer
+       on the edge that meets the reset.
+     - medium
+     - ``cw_in_ready``, ``sec_out_valid`` and ``sts_out_valid`` were to be held
+       low through an asynchronously asserting synchronizer. S2 replaces this
+       with a synchronous rule.
+     - ``test=core_reset``, ``test=ring_reset``
+   * - R8
+     - The kit's SRAM models OR each write into the old word, and the register
+       file's model has single-port pins. Syndrome bits never clear, and a
+       refilled slot holds the old word ORed with the new.
+     - medium
+     - The wrappers use the project's own behavioural models with the Liberty
+       pin names, plain and masked writes, and a read and a write to different
+       addresses in one cycle.
+     - ``test=refill``, ``test=random``, on RTL and netlists
+   * - R9
+     - At 195 x 122 um with the syndrome macros in the strip, their pin
+       channels leave 3,400 um2 for 2,840 um2 of logic (83% locally) while the
+       engine as a whole is at 47%.
+     - high
+     - The register files move to a stacked column at the inner end. RAM
+       channels shrink to about 5 um with the buses over the RAMs on M5 and
+       M6. The outline is sized from the trial synthesis to 56% overall and
+       about 60% at most locally.
+     - first placement run and the floorplan check
+   * - R10
+     - The accumulators, input rotators and sideband readout alone come to
+       about 19,900 cells, so the front end is nearer 24,000. That overfills
+       130 x 95 um (59% at freeze, over 64% routed) and the 122,000 total.
+     - medium
+     - Recount unit by unit at the first synthesis and widen to about
+       135 um. A size that stays off is corrected, never padded or cut.
+     - first placement run and the floorplan check
+   * - R11
+     - Two 122 um engines and a 95 um band in 360 um leave 10.5 um channels,
+       and the top is 1.14:1. A 95 um band with 1.6:1 engines cannot reach
+       1.2:1 without unused width.
+     - medium
+     - Channels at most 10 um. Engines between 1.6 and 1.7:1 and the top as
+       near 1.2:1 as that allows, derived in the specification, section
+       "Floorplan".
+     - first placement run and the floorplan check
+   * - R12
+     - Found while fixing R3. With the load overlapping the unload, a slot
+       that stops inside iteration 0 (a codeword clean on arrival, or one that
+       clears at column 40) unloads hd words that still hold the previous
+       codeword.
+     - high
+     - A slot stops no earlier than the end of iteration 0.
+     - ``test=refill``
+
+Second review
+-------------
+
+The fixed plan was reviewed again in the same way. Each case has a planned fix,
+and the outcome is entered once the covering run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - item
+     - failing case
+     - severity
+     - planned fix
+     - covered by
+     - outcome
+   * - S1
+     - With ``sec_out_ready`` low for 8 cycles after each ``sec_out_last``,
+       every sector goes through the one-port sector buffer under the
+       whole-sector rule, which gives at most 64 bits a cycle.
+     - high
+     - The sector buffer works as a FIFO with read priority. Credits are
+       withheld while it is read, and words pass straight through once it is
+       empty.
+     - ``test=pause``
+     -
+   * - S2
+     - A reset that is asserted asynchronously and gates ``sec_out_valid``,
+       ``cw_in_ready`` or ``sts_out_valid`` races the neighbour's capture. The
+       result is metastability, or a beat that the DMA counts and the decoder
+       drops.
+     - high
+     - The reset synchronizer synchronizes assertion too, and the port flops
+       drop one edge before the logic behind them is reset.
+     - ``test=core_reset``, ``test=ring_reset`` (edge rule at the pins)
+     -
+   * - S3
+     - A threshold of 0 flips every bit, and the all-ones word satisfies every
+       check (36 circulants in each block row), so an inverted sector passes.
+       A threshold of 1 flips a corrected bit back on its channel mismatch.
+       Both deliver wrong sectors marked passed, and no reset values were
+       given.
+     - high
+     - Reset values 4, 4, 4, 3, 3, 3, 3, 3 and limit 20. Thresholds below 2
+       act as 2 and a limit of 0 as 1, in the RTL and the model. The stop
+       check needs no change, because it reads the flags written at the
+       previous turn's P3, so no extra column is processed.
+     - ``test=threshold``, the model's clamp test
+     -
+   * - S4
+     - The port budgets leave too little for the planned insertion. For
+       ``cw_in_ready``, 943 - 30 - 425 = 488 ps must cover an H-tree plus
+       250 ps. The 140 core-clock inputs with a minimum input delay of 0 would
+       need about 400 ps of hold delay each.
+     - high
+     - An insertion limit for the I/O flops derived from the port budgets
+       (about 350 ps). The I/O flops are clocked from an early branch within
+       the 100 ps skew, and the partitions' insertion target is set to match.
+     - the top's clock tree run and sign-off timing (not built yet)
+     -
+   * - S5
+     - After a core reset in mid-sector, the receiver cannot find the next
+       sector boundary.
+     - medium
+     - A ``sec_out_first`` port on beat 0. A receiver that sees it discards an
+       unfinished sector.
+     - ``test=core_reset``
+     -
+   * - S6
+     - A core reset erases a pending counter snapshot request and nothing
+       repeats it, so the ring read hangs or returns a stale snapshot.
+     - medium
+     - The pending flag is kept in the ring domain and cleared only by a ring
+       reset or completion. The request is issued again after the core reset,
+       and the read returns the counters as they are after the reset.
+     - ``test=core_reset``
+     -

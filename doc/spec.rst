@@ -1,0 +1,548 @@
+Lisburn-LDPC decoder specification
+==================================
+
+The decoder is the first-pass hard-decision decoder for 2 KiB sectors. It
+takes codewords of a rate 8/9 quasi-cyclic LDPC code from the NAND channel,
+corrects them by serial bit flipping in four engines of four slots each, and
+returns each sector with a status word. Codewords that it cannot correct are
+returned marked as failed, for the soft decoder. It is built in ASAP7 at
+1.06 GHz (943 ps) as one top, ``ldpc_top``, holding four engine partitions, a
+front-end partition and the top logic, about 122,000 cells (est.) and 67 SRAMs.
+Ports and registers are specified in "Interfaces and registers".
+
+Code
+----
+
+The parity-check matrix H has 16 block rows and 144 block columns of 128 x 128
+blocks (N = 18,432, K = 16,384). Block rows form four groups of four, and every
+block column has exactly one nonzero block in each group, so the column weight
+is 4. The block of column ``c`` in group ``g`` is in block row
+``r = 4 * g + R[c][g]`` and is the circulant with shift ``s = S[c][g]``: check
+``i`` of block row ``r`` contains bit ``(i + s) mod 128`` of column ``c``.
+Block columns 0 to 127 carry the sector, 128 to 143 the parity.
+
+The syndrome of a word ``x`` is 16 rows of 128 bits::
+
+    syn[r][i] = XOR over columns c with a block in row r of x[c][(i + S) mod 128]
+
+The table of ``R`` and ``S`` is found by a seeded search in the model
+(``model/``), written to ``tests/cases/matrix.hex`` and compiled into the ROM
+module ``ldpc_matrix``. Its format is one 36-bit word per block column, column 0
+first, with group ``g`` in bits ``9 g + 8`` to ``9 g`` as
+``{R[c][g] (2 bits), S[c][g] (7 bits)}``.
+
+The search accepts a matrix with these properties:
+
+- Every block row holds 36 circulants.
+- The Tanner graph has no 4-cycle.
+- H and its parity part (columns 128 to 143) both have rank 2,045.
+
+Full rank is out of reach. Each group's 512 checks add up to the all-ones
+vector, because every column has one block in each group, so the four groups
+give three dependent rows. Note also that with 36 circulants in every row the
+all-ones word satisfies every check.
+
+Decoding
+--------
+
+A codeword with channel word ``y`` is decoded with the threshold table ``T`` and
+limit ``L`` that were in force when its load began, after ``T[i] = max(T[i], 2)``
+and ``L = max(L, 1)``. The hard decision ``hd`` starts as ``y`` and the syndrome
+``syn`` as the syndrome of ``y``. Columns are visited in order, every iteration::
+
+    for it in 0 .. L-1:
+        for c in 0 .. 143:
+            if it >= 1 and syn == 0: stop (pass, iters = it if c == 0 else it + 1)
+            for every lane j, at once:
+                cnt[j] = sum over g of syn[r_g][(j - s_g) mod 128] + (hd[c][j] xor y[c][j])
+                f[j]   = cnt[j] >= T[min(it, 7)]
+            hd[c] ^= f
+            for every g: syn[r_g][i] ^= f[(i + s_g) mod 128]
+    stop (pass if syn == 0, iters = L)
+
+The sector is ``hd`` of columns 0 to 127. A codeword that is clean on arrival
+still takes one full pass (iters = 1), because the slot's hard-decision RAM is
+written during iteration 0 (see "Load and unload" under "Architecture").
+
+The reset values of the thresholds are 4, 4, 4, 3, 3, 3, 3, 3 and of the limit
+20. At 64 lanes each column is visited as two halves, lanes 0 to 63 first, with
+the stop check before each half and the syndrome updated after each half. The
+second half therefore sees the flips of the first, and the model decodes with
+either setting of ``LANES``.
+
+Codewords for test are made by the model's systematic encoder. Of the 2,048
+checks it drops check 0 of block rows 4, 8 and 12 (one dependent row per group
+after the first), which leaves 2,045 independent checks on the 2,048 parity
+bits. Gaussian elimination over the parity bits in increasing index order gives
+a pivot for all but three of them. Those three parity bits are always zero, and
+the pivot bits are solved from the syndrome of the sector. The matrix generator
+prints the indices of the three with ``--report``.
+
+Levels, clocks and modes
+------------------------
+
+================ ==============================================================
+item             names
+================ ==============================================================
+levels           ``ldpc_top`` (top), ``ldpc_engine`` (instances ``u_engine0``
+                 to ``u_engine3``), ``ldpc_frontend`` (instance ``u_frontend``)
+clocks           ``core_clk`` (943 ps), ``ring_clk`` (10 ns, asynchronous to
+                 ``core_clk``)
+resets           ``core_rst_n``, ``ring_rst_n``, active low, asynchronous at
+                 the pins, synchronized in assertion and release in the top
+modes            ``func``, and ``shift`` (scan shift, both clocks at 10 ns,
+                 ``scan_en`` = 1, ``scan_mode`` = 1)
+corners          SS (0.63 V, 100 C) for setup and hold, FF for hold
+sizing parameter ``LANES``, 64 or 128 flip lanes per engine (default 128)
+sign-off         ``signoff/ldpc_top.toml``, ``signoff/ldpc_engine.toml``,
+                 ``signoff/ldpc_frontend.toml``
+================ ==============================================================
+
+Every core flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Only the two reset synchronizers work without one.
+
+Architecture
+------------
+
+The decoder is split into three kinds of unit. The cell counts are the
+estimates that the outlines are sized from, and they are replaced by the first
+synthesis.
+
+========================= ================= ============================================ ===============
+unit                      level             content                                      cells (est.)
+========================= ================= ============================================ ===============
+flip pipeline             ``ldpc_engine``   four slots, 128 lanes, 8 RAMs 256x128,       23,000 each
+                                            8 register files 64x64
+front end                 ``ldpc_frontend`` input, staging, initial syndrome, sector     20,000
+                                            path, status, 3 RAMs 256x128
+top logic                 ``ldpc_top``      I/O and bus stations, slot dispatcher,       10,000
+                                            register ring and crossings, reset
+                                            synchronizers
+========================= ================= ============================================ ===============
+
+A unit-by-unit count puts the front end nearer 24,000 cells (est.), because the
+accumulators, input rotators and sideband readout alone come to about 20,000.
+It is recounted at the first synthesis, and if the figure holds with ``LANES``
+set, the planned size is corrected rather than padded or cut.
+
+Engine turn loop
+~~~~~~~~~~~~~~~~
+
+Each engine has four slots, and slot ``s`` has its turn in every cycle whose
+count modulo 4 equals ``s``. A turn processes one block column of that slot in
+four stages:
+
+===== ============================================================ ===============================
+stage work                                                         registered at the end
+===== ============================================================ ===============================
+P0    column index and stop check, matrix ROM, SRAM addresses      addresses (taken by the macros)
+P1    read the 4 syndrome rows (8 macros) and the hd and channel   4 x 128 rotated rows, 128 hd,
+      words, rotate each row by its shift                          128 channel bits
+P2    count, threshold compare, flips, rows XOR flips, new hd      4 x 128 updated rows, 128 hd
+P3    rotate each row back, write the syndrome rows and hd word,   (macro write), row-nonzero flags
+      row-nonzero flags of the four rows
+===== ============================================================ ===============================
+
+A row read at edge ``t`` is written at edge ``t + 3`` and read again by the same
+slot at edge ``t + 4``. The write is therefore in the macro before the next read,
+and the loop needs no bypass. No two slots share a syndrome address, so the read
+and the write of one cycle (for slots ``s`` and ``s + 1``) never meet on one
+word.
+
+The stop check at P0 reads the slot's 16 row-nonzero flags, which the previous
+turn wrote at its P3. They describe the syndrome after the previous column,
+which is what the decoding rule checks, so no extra column is processed after
+the syndrome clears.
+
+P1 carries the tightest path. The register file's clock-to-output is about
+240 ps with derate (est.), which leaves about 630 ps of the 943 ps after the
+30 ps uncertainty and the flop setup. A 128-bit rotator needs about 560 ps
+(est.). P3 has the same rotator ahead of the macro's setup.
+
+At 64 lanes a column takes two turns of half a column. The syndrome rows are
+still read and written whole.
+
+Engine memories
+~~~~~~~~~~~~~~~
+
+================== ============ ================================= =======================================
+macro              per engine   content                           address
+================== ============ ================================= =======================================
+RAM 256x128        4 (per slot) channel words                     block column (0 to 143)
+RAM 256x128        4 (per slot) hard decisions                    block column (0 to 143)
+register file      8 (2 per     syndrome rows of one group, bits  ``{00, slot, row in group}``, 16 of 64
+64x64              group)       63:0 in one, 127:64 in the other  words used
+================== ============ ================================= =======================================
+
+Each slot's RAMs are used by that slot only. The hd RAM is read at the edge
+that ends P0 and written at the edge that ends P3, and the slot's turns are four
+cycles apart, so its one port is never asked twice in a cycle. The channel RAM
+is only read during decoding.
+
+Load and unload
+~~~~~~~~~~~~~~~
+
+Loading a slot writes its channel RAM, one block column a cycle, and its
+syndrome rows. It does not touch the hd RAM, so it can run while the previous
+codeword of the slot is still being unloaded from the hd RAM. Iteration 0 takes
+the hard decision from the channel word and writes the hd RAM at P3. The slot's
+first turn waits until its unload has ended.
+
+Until iteration 0 has ended, some hd words still hold the previous codeword. A
+slot therefore stops no earlier than the end of iteration 0, and a codeword
+that is clean on arrival still takes one pass.
+
+The initial syndrome arrives on the 16-bit sideband of the load bus (2,048 bits
+over beats 0 to 127). The engine assembles it into 128-bit rows and writes each
+row in the loading slot's own P3 cycles, which are free because the slot is not
+decoding.
+
+An unload reads hd columns 0 to 127 onto the unload bus, one word per credit
+from the front end, and pauses while no credit arrives.
+
+Front end
+~~~~~~~~~
+
+- Staging. Input beats are written to one of two staging buffers (RAM
+  256x128, address = block column). Each buffer has its own initial-syndrome
+  accumulator of 2,048 flops. Four 128-bit rotators on the input turn each beat
+  by its shift in each group and XOR it into the rows that the column touches,
+  so the syndrome is complete with the 144th beat.
+- Load. While one buffer fills, the other drains to its slot over the load
+  bus. The dispatcher keeps the next target posted, so a full buffer starts
+  draining on the next cycle.
+- Sideband readout. During the drain the buffer's accumulator is read out
+  16 bits a beat onto ``ld_syn``.
+- Skid FIFO. Sector words from the unload bus pass through a flop FIFO sized
+  to the credit round trip (two register stages each way and the hd RAM read
+  in the engine) on their way to ``sec_out``.
+- Sector buffer. When ``sec_out_ready`` is low, words are written to the
+  sector buffer (RAM 256x128), which works as a FIFO. While it holds words, the
+  output reads it first and new words are written behind them. Its one port
+  cannot read and write in one cycle, so credits are withheld in the cycles in
+  which it is read. Once it is empty, words pass straight through again. Only
+  the words held back by a stall go through the RAM.
+- Status. Status words wait in a flop FIFO. The front end returns the grant
+  credit only when it has all 128 words of the previous unload and a status
+  entry is free, so an unload is granted only with a status entry reserved for
+  it.
+
+Top
+~~~
+
+- Dispatcher. It keeps the state and tag of all 16 slots, picks the next free
+  slot (engines taken round-robin) and posts it to the front end before a
+  staging buffer fills. Done events are queued in arrival order and unloads
+  are granted one at a time in that order. It posts no target until the
+  settings are in the core, and it counts each codeword when its unload is
+  granted.
+- Stations. One flop stage per direction sits in the band beside the front
+  end on the ``ld_``, ``ul_``, ``cmd_`` and ``ev_`` paths, so the front end
+  reaches an engine in two register stages and back in two, within the four
+  allowed. The codeword input and both outputs have two-entry stations, so
+  that ready can be registered at the pins without losing a beat.
+- Register ring. The ring node runs on ``ring_clk`` and holds the threshold
+  table, the limit, ``CTRL`` and the counter snapshot. Settings cross to the
+  core with a toggle handshake and are applied to a slot when its load begins.
+  Counters cross back on request as a snapshot into hold registers that have
+  no reset.
+- Crossings after a reset. The handshake flops at both ends are reset by
+  either domain's reset, synchronized into each domain. After a reset of either
+  domain the ring sends its settings again, and no slot is loaded until they
+  have arrived. The snapshot pending flag is kept in the ring domain and
+  cleared only by a ring reset or by completion. A request that a core reset
+  interrupts is issued again after the reset, so the read returns the counters
+  as they are after that reset.
+- Reset synchronizers. Each reset pin goes through a two-stage synchronizer on
+  its own clock that synchronizes assertion as well as release, so both edges
+  of the internal reset are synchronous. The port flops (``cw_in_ready``,
+  ``sec_out_valid``, ``sts_out_valid`` and the ring output) are cleared one edge
+  before the logic behind them. The edge numbers are given in "Interfaces and
+  registers", section "Clocks, resets and test".
+
+Throughput
+----------
+
+The input sets the rate. A codeword is 144 beats for 16,384 data bits, so the
+input carries at most 16,384 / 144 = 113.8 data bits a cycle, and the
+specification's target for the sustained workload is at least 113.
+
+A slot is busy for its load and for ``I`` iterations of 144 turns of 4 cycles.
+The unload of its previous codeword runs alongside the load, so at 128 lanes
+a slot takes T = 144 + 576 I cycles for one codeword. With 16 slots, one
+codeword finishes every ``T / 16`` cycles on average:
+
+- At I = 3, T = 1,872 and a codeword finishes every 117 cycles, 23% faster than
+  the 144 cycles of the input.
+- Break-even is at 144 + 576 I = 16 x 144, that is I = 3.75 iterations.
+- At 64 lanes, T = 144 + 1,152 I. At I = 3 a codeword finishes every 225 cycles,
+  which halves the decode capacity to about 70 data bits a cycle (72.8).
+
+The buses have these loads:
+
+========================== ================ ============================
+path                       beats a codeword share of the 144 input cycles
+========================== ================ ============================
+load bus                   144              100%
+unload bus, sector output  128              89%
+========================== ================ ============================
+
+The load bus is as busy as the input, so a staging buffer must hand over to
+the load bus without a gap. Every idle cycle between a full buffer and the
+start of its drain holds ``cw_in_ready`` low for one cycle per codeword (a gap
+of two cycles gives 146 cycles a codeword and 112.2 bits a cycle). This is why
+the next target is posted before the buffer fills.
+
+The two staging buffers form no queue. One fills while the other drains, and
+when a buffer is full and no slot is free, ``cw_in_ready`` stays low. Because
+the input runs at its limit, those cycles are never won back, even if fast
+codewords leave slots idle later. The slot pool is therefore judged on the
+spread of iterations and not on the mean. The model simulates the slot pool
+with errors drawn independently per codeword, and the design holds only if it
+shows at least 113 bits a cycle at three iterations on average (planned). The
+sustained workload (``test=workload``) measures the figure on the RTL.
+
+The output side has 16 spare cycles a codeword. A pause of 8 cycles after each
+sector fits into them, as long as the sector buffer lets the words behind the
+pause pass straight through once it has emptied.
+
+Floorplan
+---------
+
+Utilization is standard-cell area (taps, fill and decap left out) over core
+area less macros and their halos. It is 56% for both partitions at RTL freeze,
+and no placement region of a partition may exceed about 60% locally. The
+figures below are planned (est.). Each outline is set from the trial synthesis
+to give 56%, and macro halos, whose width is set in the floorplan script, are
+left out of the arithmetic here.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The width comes from the macros. The eight RAMs (16.72 x 84 um) stand in a row
+along the edge away from the band. Their pin channels are kept to about 5 um by
+routing the RAM buses over the RAMs on M5 and M6, so the row is
+8 x 16.72 + 7 x 5 = 169 um long. The eight register files (8.36 x 28 um) stand
+at the inner end of the row in a stacked column two macros wide and four high
+(16.72 x 112 um), one group to a row, next to the rotators. With a 5 um channel
+between the column and the row, the engine is 169 + 5 + 16.7 = 190 um wide.
+
+The height comes from utilization. The macros cover 8 x 1,404 + 8 x 234 =
+13,110 um2. At 190 x 116 um (22,040 um2), 8,930 um2 are left, which at 56% holds
+5,000 um2 of cells, about 0.22 um2 a cell for 23,000 cells (est.). The trial
+synthesis gives the real cell area, and the height is then
+(13,110 + area / 0.56) / 190. An aspect ratio of 1.6 to 1.7 allows 112 to
+119 um, that is 4,600 to 5,300 um2 of cells. At 116 um the engine is 1.64:1.
+
+The datapath strip lies between the RAM row and the bus edge, about
+116 - 84 - 5 = 27 um tall. It holds most of the logic, and the RAM channels
+hold the macros' interface flops. Because 56% overall leaves little room below
+60% locally, the first placement run decides whether the row stays whole. If
+placement shows long P1 or P3 wires or a crowded strip, the RAM row is split
+to both ends of the engine, which is a change of the architecture.
+
+Front-end outline
+~~~~~~~~~~~~~~~~~
+
+The front end is about 135 x 95 um. Its three RAMs stand 84 um tall, which sets
+the height. The staging buffers are on the west side, near the codeword input,
+and the sector buffer on the east side, near the outputs. The macros cover
+4,210 um2, so the outline leaves 8,610 um2, which holds about 4,800 um2 of cells
+at 56% (est.). The width is set from the first synthesis in the same way as the
+engine's height.
+
+Top outline
+~~~~~~~~~~~
+
+A band across the middle holds the front end at its center and the top logic
+on either side. It must be at least 95 um tall for the front end's RAMs. Two
+engines stand above the band and two below, placed R0 (upper left), MY (upper
+right), MX (lower left) and R180 (lower right), so that one abstract serves all
+four and every bus edge faces the band. Channels are at most 10 um. The centre
+channel between the engines is 10 um and carries the clock trunk, and the
+channels between the engines and the band are about 5 um, because the engines'
+bus pins face the band directly.
+
+The aspect ratio follows from these sizes:
+
+- width = 2 x 190 + 10 = 390 um
+- height = 2 x 116 + 95 + 2 x 5 = 337 um
+- aspect ratio = 390 / 337 = 1.16:1 (1.12:1 with both band channels at 10 um)
+
+With about 5 um at each edge for the pins and their buffers, the outline is
+about 400 x 345 um.
+
+The top does not reach 1.2:1 because its height is fixed by parts that cannot
+shrink. The engines' size is set by their macros and their cell area, and the
+band by the 84 um RAMs. At 390 um wide, 1.2:1 would need a height of 325 um,
+which means engines 110 um tall (1.73:1, over 1.7 and over 56%) or a band
+narrower than the RAMs. At 337 um tall it would need 404 um of width, 14 um of
+it unused. We keep the engines between 1.6 and 1.7:1 and accept the ratio that
+they give.
+
+Pins
+~~~~
+
+=========== ===================== =============================================================
+level       edge                  pins
+=========== ===================== =============================================================
+top         west, within the band ``cw_in_*``
+top         east, within the band ``sec_out_*``, ``sts_out_*``
+top         south                 ``core_clk``, ``ring_clk``, resets, ``ring_*``, ``scan_*``
+engine      band edge             every pin, the bus pins near the inner end
+front end   north and south       ``ld_*``, ``ul_*``, ``cmd_*``, ``ev_*``, clock, reset, scan
+front end   west                  ``cw_in_*``
+front end   east                  ``sec_out_*``, ``sts_out_*``
+=========== ===================== =============================================================
+
+The engine pins are given in the R0 frame on its south edge. The four
+orientations then bring every engine's pins to the band.
+
+Clocking
+--------
+
+A scripted H-tree on the top's M6 and M7 runs from ``core_clk`` on the south
+edge up the centre channel to the band and branches to five taps, one clock pin
+per partition. The four engine taps are symmetric, and the front-end branch is
+given matching delay. The targets are:
+
+====================================== ======================
+item                                   target
+====================================== ======================
+arrival spread across the five taps    at most 20 ps at SS
+insertion behind a partition's tap     about 250 ps (planned)
+root to any flop                       at most 600 ps
+core-domain skew across the hierarchy  at most 100 ps
+====================================== ======================
+
+Both partition types aim at the same insertion, and the top's flops are
+balanced to it. With about 150 ps of H-tree (est.), a partition flop sees about
+400 ps from the root. SRAM clock pins are taken from the register tree about
+40 ps early, so that the macros' 50 ps Liberty hold (55 ps with derate) needs
+at most two delay cells an input. ``ring_clk`` has its own small tree in the
+top.
+
+The top's I/O flops are limited by the port budgets rather than by the tree.
+Sign-off counts the budgets from the mean clock arrival at the port flops, but
+the chip sees our pins against the clock at the ``core_clk`` pin, where the
+insertion counts as well. Counted from the pin, ``cw_in_ready`` leaves
+943 - 30 - 425 = 488 ps for the flop's insertion, its clock-to-output and the
+output buffer into 10 fF. The flop and the buffer take about 100 ps (est.) and
+the 5% derate about 25 ps, so the insertion must stay at or below about 350 ps.
+A partition flop at about 400 ps would not fit. The I/O flops are therefore
+clocked from an early branch of the H-tree, balanced between about 300 and
+350 ps so that they stay within the 100 ps skew of the partitions' flops. The
+partitions' 250 ps target is set to keep the two windows within that skew.
+
+Every core-clock input has a minimum input delay of 0. Counted from the pin,
+each of the 140 inputs would need as much hold delay as its flop's insertion,
+about 400 ps at a partition's insertion, far beyond the hold-buffer limit of 10%
+of cell area. Counted from the mean arrival at the port flops, an input's hold
+check sees only its flop's offset from that mean. All I/O flops hang on the one
+early branch, which keeps the offsets small, so hold at the inputs is met by
+that clock rather than by hold buffers. At the chip this holds only if the
+chip's clock reaches our port flops together with the neighbours' flops, as
+set out in "Integration notes", section "Clocks".
+
+Power and layers
+----------------
+
+Partitions route signals and power on M1 to M6, with M5 and M6 straps and their
+power pins on M6. The top routes signals on M1 to M7 and carries M8 and M9
+straps fed from a bump array, with via stacks down to the partitions' M6 pins.
+
+The drops of the two levels add, so the static IR budget of 2.5% per rail is
+divided between them:
+
+========== ====== ===================
+level      share  at 0.63 V (SS)
+========== ====== ===================
+top        1.5%   9.5 mV
+partition  1.0%   6.3 mV
+total      2.5%   15.8 mV
+========== ====== ===================
+
+For IR analysis each RAM 256x128 draws 2.0 mW and each register file 64x64
+0.8 mW. An engine's macros then draw 8 x 2.0 + 8 x 0.8 = 22.4 mW and the front
+end's 6.0 mW, 95.6 mW in all. Logic power comes from the activity of the
+sustained workload.
+
+Memory models
+-------------
+
+The kit's Verilog models of both macros OR each write into the old word, so
+syndrome bits would never clear and a refilled slot would hold the old word ORed
+with the new. The register file's model also has single-port pins. The wrappers
+(``ldpc_ram_256x128``, ``ldpc_rf_64x64``) therefore use the project's own
+behavioural models, which have the Liberty pin names, plain writes (masked for
+the register file), read data the cycle after a read, and a read and a write to
+different addresses in one cycle. No design rule depends on a read and a write
+to one address in one cycle.
+
+Test
+----
+
+The design has full scan. Synthesis maps to ASAP7 SDFH flops, and the project's
+script stitches them by location. Each partition has two chains, and the top
+has one for its core flops and one for its ``ring_clk`` flops, twelve in all.
+Every chain reaches its own pin pair at the top, numbered as in "Interfaces and
+registers". In ``shift`` mode both clocks run at 10 ns and the port budgets are
+5 ns.
+
+Clock gates sit behind the ``ldpc_clock_gate`` wrapper, and their test input is
+driven by ``scan_en``, so every gate is open during shift. The two reset
+synchronizers are left out of scan, and every other flop is on a chain.
+
+Verification
+------------
+
+The model comes before the RTL. The top-level testbench is self-checking and
+is written from this specification and "Interfaces and registers", not from the
+RTL. Each run is chosen by the plusarg ``test``:
+
+==================== ==========================================================
+run                  must show
+==================== ==========================================================
+``test=random``      sectors, tags, pass flags and iteration counts equal to
+                     the decoding rule for random codewords and error patterns
+``test=workload``    the sustained rate at errors that give three iterations on
+                     average, drawn independently per codeword, printed as
+                     ``FIGURE data_bits_per_cycle`` (target at least 113), and
+                     the activity for power
+``test=limit``       codewords that reach the limit still deliver their
+                     sector, marked failed, with the limit as iteration count
+``test=settings``    settings written over the ring apply from the next load,
+                     read back as written, and match the settings in use
+``test=stall``       no loss and the rate held with ``sec_out_ready`` low one
+                     cycle in 16, and with ``sts_out_ready`` low for 2,000
+                     cycles
+``test=pause``       the rate held with ``sec_out_ready`` low for 8 cycles
+                     after each ``sec_out_last``
+``test=core_reset``  a core reset alone in mid-traffic: the edge rule at the
+                     pins, ``sec_out_first`` after the reset, settings sent
+                     again, a pending snapshot served with the cleared
+                     counters, and an access in the first cycle after
+``test=ring_reset``  a ring reset alone in mid-traffic: the edge rule at the
+                     ring pins, registers back at reset values, codewords in
+                     the core finished, and an access in the first cycle after
+``test=refill``      clean codewords, and codewords that clear inside the
+                     first pass, each after another codeword in the same slot,
+                     and no ready gap at a handover
+``test=framing``     early first beats, beats outside a codeword, and a first
+                     beat in the first cycle after a reset
+``test=threshold``   thresholds 0 and 1 acting as 2, and ``LIMIT`` 0 as 1
+==================== ==========================================================
+
+The model has its own tests:
+
+- rank of H and of its parity part (2,045)
+- no 4-cycle
+- zero syndrome of every encoded codeword
+- decode cases, with thresholds and limit below their clamps
+- the ROM and ``tests/cases/matrix.hex`` equal to a fresh generation
+- the slot-pool simulation of section "Throughput" (planned)
+
+Mutants are run from the first landing at which the testbench passes, and
+coverage from RTL freeze. The project's own scripts add a scan shift simulation
+through every chain, a four-state simulation in which no control output is
+unknown after reset, and flat timing across both levels (planned).
