@@ -170,7 +170,7 @@ and the outcome is entered once the covering run has been made.
        Both deliver wrong sectors marked passed, and no reset values were
        given.
      - high
-     - Reset values 4, 4, 4, 3, 3, 3, 3, 3 and limit 20. Thresholds below 2
+     - Reset values 4, 3, 3, 3, 2, 3, 3, 3 and limit 20. Thresholds below 2
        act as 2 and a limit of 0 as 1, in the RTL and the model. The stop
        check needs no change, because it reads the flags written at the
        previous turn's P3, so no extra column is processed.

@@ -137,7 +137,7 @@ address     name          access reset  content
                                         15:0, 31:16
 =========== ============= ====== ====== ======================================
 
-Reset values of ``THRESH0`` to ``THRESH7`` are 4, 4, 4, 3, 3, 3, 3, 3 (the
+Reset values of ``THRESH0`` to ``THRESH7`` are 4, 3, 3, 3, 2, 3, 3, 3 (the
 model's choice, see the specification, section "Decoding"). Registers read back
 what was written. The core uses ``max(THRESHi, 2)`` and ``max(LIMIT, 1)``,
 because a threshold of 0 flips every bit (the all-ones word satisfies every

@@ -64,7 +64,7 @@ The sector is ``hd`` of columns 0 to 127. A codeword that is clean on arrival
 still takes one full pass (iters = 1), because the slot's hard-decision RAM is
 written during iteration 0 (see "Load and unload" under "Architecture").
 
-The reset values of the thresholds are 4, 4, 4, 3, 3, 3, 3, 3 and of the limit
+The reset values of the thresholds are 4, 3, 3, 3, 2, 3, 3, 3 and of the limit
 20. At 64 lanes each column is visited as two halves, lanes 0 to 63 first, with
 the stop check before each half and the syndrome updated after each half. The
 second half therefore sees the flips of the first, and the model decodes with
