@@ -1,0 +1,88 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 6
+
+# The platform's own list is overwritten here, so it is repeated. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis maps to LVT and RVT only. Left free, ABC made 58% of an engine SLVT, against the
+# specification's 35%, so SLVT comes in later only where repair swaps a critical cell.
+SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+flow_results = build/$(1)/results/asap7/$(1)/base
+flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
+
+FLOORPLAN_LIBRARY := flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/scan_swap.tcl flow/lib/tapcell.tcl
+PLACE_LIBRARY := flow/lib/scan.tcl flow/lib/scan_stitch.tcl
+COMMON_RTL := $(wildcard rtl/common/*.v)
+
+# UNIT CELL COUNTS
+# The front end's syndrome unit holds most of its cells, so its count goes one level deeper.
+ldpc_engine_UNIT_DEPTH := 1
+ldpc_frontend_UNIT_DEPTH := 2
+ldpc_top_UNIT_DEPTH := 1
+
+# LAYOUT PICTURES
+IMAGE_LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
+ldpc_engine_MACRO_LEFS := fakeram_256x128.lef fakeregfile_64x64.lef
+ldpc_frontend_MACRO_LEFS := fakeram_256x128.lef
+
+ldpc_engine_RTL := $(wildcard rtl/engine/*.v) $(COMMON_RTL)
+ldpc_frontend_RTL := $(wildcard rtl/frontend/*.v) $(COMMON_RTL)
+ldpc_top_RTL := $(wildcard rtl/top/*.v rtl/engine/*.v rtl/frontend/*.v) $(COMMON_RTL)
+
+# SETTINGS BY STAGE
+# A stage depends on its block's settings from the top of config.mk down to the next stage's
+# heading, so that a placement setting does not rerun synthesis. The stamp is rewritten only
+# when those lines change.
+flow_settings = $(shell awk '/^\# $(2)$$/ {exit} !/^\#/' flow/$(1)/config.mk | md5sum | cut -c1-32)
+
+define flow_stamp
+build/$(1)/$(2).settings: FORCE
+	@mkdir -p $$(@D)
+	@echo $$(call flow_settings,$(1),$(3)) | cmp -s - $$@ || echo $$(call flow_settings,$(1),$(3)) > $$@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES PER BLOCK
+define flow_block
+$(1)_RESULTS := $(call flow_results,$(1))
+$(eval $(call flow_stamp,$(1),synthesis,FLOORPLAN))
+$(eval $(call flow_stamp,$(1),floorplan,PLACEMENT))
+$(eval $(call flow_stamp,$(1),placement,END))
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RTL) constraints/$(1).sdc build/$(1)/synthesis.settings
+	$$(call flow_orfs,$(1),$$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys do-1_synth
+	$$(call flow_orfs,$(1)) do-synth-report > build/$(1)/synth_report.log
+	UNIT_DESIGN=$$@ UNIT_REPORT=build/$(1)/unit_cells.txt UNIT_DEPTH=$$($(1)_UNIT_DEPTH) \
+		openroad -no_splash -exit flow/lib/unit_cells.tcl > build/$(1)/unit_cells.log
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) $$(FLOORPLAN_LIBRARY) build/$(1)/floorplan.settings
+	$$(call flow_orfs,$(1)) do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$(PLACE_LIBRARY) build/$(1)/placement.settings
+	$$(call flow_orfs,$(1)) do-place
+
+build/$(1)/place_report.txt: $$($(1)_RESULTS)/3_place.odb flow/lib/place_report.tcl
+	$$(call flow_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/place_report.tcl \
+		REPORT_FILE=$(CURDIR)/build/$(1)/place_report.txt \
+		run
+
+build/$(1)/placement.png: build/$(1)/place_report.txt flow/lib/layout_image.py
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IMAGE_DEF=build/$(1)/place_report.def IMAGE_FILE=$$@ \
+		IMAGE_LEFS='$$(IMAGE_LEFS) $$($(1)_MACRO_LEFS)' \
+		klayout -b -r flow/lib/layout_image.py > build/$(1)/placement_image.log 2>&1
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report
+$(1)-synth: $$($(1)_RESULTS)/1_synth.odb
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-place: $$($(1)_RESULTS)/3_place.odb
+$(1)-place-report: build/$(1)/place_report.txt build/$(1)/placement.png
+endef
+
+$(foreach block,ldpc_engine ldpc_frontend ldpc_top,$(eval $(call flow_block,$(block))))

@@ -1,0 +1,55 @@
+export DESIGN_NAME = ldpc_engine
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+BLOCK_DIR := $(PROJECT_DIR)/flow/ldpc_engine
+LIBRARY_DIR := $(PROJECT_DIR)/flow/lib
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+ENGINE_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/engine/*.v))
+export VERILOG_FILES = $(ENGINE_RTL) \
+                       $(PROJECT_DIR)/rtl/common/ldpc_matrix.v \
+                       $(PROJECT_DIR)/rtl/common/ldpc_ram_256x128.v \
+                       $(PROJECT_DIR)/rtl/common/ldpc_rf_64x64.v \
+                       $(PROJECT_DIR)/rtl/common/ldpc_clock_gate.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/ldpc_engine.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The matrix table is a case statement that Yosys reads as a 256 x 36 ROM and maps to gates.
+export SYNTH_MEMORY_MAX_BITS = 9216
+
+# FLOORPLAN
+# The outline leaves the cells 35% of the rows, not the specification's 56%. At 189 x 116.64 um
+# (56%) the trial global route asked for 102% of the M2 to M6 tracks and overflowed.
+export DIE_AREA = 0 0 204.012 127.44
+export CORE_AREA = 0 0 204.012 127.44
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LIBRARY_DIR)/scan_swap.tcl
+export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(LIBRARY_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,65 @@
+source [file join [file dirname [info script]] .. lib macros.tcl]
+source [file join [file dirname [info script]] .. lib pins.tcl]
+
+# OUTLINE
+# Drawn as the upper-left engine (R0): buses on the south edge facing the band, the inner end east.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+lassign [macro_size fakeram_256x128] ram_width ram_height
+lassign [macro_size fakeregfile_64x64] file_width file_height
+set channel 5.0
+
+# SLOT RAMS
+# Pairs face each other across one pin channel, RAM row flush with the north edge. The buses
+# leave the channel on M6 and drop to the datapath over the RAMs on M5.
+set rams [macros_of fakeram_256x128]
+set ram_y [expr {$height - $ram_height}]
+set pair_width [expr {2 * $ram_width + $channel}]
+for {set i 0} {$i < [llength $rams]} {incr i} {
+    set pair_x [expr {($i / 2) * $pair_width}]
+    if {$i % 2 == 0} {
+        place_macro_fixed [lindex $rams $i] $pair_x $ram_y MY
+    } else {
+        place_macro_fixed [lindex $rams $i] [expr {$pair_x + $ram_width + $channel}] $ram_y R0
+        block_placement [expr {$pair_x + $ram_width}] $ram_y [expr {$pair_x + $ram_width + $channel}] $height
+    }
+}
+set ram_row_end [expr {([llength $rams] / 2) * $pair_width}]
+
+# SYNDROME REGISTER FILES
+# The two halves of each group's row face each other across the slot that holds the group's
+# rotators, and the four groups stack down from the north edge at the inner end.
+set files [macros_of fakeregfile_64x64]
+set file_pitch [expr {ceil($file_height / 0.048) * 0.048}]
+set low_x [expr {$ram_row_end + 1.0}]
+set high_x [expr {$width - $file_width}]
+for {set i 0} {$i < [llength $files]} {incr i} {
+    set file_y [expr {$height - ($i / 2 + 1) * $file_pitch}]
+    if {$i % 2 == 0} {
+        place_macro_fixed [lindex $files $i] $low_x $file_y MY
+    } else {
+        place_macro_fixed [lindex $files $i] $high_x $file_y R0
+    }
+}
+block_placement $ram_row_end $ram_y $low_x $height
+check_macros
+
+# BUS PINS
+# Bus pins fill the inner half of the south edge, load and unload data bit by bit side by side.
+set bus_pins [concat \
+    [port_bits ev_done_valid] [port_bits ev_done_slot] [port_bits ev_done_pass] [port_bits ev_done_iters] \
+    [port_bits cmd_ul_valid] [port_bits cmd_ul_slot] [port_bits cmd_limit] [port_bits cmd_thresh] \
+    [port_bits ul_credit] [port_bits ul_valid] \
+    [interleave [port_bits ld_data] [port_bits ul_data]] \
+    [port_bits ld_syn] [port_bits ld_first] [port_bits ld_slot] [port_bits ld_valid]]
+place_edge_pins [lreverse $bus_pins] south [expr {$width / 2 + 3.0}] [expr {$width - 3.0}] M5
+
+# CLOCK, RESET AND TEST PINS
+# The clock pin sits mid-edge, where the top's tap reaches it from the band.
+place_edge_pins core_clk south [expr {$width / 2}] [expr {$width / 2}] M5
+set control_pins [concat [port_bits scan_out] [port_bits scan_in] [port_bits scan_mode] \
+    [port_bits scan_en] [port_bits core_rst_n]]
+place_edge_pins $control_pins south [expr {$width / 2 - 8.0}] [expr {$width / 2 - 2.0}] M5
+check_pins_placed

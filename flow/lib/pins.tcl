@@ -1,0 +1,103 @@
+# PIN PLACEMENT
+# Pins go on the routing tracks of their layer, in the order given, spread evenly from start to
+# end along one edge (um from the south-west corner). South and north pins use a vertical layer,
+# west and east pins a horizontal one.
+proc place_edge_pins {ports edge start end layer_name {depth 0.5}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        error "place_edge_pins: no layer $layer_name"
+    }
+    set die [$block getDieArea]
+    set width [expr {double([$die xMax]) / $dbu}]
+    set height [expr {double([$die yMax]) / $dbu}]
+
+    set count [llength $ports]
+    if {$count == 0} {
+        error "place_edge_pins: no ports for the $edge edge"
+    }
+    set step [expr {$count > 1 ? ($end - $start) / ($count - 1) : 0.0}]
+    set grid [$block findTrackGrid $layer]
+    if {$edge in {south north}} {
+        set offset [expr {double([lindex [$grid getGridPatternX 0] 0]) / $dbu}]
+        set pitch [expr {double([lindex [$grid getGridPatternX 0] 2]) / $dbu}]
+    } else {
+        set offset [expr {double([lindex [$grid getGridPatternY 0] 0]) / $dbu}]
+        set pitch [expr {double([lindex [$grid getGridPatternY 0] 2]) / $dbu}]
+    }
+    if {$count > 1 && $step < 2 * $pitch} {
+        error "place_edge_pins: $count pins in [expr {$end - $start}] um on $layer_name are closer than two tracks"
+    }
+
+    set wire [expr {double([$layer getWidth]) / $dbu}]
+    set used {}
+    for {set i 0} {$i < $count} {incr i} {
+        set along [expr {$offset + round(($start + $i * $step - $offset) / $pitch) * $pitch}]
+        if {[dict exists $used $along]} {
+            error "place_edge_pins: two pins on one track at $along um"
+        }
+        dict set used $along 1
+        switch $edge {
+            south { set location [list $along [expr {$depth / 2}]] }
+            north { set location [list $along [expr {$height - $depth / 2}]] }
+            west  { set location [list [expr {$depth / 2}] $along] }
+            east  { set location [list [expr {$width - $depth / 2}] $along] }
+            default { error "place_edge_pins: unknown edge $edge" }
+        }
+        set size [expr {$edge in {south north} ? [list $wire $depth] : [list $depth $wire]}]
+        place_pin -pin_name [lindex $ports $i] -layer $layer_name -location $location \
+            -pin_size $size -force_to_die_boundary
+    }
+}
+
+# The bit names of a port or a bus, in bit order.
+proc port_bits {pattern} {
+    set names {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        set name [$port getName]
+        if {[string match $pattern $name] || [string match "${pattern}\\\[*\\\]" $name]} {
+            if {[regexp {\[(\d+)\]$} $name -> bit]} {
+                lappend names [list $name $bit]
+            } else {
+                lappend names [list $name 0]
+            }
+        }
+    }
+    if {![llength $names]} {
+        error "port_bits: no port matches $pattern"
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 1 [lsort -index 0 $names]] {
+        lappend ordered [lindex $entry 0]
+    }
+    return $ordered
+}
+
+# Two buses of one width, bit by bit, so that matching bits sit side by side.
+proc interleave {first second} {
+    if {[llength $first] != [llength $second]} {
+        error "interleave: [llength $first] and [llength $second] bits"
+    }
+    set names {}
+    foreach a $first b $second {
+        lappend names $a $b
+    }
+    return $names
+}
+
+# Every port must be placed exactly once.
+proc check_pins_placed {} {
+    set missing {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$port getBPins]] == 0} {
+            lappend missing [$port getName]
+        }
+    }
+    if {[llength $missing]} {
+        error "check_pins_placed: [llength $missing] ports have no pin: [lrange $missing 0 9]"
+    }
+}
