@@ -157,8 +157,9 @@ Counters. The core counts each codeword when its unload is granted:
 counters wrap at 2^32. A write of 1 to ``CTRL`` bit 0 requests a snapshot: the
 core copies all three counters at once into the snapshot registers, which the
 ring then reads. ``CTRL`` bit 0 reads 1 from the write until the snapshot has
-been taken. Reads of the counter addresses always return the snapshot registers,
-whose content is undefined before the first snapshot. A request that is pending
+been taken. Reads of the counter addresses return the snapshot registers, whose
+content is undefined before the first snapshot, and read 0 while ``CTRL`` bit 0
+is 1, because the core may be writing them then. A request that is pending
 when the core is reset is served after the reset ends, with the counters that
 the reset cleared, so it never hangs and never returns a stale snapshot as new.
 
@@ -190,6 +191,12 @@ and edge ``m`` the first that samples it high again.
   logic behind them, so no transfer is accepted while that logic is in reset.
 - The logic is in reset from edge ``k + 3`` through ``m + 2``. After a core
   reset, ``cw_in_ready`` is high again by edge ``m + 8``.
+- On the ring, words that arrive at edges ``k + 2`` through ``m + 1`` leave as
+  idle words, and the word that arrives at ``m + 2`` passes unserved. A write
+  that arrives at ``k + 2`` is not acknowledged and its effect is cleared by the
+  reset. The first word served is the one that arrives at ``m + 3``.
+- The ring reset must be held low for at least four ``ring_clk`` cycles while
+  ``core_clk`` runs, so the reset notice between the domains is defined.
 
 A core reset alone discards every codeword in the decoder, including a partial
 input codeword and a sector in mid-transfer (whose ``sec_out_last`` then never

@@ -1,0 +1,36 @@
+// Flip decision for the lanes of one turn.
+module ldpc_engine_flip #(
+    parameter LANES = 128
+) (
+    input  wire [LANES-1:0] check0,       // rotated syndrome bits of group 0
+    input  wire [LANES-1:0] check1,
+    input  wire [LANES-1:0] check2,
+    input  wire [LANES-1:0] check3,
+    input  wire [LANES-1:0] mismatch,     // hard decision differs from channel
+    input  wire [3:0]       level,        // one-hot threshold 2 to 5, zero above 5
+    output wire [LANES-1:0] flip
+);
+
+    genvar j;
+    generate
+        for (j = 0; j < LANES; j = j + 1) begin : lane
+            wire one_or_more;
+            wire two_or_more;
+            wire three_or_more;
+            wire all_four;
+
+            // unsatisfied checks as a thermometer code
+            assign one_or_more = check0[j] | check1[j] | check2[j] | check3[j];
+            assign two_or_more = (check0[j] & check1[j]) | (check2[j] & check3[j]) | ((check0[j] | check1[j]) & (check2[j] | check3[j]));
+            assign three_or_more = (check0[j] & check1[j] & (check2[j] | check3[j])) | (check2[j] & check3[j] & (check0[j] | check1[j]));
+            assign all_four = check0[j] & check1[j] & check2[j] & check3[j];
+
+            // checks plus mismatch against the threshold
+            assign flip[j] = (level[0] & (two_or_more | (mismatch[j] & one_or_more)))
+                           | (level[1] & (three_or_more | (mismatch[j] & two_or_more)))
+                           | (level[2] & (all_four | (mismatch[j] & three_or_more)))
+                           | (level[3] & mismatch[j] & all_four);
+        end
+    endgenerate
+
+endmodule

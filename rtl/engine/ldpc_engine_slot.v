@@ -1,0 +1,193 @@
+// One codeword slot of the engine with its channel and hard-decision RAMs.
+module ldpc_engine_slot #(
+    parameter LANES = 128
+) (
+    input  wire         clk,
+    input  wire         reset_n,
+    input  wire         scan_en,
+
+    // turn control
+    input  wire         turn_cycle,          // this slot is in P0
+    output wire         turn,
+    output wire         stop,
+    output wire [7:0]   column,
+    output wire         half,                // upper lanes of the column at 64 lanes
+    output wire         first_iteration,
+    output wire [2:0]   threshold,
+    output wire         syndrome_zero,
+    output wire [5:0]   iterations,          // count reported at a stop
+
+    // settings and load
+    input  wire         settings_load,
+    input  wire [23:0]  thresholds_in,
+    input  wire [5:0]   limit_in,
+    input  wire         load_write,
+    input  wire [7:0]   load_column,
+    input  wire [127:0] load_data,
+    input  wire         load_end,
+    input  wire         syndrome_beat,
+    input  wire [3:0]   syndrome_row,
+    input  wire         syndrome_row_start,
+    input  wire         syndrome_nonzero,
+
+    // P3 write back
+    input  wire         write_cycle,
+    input  wire [7:0]   write_column,
+    input  wire [127:0] write_word,
+    input  wire [7:0]   write_rows,          // row in group, two bits per group
+    input  wire [3:0]   write_nonzero,
+
+    // unload
+    input  wire         unload_read,
+    input  wire [7:0]   unload_column,
+    input  wire         unload_end,
+
+    output wire [127:0] channel_word,
+    output wire [127:0] hd_word
+);
+
+    // SETTINGS
+    wire settings_clk;
+
+    reg [23:0] thresholds;
+    reg [5:0]  limit;
+
+    ldpc_clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (settings_load),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    integer i;
+
+    always @(posedge settings_clk) begin
+        for (i = 0; i < 8; i = i + 1)
+            thresholds[3 * i +: 3] <= (thresholds_in[3 * i +: 3] < 3'd2) ? 3'd2 : thresholds_in[3 * i +: 3];
+        limit <= (limit_in == 6'd0) ? 6'd1 : limit_in;
+    end
+
+    // SLOT STATE
+    reg        loaded;                           // load complete, decode not begun
+    reg        decoding;
+    reg        held;                             // hd RAM holds a word not yet unloaded
+    reg [7:0]  column_count;
+    reg [5:0]  iteration;
+    reg [15:0] row_nonzero;
+
+    wire start;
+    wire finish;
+    wire column_end;
+    wire last_column;
+
+    // Decoding starts in the slot's own P0 cycle, so the matrix lookup ahead of its first turn sees column 0.
+    assign start = turn_cycle & loaded & ~held & ~decoding;
+    assign syndrome_zero = ~|row_nonzero;
+    assign finish = ((iteration != 6'd0) & syndrome_zero) | (iteration == limit);
+    assign stop = turn_cycle & decoding & finish;
+    assign turn = turn_cycle & decoding & ~finish;
+    assign last_column = column_count == 8'd143;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            loaded <= 1'b0;
+            decoding <= 1'b0;
+            held <= 1'b0;
+        end else begin
+            loaded <= load_end | (loaded & ~start);
+            decoding <= start | (decoding & ~stop);
+            held <= stop | (held & ~unload_end);
+        end
+    end
+
+    // COLUMN AND ITERATION
+    generate
+        if (LANES == 128) begin : full_columns
+            assign half = 1'b0;
+            assign column_end = 1'b1;
+        end else begin : half_columns
+            reg upper;
+
+            always @(posedge clk) begin
+                if (start)
+                    upper <= 1'b0;
+                else if (turn)
+                    upper <= ~upper;
+            end
+
+            assign half = upper;
+            assign column_end = upper;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (start)
+            column_count <= 8'd0;
+        else if (turn & column_end)
+            column_count <= last_column ? 8'd0 : column_count + 8'd1;
+    end
+
+    always @(posedge clk) begin
+        if (start)
+            iteration <= 6'd0;
+        else if (turn & column_end & last_column)
+            iteration <= iteration + 6'd1;
+    end
+
+    assign column = column_count;
+    assign first_iteration = iteration == 6'd0;
+    assign iterations = ((column_count == 8'd0) & ~half) ? iteration : iteration + 6'd1;
+
+    // THRESHOLD OF THE ITERATION
+    wire [2:0] table_index;
+
+    assign table_index = (iteration[5:3] != 3'd0) ? 3'd7 : iteration[2:0];
+    assign threshold = thresholds[3 * table_index +: 3];
+
+    // ROW NONZERO FLAGS
+    // The load fills a row's flag from its sideband beats, and P3 of every turn refreshes the four rows it wrote.
+    integer r;
+
+    always @(posedge clk) begin
+        for (r = 0; r < 16; r = r + 1) begin
+            if (syndrome_beat && syndrome_row == r[3:0])
+                row_nonzero[r] <= syndrome_nonzero | (row_nonzero[r] & ~syndrome_row_start);
+            else if (write_cycle && write_rows[2 * (r / 4) +: 2] == r[1:0])
+                row_nonzero[r] <= write_nonzero[r / 4];
+        end
+    end
+
+    // CHANNEL RAM
+    wire channel_enable;
+
+    assign channel_enable = turn | load_write;
+
+    ldpc_ram_256x128 u_channel (
+        .clk   (clk),
+        .ce    (channel_enable),
+        .we    (load_write),
+        .addr  (load_write ? load_column : column_count),
+        .wdata (load_data),
+        .rdata (channel_word)
+    );
+
+    // HARD-DECISION RAM
+    // Iteration 0 takes the hard decision from the channel word, so the read is skipped there.
+    wire hd_read;
+    wire hd_enable;
+    wire [7:0] hd_address;
+
+    assign hd_read = turn & (~first_iteration | half);
+    assign hd_enable = hd_read | write_cycle | unload_read;
+    assign hd_address = write_cycle ? write_column : (unload_read ? unload_column : column_count);
+
+    ldpc_ram_256x128 u_hd (
+        .clk   (clk),
+        .ce    (hd_enable),
+        .we    (write_cycle),
+        .addr  (hd_address),
+        .wdata (write_word),
+        .rdata (hd_word)
+    );
+
+endmodule
