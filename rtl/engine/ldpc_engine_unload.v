@@ -22,23 +22,23 @@ module ldpc_engine_unload (
     reg [1:0] slot;
     reg [6:0] column;
     reg [7:0] credits;
-    reg       sent;                              // a read was issued last cycle
+    reg       fetched;                           // a read was made last cycle
 
-    wire issue;
+    wire fetch;
     wire last;
 
-    assign issue = active & ((credits != 8'd0) | credit);
-    assign last = issue & (column == 7'd127);
+    assign fetch = active & ((credits != 8'd0) | credit);
+    assign last = fetch & (column == 7'd127);
 
     always @(posedge clk) begin
         if (!reset_n) begin
             active <= 1'b0;
             credits <= 8'd0;
-            sent <= 1'b0;
+            fetched <= 1'b0;
         end else begin
             active <= grant | (active & ~last);
-            credits <= credits + {7'd0, credit} - {7'd0, issue};
-            sent <= issue;
+            credits <= credits + {7'd0, credit} - {7'd0, fetch};
+            fetched <= fetch;
         end
     end
 
@@ -50,7 +50,7 @@ module ldpc_engine_unload (
     always @(posedge clk) begin
         if (grant)
             column <= 7'd0;
-        else if (issue)
+        else if (fetch)
             column <= column + 7'd1;
     end
 
@@ -58,7 +58,7 @@ module ldpc_engine_unload (
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : target
-            assign read[s] = issue & (slot == s);
+            assign read[s] = fetch & (slot == s);
             assign read_end[s] = last & (slot == s);
         end
     endgenerate
@@ -71,8 +71,8 @@ module ldpc_engine_unload (
             ul_valid <= 1'b0;
             ul_data <= 128'd0;
         end else begin
-            ul_valid <= sent;
-            ul_data <= sent ? hd_words[128 * slot +: 128] : 128'd0;
+            ul_valid <= fetched;
+            ul_data <= fetched ? hd_words[128 * slot +: 128] : 128'd0;
         end
     end
 
