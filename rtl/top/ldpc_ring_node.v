@@ -76,13 +76,16 @@ module ldpc_ring_node (
     reg [23:0] thresholds;      // iteration i in bits 3i+2:3i
     reg  [5:0] limit;
 
+    integer entry;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             thresholds <= THRESH_RESET;
             limit <= LIMIT_RESET;
         end else begin
-            if (thresh_write)
-                thresholds[3 * address[2:0] +: 3] <= write_data[2:0];
+            for (entry = 0; entry < 8; entry = entry + 1)
+                if (thresh_write && address[2:0] == entry)
+                    thresholds[3 * entry +: 3] <= write_data[2:0];
             if (limit_write)
                 limit <= write_data[5:0];
         end
@@ -154,7 +157,21 @@ module ldpc_ring_node (
     // The snapshot is read only while no request is pending, because the core may write it
     // while one is.
     reg [15:0] snapshot_half;
+    reg  [2:0] threshold_entry;
     reg [15:0] read_data;
+
+    always @(*) begin
+        case (address[2:0])
+            3'd0:    threshold_entry = thresholds[2:0];
+            3'd1:    threshold_entry = thresholds[5:3];
+            3'd2:    threshold_entry = thresholds[8:6];
+            3'd3:    threshold_entry = thresholds[11:9];
+            3'd4:    threshold_entry = thresholds[14:12];
+            3'd5:    threshold_entry = thresholds[17:15];
+            3'd6:    threshold_entry = thresholds[20:18];
+            default: threshold_entry = thresholds[23:21];
+        endcase
+    end
 
     always @(*) begin
         case (address[2:0])
@@ -170,7 +187,7 @@ module ldpc_ring_node (
     always @(*) begin
         case (address[4:0])
             5'h00, 5'h01, 5'h02, 5'h03, 5'h04, 5'h05, 5'h06, 5'h07:
-                read_data = {13'd0, thresholds[3 * address[2:0] +: 3]};
+                read_data = {13'd0, threshold_entry};
             5'h08:
                 read_data = {10'd0, limit};
             5'h09:
