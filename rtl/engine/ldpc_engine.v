@@ -71,30 +71,42 @@ module ldpc_engine #(
     end
 
     // TURN ORDER
-    // Three copies of the slot ring keep the wide P1 word select and the P3 write select off the P0 path.
+    // Separate copies of the slot ring keep the wide P1 word selects and the P3 write select off the P0 path.
+    // Each word select copy drives one 64-bit half of one RAM word, so no ring flop carries more than 64 loads.
+    // Yosys merges flops with equal inputs, so every block that holds register copies is marked keep.
     reg [3:0] turn_select;                       // one-hot, slot in P0
     reg [3:0] next_select;                       // one-hot, slot in P3, whose P0 follows
-    reg [3:0] word_select;                       // one-hot, slot in P1
+    reg [3:0] channel_select_low;                // one-hot, slot in P1
+    reg [3:0] channel_select_high;
+    reg [3:0] hd_select_low;
+    reg [3:0] hd_select_high;
 
     wire [1:0] p0_slot;
-    wire [1:0] p2_slot;
     wire [1:0] p3_slot;
+    wire [3:0] p1_select;                        // one-hot, slot in P1
 
+    (* keep *)
     always @(posedge core_clk) begin
         if (!reset_n) begin
             turn_select <= 4'b0001;
             next_select <= 4'b0010;
-            word_select <= 4'b1000;
+            channel_select_low <= 4'b1000;
+            channel_select_high <= 4'b1000;
+            hd_select_low <= 4'b1000;
+            hd_select_high <= 4'b1000;
         end else begin
             turn_select <= {turn_select[2:0], turn_select[3]};
             next_select <= {next_select[2:0], next_select[3]};
-            word_select <= {word_select[2:0], word_select[3]};
+            channel_select_low <= {channel_select_low[2:0], channel_select_low[3]};
+            channel_select_high <= {channel_select_high[2:0], channel_select_high[3]};
+            hd_select_low <= {hd_select_low[2:0], hd_select_low[3]};
+            hd_select_high <= {hd_select_high[2:0], hd_select_high[3]};
         end
     end
 
     assign p0_slot = {turn_select[2] | turn_select[3], turn_select[1] | turn_select[3]};
-    assign p2_slot = p0_slot - 2'd2;
     assign p3_slot = {next_select[2] | next_select[3], next_select[1] | next_select[3]};
+    assign p1_select = {turn_select[0], turn_select[3:1]};
 
     // LOAD
     wire [7:0] beat_column;
@@ -103,7 +115,7 @@ module ldpc_engine #(
     wire [3:0] syndrome_row;
     wire       syndrome_row_start;
     wire       syndrome_nonzero;
-    wire       row_write;
+    wire [7:0] row_write;                        // one copy per syndrome macro
     wire [1:0] row_group;
     wire       row_half;
     wire [1:0] row_in_group;
@@ -117,7 +129,7 @@ module ldpc_engine #(
         .beat_first         (load_first),
         .beat_slot          (load_slot),
         .beat_syndrome      (load_syndrome),
-        .write_slot         (p2_slot),
+        .write_select       (p1_select),
         .beat_column        (beat_column),
         .load_end           (load_end),
         .syndrome_beat      (syndrome_beat),
@@ -133,6 +145,7 @@ module ldpc_engine #(
 
     // UNLOAD
     wire [3:0]   unload_read;
+    wire [3:0]   unload_owner;
     wire [7:0]   unload_column;
     wire [3:0]   unload_end;
     wire [511:0] hd_words;
@@ -145,6 +158,7 @@ module ldpc_engine #(
         .credit      (credit),
         .hd_words    (hd_words),
         .read        (unload_read),
+        .owner       (unload_owner),
         .read_column (unload_column),
         .read_end    (unload_end),
         .ul_valid    (ul_valid),
@@ -162,7 +176,7 @@ module ldpc_engine #(
     wire [23:0]  slot_iterations;
     wire [511:0] channel_words;
 
-    reg          p3_valid;
+    reg  [3:0]   p3_write;                       // one-hot, slot in P3 with a turn
     reg  [7:0]   p3_column;
     reg  [127:0] p3_hd;
     reg  [7:0]   p3_row;
@@ -202,12 +216,13 @@ module ldpc_engine #(
                 .syndrome_row       (syndrome_row),
                 .syndrome_row_start (syndrome_row_start),
                 .syndrome_nonzero   (syndrome_nonzero),
-                .write_cycle        (p3_valid & (p3_slot == s)),
+                .write_cycle        (p3_write[s]),
                 .write_column       (p3_column),
                 .write_word         (p3_hd),
                 .write_rows         (p3_row),
                 .write_nonzero      (p3_nonzero),
                 .unload_read        (unload_read[s]),
+                .unload_owner       (unload_owner[s]),
                 .unload_column      (unload_column),
                 .unload_end         (unload_end[s]),
                 .channel_word       (channel_words[128 * s +: 128]),
@@ -219,11 +234,12 @@ module ldpc_engine #(
     // MATRIX LOOKUP
     // A slot's next column is known three cycles before its next P0, so the matrix ROM gets a cycle of its own
     // in the slot's P3 and P0 drives the register file addresses straight from flops.
+    // Each group reads its own copy of the ROM from its own column register, so the column fan-out stays small.
     wire [3:0]  lookup_select;                   // one-hot, slot in P2
     reg  [7:0]  next_column;
-    reg  [7:0]  lookup_column;
     reg  [7:0]  p0_column;
     reg  [35:0] p0_entry;
+    wire [7:0]  lookup_column;
     wire [35:0] entry;
 
     integer n;
@@ -236,14 +252,29 @@ module ldpc_engine #(
             next_column = next_column | ({8{lookup_select[n]}} & slot_column[8 * n +: 8]);
     end
 
-    always @(posedge core_clk) begin
-        lookup_column <= next_column;
-    end
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : lookup
+            reg  [7:0]  column;
+            wire [35:0] table_entry;
 
-    ldpc_matrix u_matrix (
-        .column (lookup_column),
-        .entry  (entry)
-    );
+            (* keep *)
+            always @(posedge core_clk) begin
+                column <= next_column;
+            end
+
+            ldpc_matrix u_matrix (
+                .column (column),
+                .entry  (table_entry)
+            );
+
+            if (g == 0) begin : first
+                assign lookup_column = column;
+            end
+
+            assign entry[9 * g +: 9] = table_entry[9 * g +: 9];
+        end
+    endgenerate
 
     always @(posedge core_clk) begin
         p0_column <= lookup_column;
@@ -253,11 +284,22 @@ module ldpc_engine #(
     // P0 SLOT STATE
     wire       p0_turn;
     wire       p0_half;
-    wire [2:0] p0_threshold;
+    wire       p0_first;
+    reg  [2:0] p0_threshold;
+    reg  [5:0] p0_iterations;
 
     assign p0_turn = |slot_turn;
-    assign p0_half = slot_half[p0_slot];
-    assign p0_threshold = slot_threshold[3 * p0_slot +: 3];
+    assign p0_half = |(turn_select & slot_half);
+    assign p0_first = |(turn_select & slot_first);
+
+    always @(*) begin
+        p0_threshold = 3'd0;
+        p0_iterations = 6'd0;
+        for (n = 0; n < 4; n = n + 1) begin
+            p0_threshold = p0_threshold | ({3{turn_select[n]}} & slot_threshold[3 * n +: 3]);
+            p0_iterations = p0_iterations | ({6{turn_select[n]}} & slot_iterations[6 * n +: 6]);
+        end
+    end
 
     // DONE EVENT
     always @(posedge core_clk) begin
@@ -269,20 +311,20 @@ module ldpc_engine #(
         end else begin
             ev_done_valid <= |slot_stop;
             ev_done_slot <= (|slot_stop) ? p0_slot : 2'd0;
-            ev_done_pass <= (|slot_stop) & slot_zero[p0_slot];
-            ev_done_iters <= (|slot_stop) ? slot_iterations[6 * p0_slot +: 6] : 6'd0;
+            ev_done_pass <= |(slot_stop & slot_zero);
+            ev_done_iters <= (|slot_stop) ? p0_iterations : 6'd0;
         end
     end
 
     // P0 TO P1
+    // The shift amounts are kept twice, one copy for each half of the rotator outputs.
     reg         p1_valid;
-    reg         p1_first;
+    reg  [1:0]  p1_first;                        // one copy per 64-bit half
     reg  [7:0]  p1_column;
-    reg  [3:0]  p1_level;                         // one-hot threshold 2 to 5
-    reg  [27:0] p1_shift;
+    reg  [3:0]  p1_level;                        // one-hot threshold 2 to 5
+    reg  [27:0] p1_shift_low;
+    reg  [27:0] p1_shift_high;
     reg  [7:0]  p1_row;
-
-    integer g;
 
     always @(posedge core_clk) begin
         if (!reset_n)
@@ -291,16 +333,31 @@ module ldpc_engine #(
             p1_valid <= p0_turn;
     end
 
-    // At 64 lanes the upper half is rotated a further 64 places, so the turn's lanes always sit in the low half.
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : first_copy
+            (* keep *)
+            always @(posedge core_clk) begin
+                p1_first[g] <= p0_first;
+            end
+        end
+    endgenerate
+
     always @(posedge core_clk) begin
-        p1_first <= slot_first[p0_slot];
         p1_column <= p0_column;
         p1_level <= 4'b0001 << (p0_threshold - 3'd2);
-        for (g = 0; g < 4; g = g + 1) begin
-            p1_shift[7 * g +: 7] <= p0_entry[9 * g +: 7] ^ {p0_half, 6'd0};
-            p1_row[2 * g +: 2] <= p0_entry[9 * g + 7 +: 2];
-        end
     end
+
+    // At 64 lanes the upper half is rotated a further 64 places, so the turn's lanes always sit in the low half.
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : shift_in
+            (* keep *)
+            always @(posedge core_clk) begin
+                p1_shift_low[7 * g +: 7] <= p0_entry[9 * g +: 7] ^ {p0_half, 6'd0};
+                p1_shift_high[7 * g +: 7] <= p0_entry[9 * g +: 7] ^ {p0_half, 6'd0};
+                p1_row[2 * g +: 2] <= p0_entry[9 * g + 7 +: 2];
+            end
+        end
+    endgenerate
 
     // SYNDROME ROW MACROS
     wire [511:0] syndrome_read;
@@ -330,9 +387,10 @@ module ldpc_engine #(
     generate
         for (k = 0; k < 4; k = k + 1) begin : rotate_in
             ldpc_engine_rotate u_rotate (
-                .row     (syndrome_read[128 * k +: 128]),
-                .amount  (p1_shift[7 * k +: 7]),
-                .rotated (syndrome_rotated[128 * k +: 128])
+                .row         (syndrome_read[128 * k +: 128]),
+                .amount_low  (p1_shift_low[7 * k +: 7]),
+                .amount_high (p1_shift_high[7 * k +: 7]),
+                .rotated     (syndrome_rotated[128 * k +: 128])
             );
         end
     endgenerate
@@ -344,20 +402,25 @@ module ldpc_engine #(
         p1_channel_word = 128'd0;
         p1_hd_word = 128'd0;
         for (n = 0; n < 4; n = n + 1) begin
-            p1_channel_word = p1_channel_word | ({128{word_select[n]}} & channel_words[128 * n +: 128]);
-            p1_hd_word = p1_hd_word | ({128{word_select[n]}} & hd_words[128 * n +: 128]);
+            p1_channel_word[63:0] = p1_channel_word[63:0] | ({64{channel_select_low[n]}} & channel_words[128 * n +: 64]);
+            p1_channel_word[127:64] = p1_channel_word[127:64] | ({64{channel_select_high[n]}} & channel_words[128 * n + 64 +: 64]);
+            p1_hd_word[63:0] = p1_hd_word[63:0] | ({64{hd_select_low[n]}} & hd_words[128 * n +: 64]);
+            p1_hd_word[127:64] = p1_hd_word[127:64] | ({64{hd_select_high[n]}} & hd_words[128 * n + 64 +: 64]);
         end
     end
 
     // P1 TO P2
-    reg              p2_valid;
-    reg  [7:0]       p2_column;
-    reg  [3:0]       p2_level;
-    reg  [27:0]      p2_shift;
-    reg  [7:0]       p2_row;
-    reg  [511:0]     p2_syndrome;
-    reg  [127:0]     p2_hd;
-    reg  [LANES-1:0] p2_channel;
+    // The threshold level is kept once for every 32 lanes of the flip logic.
+    localparam LEVEL_COPIES = LANES / 32;
+
+    reg                      p2_valid;
+    reg  [7:0]               p2_column;
+    reg  [4*LEVEL_COPIES-1:0] p2_level;
+    reg  [27:0]              p2_shift;
+    reg  [7:0]               p2_row;
+    reg  [511:0]             p2_syndrome;
+    reg  [127:0]             p2_hd;
+    reg  [LANES-1:0]         p2_channel;
 
     // LANE WINDOW
     // At 64 lanes the turn's lanes are the half of the channel and hd words given by the slot's half,
@@ -372,25 +435,35 @@ module ldpc_engine #(
     generate
         if (LANES == 128) begin : full_columns
             assign p1_channel = p1_channel_word;
-            assign p1_hd = p1_first ? p1_channel_word : p1_hd_word;
+            assign p1_hd[63:0] = p1_first[0] ? p1_channel_word[63:0] : p1_hd_word[63:0];
+            assign p1_hd[127:64] = p1_first[1] ? p1_channel_word[127:64] : p1_hd_word[127:64];
             assign p2_hd_lanes = p2_hd;
             assign flip_word = flip;
             assign flip_rows = flip;
         end else begin : half_columns
             reg          p1_half;
-            reg          p2_half;
+            reg          p2_half_lanes;
+            reg          p2_half_low;
+            reg          p2_half_high;
             wire [127:0] from_channel;
 
             always @(posedge core_clk) begin
                 p1_half <= p0_half;
-                p2_half <= p1_half;
+            end
+
+            (* keep *)
+            always @(posedge core_clk) begin
+                p2_half_lanes <= p1_half;
+                p2_half_low <= p1_half;
+                p2_half_high <= p1_half;
             end
 
             assign p1_channel = p1_half ? p1_channel_word[127:64] : p1_channel_word[63:0];
-            assign from_channel = {{64{p1_first & p1_half}}, {64{p1_first & ~p1_half}}};
+            assign from_channel = {{64{p1_first[1] & p1_half}}, {64{p1_first[0] & ~p1_half}}};
             assign p1_hd = (from_channel & p1_channel_word) | (~from_channel & p1_hd_word);
-            assign p2_hd_lanes = p2_half ? p2_hd[127:64] : p2_hd[63:0];
-            assign flip_word = p2_half ? {flip, 64'd0} : {64'd0, flip};
+            assign p2_hd_lanes = p2_half_lanes ? p2_hd[127:64] : p2_hd[63:0];
+            assign flip_word[63:0] = p2_half_low ? 64'd0 : flip;
+            assign flip_word[127:64] = p2_half_high ? flip : 64'd0;
             assign flip_rows = {64'd0, flip};
         end
     endgenerate
@@ -403,10 +476,14 @@ module ldpc_engine #(
             p2_valid <= p1_valid;
     end
 
+    (* keep *)
+    always @(posedge core_clk) begin
+        p2_level <= {LEVEL_COPIES{p1_level}};
+    end
+
     always @(posedge core_clk) begin
         p2_column <= p1_column;
-        p2_level <= p1_level;
-        p2_shift <= p1_shift;
+        p2_shift <= p1_shift_low;
         p2_row <= p1_row;
         p2_syndrome <= syndrome_rotated;
         p2_hd <= p1_hd;
@@ -428,36 +505,60 @@ module ldpc_engine #(
 
     // P2 TO P3
     // A completed half row of the initial syndrome takes the write slot of its loading slot's P3,
-    // unrotated and with only its own macro enabled.
-    reg [27:0] p3_shift;
+    // unrotated and with only its own macro enabled. Every macro has its own copy of the row write,
+    // which selects its 64 syndrome bits, its enable and its group's shift and row.
+    reg [27:0] p3_shift_low;
+    reg [27:0] p3_shift_high;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
-            p3_valid <= 1'b0;
-            p3_enable <= 8'd0;
+            p3_write <= 4'd0;
         end else begin
-            p3_valid <= p2_valid;
-            p3_enable <= row_write ? (8'd1 << {row_group, row_half}) : {8{p2_valid}};
+            p3_write <= {4{p2_valid}} & lookup_select;
         end
     end
 
     always @(posedge core_clk) begin
         p3_column <= p2_column;
         p3_hd <= p2_hd ^ flip_word;
-        for (g = 0; g < 4; g = g + 1) begin
-            p3_syndrome[128 * g +: 128] <= row_write ? row_word : p2_syndrome[128 * g +: 128] ^ flip_rows;
-            p3_shift[7 * g +: 7] <= row_write ? 7'd0 : 7'd0 - p2_shift[7 * g +: 7];
-            p3_row[2 * g +: 2] <= row_write ? row_in_group : p2_row[2 * g +: 2];
-        end
     end
+
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : write_half
+            wire own_half;
+
+            assign own_half = {row_group, row_half} == m;
+
+            always @(posedge core_clk) begin
+                if (!reset_n)
+                    p3_enable[m] <= 1'b0;
+                else
+                    p3_enable[m] <= row_write[m] ? own_half : p2_valid;
+            end
+
+            always @(posedge core_clk) begin
+                p3_syndrome[64 * m +: 64] <= row_write[m] ? row_word[64 * (m % 2) +: 64] : p2_syndrome[64 * m +: 64] ^ flip_rows[64 * (m % 2) +: 64];
+            end
+        end
+
+        for (g = 0; g < 4; g = g + 1) begin : write_group
+            (* keep *)
+            always @(posedge core_clk) begin
+                p3_shift_low[7 * g +: 7] <= row_write[2 * g] ? 7'd0 : 7'd0 - p2_shift[7 * g +: 7];
+                p3_shift_high[7 * g +: 7] <= row_write[2 * g + 1] ? 7'd0 : 7'd0 - p2_shift[7 * g +: 7];
+                p3_row[2 * g +: 2] <= row_write[2 * g] ? row_in_group : p2_row[2 * g +: 2];
+            end
+        end
+    endgenerate
 
     // P3 ROTATION BACK
     generate
         for (k = 0; k < 4; k = k + 1) begin : rotate_out
             ldpc_engine_rotate u_rotate (
-                .row     (p3_syndrome[128 * k +: 128]),
-                .amount  (p3_shift[7 * k +: 7]),
-                .rotated (syndrome_back[128 * k +: 128])
+                .row         (p3_syndrome[128 * k +: 128]),
+                .amount_low  (p3_shift_low[7 * k +: 7]),
+                .amount_high (p3_shift_high[7 * k +: 7]),
+                .rotated     (syndrome_back[128 * k +: 128])
             );
 
             assign p3_nonzero[k] = |p3_syndrome[128 * k +: 128];

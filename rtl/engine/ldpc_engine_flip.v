@@ -2,22 +2,25 @@
 module ldpc_engine_flip #(
     parameter LANES = 128
 ) (
-    input  wire [LANES-1:0] check0,       // rotated syndrome bits of group 0
-    input  wire [LANES-1:0] check1,
-    input  wire [LANES-1:0] check2,
-    input  wire [LANES-1:0] check3,
-    input  wire [LANES-1:0] mismatch,     // hard decision differs from channel
-    input  wire [3:0]       level,        // one-hot threshold 2 to 5, zero above 5
-    output wire [LANES-1:0] flip
+    input  wire [LANES-1:0]   check0,       // rotated syndrome bits of group 0
+    input  wire [LANES-1:0]   check1,
+    input  wire [LANES-1:0]   check2,
+    input  wire [LANES-1:0]   check3,
+    input  wire [LANES-1:0]   mismatch,     // hard decision differs from channel
+    input  wire [LANES/8-1:0] level,        // one-hot threshold 2 to 5 for every 32 lanes, zero above 5
+    output wire [LANES-1:0]   flip
 );
 
     genvar j;
     generate
         for (j = 0; j < LANES; j = j + 1) begin : lane
-            wire one_or_more;
-            wire two_or_more;
-            wire three_or_more;
-            wire all_four;
+            wire [3:0] lane_level;
+            wire       one_or_more;
+            wire       two_or_more;
+            wire       three_or_more;
+            wire       all_four;
+
+            assign lane_level = level[4 * (j / 32) +: 4];
 
             // unsatisfied checks as a thermometer code
             assign one_or_more = check0[j] | check1[j] | check2[j] | check3[j];
@@ -26,10 +29,10 @@ module ldpc_engine_flip #(
             assign all_four = check0[j] & check1[j] & check2[j] & check3[j];
 
             // checks plus mismatch against the threshold
-            assign flip[j] = (level[0] & (two_or_more | (mismatch[j] & one_or_more)))
-                           | (level[1] & (three_or_more | (mismatch[j] & two_or_more)))
-                           | (level[2] & (all_four | (mismatch[j] & three_or_more)))
-                           | (level[3] & mismatch[j] & all_four);
+            assign flip[j] = (lane_level[0] & (two_or_more | (mismatch[j] & one_or_more)))
+                           | (lane_level[1] & (three_or_more | (mismatch[j] & two_or_more)))
+                           | (lane_level[2] & (all_four | (mismatch[j] & three_or_more)))
+                           | (lane_level[3] & mismatch[j] & all_four);
         end
     endgenerate
 

@@ -8,7 +8,7 @@ module ldpc_engine_load (
     input  wire         beat_first,
     input  wire [1:0]   beat_slot,
     input  wire [15:0]  beat_syndrome,
-    input  wire [1:0]   write_slot,          // slot in P2, whose P3 follows
+    input  wire [3:0]   write_select,        // one-hot, slot in P1, whose P3 is two cycles ahead
 
     output wire [7:0]   beat_column,
     output wire         load_end,
@@ -17,7 +17,7 @@ module ldpc_engine_load (
     output wire         syndrome_row_start,
     output wire         syndrome_nonzero,
 
-    output wire         row_write,
+    output reg  [7:0]   row_write,           // identical copies, one per syndrome macro
     output wire [1:0]   row_group,
     output wire         row_half,
     output wire [1:0]   row_in_group,
@@ -65,23 +65,52 @@ module ldpc_engine_load (
     // HALF-ROW WRITE
     // A half row is complete every four beats and the loading slot's P3 recurs every four cycles, so one
     // pending half is written before the next completes and before its own bits are overwritten.
+    // The write decision is made a cycle early and registered, so P3 sees it straight from flops.
     reg       pending;
+    reg       pending_write;                     // row write of this cycle, for the pending state
     reg [1:0] pending_slot;
     reg [1:0] pending_group;
     reg       pending_half;
     reg [1:0] pending_row;
 
-    wire half_complete;
+    wire       half_complete;
+    wire       pending_next;
+    wire [1:0] slot_next;
+    wire       write_next;
 
     assign half_complete = syndrome_beat & (beat_column[1:0] == 2'b11);
-    assign row_write = pending & (write_slot == pending_slot);
+    assign pending_next = half_complete | (pending & ~pending_write);
+    assign slot_next = half_complete ? beat_slot : pending_slot;
+    assign write_next = pending_next & write_select[slot_next];
 
     always @(posedge clk) begin
         if (!reset_n)
             pending <= 1'b0;
         else
-            pending <= half_complete | (pending & ~row_write);
+            pending <= pending_next;
     end
+
+    // Yosys merges flops with equal inputs, so the copies are marked keep.
+    (* keep *)
+    always @(posedge clk) begin
+        if (!reset_n)
+            pending_write <= 1'b0;
+        else
+            pending_write <= write_next;
+    end
+
+    genvar m;
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : copy
+            (* keep *)
+            always @(posedge clk) begin
+                if (!reset_n)
+                    row_write[m] <= 1'b0;
+                else
+                    row_write[m] <= write_next;
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (half_complete) begin

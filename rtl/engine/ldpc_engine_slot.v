@@ -31,7 +31,7 @@ module ldpc_engine_slot #(
     input  wire         syndrome_nonzero,
 
     // P3 write back
-    input  wire         write_cycle,
+    input  wire         write_cycle,         // registered, this slot is in P3 with a turn
     input  wire [7:0]   write_column,
     input  wire [127:0] write_word,
     input  wire [7:0]   write_rows,          // row in group, two bits per group
@@ -39,6 +39,7 @@ module ldpc_engine_slot #(
 
     // unload
     input  wire         unload_read,
+    input  wire         unload_owner,        // registered, this slot's unload is active
     input  wire [7:0]   unload_column,
     input  wire         unload_end,
 
@@ -141,8 +142,24 @@ module ldpc_engine_slot #(
     // THRESHOLD OF THE ITERATION
     wire [2:0] table_index;
 
+    reg  [2:0] iteration_threshold;
+
     assign table_index = (iteration[5:3] != 3'd0) ? 3'd7 : iteration[2:0];
-    assign threshold = thresholds[3 * table_index +: 3];
+
+    always @(*) begin
+        case (table_index)
+            3'd0: iteration_threshold = thresholds[2:0];
+            3'd1: iteration_threshold = thresholds[5:3];
+            3'd2: iteration_threshold = thresholds[8:6];
+            3'd3: iteration_threshold = thresholds[11:9];
+            3'd4: iteration_threshold = thresholds[14:12];
+            3'd5: iteration_threshold = thresholds[17:15];
+            3'd6: iteration_threshold = thresholds[20:18];
+            default: iteration_threshold = thresholds[23:21];
+        endcase
+    end
+
+    assign threshold = iteration_threshold;
 
     // ROW NONZERO FLAGS
     // The load fills a row's flag from its sideband beats, and P3 of every turn refreshes the four rows it wrote.
@@ -173,13 +190,14 @@ module ldpc_engine_slot #(
 
     // HARD-DECISION RAM
     // Iteration 0 takes the hard decision from the channel word, so the read is skipped there.
+    // The unload never meets a turn or a write of this slot, so its owner flag alone selects the address.
     wire hd_read;
     wire hd_enable;
     wire [7:0] hd_address;
 
     assign hd_read = turn & (~first_iteration | half);
     assign hd_enable = hd_read | write_cycle | unload_read;
-    assign hd_address = write_cycle ? write_column : (unload_read ? unload_column : column_count);
+    assign hd_address = unload_owner ? unload_column : (write_cycle ? write_column : column_count);
 
     ldpc_ram_256x128 u_hd (
         .clk   (clk),

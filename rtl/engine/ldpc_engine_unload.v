@@ -9,6 +9,7 @@ module ldpc_engine_unload (
     input  wire [511:0] hd_words,            // read data of the four hd RAMs
 
     output wire [3:0]   read,
+    output reg  [3:0]   owner,               // one-hot, slot whose unload is active
     output wire [7:0]   read_column,
     output wire [3:0]   read_end,
 
@@ -22,29 +23,31 @@ module ldpc_engine_unload (
     reg [1:0] slot;
     reg [6:0] column;
     reg [7:0] credits;
-    reg       fetched;                           // a read was made last cycle
 
-    wire fetch;
-    wire last;
+    wire       fetch;
+    wire       last;
+    wire       active_next;
+    wire [1:0] slot_next;
+    wire [7:0] credits_next;
 
     assign fetch = active & ((credits != 8'd0) | credit);
     assign last = fetch & (column == 7'd127);
+    assign active_next = grant | (active & ~last);
+    assign slot_next = grant ? grant_slot : slot;
+    assign credits_next = credits + {7'd0, credit} - {7'd0, fetch};
 
     always @(posedge clk) begin
         if (!reset_n) begin
             active <= 1'b0;
             credits <= 8'd0;
-            fetched <= 1'b0;
         end else begin
-            active <= grant | (active & ~last);
-            credits <= credits + {7'd0, credit} - {7'd0, fetch};
-            fetched <= fetch;
+            active <= active_next;
+            credits <= credits_next;
         end
     end
 
     always @(posedge clk) begin
-        if (grant)
-            slot <= grant_slot;
+        slot <= slot_next;
     end
 
     always @(posedge clk) begin
@@ -55,10 +58,24 @@ module ldpc_engine_unload (
     end
 
     // RAM READ
+    // The fetch decision through the credit count is made a cycle early into per-slot flops. A RAM enable
+    // then waits only on those flops and the fresh credit, and no cycle is added between credit and word.
+    reg [3:0] stored;                            // one-hot, owner with a stored credit
+
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : target
-            assign read[s] = fetch & (slot == s);
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    owner[s] <= 1'b0;
+                    stored[s] <= 1'b0;
+                end else begin
+                    owner[s] <= active_next & (slot_next == s);
+                    stored[s] <= active_next & (slot_next == s) & (credits_next != 8'd0);
+                end
+            end
+
+            assign read[s] = stored[s] | (owner[s] & credit);
             assign read_end[s] = last & (slot == s);
         end
     endgenerate
@@ -66,13 +83,40 @@ module ldpc_engine_unload (
     assign read_column = {1'b0, column};
 
     // OUTPUT WORD
+    // The slot read last cycle is kept once for each half of the word. Yosys merges flops with equal
+    // inputs, so the copies are marked keep.
+    reg [3:0] fetched_low;
+    reg [3:0] fetched_high;
+    reg [127:0] word;
+
+    integer n;
+
+    (* keep *)
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            fetched_low <= 4'd0;
+            fetched_high <= 4'd0;
+        end else begin
+            fetched_low <= read;
+            fetched_high <= read;
+        end
+    end
+
+    always @(*) begin
+        word = 128'd0;
+        for (n = 0; n < 4; n = n + 1) begin
+            word[63:0] = word[63:0] | ({64{fetched_low[n]}} & hd_words[128 * n +: 64]);
+            word[127:64] = word[127:64] | ({64{fetched_high[n]}} & hd_words[128 * n + 64 +: 64]);
+        end
+    end
+
     always @(posedge clk) begin
         if (!reset_n) begin
             ul_valid <= 1'b0;
             ul_data <= 128'd0;
         end else begin
-            ul_valid <= fetched;
-            ul_data <= fetched ? hd_words[128 * slot +: 128] : 128'd0;
+            ul_valid <= |fetched_low;
+            ul_data <= word;
         end
     end
 
