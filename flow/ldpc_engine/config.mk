@@ -32,10 +32,13 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_MEMORY_MAX_BITS = 9216
 
 # FLOORPLAN
-# The outline leaves the cells 35% of the rows, not the specification's 56%. At 189 x 116.64 um
-# (56%) the trial global route asked for 102% of the M2 to M6 tracks and overflowed.
-export DIE_AREA = 0 0 204.012 127.44
-export CORE_AREA = 0 0 204.012 127.44
+# The outline gives the cells 53% of the rows, below the specification's 56%. With three
+# register file groups in the inner column and the slot between them open to the strip, global
+# route after placement still overflowed 24,000 to 76,000 times at 190.08 x 116.64 um and about
+# 70,000 times at 187.92 x 116.64 um (57%), mostly M4 and M2 over the inner RAM pair and the
+# register file column, and M5 where the RAM buses drop into the strip.
+export DIE_AREA = 0 0 190.08 116.64
+export CORE_AREA = 0 0 190.08 116.64
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LIBRARY_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl

@@ -29,20 +29,22 @@ for {set i 0} {$i < [llength $rams]} {incr i} {
 set ram_row_end [expr {([llength $rams] / 2) * $pair_width}]
 
 # SYNDROME REGISTER FILES
-# The two halves of each group's row face each other across the slot that holds the group's
-# rotators, and the four groups stack down from the north edge at the inner end.
+# Groups 0 to 2 face each other across the rotator slot at the inner end, three high beside the
+# RAM row, so that the slot opens downward into the datapath strip over its full width. A fourth
+# register file in the inner column would close the slot off from the strip (M1 to M4 blocked
+# over a 112 um wall), so group 3 takes the east edge of the strip for its high half and the
+# west end of the strip for its low half.
 set files [macros_of fakeregfile_64x64]
 set file_pitch [expr {ceil($file_height / 0.048) * 0.048}]
 set low_x [expr {$ram_row_end + 1.0}]
 set high_x [expr {$width - $file_width}]
-for {set i 0} {$i < [llength $files]} {incr i} {
-    set file_y [expr {$height - ($i / 2 + 1) * $file_pitch}]
-    if {$i % 2 == 0} {
-        place_macro_fixed [lindex $files $i] $low_x $file_y MY
-    } else {
-        place_macro_fixed [lindex $files $i] $high_x $file_y R0
-    }
+for {set group 0} {$group < 3} {incr group} {
+    set file_y [expr {$height - ($group + 1) * $file_pitch}]
+    place_macro_fixed [lindex $files [expr {2 * $group}]] $low_x $file_y MY
+    place_macro_fixed [lindex $files [expr {2 * $group + 1}]] $high_x $file_y R0
 }
+place_macro_fixed [lindex $files 7] $high_x [expr {$height - 4 * $file_pitch}] R0
+place_macro_fixed [lindex $files 6] 0.0 0.0 MY
 block_placement $ram_row_end $ram_y $low_x $height
 check_macros
 
