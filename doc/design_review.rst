@@ -127,11 +127,19 @@ First review
      - A slot stops no earlier than the end of iteration 0.
      - ``test=refill``
 
+The fix of R9 did not hold. At the first placement the stacked register-file
+column walled the rotator slot off from the datapath strip, and the trial
+global route overflowed on every layer (run engine-56). The register files of
+groups 0 to 2 now face each other across the slot, as the specification
+describes in section "Floorplan". That is a change of the architecture, and it
+has not yet been reviewed in the same way.
+
 Second review
 -------------
 
-The fixed plan was reviewed again in the same way. Each case has a planned fix,
-and the outcome is entered once the covering run has been made.
+The fixed plan was reviewed again in the same way. The outcome column gives the
+result of the covering run on the RTL of this revision (``signoff run
+signoff/ldpc_top.toml --only lock,design,bench``).
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +160,7 @@ and the outcome is entered once the covering run has been made.
        withheld while it is read, and words pass straight through once it is
        empty.
      - ``test=pause``
-     -
+     - fixed: ``test=pause`` holds 113.78 bits a cycle
    * - S2
      - A reset that is asserted asynchronously and gates ``sec_out_valid``,
        ``cw_in_ready`` or ``sts_out_valid`` races the neighbour's capture. The
@@ -162,7 +170,7 @@ and the outcome is entered once the covering run has been made.
      - The reset synchronizer synchronizes assertion too, and the port flops
        drop one edge before the logic behind them is reset.
      - ``test=core_reset``, ``test=ring_reset`` (edge rule at the pins)
-     -
+     - fixed: both runs pass the edge rule
    * - S3
      - A threshold of 0 flips every bit, and the all-ones word satisfies every
        check (36 circulants in each block row), so an inverted sector passes.
@@ -175,7 +183,7 @@ and the outcome is entered once the covering run has been made.
        check needs no change, because it reads the flags written at the
        previous turn's P3, so no extra column is processed.
      - ``test=threshold``, the model's clamp test
-     -
+     - fixed: ``test=threshold`` and the model's clamp test pass
    * - S4
      - The port budgets leave too little for the planned insertion. For
        ``cw_in_ready``, 943 - 30 - 425 = 488 ps must cover an H-tree plus
@@ -186,7 +194,7 @@ and the outcome is entered once the covering run has been made.
        (about 350 ps). The I/O flops are clocked from an early branch within
        the 100 ps skew, and the partitions' insertion target is set to match.
      - the top's clock tree run and sign-off timing (not built yet)
-     -
+     - not built yet: the rule is in the specification, section "Clocking"
    * - S5
      - After a core reset in mid-sector, the receiver cannot find the next
        sector boundary.
@@ -194,7 +202,7 @@ and the outcome is entered once the covering run has been made.
      - A ``sec_out_first`` port on beat 0. A receiver that sees it discards an
        unfinished sector.
      - ``test=core_reset``
-     -
+     - fixed: ``test=core_reset`` passes
    * - S6
      - A core reset erases a pending counter snapshot request and nothing
        repeats it, so the ring read hangs or returns a stale snapshot.
@@ -203,4 +211,4 @@ and the outcome is entered once the covering run has been made.
        reset or completion. The request is issued again after the core reset,
        and the read returns the counters as they are after the reset.
      - ``test=core_reset``
-     -
+     - fixed: ``test=core_reset`` passes

@@ -125,6 +125,30 @@ accumulators, input rotators and sideband readout alone come to about 20,000.
 It is recounted at the first synthesis, and if the figure holds with ``LANES``
 set, the planned size is corrected rather than padded or cut.
 
+The first synthesis (the project's flow, hierarchical, ASAP7 LVT and RVT at
+the slow corner, before scan) gives these counts:
+
+================= ======= =========== ==============================================
+level             planned synthesized largest units
+================= ======= =========== ==============================================
+``ldpc_engine``   23,000  29,045      8 rotators 14,824, flip unit 3,964, slots 1,836
+``ldpc_frontend`` 20,000  34,883      2 accumulators 16,204, 4 rotators 7,240,
+                                      sector path 6,596
+``ldpc_top``      10,000  7,107       stations, dispatcher, ring node
+all levels        122,000 158,000     (four engines, front end and top)
+================= ======= =========== ==============================================
+
+The engine is 26% over its estimate and the front end 74%. In both, most of
+the excess is in the rotators and accumulators, which the plan sized at a few
+cells a bit and which take about 14 cells a bit of a 128-bit rotator with
+buffering. No function is cut to reach the estimate, and the outlines are
+sized from these counts.
+
+``LANES`` stays at 128. At 64 lanes the engine shrinks by about 650 cells only
+(2.7%), because the rotators, rows and most registers stay whole, while the
+decode capacity halves to about 72 data bits a cycle, below the 113 that the
+specification requires.
+
 Engine turn loop
 ~~~~~~~~~~~~~~~~
 
@@ -213,19 +237,35 @@ Front end
   draining on the next cycle.
 - Sideband readout. During the drain the buffer's accumulator is read out
   16 bits a beat onto ``ld_syn``.
-- Skid FIFO. Sector words from the unload bus pass through a flop FIFO sized
-  to the credit round trip (two register stages each way and the hd RAM read
-  in the engine) on their way to ``sec_out``.
+- Skid FIFO. Sector words from the unload bus pass through a 16-word flop
+  FIFO on their way to ``sec_out``. The credit round trip is 9 cycles (the
+  front end's credit flop, a station, the engine's input flop, its hd RAM read
+  and output flop, a station, the front end's input flop, and the FIFO write
+  and count update). A FIFO of 10 words covers the round trip alone, but with
+  ``sec_out_ready`` low one cycle in 16 every stall then costs an unload cycle,
+  and an 800-codeword run fell to 113.23 bits a cycle. At 16 words it held
+  113.78.
 - Sector buffer. When ``sec_out_ready`` is low, words are written to the
   sector buffer (RAM 256x128), which works as a FIFO. While it holds words, the
   output reads it first and new words are written behind them. Its one port
   cannot read and write in one cycle, so credits are withheld in the cycles in
   which it is read. Once it is empty, words pass straight through again. Only
-  the words held back by a stall go through the RAM.
-- Status. Status words wait in a flop FIFO. The front end returns the grant
-  credit only when it has all 128 words of the previous unload and a status
-  entry is free, so an unload is granted only with a status entry reserved for
-  it.
+  the words held back by a stall go through the RAM. Words enter the buffer
+  only after the output has refused two edges in a row and every credit is
+  outstanding, because each word that passes through it costs a withheld
+  credit when it is read back.
+- Output handshakes. ``sec_out_ready`` and ``sts_out_ready`` drive the output
+  stage's advance directly, as the one exception to the rule that every
+  partition input is captured by a flop. Capturing them first would make a
+  sender with registered outputs either repeat a beat or run at half rate. Both
+  come from flops of the top's I/O stations, inside the partition's input
+  budget.
+- Status. Each grant takes an entry of a four-entry queue that holds the
+  status word and the sector's tag. The entry is freed when both the status
+  word and the sector's last beat have left. The front end returns the grant
+  credit only when it has all 128 words of the previous unload and an entry is
+  free, so an unload is granted only with a status entry reserved for it, and a
+  long stall of either output stops the grants without losing anything.
 
 Top
 ~~~
@@ -299,8 +339,19 @@ the input runs at its limit, those cycles are never won back, even if fast
 codewords leave slots idle later. The slot pool is therefore judged on the
 spread of iterations and not on the mean. The model simulates the slot pool
 with errors drawn independently per codeword, and the design holds only if it
-shows at least 113 bits a cycle at three iterations on average (planned). The
-sustained workload (``test=workload``) measures the figure on the RTL.
+shows at least 113 bits a cycle at three iterations on average. With the reset
+thresholds a raw bit error rate of 2.93e-3 gives 2.98 iterations on average
+and a failure rate of about 6e-4 (model, 100,000 codewords). At that rate the
+slot pool gives 113.50 data bits a cycle with decode time counted in whole
+iterations (model, 19,499 codewords), against the input's 113.78. The sustained
+workload (``test=workload``) measures 113.78 on the RTL.
+
+The thresholds were chosen with the same study. The first table, 4, 4, 4, 3,
+3, 3, 3, 3, reached three iterations at only 9.5e-4 and gave 112.97 bits a
+cycle there, because two errors that share a check cannot flip before
+iteration 3. Three errors on a 6-cycle never clear at threshold 3. A single
+threshold of 2 in iteration 4 breaks them, and 4, 3, 3, 3, 2, 3, 3, 3 moved the
+three-iteration point to 2.93e-3 with six times fewer failures at 9.5e-4.
 
 The output side has 16 spare cycles a codeword. A pause of 8 cycles after each
 sector fits into them, as long as the sector buffer lets the words behind the
@@ -340,6 +391,16 @@ hold the macros' interface flops. Because 56% overall leaves little room below
 60% locally, the first placement run decides whether the row stays whole. If
 placement shows long P1 or P3 wires or a crowded strip, the RAM row is split
 to both ends of the engine, which is a change of the architecture.
+
+The first placement showed that the stacked column does not work. The inner
+column stood 112 um tall and blocked M1 to M4 over its whole height, so every
+rotated row, the flips and the P3 write data had to cross it, and the trial
+global route overflowed on every layer (run engine-56 in ``runs/``). The
+register files of groups 0 to 2 now face each other across the rotator slot,
+three high beside the RAM row, so the slot opens into the strip over its full
+width. Group 3's halves stand at the two ends of the strip. This changes the
+planned floorplan and goes through the same review as other architecture
+changes. The outline is 190.08 x 116.64 um (1.63:1).
 
 Front-end outline
 ~~~~~~~~~~~~~~~~~
@@ -444,6 +505,24 @@ that clock rather than by hold buffers. At the chip this holds only if the
 chip's clock reaches our port flops together with the neighbours' flops, as
 set out in "Integration notes", section "Clocks".
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port meets a flop of a top station across a channel of at
+most 10 um, so both partitions get one set of budgets, counted from the
+partition's own mean register arrival:
+
+- The top's side of an input is the station flop's clock-to-output at SS
+  (about 90 ps with derate), its driver and at most about 40 um of wire (about
+  30 ps), and the skew between the taps (about 20 ps), about 140 ps in all.
+- On an output the top needs the wire, the station flop's setup (about 55 ps)
+  and the skew, about 110 ps.
+- We give both directions 200 ps, which leaves the partition
+  943 - 200 - 30 = 713 ps. The minimum is 0, because clock-to-output at FF
+  (about 30 ps) exceeds the 20 ps of skew that the top allows between taps.
+- In ``shift`` mode the budget is 6 ns, the top pins' 5 ns and up to 1 ns of
+  wiring in the top.
+
 Power and layers
 ----------------
 
@@ -540,7 +619,7 @@ The model has its own tests:
 - zero syndrome of every encoded codeword
 - decode cases, with thresholds and limit below their clamps
 - the ROM and ``tests/cases/matrix.hex`` equal to a fresh generation
-- the slot-pool simulation of section "Throughput" (planned)
+- the slot-pool simulation of section "Throughput"
 
 Mutants are run from the first landing at which the testbench passes, and
 coverage from RTL freeze. The project's own scripts add a scan shift simulation
