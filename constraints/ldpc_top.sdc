@@ -22,6 +22,11 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     # Test mode is high through shift and capture.
     set_case_analysis 1 [get_ports scan_mode]
+} else {
+    # Both test controls are low in functional mode. Left free, the scan enable would have to
+    # reach every top flop and, through the partitions' own budgets, every partition flop within
+    # one period after its 425 ps input delay, which no placement can meet.
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 # PORT ENVIRONMENT

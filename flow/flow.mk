@@ -30,6 +30,11 @@ IMAGE_LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p
 ldpc_engine_MACRO_LEFS := fakeram_256x128.lef fakeregfile_64x64.lef
 ldpc_frontend_MACRO_LEFS := fakeram_256x128.lef
 
+# PLACEMENT REPORTS
+ldpc_engine_PLACE_REPORT := flow/lib/place_report.tcl
+ldpc_frontend_PLACE_REPORT := flow/lib/level_report.tcl
+ldpc_top_PLACE_REPORT := flow/lib/level_report.tcl
+
 ldpc_engine_RTL := $(wildcard rtl/engine/*.v) $(COMMON_RTL)
 ldpc_frontend_RTL := $(wildcard rtl/frontend/*.v) $(COMMON_RTL)
 ldpc_top_RTL := $(wildcard rtl/top/*.v rtl/engine/*.v rtl/frontend/*.v) $(COMMON_RTL)
@@ -68,8 +73,8 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(wildcard flow/
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$(PLACE_LIBRARY) build/$(1)/placement.settings
 	$$(call flow_orfs,$(1)) do-place
 
-build/$(1)/place_report.txt: $$($(1)_RESULTS)/3_place.odb flow/lib/place_report.tcl
-	$$(call flow_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/place_report.tcl \
+build/$(1)/place_report.txt: $$($(1)_RESULTS)/3_place.odb $$($(1)_PLACE_REPORT)
+	$$(call flow_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/$$($(1)_PLACE_REPORT) \
 		REPORT_FILE=$(CURDIR)/build/$(1)/place_report.txt \
 		run
 
@@ -86,3 +91,48 @@ $(1)-place-report: build/$(1)/place_report.txt build/$(1)/placement.png
 endef
 
 $(foreach block,ldpc_engine ldpc_frontend ldpc_top,$(eval $(call flow_block,$(block))))
+
+# PARTITION ABSTRACTS
+# LEF and Liberty of each placed partition, for the top. Each corner's view is written in a
+# session of its own, and the LEF comes with the slow one.
+ABSTRACT_DIR := build/top_pd/abstracts
+ABSTRACT_SCRIPT := flow/lib/abstract.tcl
+ABSTRACT_CORNERS := slow:WC typical:TC fast:BC
+
+define flow_abstract_view
+$(ABSTRACT_DIR)/$(1)_$(2).lib: $$($(1)_RESULTS)/3_place.odb $(ABSTRACT_DIR)/$(1).sdc $(ABSTRACT_SCRIPT)
+	$$(call flow_orfs,$(1)) WORK_HOME=$(CURDIR)/$(ABSTRACT_DIR)/$(1)_$(2) CORNER=$(3) \
+		RUN_SCRIPT=$(CURDIR)/$(ABSTRACT_SCRIPT) ABSTRACT_DESIGN=$(CURDIR)/$$< \
+		ABSTRACT_SDC=$(CURDIR)/$(ABSTRACT_DIR)/$(1).sdc ABSTRACT_NAME=$(1)_$(2) ABSTRACT_LIB=$(CURDIR)/$$@ \
+		$(if $(filter slow,$(2)),ABSTRACT_LEF=$(CURDIR)/$(ABSTRACT_DIR)/$(1).lef) \
+		run > $(ABSTRACT_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(ABSTRACT_DIR)/$(1)_$(2).log; exit 1; }
+endef
+
+define flow_abstract
+$(ABSTRACT_DIR)/$(1).sdc: constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell ' $$< > $$@
+	@test $$$$(diff $$< $$@ | grep -c '^<') -eq 1 || { echo "$$<: expected one set_driving_cell line"; rm -f $$@; exit 1; }
+
+$(foreach view,$(ABSTRACT_CORNERS),$(eval $(call flow_abstract_view,$(1),$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))))
+
+$(ABSTRACT_DIR)/$(1).lef: $(ABSTRACT_DIR)/$(1)_slow.lib
+	@grep -q '^END LIBRARY' $$@
+
+.PHONY: $(1)-abstract
+$(1)-abstract: $(ABSTRACT_DIR)/$(1).lef $(foreach view,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(1)_$(word 1,$(subst :, ,$(view))).lib)
+endef
+
+$(foreach block,ldpc_engine ldpc_frontend,$(eval $(call flow_abstract,$(block))))
+
+.PHONY: abstracts
+abstracts: ldpc_engine-abstract ldpc_frontend-abstract
+
+# TOP WITH PARTITION ABSTRACTS
+# The top reads the partitions' LEF and slow views from synthesis on, so a new partition
+# placement runs the top again.
+TOP_ABSTRACTS := $(foreach block,ldpc_engine ldpc_frontend,$(ABSTRACT_DIR)/$(block).lef $(ABSTRACT_DIR)/$(block)_slow.lib)
+ldpc_top_MACRO_LEFS := $(abspath $(ABSTRACT_DIR)/ldpc_engine.lef $(ABSTRACT_DIR)/ldpc_frontend.lef)
+
+$(ldpc_top_RESULTS)/1_synth.odb: $(TOP_ABSTRACTS)
+$(ldpc_top_RESULTS)/3_place.odb: flow/lib/top_global_place.tcl flow/lib/scan_clock_stitch.tcl flow/lib/top_place_repair.tcl

@@ -48,7 +48,9 @@ export MACRO_ROWS_HALO_Y = 1
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability-driven placement diverged (GPL-0305) once the RTL added its fan-out copies. Without it
+# the placer met 55% and -19 ps (run engine-gpa), and the trial global route still judges routing.
+export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(LIBRARY_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]

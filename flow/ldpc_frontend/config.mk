@@ -28,8 +28,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_MEMORY_MAX_BITS = 9216
 
 # FLOORPLAN
-export DIE_AREA = 0 0 154.008 103.68
-export CORE_AREA = 0 0 154.008 103.68
+# The height is the RAMs' 84 um plus an 18.6 um strip below them, which the west and east pin
+# columns need on M4. The width gives 56% of the rows to the scan netlist's 6,020 um2 of cells.
+export DIE_AREA = 0 0 152.064 102.6
+export CORE_AREA = 0 0 152.064 102.6
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LIBRARY_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
@@ -41,7 +43,9 @@ export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 1 1
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The placer leaves some bins above its target density, so the target sits two points under the
+# specification's local limit of 60%.
+export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1

@@ -25,9 +25,8 @@ place_macro_fixed [lindex $sector 0] [expr {$width - $ram_width}] $ram_y R0
 check_macros
 
 # CODEWORD INPUT
-# The buffers stand flush with the north edge and block M4 there, so side pins go in the band
+# The RAMs stand flush with the north edge and block M4 there, so the side pins go in the strip
 # below them.
-
 set codeword_pins [concat [port_bits cw_in_valid] [port_bits cw_in_ready] [port_bits cw_in_first] \
     [port_bits cw_in_tag] [port_bits cw_in_data]]
 place_edge_pins $codeword_pins west 1.0 [expr {$ram_y - 1.5}] M4
@@ -40,8 +39,10 @@ set output_pins [concat [port_bits sec_out_valid] [port_bits sec_out_ready] [por
 place_edge_pins $output_pins east 1.0 [expr {$ram_y - 1.5}] M4
 
 # LOAD BUS AND DISPATCHER
-# The load bus and the dispatcher's load command go north, the unload bus and its commands
-# south. The top's stations fan both out to the engines above and below the band.
+# The load bus goes north and the unload bus south, each with its commands. Both buses serve all
+# four engines, so neither edge is nearer to them. Split this way, each 128-bit bus has a long
+# edge to itself, the load side stays next to the staging buffers' read pins, and the unload side
+# next to the skid FIFO in the south-east.
 set logic_west [expr {2 * $ram_width + $channel + 3.0}]
 set logic_east [expr {$width - $ram_width - 3.0}]
 set north_pins [concat [port_bits ld_valid] [port_bits ld_slot] [port_bits ld_first] [port_bits ld_syn] \

@@ -1,0 +1,60 @@
+source [file join [file dirname [info script]] .. lib macros.tcl]
+source [file join [file dirname [info script]] .. lib pins.tcl]
+
+# OUTLINE
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+lassign [macro_size ldpc_engine] engine_width engine_height
+lassign [macro_size ldpc_frontend] frontend_width frontend_height
+set band_y [expr {$engine_height + $::env(BAND_CHANNEL)}]
+set band_top [expr {$band_y + $frontend_height}]
+
+# ENGINES
+# One abstract serves all four. The engine is drawn as the upper-left one, with its buses on the
+# south edge and near the centre, so the mirrored copies bring every bus edge to the band.
+set upper_y [expr {$height - $engine_height}]
+set right_x [expr {$width - $engine_width}]
+place_macro -macro_name u_engine0 -location [list 0 $upper_y] -orientation R0
+place_macro -macro_name u_engine1 -location [list $right_x $upper_y] -orientation MY
+place_macro -macro_name u_engine2 -location [list 0 0] -orientation MX
+place_macro -macro_name u_engine3 -location [list $right_x 0] -orientation R180
+
+# FRONT END
+set frontend_x [expr {($width - $frontend_width) / 2}]
+place_macro -macro_name u_frontend -location [list $frontend_x $band_y] -orientation R0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# CODEWORD INPUT
+set codeword_pins [concat [port_bits cw_in_valid] [port_bits cw_in_ready] [port_bits cw_in_first] \
+    [port_bits cw_in_tag] [port_bits cw_in_data]]
+place_edge_pins $codeword_pins west [expr {$band_y + 2.0}] [expr {$band_top - 2.0}] M4
+
+# SECTOR AND STATUS OUTPUTS
+set output_pins [concat [port_bits sec_out_valid] [port_bits sec_out_ready] [port_bits sec_out_first] \
+    [port_bits sec_out_last] [port_bits sec_out_tag] [port_bits sec_out_data] \
+    [port_bits sts_out_valid] [port_bits sts_out_ready] [port_bits sts_out_tag] [port_bits sts_out_pass] \
+    [port_bits sts_out_iters]]
+place_edge_pins $output_pins east [expr {$band_y + 2.0}] [expr {$band_top - 2.0}] M4
+
+# CLOCKS, RESETS, RING AND TEST
+# The lower engines reach down to the south edge, so these pins fill the centre channel, with
+# the core clock in its middle where the clock trunk starts. The channel is too narrow for all of
+# them on one layer, so the ring words go on M7.
+set channel_x [expr {($engine_width + $right_x) / 2}]
+set channel_west [expr {$engine_width + 0.6}]
+set channel_east [expr {$right_x - 0.6}]
+set control_pins [concat [port_bits ring_clk] [port_bits ring_rst_n] [port_bits core_rst_n] \
+    [port_bits scan_en] [port_bits scan_mode] [port_bits scan_in]]
+place_edge_pins $control_pins south $channel_west [expr {$channel_x - 0.5}] M5
+place_edge_pins core_clk south $channel_x $channel_x M5
+place_edge_pins [port_bits scan_out] south [expr {$channel_x + 0.5}] $channel_east M5
+set ring_pins [concat [port_bits ring_in_valid] [port_bits ring_in_data] [port_bits ring_out_valid] \
+    [port_bits ring_out_data]]
+place_edge_pins $ring_pins south $channel_west $channel_east M7
+check_pins_placed

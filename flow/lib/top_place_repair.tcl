@@ -1,0 +1,43 @@
+# SOUTH PORT BUFFERS
+# The lower engines leave only the centre channel to the south pins, and it is too narrow for
+# rows. The port buffers of those pins go to the channel's mouth in the band, so that the rest of
+# each net can take repeaters and only the channel itself is left unbuffered.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set south_edge [[$block getDieArea] yMin]
+set lower_left [$block findInst u_engine2]
+set lower_right [$block findInst u_engine3]
+if {$lower_left eq "NULL" || $lower_right eq "NULL"} {
+    error "top_place_repair: no lower engines"
+}
+set mouth_x [expr {([[$lower_left getBBox] xMax] + [[$lower_right getBBox] xMin]) / 2}]
+set mouth_y [expr {[[$lower_left getBBox] yMax] + round(1.5 * $dbu)}]
+
+set moved 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$port getBPins]] == 0} {
+        continue
+    }
+    if {[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] yMin] != $south_edge} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setLocation $mouth_x $mouth_y
+            incr moved
+        }
+    }
+}
+if {$moved == 0} {
+    error "top_place_repair: no port buffer of a south pin found"
+}
+puts "top_place_repair: $moved south port buffers moved to the centre channel's mouth"
+
+# REPAIR
+# The top is placed without timing-driven mode, so its nets are buffered again from the new
+# buffer positions, and setup is repaired before legalization.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100

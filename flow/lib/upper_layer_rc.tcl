@@ -1,0 +1,5 @@
+# M8 AND M9
+# The platform gives the two top layers no resistance, which stops the supply analysis of the
+# final report (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
