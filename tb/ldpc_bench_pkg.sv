@@ -25,6 +25,7 @@ package ldpc_bench_pkg;
         word_t hd [SECTOR_COLUMNS];
         bit pass;
         int iters;
+        int returns_at_four;      // flips at threshold 4 of a bit with three unsatisfied checks and a mismatch
 
         function bit same_outcome(decode_result other);
             if (pass != other.pass || iters != other.iters)
@@ -121,6 +122,7 @@ package ldpc_bench_pkg;
 
             result = new();
             result.settings = settings;
+            result.returns_at_four = 0;
             limit = limit_of(settings);
             hd = channel;
             syndrome_of(channel, syn);
@@ -160,6 +162,8 @@ package ldpc_bench_pkg;
                         5: flips = count2 & count0;
                         default: flips = count2 & count1;
                     endcase
+                    if (threshold == 4)
+                        result.returns_at_four += $countones(count2 & ~count1 & ~count0 & mismatch);
 
                     hd[c] ^= flips;
                     for (int g = 0; g < GROUPS; g++)
@@ -174,6 +178,97 @@ package ldpc_bench_pkg;
             for (int c = 0; c < SECTOR_COLUMNS; c++)
                 result.hd[c] = hd[c];
             return result;
+        endfunction
+
+        // SYNDROMES IN ONE BLOCK ROW
+        // For each block row, a pattern of parity bits whose syndrome is checks 0 and 1 of that row
+        // alone, found by Gauss-Jordan elimination over the 2,048 parity bits. The checks of every
+        // group add up to the parity of the word, so a syndrome in one row has an even weight.
+        localparam int PARITY_COLUMNS = COLUMNS - SECTOR_COLUMNS;
+        localparam int PARITY_BITS = LANES * PARITY_COLUMNS;
+        localparam int CHECKS = LANES * ROWS;
+        localparam int PARITY_RANK = 2045;
+
+        static word_t row_pattern [ROWS][PARITY_COLUMNS];
+        static bit [PARITY_BITS-1:0] equation [CHECKS];
+        static bit [ROWS-1:0] target [CHECKS];
+        static int pivot_bit [CHECKS];
+
+        static function string solve_row_patterns();
+            int rank;
+            word_t x [COLUMNS];
+            word_t syn [ROWS];
+
+            // one equation per check over the parity bits
+            for (int r = 0; r < ROWS; r++)
+                for (int i = 0; i < LANES; i++) begin
+                    equation[LANES*r + i] = '0;
+                    target[LANES*r + i] = i < 2 ? ROWS'(1) << r : '0;
+                end
+            for (int k = 0; k < PARITY_COLUMNS; k++)
+                for (int g = 0; g < GROUPS; g++)
+                    for (int i = 0; i < LANES; i++)
+                        equation[LANES*block_row[SECTOR_COLUMNS+k][g] + i][LANES*k + (i + shift[SECTOR_COLUMNS+k][g]) % LANES] ^= 1'b1;
+
+            // elimination
+            rank = 0;
+            for (int u = 0; u < PARITY_BITS; u++) begin
+                int found;
+                found = -1;
+                for (int e = rank; e < CHECKS && found < 0; e++)
+                    if (equation[e][u])
+                        found = e;
+                if (found < 0)
+                    continue;
+                if (found != rank) begin
+                    bit [PARITY_BITS-1:0] kept_equation;
+                    bit [ROWS-1:0] kept_target;
+                    kept_equation = equation[found];
+                    kept_target = target[found];
+                    equation[found] = equation[rank];
+                    target[found] = target[rank];
+                    equation[rank] = kept_equation;
+                    target[rank] = kept_target;
+                end
+                for (int e = 0; e < CHECKS; e++)
+                    if (e != rank && equation[e][u]) begin
+                        equation[e] ^= equation[rank];
+                        target[e] ^= target[rank];
+                    end
+                pivot_bit[rank] = u;
+                rank++;
+            end
+            if (rank != PARITY_RANK)
+                return $sformatf("parity part has rank %0d, not %0d", rank, PARITY_RANK);
+            for (int e = rank; e < CHECKS; e++)
+                if (target[e] != '0)
+                    return $sformatf("syndrome of row pattern unreachable (equation %0d)", e);
+
+            // free bits stay zero
+            for (int r = 0; r < ROWS; r++)
+                for (int k = 0; k < PARITY_COLUMNS; k++)
+                    row_pattern[r][k] = '0;
+            for (int e = 0; e < rank; e++)
+                for (int r = 0; r < ROWS; r++)
+                    if (target[e][r])
+                        row_pattern[r][pivot_bit[e] / LANES][pivot_bit[e] % LANES] = 1'b1;
+
+            // each pattern checked on its own
+            for (int r = 0; r < ROWS; r++) begin
+                for (int c = 0; c < COLUMNS; c++)
+                    x[c] = c < SECTOR_COLUMNS ? '0 : row_pattern[r][c - SECTOR_COLUMNS];
+                syndrome_of(x, syn);
+                for (int q = 0; q < ROWS; q++)
+                    if (syn[q] != (q == r ? word_t'(3) : '0))
+                        return $sformatf("pattern of row %0d gives syndrome %032h in row %0d", r, syn[q], q);
+            end
+            return "";
+        endfunction
+
+        // Turning every parity column by the same amount turns the syndrome rows with it.
+        static function void add_row_pattern(inout word_t x [COLUMNS], input int row, input int unsigned turn);
+            for (int k = 0; k < PARITY_COLUMNS; k++)
+                x[SECTOR_COLUMNS + k] ^= rotate_down(row_pattern[row][k], turn);
         endfunction
 
         // CODEWORD GENERATION
@@ -244,7 +339,7 @@ package ldpc_bench_pkg;
 
     // INPUT JOBS
     typedef enum {JOB_CODEWORD, JOB_STRAY, JOB_IDLE} job_kind_t;
-    typedef enum {ERRORS_RATE, ERRORS_COUNTED, ERRORS_FIRST_PASS} error_kind_t;
+    typedef enum {ERRORS_RATE, ERRORS_COUNTED, ERRORS_FIRST_PASS, ERRORS_ONE_ROW} error_kind_t;
 
     // One item of input traffic. A codeword job with fewer than 144 beats is cut short
     // by the first beat of the next job.

@@ -214,6 +214,7 @@ module ldpc_tb;
             ldpc_code::random_codeword(record.channel);
             case (job.errors)
                 ERRORS_RATE: ldpc_code::add_errors_at_rate(record.channel, job.rate);
+                ERRORS_ONE_ROW: ldpc_code::add_row_pattern(record.channel, job.count, ldpc_code::draw_below(LANES));
                 default: ldpc_code::add_errors_counted(record.channel, job.count, job.last_column);
             endcase
             record.alternatives.delete();
@@ -225,6 +226,10 @@ module ldpc_tb;
         end while (job.errors == ERRORS_FIRST_PASS && !clears_in_first_pass(record) && tries < 200);
         if (job.errors == ERRORS_FIRST_PASS && !clears_in_first_pass(record))
             fail($sformatf("no codeword with %0d errors that the reference clears in the first pass", job.count));
+        if (job.errors == ERRORS_ONE_ROW)
+            foreach (record.alternatives[n])
+                if (record.alternatives[n].pass || record.alternatives[n].iters != ldpc_code::limit_of(record.alternatives[n].settings))
+                    fail($sformatf("codeword with a syndrome in row %0d does not run to the limit in the reference", job.count));
 
         if (contrast_on && job.beats == COLUMNS && possible_settings.size() == 1) begin
             decode_result other;
@@ -372,6 +377,14 @@ module ldpc_tb;
         queue_job(job);
     endfunction
 
+    function automatic void queue_one_row(int row, int gap = 0);
+        input_job job;
+        job = new(JOB_CODEWORD, COLUMNS, gap);
+        job.errors = ERRORS_ONE_ROW;
+        job.count = row;
+        queue_job(job);
+    endfunction
+
     function automatic void queue_cut(int beats, int gap = 0);
         input_job job;
         job = new(JOB_CODEWORD, beats, gap);
@@ -422,6 +435,7 @@ module ldpc_tb;
     ready_mode_t sector_ready_mode = READY_ALWAYS;
     int          sector_ready_percent = 100;
     int          status_ready_percent = 100;
+    bit          sector_hold_low = 0;
     bit          status_hold_low = 0;
     int          sector_stall_left = 0;
     int          status_stall_left = 0;
@@ -451,12 +465,15 @@ module ldpc_tb;
                 sec_out_ready <= 1'b1;
                 sts_out_ready <= 1'b1;
             end else begin
-                case (sector_ready_mode)
-                    READY_ALWAYS: sec_out_ready <= 1'b1;
-                    READY_RANDOM: sec_out_ready <= random_ready(sector_ready_percent, sector_stall_left);
-                    READY_ONE_IN_16: sec_out_ready <= (core_cycle + 1) % 16 != 0;
-                    READY_PAUSE_AFTER_LAST: sec_out_ready <= pause_left == 0;
-                endcase
+                if (sector_hold_low)
+                    sec_out_ready <= 1'b0;
+                else
+                    case (sector_ready_mode)
+                        READY_ALWAYS: sec_out_ready <= 1'b1;
+                        READY_RANDOM: sec_out_ready <= random_ready(sector_ready_percent, sector_stall_left);
+                        READY_ONE_IN_16: sec_out_ready <= (core_cycle + 1) % 16 != 0;
+                        READY_PAUSE_AFTER_LAST: sec_out_ready <= pause_left == 0;
+                    endcase
                 if (status_hold_low)
                     sts_out_ready <= 1'b0;
                 else if (status_ready_percent >= 100)
@@ -1283,12 +1300,41 @@ module ldpc_tb;
 
     task automatic test_limit();
         settings_t low_limit;
+        string problem;
+        int first;
         int failing;
         int clean;
-        watchdog_cycles = 120000;
+        watchdog_cycles = 150000;
+
+        // syndromes in one block row
+        problem = ldpc_code::solve_row_patterns();
+        if (problem != "") begin
+            fail({"syndromes in one block row: ", problem});
+            return;
+        end
+
+        // limit 10, two codewords at the limit overtaken by clean ones under a status stall
+        // The engines take turns from engine 0 after the reset and clean codewords finish in load
+        // order, so the two slow ones move every engine to another place in the completion queue.
+        // The status stall holds the grants while the queue wraps, so a backlog stands behind it.
+        low_limit = RESET_SETTINGS;
+        low_limit.limit = 6'd10;
+        write_settings(low_limit, "limit 10");
+        wait_settings_in_core("limit 10");
+        queue_one_row(0);
+        queue_one_row(1);
+        for (int n = 0; n < 22; n++)
+            queue_codeword(0.0);
+        while (status_log.size() < 2)
+            @(posedge core_clk);
+        status_hold_low = 1;
+        wait_driver_idle();
+        repeat (1500)
+            @(posedge core_clk);
+        status_hold_low = 0;
+        drain("limit 10");
 
         // limit 3, heavy, moderate and clean codewords
-        low_limit = RESET_SETTINGS;
         low_limit.limit = 6'd3;
         write_settings(low_limit, "limit 3");
         wait_settings_in_core("limit 3");
@@ -1296,6 +1342,7 @@ module ldpc_tb;
         sector_ready_mode = READY_RANDOM;
         sector_ready_percent = 85;
         status_ready_percent = 85;
+        first = accepted_order.size();
         for (int n = 0; n < 30; n++) begin
             case (n % 5)
                 0, 3: queue_codeword(1.2e-2, 10);
@@ -1307,7 +1354,7 @@ module ldpc_tb;
         drain("limit 3");
         failing = 0;
         clean = 0;
-        foreach (accepted_order[n]) begin
+        for (int n = first; n < accepted_order.size(); n++) begin
             if (!accepted_order[n].alternatives[0].pass && accepted_order[n].alternatives[0].iters == 3)
                 failing++;
             if (accepted_order[n].alternatives[0].iters == 1)
@@ -1323,6 +1370,20 @@ module ldpc_tb;
         for (int n = 0; n < 10; n++)
             queue_codeword(n % 2 == 1 ? 1.2e-2 : 5.0e-4, 10);
         drain("limit 1");
+
+        // limit 4, every block row alone unsatisfied in every slot
+        // These codewords flip no bit, so only a stop check that misses a row lets one pass. At
+        // limit 4 a slot is busy for longer than its engine takes to be given four loads, so every
+        // slot is used, in a fixed order, and the row moves on by one each round of 16.
+        low_limit.limit = 6'd4;
+        write_settings(low_limit, "limit 4");
+        wait_settings_in_core("limit 4");
+        sector_ready_mode = READY_ALWAYS;
+        status_ready_percent = 100;
+        for (int round = 0; round < ROWS; round++)
+            for (int n = 0; n < ROWS; n++)
+                queue_one_row((n + round) % ROWS);
+        drain("limit 4");
         check_counters_quiet("limit");
     endtask
 
@@ -1393,6 +1454,23 @@ module ldpc_tb;
             @(posedge core_clk);
         status_hold_low = 0;
         drain("stall");
+
+        // sector output stalled in mid-sector
+        // The sector buffer takes two whole sectors behind the stalled one, and each of those unloads
+        // is granted with its status word, so at least two status words leave ahead of their sectors.
+        sector_ready_mode = READY_ALWAYS;
+        for (int n = 0; n < 24; n++)
+            queue_codeword(0.0);
+        while (output_beats() < 40)
+            @(posedge core_clk);
+        sector_hold_low = 1;
+        repeat (1500)
+            @(posedge core_clk);
+        if (status_order.size() < 2)
+            fail($sformatf("%0d status words ahead of their sectors after a long sector stall, at least 2 expected",
+                           status_order.size()));
+        sector_hold_low = 0;
+        drain("stall, sector output held");
         check_counters_quiet("stall");
     endtask
 
@@ -1581,6 +1659,8 @@ module ldpc_tb;
 
     task automatic test_threshold();
         settings_t low;
+        int first;
+        int returns;
         watchdog_cycles = 80000;
         // thresholds 0 and 1, limit 0
         low = make_settings(0, 1, 0, 1, 1, 0, 1, 0, 0);
@@ -1604,6 +1684,24 @@ module ldpc_tb;
             queue_codeword(n % 2 == 0 ? 1.0e-3 : 3.0e-3, 5);
         drain("threshold, limit 4");
         check_registers(low, "threshold end");
+
+        // thresholds 0 and 1 between fours, limit 8
+        // Bits flipped at the low thresholds often have three unsatisfied checks in the next
+        // iteration, where threshold 4 must count the mismatch to flip them back.
+        first = accepted_order.size();
+        low = make_settings(1, 4, 0, 4, 1, 4, 0, 4, 8);
+        write_settings(low, "threshold, fours");
+        check_registers(low, "threshold, fours");
+        wait_settings_in_core("threshold, fours");
+        for (int n = 0; n < 16; n++)
+            queue_codeword(6.0e-3, 5);
+        drain("threshold, fours");
+        returns = 0;
+        for (int n = first; n < accepted_order.size(); n++)
+            returns += accepted_order[n].alternatives[0].returns_at_four;
+        $display("ldpc_tb: %0d flips back at threshold 4 in the reference", returns);
+        if (returns < 1000)
+            fail($sformatf("only %0d flips back at threshold 4 in the reference, 1000 wanted", returns));
         check_counters_quiet("threshold");
     endtask
 
