@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 LEVELS := ldpc_engine ldpc_frontend ldpc_top
 
-.PHONY: all model-test vectors function mutants early floorplan-check ci help
+.PHONY: all model-test vectors function mutants early floorplan-check ci ci-function ci-layout
 
 all: ldpc_engine-place-report ldpc_frontend-place-report ldpc_top-place-report
 
@@ -46,4 +46,13 @@ floorplan-check: ldpc_engine-place ldpc_frontend-place ldpc_top-place
 	$(PYTHON) scripts/check_floorplan.py
 
 # CI
-ci: model-test mutants early floorplan-check
+# The flow and the function checks run side by side, each on its own share of the cores.
+ci: model-test
+	$(MAKE) -j 3 ci-function ci-layout
+
+ci-function:
+	$(MAKE) mutants-ldpc_engine mutants-ldpc_frontend mutants-ldpc_top
+
+ci-layout:
+	$(MAKE) -j 2 FLOW_CORES=4 early
+	$(MAKE) floorplan-check

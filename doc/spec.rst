@@ -622,6 +622,23 @@ The model has its own tests:
 - the slot-pool simulation of section "Throughput"
 
 Mutants are run from the first landing at which the testbench passes, and
-coverage from RTL freeze. The project's own scripts add a scan shift simulation
+coverage from RTL freeze. The first mutant runs left survivors, and each got a
+directed phase in an existing run:
+
+- ``test=limit`` sends codewords whose syndrome sits in one block row, which
+  never flip a bit and must fail at the limit, with the row moving through all
+  16 in every slot. It also lets clean codewords overtake two that run to the
+  limit while the status output is held, so the completion queue wraps.
+- ``test=threshold`` uses a table with 4 in later iterations, so that bits
+  with three unsatisfied checks and a channel mismatch flip back.
+- ``test=stall`` holds ``sec_out_ready`` low for 1,500 cycles in mid-sector,
+  which fills the sector buffer, and then checks that everything drains.
+
+Three mutants of the top survive and change nothing at the ports. A flag
+written during a load is rewritten by iteration 0 before the stop check can
+read it, because every block row holds 36 circulants. The ``decoding`` flop of
+slot 1 is read only in its own turn cycles, in which an inverted value that
+toggles every cycle reads true. The settings registers loaded during a core
+reset are overwritten by the settings sent after it before any load starts. The project's own scripts add a scan shift simulation
 through every chain, a four-state simulation in which no control output is
 unknown after reset, and flat timing across both levels (planned).

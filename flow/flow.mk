@@ -16,7 +16,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
 
 FLOORPLAN_LIBRARY := flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/scan_swap.tcl flow/lib/tapcell.tcl
-PLACE_LIBRARY := flow/lib/scan.tcl flow/lib/scan_stitch.tcl
+PLACE_LIBRARY := flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_checks.tcl
 COMMON_RTL := $(wildcard rtl/common/*.v)
 
 # UNIT CELL COUNTS
@@ -29,11 +29,6 @@ ldpc_top_UNIT_DEPTH := 1
 IMAGE_LEFS := asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
 ldpc_engine_MACRO_LEFS := fakeram_256x128.lef fakeregfile_64x64.lef
 ldpc_frontend_MACRO_LEFS := fakeram_256x128.lef
-
-# PLACEMENT REPORTS
-ldpc_engine_PLACE_REPORT := flow/lib/place_report.tcl
-ldpc_frontend_PLACE_REPORT := flow/lib/level_report.tcl
-ldpc_top_PLACE_REPORT := flow/lib/level_report.tcl
 
 ldpc_engine_RTL := $(wildcard rtl/engine/*.v) $(COMMON_RTL)
 ldpc_frontend_RTL := $(wildcard rtl/frontend/*.v) $(COMMON_RTL)
@@ -73,8 +68,8 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(wildcard flow/
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$(PLACE_LIBRARY) build/$(1)/placement.settings
 	$$(call flow_orfs,$(1)) do-place
 
-build/$(1)/place_report.txt: $$($(1)_RESULTS)/3_place.odb $$($(1)_PLACE_REPORT)
-	$$(call flow_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/$$($(1)_PLACE_REPORT) \
+build/$(1)/place_report.txt: $$($(1)_RESULTS)/3_place.odb flow/lib/place_report.tcl
+	$$(call flow_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/place_report.tcl \
 		REPORT_FILE=$(CURDIR)/build/$(1)/place_report.txt \
 		run
 

@@ -35,5 +35,23 @@ ldpc_top (before fix)  140 s         not run         --
 ldpc_top (after fix)   718 s         passed          6
 ====================== ============= =============== ======================
 
-Every survivor gets a better test in the bench. They are listed with their
-outcome in the verification section of the specification.
+Better tests
+------------
+
+Each survivor got a directed phase in an existing run (commit "Bench: directed
+phases for the surviving mutants"), and the three levels were run again
+(``--only bench,mutants``). The 11 runs take 18.4 s together.
+
+============= ============= ============ ===========
+level         all mutants   control      survivors
+============= ============= ============ ===========
+ldpc_engine   29 of 30      20 of 20     0
+ldpc_frontend 30 of 30      20 of 20     0
+ldpc_top      27 of 30      20 of 20     3
+============= ============= ============ ===========
+
+The three survivors at the top change nothing at the ports, for the reasons
+given in the specification, section "Verification". The high half of the
+``ITERS`` counter is reached only after 65,536 iterations (about 140 s of
+simulation), so no run within the 40 s allowed can see a fault in its reset.
+It did not appear in the second draw.

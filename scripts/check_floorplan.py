@@ -87,21 +87,59 @@ ORIENTATIONS = {
     ],
 }
 
+# Group 3's two register files stand at the west and east ends of the engine's datapath strip,
+# so that its rotator slot opens to the strip; groups 0 to 2 form facing pairs.
+REGISTER_FILE_ENDS = r"syndrome_macro\\?\[[67]\\?\]"
+
 # Chains through the top: scan_in[k] and scan_out[k] reach this partition pin.
 TOP_CHAINS = {2 * e + i: (f"u_engine{e}", i) for e in range(4) for i in range(2)}
 TOP_CHAINS.update({8: ("u_frontend", 0), 9: ("u_frontend", 1)})
 
 
+# OPEN ITEMS
+# A miss that is written down in signoff/pending under its key (floorplan/ and the item's name with
+# underscores) prints as OPEN and does not fail the run. A listed item that passes, or a listed key
+# that names no item, fails, so the list cannot go stale.
+PENDING = os.path.join(PROJECT, "signoff", "pending")
+
+
+def read_pending(path):
+    rows = {}
+    if not os.path.exists(path):
+        return rows
+    with open(path) as listing:
+        for line in listing:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            if key.startswith("floorplan/"):
+                rows[key] = reason.strip()
+    return rows
+
+
 class Checker:
-    def __init__(self):
+    def __init__(self, pending):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = pending
+        self.seen = set()
 
     def item(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        if ok:
+        key = "floorplan/" + name.replace(" ", "_")
+        self.seen.add(key)
+        if key in self.pending and ok:
+            print(f"FAIL {name}: {detail}, but {key} is still listed in signoff/pending")
+            self.failed += 1
+        elif key in self.pending:
+            print(f"OPEN {name}: {detail} (listed as {key})")
+            self.open += 1
+        elif ok:
+            print(f"PASS {name}: {detail}")
             self.passed += 1
         else:
+            print(f"FAIL {name}: {detail}")
             self.failed += 1
 
     def run(self, name, function, *arguments):
@@ -110,6 +148,11 @@ class Checker:
         except Exception as error:  # an item that can't be evaluated fails
             ok, detail = False, f"cannot evaluate ({type(error).__name__}: {error})"
         self.item(name, ok, detail)
+
+    def finish(self):
+        for key in sorted(set(self.pending) - self.seen):
+            print(f"FAIL {key}: listed in signoff/pending but names no item")
+            self.failed += 1
 
 
 # DATABASE HELPERS
@@ -309,13 +352,23 @@ def check_orientation(block, pattern, orient):
     return not wrong, (f"{len(found)} in {orient}" if not wrong else f"not {orient}: {', '.join(wrong[:4])}")
 
 
-def check_facing(block, master):
+def check_facing(block, master, ends=None):
     # Pins are on the west edge in R0, so in a facing pair the MY macro has an R0 one as its
     # nearest eastern neighbour in the same row, and the R0 one has the MY one to its west.
     found = [(m, box_um(block, m.getBBox())) for m in macros(block) if m.getMaster().getName() == master]
     if not found:
         raise ValueError(f"no {master}")
     lonely = []
+    if ends:
+        # Macros named in ends stand at the two ends of the strip, facing inwards, one MY at the
+        # west edge and one R0 at the east edge.
+        width = um(block, block.getDieArea().xMax())
+        at_ends = [(inst, box) for inst, box in found if re.search(ends, inst.getName())]
+        west = [inst for inst, box in at_ends if inst.getOrient() == "MY" and box[0] <= 1e-6]
+        east = [inst for inst, box in at_ends if inst.getOrient() == "R0" and box[2] >= width - 1e-6]
+        if len(at_ends) != 2 or len(west) != 1 or len(east) != 1:
+            lonely += [inst.getName() for inst, box in at_ends] or [ends]
+        found = [(inst, box) for inst, box in found if not re.search(ends, inst.getName())]
     for inst, box in found:
         facing_east = inst.getOrient() == "MY"
         row = [(other, other_box) for other, other_box in found
@@ -578,8 +631,9 @@ def check_level(checker, level, path, flow):
     for title, pattern, orient in ORIENTATIONS[level]:
         checker.run(f"{level} orientation {title}", check_orientation, block, pattern, orient)
     if level == "ldpc_engine":
-        for master in ("fakeram_256x128", "fakeregfile_64x64"):
-            checker.run(f"{level} facing {master}", check_facing, block, master)
+        checker.run(f"{level} facing fakeram_256x128", check_facing, block, "fakeram_256x128")
+        checker.run(f"{level} facing fakeregfile_64x64", check_facing, block, "fakeregfile_64x64",
+                    REGISTER_FILE_ENDS)
         checker.run(f"{level} aspect", check_aspect, block, ENGINE_ASPECT)
     if level == "ldpc_top":
         checker.run(f"{level} channels", check_channels, block)
@@ -603,11 +657,14 @@ def main():
     for level in ("engine", "frontend", "top"):
         parser.add_argument(f"--{level}", default=os.path.join(PROJECT, results.format(f"ldpc_{level}")))
     parser.add_argument("--flow", default=os.path.join(PROJECT, "flow"))
+    parser.add_argument("--pending", default=PENDING)
     arguments = parser.parse_args()
 
-    checker = Checker()
+    checker = Checker(read_pending(arguments.pending))
     for level in ("engine", "frontend", "top"):
         check_level(checker, f"ldpc_{level}", os.path.abspath(getattr(arguments, level)), arguments.flow)
+    checker.finish()
+    print(f"{checker.open} open, listed in signoff/pending")
     print(f"{checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
 

@@ -2,7 +2,7 @@ include = "signoff/ldpc_engine.limits.toml"
 design = "designs/ldpc_engine.json"
 
 [files]
-synth = "build/ldpc_engine/results/asap7/ldpc_engine/base/1_synth.v"
+synth = "build/ldpc_engine/results/asap7/ldpc_engine/base/1_2_yosys.v"
 odb = "build/ldpc_engine/results/asap7/ldpc_engine/base/6_final.odb"
 gds = "build/ldpc_engine/results/asap7/ldpc_engine/base/6_final.gds"
 

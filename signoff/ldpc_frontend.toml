@@ -2,7 +2,7 @@ include = "signoff/ldpc_frontend.limits.toml"
 design = "designs/ldpc_frontend.json"
 
 [files]
-synth = "build/ldpc_frontend/results/asap7/ldpc_frontend/base/1_synth.v"
+synth = "build/ldpc_frontend/results/asap7/ldpc_frontend/base/1_2_yosys.v"
 odb = "build/ldpc_frontend/results/asap7/ldpc_frontend/base/6_final.odb"
 gds = "build/ldpc_frontend/results/asap7/ldpc_frontend/base/6_final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/ldpc_top.limits.toml"
 design = "designs/ldpc_top.json"
 
 [files]
-synth = "build/ldpc_top/results/asap7/ldpc_top/base/1_synth.v"
+synth = "build/ldpc_top/results/asap7/ldpc_top/base/1_2_yosys.v"
 odb = "build/ldpc_top/results/asap7/ldpc_top/base/6_final.odb"
 gds = "build/ldpc_top/results/asap7/ldpc_top/base/6_final.gds"
 
@@ -24,15 +24,15 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "ldpc_engine"
-lef = "build/abstracts/ldpc_engine.lef"
+lef = "build/top_pd/abstracts/ldpc_engine.lef"
 gds = "build/ldpc_engine/results/asap7/ldpc_engine/base/6_final.gds"
-lib = { slow = "build/abstracts/ldpc_engine_slow.lib", fast = "build/abstracts/ldpc_engine_fast.lib" }
+lib = { slow = "build/top_pd/abstracts/ldpc_engine_slow.lib", typical = "build/top_pd/abstracts/ldpc_engine_typical.lib", fast = "build/top_pd/abstracts/ldpc_engine_fast.lib" }
 
 [[macro]]
 name = "ldpc_frontend"
-lef = "build/abstracts/ldpc_frontend.lef"
+lef = "build/top_pd/abstracts/ldpc_frontend.lef"
 gds = "build/ldpc_frontend/results/asap7/ldpc_frontend/base/6_final.gds"
-lib = { slow = "build/abstracts/ldpc_frontend_slow.lib", fast = "build/abstracts/ldpc_frontend_fast.lib" }
+lib = { slow = "build/top_pd/abstracts/ldpc_frontend_slow.lib", typical = "build/top_pd/abstracts/ldpc_frontend_typical.lib", fast = "build/top_pd/abstracts/ldpc_frontend_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,5 +1,3 @@
-# Placed timing at SS with the project's own constraints, utilization by the specification's
-# definition, turn-loop stages, and congestion from a trial global route.
 set design_file $::env(RESULTS_DIR)/3_place.odb
 set report_file $::env(REPORT_FILE)
 
@@ -89,19 +87,17 @@ proc stage_paths {title args} {
         -digits 1 {*}$args >> $report_file
 }
 
-set files [get_cells -hierarchical * -filter "ref_name == fakeregfile_64x64"]
-set rams [get_cells -hierarchical * -filter "ref_name == fakeram_256x128"]
 stage_paths "WORST PATHS" -group_path_count 5 -endpoint_path_count 1
-stage_paths "P1 REGISTER FILE READ AND ROTATION" -from [get_pins -of_objects $files -filter "name == rclk"]
-stage_paths "P1 SLOT RAM READ" -from [get_pins -of_objects $rams -filter "name == clk"]
-stage_paths "P3 ROTATION INTO THE REGISTER FILES" -to [get_pins -of_objects $files -filter "direction == input"]
-stage_paths "P3 SLOT RAM WRITE" -to [get_pins -of_objects $rams -filter "direction == input"]
+report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+    -group_path_count 3 -endpoint_path_count 1 >> $report_file
 
-# LAYOUT FOR THE PICTURE
-write_def [file rootname $report_file].def
-
-# CONGESTION
-# A trial global route on the placed design, not saved.
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_iterations 3 \
-    -congestion_report_file [file rootname $report_file]_congestion.rpt -verbose
+# TURN-LOOP STAGES
+# Only the engine has the register files and slot RAMs that the stages start or end at.
+set files [get_cells -quiet -hierarchical * -filter "ref_name == fakeregfile_64x64"]
+set rams [get_cells -quiet -hierarchical * -filter "ref_name == fakeram_256x128"]
+if {[llength $files] > 0} {
+    stage_paths "P1 REGISTER FILE READ AND ROTATION" -from [get_pins -of_objects $files -filter "name == rclk"]
+    stage_paths "P1 SLOT RAM READ" -from [get_pins -of_objects $rams -filter "name == clk"]
+    stage_paths "P3 ROTATION INTO THE REGISTER FILES" -to [get_pins -of_objects $files -filter "direction == input"]
+    stage_paths "P3 SLOT RAM WRITE" -to [get_pins -of_objects $rams -filter "direction == input"]
+}
