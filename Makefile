@@ -54,5 +54,5 @@ ci-function:
 	$(MAKE) mutants-ldpc_engine mutants-ldpc_frontend mutants-ldpc_top
 
 ci-layout:
-	$(MAKE) -j 2 FLOW_CORES=4 early
+	$(MAKE) -j 2 early
 	$(MAKE) floorplan-check

@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 6
+FLOW_CORES ?= 4
 
 # The platform's own list is overwritten here, so it is repeated. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
