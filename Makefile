@@ -36,7 +36,7 @@ early-ldpc_engine: ldpc_engine-place
 early-ldpc_frontend: ldpc_frontend-place
 	$(SIGNOFF) run signoff/ldpc_frontend.toml -j $(SIGNOFF_CORES) --early $(ldpc_frontend_RESULTS)/3_place.odb --out build/signoff/early_ldpc_frontend
 
-early-ldpc_top: ldpc_top-place
+early-ldpc_top: ldpc_top-place abstracts
 	$(SIGNOFF) run signoff/ldpc_top.toml -j $(SIGNOFF_CORES) --early $(ldpc_top_RESULTS)/3_place.odb --out build/signoff/early_ldpc_top
 
 early: $(addprefix early-,$(LEVELS))
