@@ -101,3 +101,12 @@ if {[llength $files] > 0} {
     stage_paths "P3 ROTATION INTO THE REGISTER FILES" -to [get_pins -of_objects $files -filter "direction == input"]
     stage_paths "P3 SLOT RAM WRITE" -to [get_pins -of_objects $rams -filter "direction == input"]
 }
+
+# LAYOUT FOR THE PICTURE
+write_def [file rootname $report_file].def
+
+# CONGESTION
+# A trial global route on the placed design, not saved.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_iterations 3 \
+    -congestion_report_file [file rootname $report_file]_congestion.rpt -verbose
