@@ -23,7 +23,7 @@ function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/function_$*
 
 mutants-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mutants_$*
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/mutants_$*
 
 function: $(addprefix function-,$(LEVELS))
 

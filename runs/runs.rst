@@ -99,6 +99,62 @@ routing yet, so no DRC count exists.
      - --
      - --
      - `First mutant runs`_
+   * - engine-gpa
+     - ldpc_engine
+     - placement
+     - -19.2
+     - -101.2
+     - -0.3
+     - --
+     - --
+     - 190.1 x 116.6
+     - 55.1
+     - `First placement of every level`_
+   * - engine-gpb
+     - ldpc_engine
+     - placement
+     - -90.1
+     - -169.7
+     - -0.3
+     - --
+     - --
+     - 190.1 x 116.6
+     - 51.8
+     - `First placement of every level`_
+   * - engine-ci
+     - ldpc_engine
+     - placement
+     - -42.2
+     - -94.5
+     - -1.5
+     - 58,233
+     - --
+     - 190.1 x 116.6
+     - 53.1
+     - `First placement of every level`_
+   * - frontend-ci
+     - ldpc_frontend
+     - placement
+     - +41.8
+     - 0
+     - -3.6
+     - 0
+     - --
+     - 152.1 x 102.6
+     - 56.1
+     - `First placement of every level`_
+   * - top-ci
+     - ldpc_top
+     - placement
+     - +52.3
+     - 0
+     - +41.1
+     - 51,204
+     - --
+     - 389.9 x 355.3
+     - 4.1
+     - `First placement of every level`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
+.. _First placement of every level: first_placement.rst
