@@ -320,6 +320,11 @@ grants only while it holds it. The front end returns the credit when it has
 received all 128 words of the previous unload and a status entry is free for
 the next.
 
+In the engine, a credit sampled at edge ``k`` gives a word on ``ul_data`` after
+edge ``k + 2``, and a grant sampled at edge ``k`` gives its first read at edge
+``k + 2`` at the earliest. With the two stations this makes a credit round trip
+of 9 cycles from the front end's credit flop to its FIFO count.
+
 The front end sends exactly 128 pulses on ``ul_credit`` to the granted engine,
 and at most one outstanding pulse per free word of its skid FIFO. The engine
 sends one word per credit, column 0 first, in credit order. It counts credits

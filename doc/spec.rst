@@ -68,7 +68,9 @@ The reset values of the thresholds are 4, 3, 3, 3, 2, 3, 3, 3 and of the limit
 20. At 64 lanes each column is visited as two halves, lanes 0 to 63 first, with
 the stop check before each half and the syndrome updated after each half. The
 second half therefore sees the flips of the first, and the model decodes with
-either setting of ``LANES``.
+either setting of ``LANES``. A stop before the second half of a column counts
+that column's iteration as begun, so iters is ``it`` only for a stop before the
+first half of column 0.
 
 Codewords for test are made by the model's systematic encoder. Of the 2,048
 checks it drops check 0 of block rows 4, 8 and 12 (one dependent row per group
