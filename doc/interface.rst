@@ -320,11 +320,6 @@ grants only while it holds it. The front end returns the credit when it has
 received all 128 words of the previous unload and a status entry is free for
 the next.
 
-In the engine, a credit sampled at edge ``k`` gives a word on ``ul_data`` after
-edge ``k + 2``, and a grant sampled at edge ``k`` gives its first read at edge
-``k + 2`` at the earliest. With the two stations this makes a credit round trip
-of 9 cycles from the front end's credit flop to its FIFO count.
-
 The front end sends exactly 128 pulses on ``ul_credit`` to the granted engine,
 and at most one outstanding pulse per free word of its skid FIFO. The engine
 sends one word per credit, column 0 first, in credit order. It counts credits
@@ -333,6 +328,11 @@ that arrive before the grant has reached it. The front end sends the words on to
 sector buffer. While the sector buffer holds words, the output reads it first
 and incoming words are written behind them. The sector buffer has one port, so
 the front end withholds credits in cycles in which it reads the buffer.
+
+In the engine, a credit sampled at edge ``k`` gives a word on ``ul_data`` after
+edge ``k + 2``, and a grant sampled at edge ``k`` gives its first read at edge
+``k + 2`` at the earliest. With the two stations this makes a credit round trip
+of 9 cycles from the front end's credit flop to its FIFO count.
 
 Meeting points
 ~~~~~~~~~~~~~~
