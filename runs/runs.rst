@@ -154,7 +154,19 @@ routing yet, so no DRC count exists.
      - 389.9 x 355.3
      - 4.1
      - `First placement of every level`_
+   * - engine-cts-trial
+     - ldpc_engine
+     - clock tree
+     - -104.9
+     - --
+     - 0.0
+     - --
+     - --
+     - 190.1 x 116.6
+     - --
+     - `Engine clock tree trial`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
 .. _First placement of every level: first_placement.rst
+.. _Engine clock tree trial: engine_cts_trial.rst
