@@ -48,9 +48,11 @@ module ldpc_io_station #(
     end
 
     // ENTRIES
+    // The skid entry holds no reset value, so the head takes the input side while the logic is in
+    // reset. Otherwise the first word after reset would carry the unwritten entry to the pins.
     always @(posedge clk) begin
         if (head_free)
-            out_data <= skid_full ? skid_data : in_data;
+            out_data <= (skid_full & rst_n) ? skid_data : in_data;
     end
 
     always @(posedge clk) begin
