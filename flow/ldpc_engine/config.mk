@@ -32,13 +32,13 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_MEMORY_MAX_BITS = 9216
 
 # FLOORPLAN
-# The outline gives the cells 53% of the rows, below the specification's 56%. With three
-# register file groups in the inner column and the slot between them open to the strip, global
-# route after placement still overflowed 24,000 to 76,000 times at 190.08 x 116.64 um and about
-# 70,000 times at 187.92 x 116.64 um (57%), mostly M4 and M2 over the inner RAM pair and the
-# register file column, and M5 where the RAM buses drop into the strip.
-export DIE_AREA = 0 0 190.08 116.64
-export CORE_AREA = 0 0 190.08 116.64
+# The width is set by the macros: two RAM halves of two facing pairs each (4 x 16.72 + 2 x 5 um),
+# the register file columns (8.36 um) beside them with 1 um gaps, and a 17.6 um rotator slot
+# between the columns, 190.08 um in all. The height is the 84 um RAMs and a 31.83 um strip,
+# 115.83 um at 1.64:1, which gives the cells 54% of the rows. At 116.64 um they had 52.8%, under
+# the 53% that the floorplan check accepts.
+export DIE_AREA = 0 0 190.08 115.83
+export CORE_AREA = 0 0 190.08 115.83
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LIBRARY_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
@@ -48,8 +48,8 @@ export MACRO_ROWS_HALO_Y = 1
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-# Routability-driven placement diverged (GPL-0305) once the RTL added its fan-out copies. Without it
-# the placer met 55% and -19 ps (run engine-gpa), and the trial global route still judges routing.
+# Routability-driven placement diverged (GPL-0305) once the RTL added its fan-out copies. On the
+# split RAM row it ran, but the trial global route overflowed 44,957 times against 13,506 without it.
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(LIBRARY_DIR)/scan_stitch.tcl
@@ -59,3 +59,7 @@ export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# The floorplan step and the placement report's trial route read FASTROUTE_TCL, and the route step
+# reads the same file again just before it routes.
+export FASTROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl

@@ -12,13 +12,25 @@ lassign [macro_size fakeregfile_64x64] file_width file_height
 set channel 5.0
 
 # SLOT RAMS
-# Pairs face each other across one pin channel, RAM row flush with the north edge. The buses
-# leave the channel on M6 and drop to the datapath over the RAMs on M5.
+# The RAM row is split, slots 0 and 1 at the west end and slots 2 and 3 at the east end, so that
+# the register files and rotators sit in the middle of the strip and each half of the RAM traffic
+# reaches them from its own side. With the whole row to the west, about 2,700 nets crossed from
+# the RAM row to the register file column, over the column on M6 or through the strip, against
+# about 2,300 tracks.
+# Each pair faces its own pin channel, flush with the north edge, and the buses drop to the strip
+# over the RAMs on M5.
 set rams [macros_of fakeram_256x128]
 set ram_y [expr {$height - $ram_height}]
 set pair_width [expr {2 * $ram_width + $channel}]
+set west_end [expr {2 * $pair_width}]
+set east_start [expr {$width - 2 * $pair_width}]
 for {set i 0} {$i < [llength $rams]} {incr i} {
-    set pair_x [expr {($i / 2) * $pair_width}]
+    set pair [expr {$i / 2}]
+    if {$pair < 2} {
+        set pair_x [expr {$pair * $pair_width}]
+    } else {
+        set pair_x [expr {$east_start + ($pair - 2) * $pair_width}]
+    }
     if {$i % 2 == 0} {
         place_macro_fixed [lindex $rams $i] $pair_x $ram_y MY
     } else {
@@ -26,26 +38,25 @@ for {set i 0} {$i < [llength $rams]} {incr i} {
         block_placement [expr {$pair_x + $ram_width}] $ram_y [expr {$pair_x + $ram_width + $channel}] $height
     }
 }
-set ram_row_end [expr {([llength $rams] / 2) * $pair_width}]
 
 # SYNDROME REGISTER FILES
-# Groups 0 to 2 face each other across the rotator slot at the inner end, three high beside the
-# RAM row, so that the slot opens downward into the datapath strip over its full width. A fourth
-# register file in the inner column would close the slot off from the strip (M1 to M4 blocked
-# over a 112 um wall), so group 3 takes the east edge of the strip for its high half and the
-# west end of the strip for its low half.
+# Groups 0 to 2 face each other across the rotator slot between the two RAM halves, three high,
+# so that the slot opens downward into the strip over its full width. Group 3 would close the
+# slot off if it stood below them, so its low half takes the west end of the strip and its high
+# half the east end.
 set files [macros_of fakeregfile_64x64]
 set file_pitch [expr {ceil($file_height / 0.048) * 0.048}]
-set low_x [expr {$ram_row_end + 1.0}]
-set high_x [expr {$width - $file_width}]
+set low_x [expr {$west_end + 1.0}]
+set high_x [expr {$east_start - 1.0 - $file_width}]
 for {set group 0} {$group < 3} {incr group} {
     set file_y [expr {$height - ($group + 1) * $file_pitch}]
     place_macro_fixed [lindex $files [expr {2 * $group}]] $low_x $file_y MY
     place_macro_fixed [lindex $files [expr {2 * $group + 1}]] $high_x $file_y R0
 }
-place_macro_fixed [lindex $files 7] $high_x [expr {$height - 4 * $file_pitch}] R0
 place_macro_fixed [lindex $files 6] 0.0 0.0 MY
-block_placement $ram_row_end $ram_y $low_x $height
+place_macro_fixed [lindex $files 7] [expr {$width - $file_width}] [expr {$height - 4 * $file_pitch}] R0
+block_placement $west_end $ram_y $low_x $height
+block_placement [expr {$high_x + $file_width}] $ram_y $east_start $height
 check_macros
 
 # BUS PINS

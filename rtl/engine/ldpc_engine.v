@@ -43,6 +43,7 @@ module ldpc_engine #(
     reg         grant_valid;
     reg   [1:0] grant_slot;
     reg         credit;
+    reg   [3:0] load_write;                      // one-hot, slot whose channel RAM takes the beat
 
     always @(posedge core_clk) begin
         reset_n <= core_rst_n;
@@ -68,6 +69,15 @@ module ldpc_engine #(
         setting_thresholds <= cmd_thresh;
         setting_limit <= cmd_limit;
         grant_slot <= cmd_ul_slot;
+    end
+
+    // The channel RAM writes are decoded ahead of their capture flops, so each RAM's enable and address
+    // select start at a flop of their own that can stand below that RAM, and not at the slot compare.
+    always @(posedge core_clk) begin
+        if (!reset_n)
+            load_write <= 4'd0;
+        else
+            load_write <= {4{ld_valid}} & (4'b0001 << ld_slot);
     end
 
     // TURN ORDER
@@ -148,21 +158,25 @@ module ldpc_engine #(
     wire [3:0]   unload_owner;
     wire [7:0]   unload_column;
     wire [3:0]   unload_end;
-    wire [511:0] hd_words;
+    wire [3:0]   unload_select_low;             // one-hot, slot read last cycle
+    wire [3:0]   unload_select_high;
+    wire [127:0] unload_word;
 
     ldpc_engine_unload u_unload (
-        .clk         (core_clk),
-        .reset_n     (reset_n),
-        .grant       (grant_valid),
-        .grant_slot  (grant_slot),
-        .credit      (credit),
-        .hd_words    (hd_words),
-        .read        (unload_read),
-        .owner       (unload_owner),
-        .read_column (unload_column),
-        .read_end    (unload_end),
-        .ul_valid    (ul_valid),
-        .ul_data     (ul_data)
+        .clk          (core_clk),
+        .reset_n      (reset_n),
+        .grant        (grant_valid),
+        .grant_slot   (grant_slot),
+        .credit       (credit),
+        .hd_word      (unload_word),
+        .read         (unload_read),
+        .owner        (unload_owner),
+        .read_column  (unload_column),
+        .read_end     (unload_end),
+        .fetched_low  (unload_select_low),
+        .fetched_high (unload_select_high),
+        .ul_valid     (ul_valid),
+        .ul_data      (ul_data)
     );
 
     // SLOTS
@@ -174,7 +188,13 @@ module ldpc_engine #(
     wire [11:0]  slot_threshold;
     wire [3:0]   slot_zero;
     wire [23:0]  slot_iterations;
-    wire [511:0] channel_words;
+
+    // The words read for P1 and for the unload are ORed slot by slot, from the outer slot of each RAM
+    // half towards the middle. Only one word of each kind then leaves a RAM half, and no raw RAM word
+    // crosses the register file columns.
+    wire [511:0] channel_chain;
+    wire [511:0] hd_chain;
+    wire [511:0] unload_chain;
 
     reg  [3:0]   p3_write;                       // one-hot, slot in P3 with a turn
     reg  [7:0]   p3_column;
@@ -186,12 +206,26 @@ module ldpc_engine #(
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : slot
-            wire load_here;
+            wire         load_here;
+            wire [127:0] channel_in;
+            wire [127:0] hd_in;
+            wire [127:0] unload_in;
 
             assign load_here = load_valid & (load_slot == s);
 
+            if (s == 1 || s == 2) begin : inner
+                assign channel_in = channel_chain[128 * (3 * s - 3) +: 128];
+                assign hd_in = hd_chain[128 * (3 * s - 3) +: 128];
+                assign unload_in = unload_chain[128 * (3 * s - 3) +: 128];
+            end else begin : outer
+                assign channel_in = 128'd0;
+                assign hd_in = 128'd0;
+                assign unload_in = 128'd0;
+            end
+
             ldpc_engine_slot #(
-                .LANES (LANES)
+                .LANES   (LANES),
+                .CHAINED (s == 1 || s == 2)
             ) u_slot (
                 .clk                (core_clk),
                 .reset_n            (reset_n),
@@ -208,7 +242,7 @@ module ldpc_engine #(
                 .settings_load      (load_here & load_first),
                 .thresholds_in      (setting_thresholds),
                 .limit_in           (setting_limit),
-                .load_write         (load_here),
+                .load_write         (load_write[s]),
                 .load_column        (beat_column),
                 .load_data          (load_data),
                 .load_end           (load_here & load_end),
@@ -225,8 +259,15 @@ module ldpc_engine #(
                 .unload_owner       (unload_owner[s]),
                 .unload_column      (unload_column),
                 .unload_end         (unload_end[s]),
-                .channel_word       (channel_words[128 * s +: 128]),
-                .hd_word            (hd_words[128 * s +: 128])
+                .channel_select     ({channel_select_high[s], channel_select_low[s]}),
+                .hd_select          ({hd_select_high[s], hd_select_low[s]}),
+                .unload_select      ({unload_select_high[s], unload_select_low[s]}),
+                .channel_chain_in   (channel_in),
+                .hd_chain_in        (hd_in),
+                .unload_chain_in    (unload_in),
+                .channel_chain_out  (channel_chain[128 * s +: 128]),
+                .hd_chain_out       (hd_chain[128 * s +: 128]),
+                .unload_chain_out   (unload_chain[128 * s +: 128])
             );
         end
     endgenerate
@@ -395,19 +436,12 @@ module ldpc_engine #(
         end
     endgenerate
 
-    reg [127:0] p1_channel_word;
-    reg [127:0] p1_hd_word;
+    wire [127:0] p1_channel_word;
+    wire [127:0] p1_hd_word;
 
-    always @(*) begin
-        p1_channel_word = 128'd0;
-        p1_hd_word = 128'd0;
-        for (n = 0; n < 4; n = n + 1) begin
-            p1_channel_word[63:0] = p1_channel_word[63:0] | ({64{channel_select_low[n]}} & channel_words[128 * n +: 64]);
-            p1_channel_word[127:64] = p1_channel_word[127:64] | ({64{channel_select_high[n]}} & channel_words[128 * n + 64 +: 64]);
-            p1_hd_word[63:0] = p1_hd_word[63:0] | ({64{hd_select_low[n]}} & hd_words[128 * n +: 64]);
-            p1_hd_word[127:64] = p1_hd_word[127:64] | ({64{hd_select_high[n]}} & hd_words[128 * n + 64 +: 64]);
-        end
-    end
+    assign p1_channel_word = channel_chain[128 +: 128] | channel_chain[256 +: 128];
+    assign p1_hd_word = hd_chain[128 +: 128] | hd_chain[256 +: 128];
+    assign unload_word = unload_chain[128 +: 128] | unload_chain[256 +: 128];
 
     // P1 TO P2
     // The threshold level is kept once for every 32 lanes of the flip logic.

@@ -1,6 +1,7 @@
 // One codeword slot of the engine with its channel and hard-decision RAMs.
 module ldpc_engine_slot #(
-    parameter LANES = 128
+    parameter LANES = 128,
+    parameter CHAINED = 1                    // 0: outer slot of a RAM half, no word comes in
 ) (
     input  wire         clk,
     input  wire         reset_n,
@@ -43,8 +44,16 @@ module ldpc_engine_slot #(
     input  wire [7:0]   unload_column,
     input  wire         unload_end,
 
-    output wire [127:0] channel_word,
-    output wire [127:0] hd_word
+    // word selection, one select bit for each 64-bit half
+    input  wire [1:0]   channel_select,      // this slot is in P1
+    input  wire [1:0]   hd_select,
+    input  wire [1:0]   unload_select,       // this slot's hd word was read for the unload
+    input  wire [127:0] channel_chain_in,
+    input  wire [127:0] hd_chain_in,
+    input  wire [127:0] unload_chain_in,
+    output wire [127:0] channel_chain_out,
+    output wire [127:0] hd_chain_out,
+    output wire [127:0] unload_chain_out
 );
 
     // SETTINGS
@@ -176,6 +185,7 @@ module ldpc_engine_slot #(
 
     // CHANNEL RAM
     wire channel_enable;
+    wire [127:0] channel_word;
 
     assign channel_enable = turn | load_write;
 
@@ -194,6 +204,7 @@ module ldpc_engine_slot #(
     wire hd_read;
     wire hd_enable;
     wire [7:0] hd_address;
+    wire [127:0] hd_word;
 
     assign hd_read = turn & (~first_iteration | half);
     assign hd_enable = hd_read | write_cycle | unload_read;
@@ -207,5 +218,29 @@ module ldpc_engine_slot #(
         .wdata (write_word),
         .rdata (hd_word)
     );
+
+    // WORD SELECTION
+    wire [127:0] channel_picked;
+    wire [127:0] hd_picked;
+    wire [127:0] unload_picked;
+
+    genvar h;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : word_half
+            assign channel_picked[64 * h +: 64] = {64{channel_select[h]}} & channel_word[64 * h +: 64];
+            assign hd_picked[64 * h +: 64] = {64{hd_select[h]}} & hd_word[64 * h +: 64];
+            assign unload_picked[64 * h +: 64] = {64{unload_select[h]}} & hd_word[64 * h +: 64];
+        end
+
+        if (CHAINED) begin : chained
+            assign channel_chain_out = channel_chain_in | channel_picked;
+            assign hd_chain_out = hd_chain_in | hd_picked;
+            assign unload_chain_out = unload_chain_in | unload_picked;
+        end else begin : outer
+            assign channel_chain_out = channel_picked;
+            assign hd_chain_out = hd_picked;
+            assign unload_chain_out = unload_picked;
+        end
+    endgenerate
 
 endmodule

@@ -6,12 +6,14 @@ module ldpc_engine_unload (
     input  wire         grant,
     input  wire [1:0]   grant_slot,
     input  wire         credit,
-    input  wire [511:0] hd_words,            // read data of the four hd RAMs
+    input  wire [127:0] hd_word,             // word of the slot read last cycle
 
     output wire [3:0]   read,
     output reg  [3:0]   owner,               // one-hot, slot whose unload is active
     output wire [7:0]   read_column,
     output wire [3:0]   read_end,
+    output reg  [3:0]   fetched_low,         // one-hot, slot read last cycle, for bits 63:0
+    output reg  [3:0]   fetched_high,        // the same, for bits 127:64
 
     output reg          ul_valid,
     output reg  [127:0] ul_data
@@ -83,14 +85,8 @@ module ldpc_engine_unload (
     assign read_column = {1'b0, column};
 
     // OUTPUT WORD
-    // The slot read last cycle is kept once for each half of the word. Yosys merges flops with equal
-    // inputs, so the copies are marked keep.
-    reg [3:0] fetched_low;
-    reg [3:0] fetched_high;
-    reg [127:0] word;
-
-    integer n;
-
+    // The slot read last cycle is kept once for each half of the word, and the slots select their own
+    // word with it. Yosys merges flops with equal inputs, so the copies are marked keep.
     (* keep *)
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -102,21 +98,13 @@ module ldpc_engine_unload (
         end
     end
 
-    always @(*) begin
-        word = 128'd0;
-        for (n = 0; n < 4; n = n + 1) begin
-            word[63:0] = word[63:0] | ({64{fetched_low[n]}} & hd_words[128 * n +: 64]);
-            word[127:64] = word[127:64] | ({64{fetched_high[n]}} & hd_words[128 * n + 64 +: 64]);
-        end
-    end
-
     always @(posedge clk) begin
         if (!reset_n) begin
             ul_valid <= 1'b0;
             ul_data <= 128'd0;
         end else begin
             ul_valid <= |fetched_low;
-            ul_data <= word;
+            ul_data <= hd_word;
         end
     end
 
