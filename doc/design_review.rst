@@ -131,8 +131,8 @@ The fix of R9 did not hold. At the first placement the stacked register-file
 column walled the rotator slot off from the datapath strip, and the trial
 global route overflowed on every layer (run engine-56). The register files of
 groups 0 to 2 now face each other across the slot, as the specification
-describes in section "Floorplan". That is a change of the architecture, and it
-has not yet been reviewed in the same way.
+describes in section "Floorplan". That change, with the split RAM row that
+followed it, was reviewed as part of the third review below.
 
 Second review
 -------------
@@ -212,3 +212,75 @@ signoff/ldpc_top.toml --only lock,design,bench``).
        and the read returns the counters as they are after the reset.
      - ``test=core_reset``
      - fixed: ``test=core_reset`` passes
+
+Third review
+------------
+
+Two later changes were reviewed in the same way, by a reviewer given the
+requirements, the plan and a note of the changes only. Change A is the engine
+floorplan of run engine-route (RAM row split to both ends, register files of
+groups 0 to 2 facing across a 17.6 um slot in the middle, group 3 at the ends
+of the strip, the load write enable decoded ahead of its capture flop, the
+slot words ORed along each RAM half). Change B is the clock budget across the
+hierarchy after the top's first clock-tree run (H-tree 205 ps to the taps, I/O
+flops at 330 to 350 ps, front-end insertion 273 to 314 ps, skew 161 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - item
+     - failing case
+     - severity
+     - planned fix
+     - covered by
+     - outcome
+   * - T1
+     - The skew does not close with a partition insertion of 230 ps on
+       average. The earliest flop is an I/O flop at 330 ps, the latest tap
+       arrives at 205 + 15.9 = 221 ps, and a partition register at tap +
+       255 ps gives 476 - 330 = 146 ps against 100 ps. A buffered trunk still
+       leaves the taps near 185 to 200 ps.
+     - high
+     - The budget is one inequality: the latest tap plus the latest partition
+       register, less the earliest I/O flop, is at most 100 ps. The figures
+       are I/O flops at 340 to 350 ps, partition registers at tap + 215 to
+       245 ps and the latest tap by 190 ps (95 ps, root to flop 435 ps).
+     - ``scripts/flat_timing.tcl`` (skew, root to flop), ``scripts/tap_spread.tcl``
+     - open
+   * - T2
+     - ``cw_in_ready`` from a flop at 350 ps. With 5% OCV on the insertion,
+       488 - 1.05 x 350 = 120.5 ps remain for clock-to-output, the reset gate
+       and 10 fF. RVT cells take 126 ps (-5.5 ps), LVT cells 92.7 ps.
+     - low
+     - The ready flop and its gate are LVT, or the flop stays at 330 ps or
+       earlier.
+     - sign-off timing of the top, output ``cw_in_ready``
+     - open
+   * - T3
+     - The engine's slot words meet in the middle column, whose south edge
+       (36.3 um) is crossed only by M3 between the register-file columns and
+       by M5, about 1,300 raw tracks. The syndrome rows down and up, the
+       register-file addresses and the merged channel, hd and unload words
+       need about 1,194, 92% of the raw tracks and about 122% of a 75%
+       routable share. Each 5 um pin channel's mouth has 242 vertical tracks
+       for the 534 pins of its pair if they leave downward.
+     - high
+     - Keep the merge and its drop out of the slot: the halves' words cross
+       on M6 and come down on M5 over the register-file column and the east
+       RAMs, and pin nets leave each channel upward, held by route guides or
+       blockages on the channel mouths and the slot.
+     - the engine's global route (overflow per layer)
+     - open
+
+Checked in the third review with no fault shown: the engine outline (1.64:1,
+2 um to spare in width) and the group 3 register files in the 31.83 um strip;
+the turn loop's read at ``t``, write at ``t + 3`` and read at ``t + 4``; the
+decode ahead of the load capture (about 16 ps more hold margin at FF, the write
+enable still driven by a flop, reset and valid gating unchanged); P1 and P3
+with the new clock figures (about +36 ps before routing detours, thin); root
+to flop (at most 476 ps with the fix); the sector and status outputs
+(+39.5 ps and +89.5 ps at 350 ps); input hold at the port flops (six or seven
+HB4xp67 an input, about 100 um2 for 140 inputs); partition-boundary hold at FF
+(one or two hold buffers a bit); SRAM hold with the 40 ps early clock (one
+hold buffer an input, about 2.2% of an engine's cell area).
