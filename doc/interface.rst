@@ -17,7 +17,11 @@ Conventions
   ``128 * c + j`` is bit ``j`` of column ``c``.
 - Block row ``r`` (0 to 15) is row ``r mod 4`` of group ``r / 4``.
 - Every partition output is driven by a flop and every partition input is
-  captured by a flop. Latencies below count register stages between levels.
+  captured by a flop. In the engine, ``ld_valid`` and ``ld_slot`` also pass a
+  2-to-4 decode ahead of the four channel-RAM write-enable flops, and in the
+  front end ``sec_out_ready`` and ``sts_out_ready`` drive the output stage
+  directly (specification, "Front end"). Latencies below count register stages
+  between levels.
 
 Top level (``ldpc_top``)
 ------------------------

@@ -397,12 +397,32 @@ to both ends of the engine, which is a change of the architecture.
 The first placement showed that the stacked column does not work. The inner
 column stood 112 um tall and blocked M1 to M4 over its whole height, so every
 rotated row, the flips and the P3 write data had to cross it, and the trial
-global route overflowed on every layer (run engine-56 in ``runs/``). The
-register files of groups 0 to 2 now face each other across the rotator slot,
-three high beside the RAM row, so the slot opens into the strip over its full
-width. Group 3's halves stand at the two ends of the strip. This changes the
-planned floorplan and goes through the same review as other architecture
-changes. The outline is 190.08 x 116.64 um (1.63:1).
+global route overflowed on every layer (run engine-56 in ``runs/``). With the
+register files of groups 0 to 2 facing each other across the slot at the inner
+end, about 2,670 nets still crossed from the RAM row to that column against
+about 2,300 tracks (run engine-ci, 58,233 overflows).
+
+The RAM row is therefore split to both ends of the engine:
+
+- Slots 0 and 1 stand at the west end and slots 2 and 3 at the east end, each
+  pair facing its own 5 um pin channel. Each half is
+  2 x (2 x 16.72 + 5) = 76.88 um wide.
+- The register files of groups 0 to 2 stand three high between the halves and
+  face each other across a 17.6 um slot, which opens into the strip over its
+  full width and holds the rotators.
+- Group 3's low half stands at the west end of the strip and its high half at
+  the east end.
+- The width is 2 x 76.88 + 2 x (8.36 + 1) + 17.6 = 190.08 um. The height is
+  84 + 31.83 = 115.83 um (1.64:1), which gives the cells 54.6% of the rows
+  (run engine-route).
+
+Two RTL changes came with the split. Each slot's channel-RAM write enable is a
+flop that captures ``ld_valid`` and the decoded ``ld_slot`` at the port, so the
+enable starts beside its RAM. That decode is the only logic between an engine
+input and its capture flop. The P1 channel and hd words and the unload word
+are ORed slot by slot along each RAM half (slots 0 to 1 and 3 to 2), and only
+the two half results meet in the middle. This split and the clock budget were
+reviewed as described in "Design review", third review.
 
 Front-end outline
 ~~~~~~~~~~~~~~~~~
