@@ -53,6 +53,55 @@ ci: model-test
 ci-function:
 	$(MAKE) mutants-ldpc_engine mutants-ldpc_frontend mutants-ldpc_top
 
+# CI places the top on the partitions' placed abstracts, so it needs no routed partition.
 ci-layout:
-	$(MAKE) -j 2 early
-	$(MAKE) floorplan-check
+	$(MAKE) -j 2 early ABSTRACT_STAGE=3_place
+	$(MAKE) floorplan-check ABSTRACT_STAGE=3_place
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each (partitions first, because the top's levels
+# check reads their reports), then the project's own scripts. It takes hours and runs outside CI.
+# A level that fails does not stop the others, and the target fails at the end if any did.
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/full_$*
+
+signoff:
+	$(MAKE) -j 2 ldpc_engine-final ldpc_frontend-final
+	$(MAKE) abstracts
+	$(MAKE) ldpc_top-final
+	status=0; \
+	$(MAKE) signoff-ldpc_engine || status=1; \
+	$(MAKE) signoff-ldpc_frontend || status=1; \
+	$(MAKE) signoff-ldpc_top || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
+
+# PROJECT SIGN-OFF SCRIPTS
+# Flat timing reads each level's sign-off netlist and parasitics under build/signoff/full_LEVEL.
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+FLAT_TARGETS := $(addprefix flat-timing-,$(FLAT_RUNS))
+
+$(FLAT_TARGETS): flat-timing-%:
+	@mkdir -p build/flat_timing
+	set -o pipefail; SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+		sta -no_splash -threads 2 -exit scripts/flat_timing.tcl | tee build/flat_timing/$*.log
+
+tap-spread:
+	@mkdir -p build/flat_timing
+	set -o pipefail; sta -no_splash -threads 2 -exit scripts/tap_spread.tcl | tee build/flat_timing/tap_spread.log
+
+cell-mix:
+	set -o pipefail; openroad -no_splash -threads 1 -exit scripts/cell_mix.tcl | tee build/cell_mix.log
+
+# Each scan run builds its Verilator model on two cores, so they run one after another.
+scan-shift:
+	status=0; \
+	for level in $(LEVELS); do $(PYTHON) scripts/scan_shift/scan_shift.py $$level || status=1; done; \
+	exit $$status
+
+four-state:
+	$(PYTHON) scripts/four_state/four_state.py
+
+project-checks: $(FLAT_TARGETS) tap-spread cell-mix scan-shift four-state floorplan-check
+
+.PHONY: signoff $(FLAT_TARGETS) tap-spread cell-mix scan-shift four-state project-checks

@@ -15,8 +15,14 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
 
+# A block's corner list and clock wire estimate start at its clock tree, so the stages before it
+# run at their one corner and with the platform's wire values.
+flow_orfs_before_tree = $(call flow_orfs,$(1),$(2)) CORNERS= LAYER_PARASITICS_FILE=
+
 FLOORPLAN_LIBRARY := flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/scan_swap.tcl flow/lib/tapcell.tcl
 PLACE_LIBRARY := flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_checks.tcl
+CLOCK_TREE_LIBRARY := flow/lib/wire_rc.tcl flow/lib/clock_arrival.tcl flow/lib/clock_tree_pre.tcl flow/lib/clock_tree_post.tcl
+FINISH_LIBRARY := flow/lib/clock_arrival.tcl flow/lib/final_report.tcl
 COMMON_RTL := $(wildcard rtl/common/*.v)
 
 # UNIT CELL COUNTS
@@ -54,22 +60,25 @@ define flow_block
 $(1)_RESULTS := $(call flow_results,$(1))
 $(eval $(call flow_stamp,$(1),synthesis,FLOORPLAN))
 $(eval $(call flow_stamp,$(1),floorplan,PLACEMENT))
-$(eval $(call flow_stamp,$(1),placement,END))
+$(eval $(call flow_stamp,$(1),placement,CLOCK TREE))
+$(eval $(call flow_stamp,$(1),clock_tree,ROUTING))
+$(eval $(call flow_stamp,$(1),routing,FINISHING))
+$(eval $(call flow_stamp,$(1),finishing,END))
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_RTL) constraints/$(1).sdc build/$(1)/synthesis.settings
-	$$(call flow_orfs,$(1),$$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys do-1_synth
-	$$(call flow_orfs,$(1)) do-synth-report > build/$(1)/synth_report.log
+	$$(call flow_orfs_before_tree,$(1),$$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys do-1_synth
+	$$(call flow_orfs_before_tree,$(1)) do-synth-report > build/$(1)/synth_report.log
 	UNIT_DESIGN=$$@ UNIT_REPORT=build/$(1)/unit_cells.txt UNIT_DEPTH=$$($(1)_UNIT_DEPTH) \
 		openroad -no_splash -exit flow/lib/unit_cells.tcl > build/$(1)/unit_cells.log
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) $$(FLOORPLAN_LIBRARY) build/$(1)/floorplan.settings
-	$$(call flow_orfs,$(1)) do-floorplan
+	$$(call flow_orfs_before_tree,$(1)) do-floorplan
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$(PLACE_LIBRARY) build/$(1)/placement.settings
-	$$(call flow_orfs,$(1)) do-place
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$(PLACE_LIBRARY) $$(wildcard flow/$(1)/global_route.tcl) build/$(1)/placement.settings
+	$$(call flow_orfs_before_tree,$(1)) do-place
 
-build/$(1)/place_report.txt: $$($(1)_RESULTS)/3_place.odb flow/lib/place_report.tcl
-	$$(call flow_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/place_report.tcl \
+build/$(1)/place_report.txt: $$($(1)_RESULTS)/3_place.odb flow/lib/place_report.tcl $$(wildcard flow/$(1)/global_route.tcl)
+	$$(call flow_orfs_before_tree,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/place_report.tcl \
 		REPORT_FILE=$(CURDIR)/build/$(1)/place_report.txt \
 		run
 
@@ -78,44 +87,77 @@ build/$(1)/placement.png: build/$(1)/place_report.txt flow/lib/layout_image.py
 		IMAGE_LEFS='$$(IMAGE_LEFS) $$($(1)_MACRO_LEFS)' \
 		klayout -b -r flow/lib/layout_image.py > build/$(1)/placement_image.log 2>&1
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CLOCK_TREE_LIBRARY) constraints/$(1).sdc build/$(1)/clock_tree.settings
+	$$(call flow_orfs,$(1)) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(wildcard flow/$(1)/global_route.tcl) build/$(1)/routing.settings
+	$$(call flow_orfs,$(1)) do-5_1_grt
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(FINISH_LIBRARY) build/$(1)/finishing.settings
+	$$(call flow_orfs,$(1)) do-finish
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$(call flow_orfs,$(1)) do-gds
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-place-report $(1)-cts $(1)-route $(1)-final
 $(1)-synth: $$($(1)_RESULTS)/1_synth.odb
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb
 $(1)-place-report: build/$(1)/place_report.txt build/$(1)/placement.png
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-final: $$($(1)_RESULTS)/6_final.gds
 endef
 
 $(foreach block,ldpc_engine ldpc_frontend ldpc_top,$(eval $(call flow_block,$(block))))
 
-# PARTITION ABSTRACTS
-# LEF and Liberty of each placed partition, for the top. Each corner's view is written in a
-# session of its own, and the LEF comes with the slow one.
-ABSTRACT_DIR := build/top_pd/abstracts
-ABSTRACT_SCRIPT := flow/lib/abstract.tcl
-ABSTRACT_CORNERS := slow:WC typical:TC fast:BC
+# TIMING VIEWS
+# LEF and Liberty of a level, each corner written in a session of its own and the LEF with the slow
+# one. A routed level also gets its extracted SPEF. The SDC goes without set_driving_cell, which
+# write_timing_model would count into every arc.
+VIEW_SCRIPT := flow/lib/abstract.tcl
+VIEW_CORNERS := slow:WC typical:TC fast:BC
+view_corners = $(foreach view,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(view))))
+view_orfs_corner = $(word 2,$(subst :, ,$(filter $(1):%,$(VIEW_CORNERS))))
 
-define flow_abstract_view
-$(ABSTRACT_DIR)/$(1)_$(2).lib: $$($(1)_RESULTS)/3_place.odb $(ABSTRACT_DIR)/$(1).sdc $(ABSTRACT_SCRIPT)
-	$$(call flow_orfs,$(1)) WORK_HOME=$(CURDIR)/$(ABSTRACT_DIR)/$(1)_$(2) CORNER=$(3) \
-		RUN_SCRIPT=$(CURDIR)/$(ABSTRACT_SCRIPT) ABSTRACT_DESIGN=$(CURDIR)/$$< \
-		ABSTRACT_SDC=$(CURDIR)/$(ABSTRACT_DIR)/$(1).sdc ABSTRACT_NAME=$(1)_$(2) ABSTRACT_LIB=$(CURDIR)/$$@ \
-		$(if $(filter slow,$(2)),ABSTRACT_LEF=$(CURDIR)/$(ABSTRACT_DIR)/$(1).lef) \
-		run > $(ABSTRACT_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(ABSTRACT_DIR)/$(1)_$(2).log; exit 1; }
+# $(1) level, $(2) corner, $(3) folder, $(4) database, $(5) SPEF to write or nothing, $(6) session name
+define flow_timing_view
+$(3)/$(1)_$(2).lib: $(4) $(3)/$(1)_model.sdc $(VIEW_SCRIPT)
+	@mkdir -p build/$(1)/$(6)_$(2)
+	$$(call flow_orfs,$(1)) WORK_HOME=$(CURDIR)/build/$(1)/$(6)_$(2) CORNER=$$(call view_orfs_corner,$(2)) \
+		RUN_SCRIPT=$(CURDIR)/$(VIEW_SCRIPT) ABSTRACT_DESIGN=$(CURDIR)/$(4) \
+		ABSTRACT_SDC=$(CURDIR)/$(3)/$(1)_model.sdc ABSTRACT_NAME=$(1)_$(2) ABSTRACT_LIB=$(CURDIR)/$$@ \
+		$(if $(5),ABSTRACT_SPEF=$(CURDIR)/$(5)) \
+		$(if $(filter slow,$(2)),ABSTRACT_LEF=$(CURDIR)/$(3)/$(1).lef) \
+		run > build/$(1)/$(6)_$(2).log 2>&1 || { tail -20 build/$(1)/$(6)_$(2).log; exit 1; }
 endef
 
-define flow_abstract
-$(ABSTRACT_DIR)/$(1).sdc: constraints/$(1).sdc
+define flow_model_sdc
+$(1)/$(2)_model.sdc: constraints/$(2).sdc
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell ' $$< > $$@
 	@test $$$$(diff $$< $$@ | grep -c '^<') -eq 1 || { echo "$$<: expected one set_driving_cell line"; rm -f $$@; exit 1; }
 
-$(foreach view,$(ABSTRACT_CORNERS),$(eval $(call flow_abstract_view,$(1),$(word 1,$(subst :, ,$(view))),$(word 2,$(subst :, ,$(view))))))
-
-$(ABSTRACT_DIR)/$(1).lef: $(ABSTRACT_DIR)/$(1)_slow.lib
+$(1)/$(2).lef: $(1)/$(2)_slow.lib
 	@grep -q '^END LIBRARY' $$@
+endef
+
+# PARTITION ABSTRACTS
+# The top's views of each partition, from its routed database. ABSTRACT_STAGE=3_place takes them
+# from the placed one instead, with an ideal clock, so that the top can be placed before the
+# partitions route.
+ABSTRACT_DIR := build/top_pd/abstracts
+ABSTRACT_STAGE ?= 6_final
+
+define flow_abstract
+$(eval $(call flow_model_sdc,$(ABSTRACT_DIR),$(1)))
+$(foreach corner,$(view_corners),$(eval $(call flow_timing_view,$(1),$(corner),$(ABSTRACT_DIR),$$($(1)_RESULTS)/$(ABSTRACT_STAGE).odb,,abstract)))
 
 .PHONY: $(1)-abstract
-$(1)-abstract: $(ABSTRACT_DIR)/$(1).lef $(foreach view,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(1)_$(word 1,$(subst :, ,$(view))).lib)
+$(1)-abstract: $(ABSTRACT_DIR)/$(1).lef $(foreach corner,$(view_corners),$(ABSTRACT_DIR)/$(1)_$(corner).lib)
 endef
 
 $(foreach block,ldpc_engine ldpc_frontend,$(eval $(call flow_abstract,$(block))))
@@ -123,11 +165,76 @@ $(foreach block,ldpc_engine ldpc_frontend,$(eval $(call flow_abstract,$(block)))
 .PHONY: abstracts
 abstracts: ldpc_engine-abstract ldpc_frontend-abstract
 
-# TOP WITH PARTITION ABSTRACTS
-# The top reads the partitions' LEF and slow views from synthesis on, so a new partition
-# placement runs the top again.
-TOP_ABSTRACTS := $(foreach block,ldpc_engine ldpc_frontend,$(ABSTRACT_DIR)/$(block).lef $(ABSTRACT_DIR)/$(block)_slow.lib)
-ldpc_top_MACRO_LEFS := $(abspath $(ABSTRACT_DIR)/ldpc_engine.lef $(ABSTRACT_DIR)/ldpc_frontend.lef)
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of a routed level.
+define flow_views
+$(eval $(call flow_model_sdc,build/views/$(1),$(1)))
+$(foreach corner,$(view_corners),$(eval $(call flow_timing_view,$(1),$(corner),build/views/$(1),$$($(1)_RESULTS)/6_final.odb,build/views/$(1)/$(1)_$(corner).spef,view)))
 
-$(ldpc_top_RESULTS)/1_synth.odb: $(TOP_ABSTRACTS)
+build/views/$(1)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/views/$(1)/$(1).v: $$($(1)_RESULTS)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $$($(1)_RESULTS)/6_final.v $$@
+
+build/views/$(1)/$(1).sdc: constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+.PHONY: $(1)-views
+$(1)-views: build/views/$(1)/$(1).gds build/views/$(1)/$(1).lef build/views/$(1)/$(1).v build/views/$(1)/$(1).sdc \
+	$(foreach corner,$(view_corners),build/views/$(1)/$(1)_$(corner).lib)
+endef
+
+$(foreach block,ldpc_engine ldpc_frontend ldpc_top,$(eval $(call flow_views,$(block))))
+
+# TOP WITH PARTITION ABSTRACTS
+# The top reads its own copies of the partitions' abstracts from synthesis on, so a new partition
+# database runs the top again. The LEF copies leave out each partition's top-layer obstruction,
+# which the top's floorplan draws as a routing blockage instead. Views of placed partitions have
+# an ideal clock, so their copies get the planned insertion of each corner and the load of one
+# tree root (BUFx12) on the clock pin. Views of routed partitions are copied as they are.
+TOP_VIEW_DIR := build/ldpc_top/partitions
+TOP_VIEW_SCRIPT := flow/ldpc_top/partition_views.py
+TOP_PLANNED_INSERTION := slow:230 typical:170 fast:130
+TOP_PLANNED_CLOCK_LOAD := 1.16
+top_planned_insertion = $(word 2,$(subst :, ,$(filter $(1):%,$(TOP_PLANNED_INSERTION))))
+top_view_options = $(if $(filter 3_place,$(ABSTRACT_STAGE)),--clock-load $(TOP_PLANNED_CLOCK_LOAD) --insertion $(call top_planned_insertion,$(1)))
+
+# The copies follow the stage that the abstracts were taken from.
+$(TOP_VIEW_DIR)/stage.settings: FORCE
+	@mkdir -p $(@D)
+	@echo $(ABSTRACT_STAGE) | cmp -s - $@ || echo $(ABSTRACT_STAGE) > $@
+
+define top_view
+$(TOP_VIEW_DIR)/$(1)_routing.lef: $(ABSTRACT_DIR)/$(1).lef $(TOP_VIEW_SCRIPT)
+	@mkdir -p $$(@D)
+	$(PYTHON) $(TOP_VIEW_SCRIPT) lef $$< $$@
+
+$(foreach corner,$(view_corners),$(eval $(call top_view_corner,$(1),$(corner))))
+endef
+
+define top_view_corner
+$(TOP_VIEW_DIR)/$(1)_$(2).lib: $(ABSTRACT_DIR)/$(1)_$(2).lib $(TOP_VIEW_SCRIPT) $(TOP_VIEW_DIR)/stage.settings
+	@mkdir -p $$(@D)
+	$(PYTHON) $(TOP_VIEW_SCRIPT) lib $$< $$@ $(call top_view_options,$(2))
+endef
+
+$(foreach block,ldpc_engine ldpc_frontend,$(eval $(call top_view,$(block))))
+
+TOP_VIEWS := $(foreach block,ldpc_engine ldpc_frontend,$(TOP_VIEW_DIR)/$(block)_routing.lef \
+	$(foreach corner,$(view_corners),$(TOP_VIEW_DIR)/$(block)_$(corner).lib))
+ldpc_top_MACRO_LEFS := $(abspath $(ABSTRACT_DIR)/ldpc_engine.lef $(ABSTRACT_DIR)/ldpc_frontend.lef)
+TOP_CLOCK_TREE := flow/ldpc_top/clock_common.tcl flow/ldpc_top/clock_tree.tcl flow/ldpc_top/clock_balance.tcl
+
+$(ldpc_top_RESULTS)/1_synth.odb: $(TOP_VIEWS)
+$(ldpc_top_RESULTS)/2_floorplan.odb: flow/lib/top_partition_blockage.tcl
 $(ldpc_top_RESULTS)/3_place.odb: flow/lib/top_global_place.tcl flow/lib/scan_clock_stitch.tcl flow/lib/top_place_repair.tcl
+$(ldpc_top_RESULTS)/4_cts.odb: $(TOP_CLOCK_TREE)
+$(ldpc_top_RESULTS)/5_1_grt.odb: flow/ldpc_top/clock_common.tcl flow/ldpc_top/route_layers.tcl flow/ldpc_top/clock_routed.tcl
+$(ldpc_top_RESULTS)/6_final.odb: flow/lib/upper_layer_rc.tcl
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)

@@ -5,8 +5,8 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
 30 ps setup uncertainty and 5% derates, ideal clocks and placement parasitics
 unless a row says otherwise. Utilization is standard-cell area over the row
 area, which leaves out macros, halos and the blocked pin channels. Overflow is
-the trial global route's total over M2 to M6. No run has reached detailed
-routing yet, so no DRC count exists.
+the trial global route's total over M2 to M6, and after the clock tree that of
+the flow's own global route.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,44 @@ routing yet, so no DRC count exists.
      - --
      - `Engine clock tree trial`_
 
+   * - engine-route
+     - ldpc_engine
+     - placement
+     - +146.8
+     - 0
+     - +0.2
+     - 8,805
+     - --
+     - 190.1 x 115.8
+     - 54.6
+     - `Engine routability`_
+   * - frontend-grt
+     - ldpc_frontend
+     - global route (tree built, SS and FF)
+     - +11.2
+     - 0
+     - 5 ps margin met
+     - 0
+     - --
+     - 152.1 x 102.6
+     - 63.1
+     - `Front end first pass`_
+   * - top-cts-6
+     - ldpc_top
+     - clock tree (planned partition views)
+     - -43.4
+     - -43.4
+     - met
+     - --
+     - --
+     - 389.9 x 355.3
+     - --
+     - `Top clock tree and global route`_
+
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
 .. _First placement of every level: first_placement.rst
 .. _Engine clock tree trial: engine_cts_trial.rst
+.. _Engine routability: engine_routability.rst
+.. _Front end first pass: frontend_first_pass.rst
+.. _Top clock tree and global route: top_clock.rst

@@ -26,13 +26,15 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 name = "ldpc_engine"
 lef = "build/top_pd/abstracts/ldpc_engine.lef"
 gds = "build/ldpc_engine/results/asap7/ldpc_engine/base/6_final.gds"
-lib = { slow = "build/top_pd/abstracts/ldpc_engine_slow.lib", typical = "build/top_pd/abstracts/ldpc_engine_typical.lib", fast = "build/top_pd/abstracts/ldpc_engine_fast.lib" }
+lib = { slow = "build/ldpc_top/partitions/ldpc_engine_slow.lib", typical = "build/ldpc_top/partitions/ldpc_engine_typical.lib", fast = "build/ldpc_top/partitions/ldpc_engine_fast.lib" }
+report = "build/signoff/full_ldpc_engine/report.json"
 
 [[macro]]
 name = "ldpc_frontend"
 lef = "build/top_pd/abstracts/ldpc_frontend.lef"
 gds = "build/ldpc_frontend/results/asap7/ldpc_frontend/base/6_final.gds"
-lib = { slow = "build/top_pd/abstracts/ldpc_frontend_slow.lib", typical = "build/top_pd/abstracts/ldpc_frontend_typical.lib", fast = "build/top_pd/abstracts/ldpc_frontend_fast.lib" }
+lib = { slow = "build/ldpc_top/partitions/ldpc_frontend_slow.lib", typical = "build/ldpc_top/partitions/ldpc_frontend_typical.lib", fast = "build/ldpc_top/partitions/ldpc_frontend_fast.lib" }
+report = "build/signoff/full_ldpc_frontend/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -56,10 +56,42 @@ export POST_GLOBAL_PLACE_TCL = $(LIBRARY_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/place_checks.tcl
 export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 
-# ROUTING
+# Placement reads the routing layers too, for the trial global route of its report.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# CLOCK TREE
+# From here on every stage repairs against both corners, with the macros' one view in each.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(LIBRARY_DIR)/wire_rc.tcl
+# SLVT buffers with the fast output stage and one geometric level at the root keep the registers
+# within 211 to 261 ps of the clock pin. The stock dynamic tree with LVT BUFx12 put its root in the
+# middle of the rotator slot and ended 260 to 310 ps in. The root nets keep the default rule,
+# because the router gave up the double spacing net by net and started its iterations again.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -num_static_layers 1 -apply_ndr none
+export PRE_CTS_TCL = $(LIBRARY_DIR)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock_macros.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow unsets SDC_FILE before the tree's hooks run.
+export CLOCK_TREE_SDC = $(SDC_FILE)
+# The macros see their clock ahead of the registers, so that their 50 ps Liberty hold needs few delay cells.
+export MACRO_CLOCK_LEAD = 40
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
 # The floorplan step and the placement report's trial route read FASTROUTE_TCL, and the route step
-# reads the same file again just before it routes.
+# reads it again through its own hook just before it routes.
 export FASTROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_stage.tcl
+# The route goes on with the overflow that is left after 15 iterations (about 500 over the rotator
+# slot), so that the detailed route and sign-off show every remaining fault.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISHING
+export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl

@@ -53,6 +53,31 @@ export POST_GLOBAL_PLACE_TCL = $(LIBRARY_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/place_checks.tcl
 export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 
-# ROUTING
+# Placement reads the routing layers too, for its routability mode and the trial global route.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# CLOCK TREE
+# From here on every stage repairs against both corners, with the RAM's one view in each.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(LIBRARY_DIR)/wire_rc.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(LIBRARY_DIR)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(LIBRARY_DIR)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow unsets SDC_FILE before the tree's hooks run.
+export CLOCK_TREE_SDC = $(SDC_FILE)
+# The RAMs see their clock ahead of the registers, so that their 50 ps Liberty hold needs few delay cells.
+export MACRO_CLOCK_LEAD = 40
+export SETUP_SLACK_MARGIN = 10
+# At 15 ps the repair after the tree ran out of buffers (RSZ-0060) at 7,930, most of them on scan inputs.
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISHING
+export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl

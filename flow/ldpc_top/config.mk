@@ -4,17 +4,19 @@ export PLATFORM = asap7
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 BLOCK_DIR := $(PROJECT_DIR)/flow/ldpc_top
 LIBRARY_DIR := $(PROJECT_DIR)/flow/lib
-ABSTRACT_DIR := $(PROJECT_DIR)/build/top_pd/abstracts
+VIEW_DIR := $(PROJECT_DIR)/build/ldpc_top/partitions
 
 # PARTITION MACROS
-# The partitions come in as the abstracts of their placed databases, timed by their slow views.
+# The partitions come in as the top's copies of their abstracts, made by flow.mk. The LEF copies
+# have no obstruction on the partitions' top layer (M6), which floorplan.tcl blocks instead.
 # The RAM views stay so that the partitions' RTL elaborates before it is set aside.
-export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/ldpc_engine.lef \
-                         $(ABSTRACT_DIR)/ldpc_frontend.lef
-export ADDITIONAL_LIBS = $(ABSTRACT_DIR)/ldpc_engine_slow.lib \
-                         $(ABSTRACT_DIR)/ldpc_frontend_slow.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(VIEW_DIR)/ldpc_engine_routing.lef \
+                         $(VIEW_DIR)/ldpc_frontend_routing.lef
+export ADDITIONAL_LIBS = $(VIEW_DIR)/ldpc_engine_slow.lib \
+                         $(VIEW_DIR)/ldpc_frontend_slow.lib \
+                         $(MACRO_LIBS)
 
 # SYNTHESIS
 # The partitions are hardened on their own, so the top reads them as black boxes.
@@ -50,7 +52,7 @@ TOP_OUTLINE = $(shell awk -v centre=$(CENTRE_CHANNEL) -v band=$(BAND_CHANNEL) \
     'function grid(value, step) {return step * int(value / step + 0.999)} \
      FNR == 1 {file++} $$1 == "SIZE" {width[file] = $$2; height[file] = $$4} \
      END {printf "0 0 %.3f %.3f", grid(2 * width[1] + centre, 0.054), grid(2 * height[1] + height[2] + 2 * band, 0.27)}' \
-    $(ABSTRACT_DIR)/ldpc_engine.lef $(ABSTRACT_DIR)/ldpc_frontend.lef)
+    $(VIEW_DIR)/ldpc_engine_routing.lef $(VIEW_DIR)/ldpc_frontend_routing.lef)
 export DIE_AREA = $(TOP_OUTLINE)
 export CORE_AREA = $(TOP_OUTLINE)
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
@@ -80,9 +82,79 @@ export POST_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/place_checks.tcl
 export STATION_DEPTH = 30
 export SCAN_CHAINS = scan_in[10]:scan_out[10]:core_clk scan_in[11]:scan_out[11]:ring_clk
 
+# CLOCK TREE
+# From here on every stage repairs against both corners, with the partitions' and the RAMs' views
+# in each.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(VIEW_DIR)/ldpc_engine_slow.lib \
+                        $(VIEW_DIR)/ldpc_frontend_slow.lib \
+                        $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(VIEW_DIR)/ldpc_engine_fast.lib \
+                        $(VIEW_DIR)/ldpc_frontend_fast.lib \
+                        $(MACRO_LIBS)
+export HOLD_SLACK_MARGIN = 5
+
+# The H-tree to the partitions is built by script, and the tree builder only builds the top's own
+# trees below it. The constraints are read again once the tree stands, because the port budgets
+# count from the mean clock arrival, so the tree step's own repair is skipped.
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# The stock tree puts a double-spacing rule on its root nets, which the global router kept
+# dropping one net at a time, each time starting its iterations again (GRT-0273).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list BUFx24_ASAP7_75t_SL
+
+# The H-tree and the top's trees are built in SLVT. With LVT the taps came at 196 ps against the
+# 190 ps budget, and the top's trees put their flops 30 ps after the partitions' registers before
+# any delay was added.
+export HTREE_BUFFER = BUFx12f_ASAP7_75t_SL
+export HTREE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export HTREE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export CLOCK_IO_PORTS = cw_in_* sec_out_* sts_out_*
+# The port flops' mean is set 5 ps under the middle of the 340 to 350 ps window, because the
+# repair after the tree moved it about 6 ps later.
+export CLOCK_IO_INSERTION = 340
+export CLOCK_LEAF_TOLERANCE = 15
+
+# The top's other flops are balanced to the partitions' registers, at the middle of the clock
+# insertion that the partitions' slow views give (the planned figure for placed partitions).
+CLOCK_PARTITION_INSERTION = $(shell awk '/timing_type : (min|max)_clock_tree_path/ {tree = 1} \
+    tree && /cell_rise/ {rise = 1} \
+    rise && /values/ {gsub(/[^0-9.]/, ""); total += $$0; count++; tree = 0; rise = 0} \
+    END {if (count == 4) printf "%.1f", total / count}' \
+    $(VIEW_DIR)/ldpc_engine_slow.lib $(VIEW_DIR)/ldpc_frontend_slow.lib 2>/dev/null)
+export CLOCK_PARTITION_INSERTION
+
+# The ready output has the least margin of the port paths, so its cells are taken in LVT.
+export CLOCK_FAST_PORTS = cw_in_ready
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The H-tree is routed on M6 and M7, and the clock nets below it as signal nets (route_layers.tcl).
+export MIN_CLK_ROUTING_LAYER = M6
+export LOWER_LAYER_ADJUSTMENT = 0.15
+export UPPER_LAYER_ADJUSTMENT = 0.05
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/clock_routed.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(LIBRARY_DIR)/upper_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
+
+# The partitions' GDS are merged in from their routed databases. A top on placed partitions has
+# none to merge, so only then are their cells left empty.
+PARTITION_STAGE = $(shell cat $(VIEW_DIR)/stage.settings 2>/dev/null)
+ifeq ($(PARTITION_STAGE),3_place)
+export GDS_ALLOW_EMPTY = fake.*|ldpc_engine|ldpc_frontend
+else
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ldpc_engine/results/asap7/ldpc_engine/base/6_final.gds \
+                        $(PROJECT_DIR)/build/ldpc_frontend/results/asap7/ldpc_frontend/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+endif

@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+source [file join [file dirname [info script]] .. lib top_partition_blockage.tcl]
 
 # CODEWORD INPUT
 set codeword_pins [concat [port_bits cw_in_valid] [port_bits cw_in_ready] [port_bits cw_in_first] \

@@ -1,3 +1,68 @@
+# TRUNK ROW
+# The centre channel between the lower engines is narrower than the 14 um rows that the tap script
+# keeps, so it has none. The clock that reaches the partitions enters there, and one row across
+# the channel's foot holds the trunk's first buffer, with a tap at both ends. It is laid before the
+# grid so that it gets its rails. Everything between the taps is blocked, and the tree step opens
+# only the buffer's sites, because the placer filled the row with the ring port flops, whose wires
+# then crossed the lower engine. A row just as wide as the buffer lost its supply connection.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port ""
+foreach clock [all_clocks] {
+    set port [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$port getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set clock_port $port
+        }
+    }
+}
+if {$clock_port eq ""} {
+    error "pdn: no clock reaches a partition"
+}
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tap_width [$tap_master getWidth]
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+
+# The lowest row is left out, as everywhere else in the top, so the trunk row is row 1.
+set y [$site getHeight]
+set west ""
+set east ""
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] || [$box yMin] > $y || [$box yMax] < $y + [$site getHeight]} {
+        continue
+    }
+    if {[$box xMax] <= $port_x && ($west eq "" || [$box xMax] > $west)} {
+        set west [$box xMax]
+    }
+    if {[$box xMin] >= $port_x && ($east eq "" || [$box xMin] < $east)} {
+        set east [$box xMin]
+    }
+}
+if {$west eq "" || $east eq ""} {
+    error "pdn: the clock pin does not enter between two partitions"
+}
+set start [expr {$site_width * int(ceil(double($west + $halo) / $site_width))}]
+set sites [expr {($east - $halo - $start) / $site_width}]
+set end [expr {$start + $sites * $site_width}]
+odb::dbRow_create $block ROW_1_trunk $site $start $y MX HORIZONTAL $sites $site_width
+foreach {side x} [list Left $start Right [expr {$end - $tap_width}]] {
+    set tap [odb::dbInst_create $block $tap_master PHY_EDGE_ROW_1_trunk_$side]
+    $tap setOrient MX
+    $tap setLocation $x $y
+    $tap setPlacementStatus LOCKED
+}
+odb::dbBlockage_create $block [expr {$start + $tap_width}] $y [expr {$end - $tap_width}] [expr {$y + [$site getHeight]}]
+puts "pdn: trunk row of [expr {double($end - $start) / $dbu}] um at the clock pin"
+
 # SUPPLY NETS
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

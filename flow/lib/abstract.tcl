@@ -1,17 +1,29 @@
-# Views of a placed partition for the level above, one corner a session. A session with several
-# corners gives every view the slow clock-to-output, which hides hold at the top.
+# Views of a partition for the level above, one corner a session. A session with several corners
+# gives every view the slow clock-to-output, which hides hold at the top.
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(ABSTRACT_DESIGN)
+source $::env(SET_RC_TCL)
 
 # The constraints come without set_driving_cell, which write_timing_model would add to every arc.
-read_sdc $::env(ABSTRACT_SDC)
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
-
-# The clock is still ideal, so the arcs count from the clock pin with no insertion.
-set_clock_latency -source 0 [all_clocks]
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+    # ROUTED PARTITION
+    # The arcs carry the built tree's insertion, so the top sees each port against the clock pin.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ABSTRACT_SPEF)
+    read_spef $::env(ABSTRACT_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(ABSTRACT_SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    # PLACED PARTITION
+    # The clock is still ideal, so the arcs count from the clock pin with no insertion.
+    read_sdc $::env(ABSTRACT_SDC)
+    estimate_parasitics -placement
+    set_clock_latency -source 0 [all_clocks]
+}
 write_timing_model -library_name $::env(ABSTRACT_NAME) $::env(ABSTRACT_LIB)
 
 if {[info exists ::env(ABSTRACT_LEF)]} {

@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] clock_common.tcl]
+
+set block [ord::get_db_block]
+
+# REAL CLOCKS
+# The constraints come back without the tree first, so that the taps and groups are measured
+# before the port budgets are tied to the mean arrival.
+delete_clock [get_clocks {clock_io_root clock_core_root}]
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+clock_update
+
+# TRIM CELLS
+# Every buffer of the kit that the flow may use, fastest first.
+set trim_cells {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_[LR]$} $name]} {
+            continue
+        }
+        set usable 1
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                set usable 0
+            }
+        }
+        if {$usable} {
+            lappend trim_cells $name
+        }
+    }
+}
+set trim_cells [concat $::env(HTREE_DELAY_BUFFER) [lsort -unique $trim_cells]]
+
+# PARTITION BRANCHES
+# Each branch is matched to the mean of the H's four taps.
+set corner_taps {}
+foreach net {clock_htree_west_tap clock_htree_east_tap} {
+    lappend corner_taps {*}[clock_sinks [$block findNet $net]]
+}
+set htree_arrival [clock_mean $corner_taps]
+if {$htree_arrival >= $::env(CLOCK_IO_INSERTION)} {
+    error [format "clock_balance: the H-tree reaches its taps at %.1f ps, after the port flops' %s ps, %s" \
+        $htree_arrival $::env(CLOCK_IO_INSERTION) "which a partition view with an ideal clock gives by its pin load"]
+}
+foreach net [$block getNets] {
+    if {[regexp {^clock_branch_(.+)_tap$} [$net getName] -> partition]} {
+        set tap [clock_sinks $net]
+        clock_match $block [$block findInst clock_branch_$partition] $htree_arrival \
+            [list clock_mean $tap] $trim_cells clock_branch_${partition}_delay
+    }
+}
+
+# TOP TREES
+# A tree whose flops spread over more than twice the tolerance is levelled at its leaves.
+foreach root {clock_core_root clock_io_root} {
+    set net [clock_root_net $block $root]
+    lassign [clock_spread [clock_sinks $net]] low mean high
+    if {$high - $low > 2 * $::env(CLOCK_LEAF_TOLERANCE)} {
+        clock_level_leaves $block $net $::env(HTREE_BUFFER) $::env(HTREE_DELAY_BUFFER) \
+            $::env(CLOCK_LEAF_TOLERANCE) [string map {_root _level} $root]
+    }
+}
+
+# TOP FLOPS
+# The top's own flops are balanced to the partitions' registers, which sit their insertion behind
+# the taps, and the port flops to the early insertion that the port budgets allow.
+set core_sinks [clock_sinks [clock_root_net $block clock_core_root]]
+set insertion $::env(CLOCK_PARTITION_INSERTION)
+if {![string is double -strict $insertion]} {
+    error "clock_balance: no clock insertion read from the partitions' views ('$insertion')"
+}
+clock_match $block [$block findInst clock_core_root] [expr {$htree_arrival + $insertion}] \
+    [list clock_mean $core_sinks] $trim_cells clock_core_delay
+set io_sinks [clock_sinks [clock_root_net $block clock_io_root]]
+clock_match $block [$block findInst clock_io_root] $::env(CLOCK_IO_INSERTION) \
+    [list clock_mean $io_sinks] $trim_cells clock_io_delay
+
+# The H-tree and the delay chains are final, so repair keeps off them.
+foreach net [$block getNets] {
+    if {[string match clock_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
+foreach name $::clock_fast_flops {
+    [$block findInst $name] setDoNotTouch 1
+}
+
+# PORT BUDGETS AND REPAIR
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+clock_update
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+clock_update
+
+# TAP REPORT
+clock_report $block [file join $::env(REPORTS_DIR) clock_taps.rpt] "clock tree, placement parasitics"
