@@ -90,8 +90,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_stage.tcl
 # The route goes on with the overflow that is left after 15 iterations (about 500 over the rotator
 # slot), so that the detailed route and sign-off show every remaining fault.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antenna repair after the global route left the stage without its routes (EST-0005) once the route
+# had overflow, so it runs only after the detailed route. The kit has no antenna rules.
+export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Six iterations bound the detailed route of this first pass to under an hour on eight threads,
+# clean or not.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl

@@ -83,10 +83,6 @@ foreach net [$block getNets] {
     }
 }
 
-foreach name $::clock_fast_flops {
-    [$block findInst $name] setDoNotTouch 1
-}
-
 # PORT BUDGETS AND REPAIR
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)

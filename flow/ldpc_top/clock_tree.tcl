@@ -220,10 +220,10 @@ foreach inst [$block getInsts] {
 }
 
 # FAST PORT PATHS
-# Every cell between these ports and their flops is taken in LVT and kept so, because the port's
-# budget leaves no room for RVT once the flops sit at the port flops' insertion. The flops are
-# held only after the tree is built, which has to reconnect their clock pins.
-set ::clock_fast_flops {}
+# Every cell between these ports and their flops is taken in LVT, because the port's budget leaves
+# no room for RVT once the flops sit at the port flops' insertion. Holding them with dont_touch
+# stopped the hold repair (RSZ-3009) on a net that one of them shares.
+set fast_cells 0
 foreach port $::env(CLOCK_FAST_PORTS) {
     foreach cell [get_fanin -to [get_ports $port] -flat -only_cells] {
         set inst [sta::sta_to_db_inst $cell]
@@ -238,17 +238,13 @@ foreach port $::env(CLOCK_FAST_PORTS) {
             }
             $inst swapMaster $master
         }
-        if {[[$inst getMaster] isSequential]} {
-            lappend ::clock_fast_flops [$inst getName]
-        } else {
-            $inst setDoNotTouch 1
-        }
+        incr fast_cells
     }
 }
-if {[llength $::clock_fast_flops] == 0} {
-    error "clock_tree: no flop found behind $::env(CLOCK_FAST_PORTS)"
+if {$fast_cells == 0} {
+    error "clock_tree: no cell found behind $::env(CLOCK_FAST_PORTS)"
 }
-puts "clock_tree: the cells behind $::env(CLOCK_FAST_PORTS) in LVT, [llength $::clock_fast_flops] flops among them"
+puts "clock_tree: $fast_cells cells behind $::env(CLOCK_FAST_PORTS) in LVT"
 
 # TREE BUILDER CLOCKS
 # The tree builder rebuilds every net below a clock's source, the H-tree included. For the build

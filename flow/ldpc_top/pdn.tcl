@@ -31,8 +31,11 @@ set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_width [$tap_master getWidth]
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 
-# The lowest row is left out, as everywhere else in the top, so the trunk row is row 1.
-set y [$site getHeight]
+# The M5 supply strap beside the clock pin stops short of it and starts again only at the first
+# M8 strap pair (2.0 to 6.8 um), so a row below that had its VDD rail unconnected. The row is the
+# first one above 7 um.
+set y [expr {[$site getHeight] * int(ceil(7.0 * $dbu / [$site getHeight]))}]
+set orient [expr {($y / [$site getHeight]) % 2 ? "MX" : "R0"}]
 set west ""
 set east ""
 foreach inst [$block getInsts] {
@@ -53,10 +56,10 @@ if {$west eq "" || $east eq ""} {
 set start [expr {$site_width * int(ceil(double($west + $halo) / $site_width))}]
 set sites [expr {($east - $halo - $start) / $site_width}]
 set end [expr {$start + $sites * $site_width}]
-odb::dbRow_create $block ROW_1_trunk $site $start $y MX HORIZONTAL $sites $site_width
+odb::dbRow_create $block ROW_trunk $site $start $y $orient HORIZONTAL $sites $site_width
 foreach {side x} [list Left $start Right [expr {$end - $tap_width}]] {
-    set tap [odb::dbInst_create $block $tap_master PHY_EDGE_ROW_1_trunk_$side]
-    $tap setOrient MX
+    set tap [odb::dbInst_create $block $tap_master PHY_EDGE_ROW_trunk_$side]
+    $tap setOrient $orient
     $tap setLocation $x $y
     $tap setPlacementStatus LOCKED
 }
