@@ -87,10 +87,10 @@ build/$(1)/placement.png: build/$(1)/place_report.txt flow/lib/layout_image.py
 		IMAGE_LEFS='$$(IMAGE_LEFS) $$($(1)_MACRO_LEFS)' \
 		klayout -b -r flow/lib/layout_image.py > build/$(1)/placement_image.log 2>&1
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CLOCK_TREE_LIBRARY) constraints/$(1).sdc build/$(1)/clock_tree.settings
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CLOCK_TREE_LIBRARY) $$(wildcard flow/$(1)/clock_macros.tcl) constraints/$(1).sdc build/$(1)/clock_tree.settings
 	$$(call flow_orfs,$(1)) do-cts
 
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(wildcard flow/$(1)/global_route.tcl) build/$(1)/routing.settings
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(wildcard flow/$(1)/global_route.tcl flow/$(1)/global_route_stage.tcl) build/$(1)/routing.settings
 	$$(call flow_orfs,$(1)) do-5_1_grt
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
