@@ -11,9 +11,12 @@ partition (`ldpc_frontend`) and the top (`ldpc_top`), with 67 SRAMs.
 ![The placed top level: four engines around the band with the front end at its centre](runs/ldpc_top_placement.png)
 
 The design is **not signed off**. The RTL, the reference model and the
-testbench are complete at full size and pass at every level, and every level
-is placed at 943 ps. Clock trees, routing, GDS and the full sign-off run have
-not been made yet.
+testbench are complete at full size and pass at every level. Every level has
+a clock tree built by the flow and has gone through global routing at 943 ps.
+The first detailed routes of the partitions were still running when this
+revision was written, so no level has a GDS from routed partitions, and the
+full sign-off run, flat timing and the project's clock and cell checks have
+not been run on final databases. The RTL is not frozen yet.
 
 ## Targets and results
 
@@ -23,15 +26,20 @@ not been made yet.
 | slot-pool rate at 3 iterations (model) | at least 113 | 113.50 (2.98 iterations at a raw error rate of 2.93e-3) | `python3 model/throughput.py` |
 | testbench | every run passes at every level | 11 of 11 | `make mutants` |
 | coverage | 90% of lines and branches | 100% and 100% at every level | `signoff run ... --only coverage` |
-| mutants | 26 of 30 overall, 14 of 20 in control | engine 29/30 and 20/20, front end 30/30 and 20/20, top 27/30 and 20/20 | `runs/mutants_first.rst` |
-| cells | engine 23,000, front end 20,000, top 10,000 | 28,565, 36,382, 7,771 placed (158,000 in all) | run first-placement |
-| engine outline | 1.6 to 1.7:1, 56% | 190.08 x 116.64 um, 1.63:1, 53.1% of the rows | run engine-ci |
-| front-end outline | about 135 x 95 um, 56% | 152.06 x 102.60 um, 56.1% | run frontend-ci |
+| mutants | 26 of 30 overall, 14 of 20 in control | engine 29/30 and 20/20, front end 30/30 and 20/20, top 27/30 and 20/20 | `runs/mutants_first.rst`, run engine-route |
+| four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` |
+| scan shift | every chain shifts | 2, 2 and 12 chains pass (placed netlists) | `make scan-shift` |
+| cells | engine 23,000, front end 20,000, top 10,000 | 29,028, 36,402, 7,776 placed | runs engine-route, frontend-grt, top-ci |
+| engine outline | 1.6 to 1.7:1, 56% | 190.08 x 115.83 um, 1.64:1, 54.6% of the rows | run engine-route |
+| front-end outline | about 135 x 95 um, 56% | 152.06 x 102.60 um, 55.9% | run frontend-grt |
 | top outline | near 1.2:1, channels at most 10 um | 389.88 x 355.32 um, 1.097:1 (open), channels 9.74 um | run top-ci |
-| local utilization | about 60% at most | engine 62.8%, front end 62.5% (open) | `scripts/check_floorplan.py` |
-| placed setup at SS | within about 5% of 943 ps | engine -42.2 ps, front end +41.8 ps, top +52.3 ps (ideal clocks) | runs engine-ci, frontend-ci, top-ci |
-| trial global route | no overflow | engine 58,233, front end 0, top 51,204 (open) | same runs |
-| clock trees, routing, IR, DRC, LVS, flat timing | as the specification | not yet run | |
+| local utilization | about 60% at most | engine 60.9%, front end 62.5% (open) | `scripts/check_floorplan.py` |
+| partition insertion | tap + 215 to 245 ps (design review T1) | engine 209.9 to 259.8 ps, front end 272.9 to 314.3 ps (open) | runs engine-cts, frontend-grt |
+| tap spread at SS | at most 20 ps | 2.5 ps at the tree, 15.9 ps after global route (estimate) | run top-cts-6 |
+| skew across the hierarchy | at most 100 ps | 161 ps across the top's flops (estimate, open) | run top-cts-6 |
+| setup at SS after global route | 0 ps or better | engine +55.3 ps, front end +11.2 ps | runs engine-grt, frontend-grt |
+| global route overflow | none | engine 526 (open), front end 0 | same runs |
+| DRC, LVS, IR drop, power, flat timing | as the specification | not yet run | |
 
 Each figure names its run, recorded in `runs/runs.rst`. Timing rests on the
 kit's abstract SRAM views, which exist at the typical corner only, so every
@@ -41,21 +49,22 @@ timing figure is an estimate until sign-off.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- Neither the engine nor the top routes yet: the trial global route
-  overflows in the engine's rotator slot and at the RAM row's south edge, and
-  in the top over the front end, where the router reads the abstract's M6
-  obstruction as blocking M7 too (`runs/first_placement.rst`).
+- The first detailed routes take about an hour a pass. The engine's is
+  bounded at six iterations and starts from a global route that still has 526
+  overflows around the rotator slot (`runs/engine_first_pass.rst`); the front
+  end's first pass left 19,600 violations, mostly on M2 (`runs/frontend_first_pass.rst`).
+- The front end's insertion (291 ps mean) is later than the skew budget
+  allows, and 4,568 of its 5,625 hold buffers sit on scan inputs, because the
+  chains are stitched across clock-gate branches. Utilization rose from 56.1%
+  to 63.1% with them.
+- The skew budget across the hierarchy does not close yet (design review T1):
+  the top's I/O flops sit at 330 to 350 ps and the taps at about 205 ps.
 - Local utilization is over 60% in both partitions, and the top's aspect
   ratio is 1.097:1, below the 1.12 that the specification derives.
-- The register-file arrangement that the first placement forced
-  (`runs/engine_floorplan.rst`) changes the architecture and has not been
-  reviewed.
-- The cell counts are over the plan's estimates (engine 24%, front end 82%),
+- The cell counts are over the plan's estimates (engine 26%, front end 82%),
   mostly in the rotators and accumulators. No function was cut.
-- The top's clock tree and the I/O-flop insertion rule (specification,
-  section "Clocking") are not built, so the second review's case S4 is open.
-- Three mutants of the top survive; the specification, section
-  "Verification", gives why each changes nothing at the ports.
+- Three mutants of the top and one of the engine survive; the specification,
+  section "Verification", gives why each changes nothing at the ports.
 
 ## Running it
 
@@ -65,6 +74,17 @@ the model tests, the testbench, coverage and mutants at every level through
 placed abstracts), `signoff run --early` on every placed level, and the
 floorplan check. `make` alone runs every level's flow through placement and
 writes each level's report and picture under `build/`.
+
+| command | what it makes |
+|---|---|
+| `make LEVEL-final` | the level's routed database and GDS (`LEVEL` is `ldpc_engine`, `ldpc_frontend` or `ldpc_top`) |
+| `make abstracts` | the partitions' LEF and Liberty for the top, from their routed databases |
+| `make LEVEL-views` | the hand-off views of a level in `build/views/LEVEL/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own scripts (several hours) |
+| `make project-checks` | the own scripts alone: flat timing (`scripts/flat_timing.tcl`), tap spread, hold-buffer area and SLVT share, scan shift, four-state simulation, floorplan check |
+
+The own scripts cover the targets that `signoff` does not measure. Each prints
+one line per item and fails on a miss or on anything it cannot read.
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), Yosys, OpenROAD and the OpenROAD flow scripts
