@@ -199,6 +199,28 @@ the flow's own global route.
      - 389.9 x 355.3
      - --
      - `Top clock tree and global route`_
+   * - engine-cts
+     - ldpc_engine
+     - clock tree (SLVT BUFx12f, 209.9 to 259.8 ps)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 190.1 x 115.8
+     - --
+     - `Engine first pass`_
+   * - engine-grt
+     - ldpc_engine
+     - global route (SS and FF)
+     - +55.3
+     - 0
+     - -1.9 at FF
+     - 526
+     - --
+     - 190.1 x 115.8
+     - --
+     - `Engine first pass`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
@@ -207,3 +229,4 @@ the flow's own global route.
 .. _Engine routability: engine_routability.rst
 .. _Front end first pass: frontend_first_pass.rst
 .. _Top clock tree and global route: top_clock.rst
+.. _Engine first pass: engine_first_pass.rst
