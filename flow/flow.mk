@@ -146,7 +146,8 @@ $(1)/$(2).lef: $(1)/$(2)_slow.lib
 endef
 
 # PARTITION ABSTRACTS
-# The top's views of each partition, from its routed database. ABSTRACT_STAGE=3_place takes them
+# The top's views of each partition, from its routed database with its extracted parasitics, so
+# that the arcs carry the built tree's insertion. ABSTRACT_STAGE=3_place takes them
 # from the placed one instead, with an ideal clock, so that the top can be placed before the
 # partitions route.
 ABSTRACT_DIR := build/top_pd/abstracts
@@ -154,7 +155,7 @@ ABSTRACT_STAGE ?= 6_final
 
 define flow_abstract
 $(eval $(call flow_model_sdc,$(ABSTRACT_DIR),$(1)))
-$(foreach corner,$(view_corners),$(eval $(call flow_timing_view,$(1),$(corner),$(ABSTRACT_DIR),$$($(1)_RESULTS)/$(ABSTRACT_STAGE).odb,,abstract)))
+$(foreach corner,$(view_corners),$(eval $(call flow_timing_view,$(1),$(corner),$(ABSTRACT_DIR),$$($(1)_RESULTS)/$(ABSTRACT_STAGE).odb,$(if $(filter 6_final,$(ABSTRACT_STAGE)),$(ABSTRACT_DIR)/$(1)_$(corner).spef),abstract)))
 
 .PHONY: $(1)-abstract
 $(1)-abstract: $(ABSTRACT_DIR)/$(1).lef $(foreach corner,$(view_corners),$(ABSTRACT_DIR)/$(1)_$(corner).lib)

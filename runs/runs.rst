@@ -221,6 +221,17 @@ the flow's own global route.
      - 190.1 x 115.8
      - --
      - `Engine first pass`_
+   * - top-grt
+     - ldpc_top
+     - global route on placed partition views; detailed route stopped at 1,901 violations
+     - -20.1
+     - -20.1
+     - repaired at SS and FF
+     - 0
+     - 1,901
+     - 389.9 x 355.3
+     - --
+     - `Top first pass`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
@@ -230,3 +241,4 @@ the flow's own global route.
 .. _Front end first pass: frontend_first_pass.rst
 .. _Top clock tree and global route: top_clock.rst
 .. _Engine first pass: engine_first_pass.rst
+.. _Top first pass: top_first_pass.rst

@@ -25,9 +25,18 @@ def routing_lef(source, target):
         sys.exit(f"partition_views: {source} has no pin on a metal layer")
     top_layer = f"M{max(levels)}"
 
+    size = [line.split() for line in lines if line.split()[:1] == ["SIZE"]]
+    if len(size) != 1:
+        sys.exit(f"partition_views: {source} has no single SIZE")
+    width = float(size[0][1])
+    height = float(size[0][3])
+
+    # The obstructions are drawn 22 nm past the outline, in front of the edge pins, where the
+    # top's router then cannot reach the pins. They are cut back to the outline.
     kept = []
     section = None
     dropped = 0
+    clipped = 0
     skipping = False
     for line in lines:
         words = line.split()
@@ -41,11 +50,20 @@ def routing_lef(source, target):
         if section == "obs" and skipping:
             dropped += words[:1] == ["RECT"]
             continue
+        if section == "obs" and words[:1] == ["RECT"]:
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            box = (max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height))
+            if box != (x0, y0, x1, y1):
+                clipped += 1
+            if box[0] >= box[2] or box[1] >= box[3]:
+                continue
+            indent = line[:len(line) - len(line.lstrip())]
+            line = indent + "RECT  " + " ".join(f"{value:g}" for value in box) + " ;"
         kept.append(line)
     if dropped == 0:
         sys.exit(f"partition_views: {source} has no {top_layer} obstruction to drop")
     open(target, "w").write("\n".join(kept))
-    print(f"partition_views: {target} without its {dropped} {top_layer} obstruction shapes")
+    print(f"partition_views: {target} without its {dropped} {top_layer} obstruction shapes, {clipped} cut back to the outline")
 
 
 # TIMING COPY OF A VIEW
