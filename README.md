@@ -35,10 +35,11 @@ not been run on final databases. The RTL is not frozen yet.
 | top outline | near 1.2:1, channels at most 10 um | 389.88 x 355.32 um, 1.097:1 (open), channels 9.74 um | run top-ci |
 | local utilization | about 60% at most | engine 60.9%, front end 62.5% (open) | `scripts/check_floorplan.py` |
 | partition insertion | tap + 215 to 245 ps (design review T1) | engine 209.9 to 259.8 ps, front end 272.9 to 314.3 ps (open) | runs engine-cts, frontend-grt |
-| tap spread at SS | at most 20 ps | 2.5 ps at the tree, 15.9 ps after global route (estimate) | run top-cts-6 |
-| skew across the hierarchy | at most 100 ps | 161 ps across the top's flops (estimate, open) | run top-cts-6 |
-| setup at SS after global route | 0 ps or better | engine +55.3 ps, front end +11.2 ps | runs engine-grt, frontend-grt |
-| global route overflow | none | engine 526 (open), front end 0 | same runs |
+| tap spread at SS | at most 20 ps | 6.0 ps at the tree, 13.7 ps after global route (estimate) | run top-grt |
+| skew across the hierarchy | at most 100 ps | 99.2 ps at the tree, 121.0 ps after global route (estimate, open) | run top-grt |
+| root to any flop | at most 600 ps | 468 ps after global route (estimate) | run top-grt |
+| setup at SS after global route | 0 ps or better | engine +55.3 ps, front end +11.2 ps, top -20.1 ps (reset synchronizer) | runs engine-grt, frontend-grt, top-grt |
+| global route overflow | none | engine 526 (open), front end 0, top 0 | same runs |
 | DRC, LVS, IR drop, power, flat timing | as the specification | not yet run | |
 
 Each figure names its run, recorded in `runs/runs.rst`. Timing rests on the
@@ -57,8 +58,14 @@ Every miss stands in `signoff/pending` with its figure.
   allows, and 4,568 of its 5,625 hold buffers sit on scan inputs, because the
   chains are stitched across clock-gate branches. Utilization rose from 56.1%
   to 63.1% with them.
-- The skew budget across the hierarchy does not close yet (design review T1):
-  the top's I/O flops sit at 330 to 350 ps and the taps at about 205 ps.
+- The skew budget across the hierarchy does not close yet (design review T1).
+  With a buffered trunk the taps arrive by 167 ps, but the top's flops spread
+  from 347 to 468 ps after global route, and the front end's tree is about
+  60 ps later than the budget allows.
+- The top has been routed only on the partitions' placed views, whose clock
+  carries the planned insertion; its detailed route stopped at 1,901
+  violations, most of them at partition pins, where the abstracts'
+  obstructions reached past the outline (cut back since, rerun under way).
 - Local utilization is over 60% in both partitions, and the top's aspect
   ratio is 1.097:1, below the 1.12 that the specification derives.
 - The cell counts are over the plan's estimates (engine 26%, front end 82%),
