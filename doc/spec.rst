@@ -661,6 +661,51 @@ written during a load is rewritten by iteration 0 before the stop check can
 read it, because every block row holds 36 circulants. The ``decoding`` flop of
 slot 1 is read only in its own turn cycles, in which an inverted value that
 toggles every cycle reads true. The settings registers loaded during a core
-reset are overwritten by the settings sent after it before any load starts. The project's own scripts add a scan shift simulation
-through every chain, a four-state simulation in which no control output is
-unknown after reset, and flat timing across both levels (planned).
+reset are overwritten by the settings sent after it before any load starts.
+The engine's mutant run on the frozen RTL (run engine-route) left one survivor,
+``syndrome_row_start`` stuck at 1 in the load unit. It has not been analysed
+yet and needs a better test or a reason.
+
+The project's own scripts add what ``signoff`` does not measure:
+
+============================ ===================================================
+script                       checks
+============================ ===================================================
+``scripts/scan_shift``       every chain of every level shifts a random stream
+                             with its traced length and polarity (Verilator,
+                             layout netlist)
+``scripts/four_state``       no control output of the top is X or Z after
+                             reset (Icarus, RTL)
+``scripts/flat_timing.tcl``  setup and hold of the whole hierarchy at SS and FF
+                             in both modes, root to flop, core skew, hold across
+                             partition boundaries (sta, sign-off netlists and
+                             parasitics)
+``scripts/tap_spread.tcl``   arrival spread at the five partition clock pins
+``scripts/cell_mix.tcl``     hold-buffer area and SLVT share of each level
+============================ ===================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 139d5e1, the engine's registered load enables and
+chained word selects. Every level has been through its clock tree and global
+route on this RTL (runs engine-grt, frontend-grt and top-grt). The detailed
+routes and the full sign-off runs were still under way at the freeze. Any later
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded here.
+
+The placed standard-cell areas, and the outlines that give 56% at the same
+macro arrangement, are:
+
+============== ====== ========== =================== ====== ====================
+level          cells  area (um2) outline (um)        util.  outline at 56% (um)
+============== ====== ========== =================== ====== ====================
+ldpc_engine    29,028 3,591      190.08 x 115.83     54.6%  190.08 x 114.75
+ldpc_frontend  36,402 6,004      152.064 x 102.60    55.9%  152.064 x 102.60
+============== ====== ========== =================== ====== ====================
+
+The engine's width is set by its macros. Its height sets the strip below the
+RAMs, where each 0.27 um row is about 171 um long (46 um2), so 56% is reached
+four rows lower, at 56.2% (1.66:1). The front end's outline already gives
+56%. The top's outline follows from the partitions' and the channels'.
+

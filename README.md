@@ -16,7 +16,9 @@ a clock tree built by the flow and has gone through global routing at 943 ps.
 The first detailed routes of the partitions were still running when this
 revision was written, so no level has a GDS from routed partitions, and the
 full sign-off run, flat timing and the project's clock and cell checks have
-not been run on final databases. The RTL is not frozen yet.
+not been run on final databases. The RTL is frozen at commit 139d5e1
+(specification, section "RTL freeze"), ahead of the end of the first full
+pass.
 
 ## Targets and results
 
@@ -70,8 +72,10 @@ Every miss stands in `signoff/pending` with its figure.
   ratio is 1.097:1, below the 1.12 that the specification derives.
 - The cell counts are over the plan's estimates (engine 26%, front end 82%),
   mostly in the rotators and accumulators. No function was cut.
-- Three mutants of the top and one of the engine survive; the specification,
-  section "Verification", gives why each changes nothing at the ports.
+- Three mutants of the top survive, and the specification, section
+  "Verification", gives why each changes nothing at the ports. One mutant of
+  the engine (``syndrome_row_start`` stuck at 1) survives on the frozen RTL
+  and has neither a better test nor a reason yet.
 
 ## Running it
 
