@@ -663,8 +663,12 @@ slot 1 is read only in its own turn cycles, in which an inverted value that
 toggles every cycle reads true. The settings registers loaded during a core
 reset are overwritten by the settings sent after it before any load starts.
 The engine's mutant run on the frozen RTL (run engine-route) left one survivor,
-``syndrome_row_start`` stuck at 1 in the load unit. It has not been analysed
-yet and needs a better test or a reason.
+``syndrome_row_start`` stuck at 1 in the load unit. It changes the row flags
+that the load builds from the sideband, and for the reason given above for the
+top's first survivor, iteration 0 rewrites every one of those flags before the
+stop check can read them. The survivor therefore changes nothing at the ports,
+and it shows that the load-time flag logic does no work. That logic is left in
+the frozen RTL and listed as an open item.
 
 The project's own scripts add what ``signoff`` does not measure:
 

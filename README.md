@@ -72,10 +72,11 @@ Every miss stands in `signoff/pending` with its figure.
   ratio is 1.097:1, below the 1.12 that the specification derives.
 - The cell counts are over the plan's estimates (engine 26%, front end 82%),
   mostly in the rotators and accumulators. No function was cut.
-- Three mutants of the top survive, and the specification, section
-  "Verification", gives why each changes nothing at the ports. One mutant of
-  the engine (``syndrome_row_start`` stuck at 1) survives on the frozen RTL
-  and has neither a better test nor a reason yet.
+- Three mutants of the top and one of the engine survive, and the
+  specification, section "Verification", gives why each changes nothing at
+  the ports. The engine's survivor shows that the row flags built during a
+  load are never read, so that logic does no work; it stays in the frozen RTL
+  until a change is made for another reason.
 
 ## Running it
 
