@@ -10,7 +10,7 @@ if {[catch {
 
 # SETTINGS
 set top [setting TAP_TOP $project/build/signoff/full_ldpc_top]
-set abstracts [setting TAP_ABSTRACTS $project/build/top_pd/abstracts]
+set abstracts [setting TAP_ABSTRACTS $project/build/ldpc_top/partitions]
 set taps {u_engine0 ldpc_engine u_engine1 ldpc_engine u_engine2 ldpc_engine u_engine3 ldpc_engine u_frontend ldpc_frontend}
 
 # LIBERTY
