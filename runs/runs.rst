@@ -232,6 +232,17 @@ the flow's own global route.
      - 389.9 x 355.3
      - --
      - `Top first pass`_
+   * - top-grt2
+     - ldpc_top
+     - global route on the split engine's placed views, obstructions cut back; detailed route running
+     - met
+     - 0
+     - repaired at SS and FF (289 buffers in this stage)
+     - 0
+     - --
+     - 389.9 x 353.7
+     - --
+     - `Top first pass`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst

@@ -34,13 +34,13 @@ pass.
 | cells | engine 23,000, front end 20,000, top 10,000 | 29,028, 36,402, 7,776 placed | runs engine-route, frontend-grt, top-ci |
 | engine outline | 1.6 to 1.7:1, 56% | 190.08 x 115.83 um, 1.64:1, 54.6% of the rows | run engine-route |
 | front-end outline | about 135 x 95 um, 56% | 152.06 x 102.60 um, 55.9% | run frontend-grt |
-| top outline | near 1.2:1, channels at most 10 um | 389.88 x 355.32 um, 1.097:1 (open), channels 9.74 um | run top-ci |
+| top outline | near 1.2:1, channels at most 10 um | 389.88 x 353.70 um, 1.102:1 (open), channels 9.74 um | run top-grt2 |
 | local utilization | about 60% at most | engine 60.9%, front end 62.5% (open) | `scripts/check_floorplan.py` |
 | partition insertion | tap + 215 to 245 ps (design review T1) | engine 209.9 to 259.8 ps, front end 272.9 to 314.3 ps (open) | runs engine-cts, frontend-grt |
-| tap spread at SS | at most 20 ps | 6.0 ps at the tree, 13.7 ps after global route (estimate) | run top-grt |
-| skew across the hierarchy | at most 100 ps | 99.2 ps at the tree, 121.0 ps after global route (estimate, open) | run top-grt |
-| root to any flop | at most 600 ps | 468 ps after global route (estimate) | run top-grt |
-| setup at SS after global route | 0 ps or better | engine +55.3 ps, front end +11.2 ps, top -20.1 ps (reset synchronizer) | runs engine-grt, frontend-grt, top-grt |
+| tap spread at SS | at most 20 ps | 16.9 ps after global route (estimate) | run top-grt2 |
+| skew across the hierarchy | at most 100 ps | 80.7 ps after global route with partitions at tap + 230 ps; about 140 ps with the front end's measured tree (estimate, open) | run top-grt2 |
+| root to any flop | at most 600 ps | 432 ps after global route (estimate) | run top-grt2 |
+| setup at SS after global route | 0 ps or better | engine +55.3 ps, front end +11.2 ps, top met | runs engine-grt, frontend-grt, top-grt2 |
 | global route overflow | none | engine 526 (open), front end 0, top 0 | same runs |
 | DRC, LVS, IR drop, power, flat timing | as the specification | not yet run | |
 
@@ -61,15 +61,15 @@ Every miss stands in `signoff/pending` with its figure.
   chains are stitched across clock-gate branches. Utilization rose from 56.1%
   to 63.1% with them.
 - The skew budget across the hierarchy does not close yet (design review T1).
-  With a buffered trunk the taps arrive by 167 ps, but the top's flops spread
-  from 347 to 468 ps after global route, and the front end's tree is about
-  60 ps later than the budget allows.
-- The top has been routed only on the partitions' placed views, whose clock
-  carries the planned insertion; its detailed route stopped at 1,901
+  With a buffered trunk the taps arrive by 168 ps and the top's flops sit at
+  352 to 432 ps after global route, but the front end's tree is about 60 ps
+  later than the budget allows.
+- The top is being routed on the partitions' placed views, whose clock
+  carries the planned insertion. Its first detailed route stopped at 1,901
   violations, most of them at partition pins, where the abstracts'
-  obstructions reached past the outline (cut back since, rerun under way).
+  obstructions reached past the outline; they are cut back now.
 - Local utilization is over 60% in both partitions, and the top's aspect
-  ratio is 1.097:1, below the 1.12 that the specification derives.
+  ratio is 1.102:1, below the 1.12 that the specification derives.
 - The cell counts are over the plan's estimates (engine 26%, front end 82%),
   mostly in the rotators and accumulators. No function was cut.
 - Three mutants of the top and one of the engine survive, and the
