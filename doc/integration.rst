@@ -86,7 +86,7 @@ interface                        edge    clock         input delay          outp
 Every port is driven and loaded in the budgets by ``BUFx4_ASAP7_75t_R`` and
 10 fF, the clock pins included. The codeword pins lie on the west edge within
 the height of the middle band, and the output pins on the east edge within it.
-The exact pin positions come from the floorplan script (planned).
+The exact pin positions come from the floorplan scripts in ``flow/``.
 
 Scan
 ----
@@ -123,20 +123,23 @@ sustained workload run (planned).
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout (planned):
+``make LEVEL-views`` writes a level's views into ``build/views/LEVEL/`` once
+the level has been routed, and ``make signoff`` builds every level from a clean
+checkout first. No level had finished routing at this revision, so the state
+column gives what the make targets and scripts cover, not a built view.
 
-=============== ================================================================= =========
+=============== ================================================================= ===================================
 view            content                                                           state
-=============== ================================================================= =========
-GDS             ``ldpc_top`` with the engine and front-end layouts                planned
-LEF             abstracts of ``ldpc_top``, ``ldpc_engine`` and ``ldpc_frontend``  planned
-Liberty         timing model of ``ldpc_top`` at SS and FF                         planned
-netlist         ``ldpc_top``, ``ldpc_engine`` and ``ldpc_frontend``               planned
-SPEF            each level at each corner                                         planned
-SDC             each level in ``func`` and ``shift``, with the partition budgets  planned
-H-tree          the script and its tap-arrival report                             planned
-flat timing     both levels with extracted parasitics, at SS and FF               planned
-=============== ================================================================= =========
+=============== ================================================================= ===================================
+GDS             each level, the top with the engine and front-end layouts         make target, not built yet
+LEF             abstracts of ``ldpc_top``, ``ldpc_engine`` and ``ldpc_frontend``  make target, not built yet
+Liberty         timing model of each level at SS, TT and FF                       make target, not built yet
+netlist         ``ldpc_top``, ``ldpc_engine`` and ``ldpc_frontend``               make target, not built yet
+SPEF            each level at each corner                                         make target, not built yet
+SDC             each level in ``func`` and ``shift``, with the partition budgets  in ``constraints/``
+H-tree          ``flow/ldpc_top/clock_tree.tcl`` and its tap-arrival report       script in the flow; report on placed partition views only
+flat timing     ``scripts/flat_timing.tcl``, both levels, SS and FF               script, not run on routed levels yet
+=============== ================================================================= ===================================
 
 Each Liberty corner is written in a session of its own, because with several
 corners loaded every view takes the slow clock-to-output. The SDC used for the
