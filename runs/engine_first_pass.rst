@@ -60,8 +60,9 @@ With one static level the builder keeps the first split of its H-tree fixed
 instead of clustering it, which took 37 ps off the latest registers.
 
 The engine now builds its tree with SLVT BUFx12f and one static level, and the
-macros get a clock branch of their own (``flow/ldpc_engine/clock_macros.tcl``,
-the engine's POST_CTS_TCL). It puts a buffer beside each macro, groups them by
+macros get a clock branch of their own (the engine's POST_CTS_TCL,
+``flow/ldpc_engine/clock_macros.tcl`` at the time of the run and since moved
+to ``flow/lib/clock_macros.tcl`` for both partitions). It puts a buffer beside each macro, groups them by
 k-means into four groups of about four with a buffer each, and hangs a root
 buffer beside the register tree net whose arrival fits 40 ps ahead of the
 registers' mean, with the branch delay measured and the net chosen again once.

@@ -73,7 +73,7 @@ export LAYER_PARASITICS_FILE = $(LIBRARY_DIR)/wire_rc.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -num_static_layers 1 -apply_ndr none
 export PRE_CTS_TCL = $(LIBRARY_DIR)/clock_tree_pre.tcl
-export POST_CTS_TCL = $(BLOCK_DIR)/clock_macros.tcl
+export POST_CTS_TCL = $(LIBRARY_DIR)/clock_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow unsets SDC_FILE before the tree's hooks run.
 export CLOCK_TREE_SDC = $(SDC_FILE)

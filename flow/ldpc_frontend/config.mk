@@ -49,7 +49,8 @@ export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(LIBRARY_DIR)/scan_stitch.tcl
+# The chains keep each clock gate's flops together (scan_stitch.tcl in this folder).
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/place_checks.tcl
 export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 
@@ -63,9 +64,15 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(LIBRARY_DIR)/wire_rc.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The engine's tree settings: SLVT buffers with the fast output stage and one geometric level at
+# the root. The stock tree with LVT BUFx12 gave the registers 272.9 to 314.3 ps (mean 291.2),
+# later than the 215 to 245 ps that the top's budget leaves a partition's registers.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -num_static_layers 1 -apply_ndr none
 export PRE_CTS_TCL = $(LIBRARY_DIR)/clock_tree_pre.tcl
-export POST_CTS_TCL = $(LIBRARY_DIR)/clock_tree_post.tcl
+# The RAMs get a clock branch of their own. Hung one by one on register tree nets, two of the
+# three led the registers' mean by only 25 and 30 ps.
+export POST_CTS_TCL = $(LIBRARY_DIR)/clock_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow unsets SDC_FILE before the tree's hooks run.
 export CLOCK_TREE_SDC = $(SDC_FILE)
@@ -76,8 +83,14 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
+# The first detailed route took 35 minutes for its first pass on six threads and left 19,600
+# markers, most of them end-of-line keep-outs and shorts on M2, where global routing had packed
+# 54% of the tracks. The stage's hook reserves more of M2 and M3 (global_route_stage.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_stage.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Twelve iterations bound the detailed route of this pass, clean or not.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl

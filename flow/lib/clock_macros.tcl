@@ -2,10 +2,11 @@ source [file join [file dirname [info script]] .. lib clock_arrival.tcl]
 
 # MACRO CLOCK BRANCH
 # The shared hook hangs each macro clock pin on whichever tree net arrives early enough, which
-# here were the root and first-level nets. Their long new wires to the 16 macros slowed every
-# register by about 58 ps. The engine's macros get a branch of their own instead: a buffer beside
-# each macro, one buffer for each group of about four macros, and one root buffer beside the
-# register tree net that makes the branch arrive MACRO_CLOCK_LEAD ahead of the registers' mean.
+# in the engine were the root and first-level nets. Their long new wires to the 16 macros slowed
+# every register by about 58 ps. A partition's macros get a branch of their own instead: a
+# buffer beside each macro, one buffer for each group of about four macros, and one root buffer
+# beside the register tree net that makes the branch arrive MACRO_CLOCK_LEAD ahead of the
+# registers' mean.
 # The list of macro pins is emptied afterwards, so the shared hook only repairs timing.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
