@@ -143,6 +143,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/clock_routed.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# On placed partition views the route was down to 74 faults after five iterations, each further
+# iteration took 18 minutes on one thread, and the faults stayed. Ten iterations bound it.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(LIBRARY_DIR)/upper_layer_rc.tcl
