@@ -46,3 +46,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition keeps the common scan port set; its clock gates are opened by scan_en, and it has no reset bypass, which is the top's use of scan_mode"

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] .. lib macros.tcl]
 source [file join [file dirname [info script]] .. lib pins.tcl]
 
+# The platform grid's M5 strap pairs, which the M5 edge pins must keep clear of.
+set ::pin_straps {M5 {0.3 0.12 0.072 5.4}}
+
 # OUTLINE
 # Drawn as the upper-left engine (R0): buses on the south edge facing the band, the inner end east.
 set block [ord::get_db_block]

@@ -31,9 +31,17 @@ proc place_edge_pins {ports edge start end layer_name {depth 0.5}} {
     }
 
     set wire [expr {double([$layer getWidth]) / $dbu}]
+    set tracks {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend tracks [expr {$offset + round(($start + $i * $step - $offset) / $pitch) * $pitch}]
+    }
+    if {[dict exists $::pin_straps $layer_name]} {
+        set tracks [pin_tracks_clear_of_straps $layer_name $tracks $offset $pitch $wire]
+    }
+
     set used {}
     for {set i 0} {$i < $count} {incr i} {
-        set along [expr {$offset + round(($start + $i * $step - $offset) / $pitch) * $pitch}]
+        set along [lindex $tracks $i]
         if {[dict exists $used $along]} {
             error "place_edge_pins: two pins on one track at $along um"
         }
@@ -49,6 +57,53 @@ proc place_edge_pins {ports edge start end layer_name {depth 0.5}} {
         place_pin -pin_name [lindex $ports $i] -layer $layer_name -location $location \
             -pin_size $size -force_to_die_boundary
     }
+}
+
+# SUPPLY STRAPS
+# A pin on the layer of the grid's straps must keep clear of them, because the strap ends just
+# above or below the pin and breaks the end-of-line rules there. Six front-end pins under M5
+# straps were left shorted by the detailed route. An entry gives a layer's strap pair as in the
+# block's grid: the first strap's centre, the width, the spacing and the pitch.
+set ::pin_straps {}
+
+proc pin_under_strap {layer_name along wire} {
+    lassign [dict get $::pin_straps $layer_name] offset width spacing pitch
+    set low [expr {$offset - $width / 2 - $spacing}]
+    set high [expr {$offset + 1.5 * $width + 2 * $spacing}]
+    set position [expr {fmod($along - $low, $pitch)}]
+    if {$position < 0} {
+        set position [expr {$position + $pitch}]
+    }
+    return [expr {$position < $high - $low + $wire / 2 || $position > $pitch - $wire / 2}]
+}
+
+# The pins are spread again, in order, over the free tracks between the first and the last.
+proc pin_tracks_clear_of_straps {layer_name tracks offset pitch wire} {
+    set first [lindex $tracks 0]
+    set last [lindex $tracks end]
+    set free {}
+    for {set k 0} {$k <= round(($last - $first) / $pitch)} {incr k} {
+        set track [expr {$first + $k * $pitch}]
+        if {![pin_under_strap $layer_name $track $wire]} {
+            lappend free $track
+        }
+    }
+    set count [llength $tracks]
+    if {$count == 1} {
+        set track $first
+        for {set shift 1} {[pin_under_strap $layer_name $track $wire]} {incr shift} {
+            set track [expr {$first + ($shift % 2 ? 1 : -1) * (($shift + 1) / 2) * $pitch}]
+        }
+        return [list $track]
+    }
+    if {[llength $free] < 2 * $count - 1} {
+        error "place_edge_pins: $count pins need [expr {2 * $count - 1}] tracks clear of the $layer_name straps, [llength $free] are free"
+    }
+    set spread {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend spread [lindex $free [expr {round($i * ([llength $free] - 1.0) / ($count - 1))}]]
+    }
+    return $spread
 }
 
 # The bit names of a port or a bus, in bit order.
