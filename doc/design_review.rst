@@ -271,7 +271,9 @@ flops at 330 to 350 ps, front-end insertion 273 to 314 ps, skew 161 ps).
        RAMs, and pin nets leave each channel upward, held by route guides or
        blockages on the channel mouths and the slot.
      - the engine's global route (overflow per layer)
-     - open
+     - open: the crossing comes from the word-select gates that the placer
+       puts in the slot; holding them under their RAMs gave no overflow but
+       missed setup by 83 ps (run record "Engine word-select trials")
 
 Checked in the third review with no fault shown: the engine outline (1.64:1,
 2 um to spare in width) and the group 3 register files in the 31.83 um strip;

@@ -244,6 +244,18 @@ the flow's own global route.
      - --
      - `Top first pass`_
 
+   * - engine-ws4
+     - ldpc_engine
+     - global route with the word-select gates held under their RAMs during global placement (trial, not in the flow)
+     - +58.3 (-83.2 on route parasitics)
+     - --
+     - -36.5 on route parasitics
+     - 0
+     - --
+     - 190.1 x 115.8
+     - 59.2
+     - `Engine word-select trials`_
+
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
 .. _First placement of every level: first_placement.rst
@@ -253,3 +265,4 @@ the flow's own global route.
 .. _Top clock tree and global route: top_clock.rst
 .. _Engine first pass: engine_first_pass.rst
 .. _Top first pass: top_first_pass.rst
+.. _Engine word-select trials: engine_word_select.rst
