@@ -1,0 +1,64 @@
+Engine to GDS
+=============
+
+The engine was routed (run engine-final1) from the database of run engine-grt
+(526 overflows left around the rotator slot) by ``make ldpc_engine-final
+FLOW_CORES=5``, with the detailed route bounded at six iterations, and then
+signed off by ``signoff run signoff/ldpc_engine.toml -j 6``. The run was made
+at commit 15355ad. Its GDS is a dirty first layout: the slot crossing that
+review item T3 describes is still in the placement, and the trials that remove
+it are in "Engine word-select trials".
+
+Detailed route
+--------------
+
+Each pass took 10 to 21 minutes on five threads at 6 to 7 GB::
+
+    pass        0        1        2       3       4       5       6
+    markers 26,860   10,690   10,362   5,025   4,258   4,024   3,861
+
+The markers that remain sit in and around the slot (x = 85 to 106 um,
+y = 29 to 47 um), as shorts, cut spacing and end-of-line faults on M2 to M6,
+and at the south edge, where 16 M5 pins lie under the platform grid's M5
+strap pairs (294 end-of-line faults at y = 0.57 um).
+
+Sign-off
+--------
+
+=========== ======= ===============================================================
+check       result  figure
+=========== ======= ===============================================================
+slack       fail    setup -20.4 ps at SS (3 endpoints, slot iteration flop to the
+                    syndrome RAM read enable), hold -12.2 ps at FF (157 endpoints,
+                    ``ld_data`` inputs to their capture flops)
+electrical  fail    67 pins over the 320 ps slew limit at SS, worst 714 ps
+routing     fail    3,918 router markers in the database, 29 of 33 items
+lvs         fail    137 shorts, one of them VDD to VSS
+ir          fail    VDD 62.9%, VSS 75.0%, read over the supply short
+drc         fail    242 deck markers in 11 rules, all in the slot and at the M5 pins
+record      error   no row in runs/signoff.csv before this run
+=========== ======= ===============================================================
+
+Every other check passed: lock, placement, grid, size, structure, design,
+equiv, parasitics, corners, crossings, rtl, exceptions, constrained, clocks,
+sdc, coverage (100% lines and branches), macros, bench, power (111.2 mW, of
+which 93.3 mW in the macros), gatesim and mutants (96.7%). The clock reaches
+the registers at 247.7 ps on average at SS with 88.9 ps of skew.
+
+Open
+----
+
+- The slot crossing (review item T3) is the cause of the markers, the shorts
+  and the supply short. A placement that holds the word-select gates near
+  their RAMs removes the overflow but not yet the timing.
+- The M5 edge pins are now placed clear of the strap pairs (``pins.tcl``);
+  the engine's floorplan has not been run again with it.
+- The slew misses come from small drivers with high fanout that the flow's
+  repair leaves alone. On the front end's placed database the timer reported
+  about 300 load pins over the limit while ``repair_design`` in the same
+  session found one slew violation; the Liberty limit stands on input pins
+  only. The constraints should give the design a ``set_max_transition`` of
+  320 ps, a change that reruns every level from synthesis, so it was left for
+  the next pass.
+- Hold at the ``ld_data`` inputs misses by up to 12 ps on the extracted
+  parasitics after repair against the global route's.
