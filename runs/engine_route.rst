@@ -53,12 +53,12 @@ Open
   their RAMs removes the overflow but not yet the timing.
 - The M5 edge pins are now placed clear of the strap pairs (``pins.tcl``);
   the engine's floorplan has not been run again with it.
-- The slew misses come from small drivers with high fanout that the flow's
-  repair leaves alone. On the front end's placed database the timer reported
-  about 300 load pins over the limit while ``repair_design`` in the same
-  session found one slew violation; the Liberty limit stands on input pins
-  only. The constraints should give the design a ``set_max_transition`` of
-  320 ps, a change that reruns every level from synthesis, so it was left for
-  the next pass.
+- The engine's slew misses were not traced net by net. The front end has 573
+  (worst 468 ps), at small drivers with high fanout in its matrix logic. On
+  its placed database the timer reported 7 driver pins and about 300 load pins
+  over the limit, while ``repair_design`` in the same session found one slew
+  violation, with or without a design-wide ``set_max_transition`` of 320 ps.
+  The database keeps the synthesis hierarchy (73 module instances); whether
+  the repair skips nets for that reason was not found out.
 - Hold at the ``ld_data`` inputs misses by up to 12 ps on the extracted
   parasitics after repair against the global route's.
