@@ -6,7 +6,8 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
 unless a row says otherwise. Utilization is standard-cell area over the row
 area, which leaves out macros, halos and the blocked pin channels. Overflow is
 the trial global route's total over M2 to M6, and after the clock tree that of
-the flow's own global route.
+the flow's own global route. ``runs/signoff.csv`` holds the main figures of each
+level's last full sign-off run, as ``signoff run --record`` writes them.
 
 .. list-table::
    :header-rows: 1
