@@ -257,6 +257,40 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 59.2
      - `Engine word-select trials`_
 
+   * - engine-final1
+     - ldpc_engine
+     - detailed route (6 passes) and sign-off, from engine-grt
+     - -20.4 (extracted)
+     - -48.2
+     - -12.2 at FF
+     - 526
+     - 3,861
+     - 190.1 x 115.8
+     - --
+     - `Engine to GDS`_
+   * - frontend-final1
+     - ldpc_frontend
+     - chains by clock gate, engine's tree settings, M2 reserve; detailed route and sign-off
+     - +12.0 (extracted)
+     - 0
+     - +2.2 at FF
+     - 0
+     - 13
+     - 152.1 x 102.6
+     - --
+     - `Front end to GDS`_
+   * - frontend-final2
+     - ldpc_frontend
+     - as frontend-final1, from the floorplan with the edge pins off the straps
+     - -20.3 (extracted)
+     - -822.5
+     - +1.7 at FF
+     - 0
+     - 0
+     - 152.1 x 102.6
+     - 56.9
+     - `Front end to GDS`_
+
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
 .. _First placement of every level: first_placement.rst
@@ -267,3 +301,5 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
 .. _Engine first pass: engine_first_pass.rst
 .. _Top first pass: top_first_pass.rst
 .. _Engine word-select trials: engine_word_select.rst
+.. _Engine to GDS: engine_route.rst
+.. _Front end to GDS: frontend_route.rst
