@@ -73,11 +73,12 @@ Open
   timer reports them on the placed database, while ``repair_design`` in the
   same session finds one slew violation, with or without a design-wide
   ``set_max_transition``. The cause was not found.
-- IR drop: the drop is local to the strip under the two staging RAMs, worst
-  at the west edge (62 mV at x = 0.3 um, falling to 27 mV at x = 35 um), while
-  the rest of the block stays under 5 mV. The codeword pins on M4 along that
-  edge stand where the first M5 strap pair's via stacks would reach the
-  rails, so the edge cells draw through the rails from the next pair 5.4 um
-  in. This reading of the maps was not tested by a change.
+- IR drop: the drop is local to the strip under the two staging RAMs, worst at
+  the west edge (62 mV at x = 0.3 um in run frontend-final1, falling to 27 mV
+  at x = 35 um), while the rest of the block stays under 5 mV. The codeword
+  pins on M4 along that edge stand in the way of the first M5 strap pair's via
+  stacks: between y = 10 and 18.6 um only two of the eight VDD rails have a
+  stack there, so the edge cells draw through the rails from the next pair 5.4
+  um in. Whether that explains the whole drop was not tested by a change.
 - Setup at SS moved between the two runs with the placement (+12.0 ps and
   -20.3 ps), so the block has no margin at the matrix-to-accumulator paths.
