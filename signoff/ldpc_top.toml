@@ -22,16 +22,18 @@ model = ["rtl/macros/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The partitions are read through the routing copies of their abstracts, which the top was laid
+# out with: obstructions cut back to the outline, and the top layer drawn as the top's blockage.
 [[macro]]
 name = "ldpc_engine"
-lef = "build/top_pd/abstracts/ldpc_engine.lef"
+lef = "build/ldpc_top/partitions/ldpc_engine_routing.lef"
 gds = "build/ldpc_engine/results/asap7/ldpc_engine/base/6_final.gds"
 lib = { slow = "build/ldpc_top/partitions/ldpc_engine_slow.lib", typical = "build/ldpc_top/partitions/ldpc_engine_typical.lib", fast = "build/ldpc_top/partitions/ldpc_engine_fast.lib" }
 report = "build/signoff/full_ldpc_engine/report.json"
 
 [[macro]]
 name = "ldpc_frontend"
-lef = "build/top_pd/abstracts/ldpc_frontend.lef"
+lef = "build/ldpc_top/partitions/ldpc_frontend_routing.lef"
 gds = "build/ldpc_frontend/results/asap7/ldpc_frontend/base/6_final.gds"
 lib = { slow = "build/ldpc_top/partitions/ldpc_frontend_slow.lib", typical = "build/ldpc_top/partitions/ldpc_frontend_typical.lib", fast = "build/ldpc_top/partitions/ldpc_frontend_fast.lib" }
 report = "build/signoff/full_ldpc_frontend/report.json"

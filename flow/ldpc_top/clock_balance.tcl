@@ -92,5 +92,21 @@ detailed_placement
 check_placement -verbose
 clock_update
 
+# SUPPLIES
+# The flow's global connections pass over dont-touch cells, which left the supplies of all 502
+# buffers of the tree open in the first routed top, so they are tied here.
+foreach inst [$block getInsts] {
+    foreach {pin net_name} {VDD VDD VSS VSS} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+            continue
+        }
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect [$block findNet $net_name]
+        $inst setDoNotTouch $kept
+    }
+}
+
 # TAP REPORT
 clock_report $block [file join $::env(REPORTS_DIR) clock_taps.rpt] "clock tree, placement parasitics"

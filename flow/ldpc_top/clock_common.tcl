@@ -125,7 +125,7 @@ proc clock_insert_ahead {block inst cell name} {
         }
     }
     set net [$input getNet]
-    set new_net [odb::dbNet_create $block $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
     lassign [$inst getLocation] x y
     set buffer [clock_buffer $block $cell $name $x $y $net $new_net]
     $inst setDoNotTouch 0
@@ -280,7 +280,7 @@ proc clock_level_leaves {block root_net split_cell cell tolerance prefix} {
         if {$loads == [llength $iterms]} {
             set head $driver
         } else {
-            set leaf_net [odb::dbNet_create $block ${prefix}_[incr count]]
+            set leaf_net [odb::dbNet_create $block ${prefix}_[incr count]_net]
             lassign [$driver getLocation] x y
             set head [clock_buffer $block $split_cell ${prefix}_$count $x $y $net $leaf_net]
             foreach iterm $iterms {

@@ -115,7 +115,7 @@ foreach blockage [$block getBlockages] {
 if {$opened != 1} {
     error "clock_tree: no blockage on the trunk row to open for the buffer"
 }
-set trunk [odb::dbNet_create $block clock_htree_trunk]
+set trunk [odb::dbNet_create $block clock_htree_trunk_net]
 foreach iterm [$clock_net getITerms] {
     $iterm disconnect
     $iterm connect $trunk

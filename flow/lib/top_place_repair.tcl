@@ -40,4 +40,12 @@ puts "top_place_repair: $moved south port buffers moved to the centre channel's 
 # buffer positions, and setup is repaired before legalization.
 estimate_parasitics -placement
 repair_design
+
+# The functional constraints hold the test controls at 0, and repair leaves a constant net as it
+# is, which left scan_en unbuffered on 1,800 scan enables (43 ns of slew in shift). Their nets are
+# repaired once more with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 repair_timing -setup -repair_tns 100
