@@ -247,7 +247,9 @@ flops at 330 to 350 ps, front-end insertion 273 to 314 ps, skew 161 ps).
        are I/O flops at 340 to 350 ps, partition registers at tap + 215 to
        245 ps and the latest tap by 190 ps (95 ps, root to flop 435 ps).
      - ``scripts/flat_timing.tcl`` (skew, root to flop), ``scripts/tap_spread.tcl``
-     - open
+     - open: on the first routed top (run top-final1) the taps spread 7.8 ps
+       and root to flop is 431.6 ps, but the skew is 132.0 ps, since the
+       port flops arrive at 299.6 ps, about 40 ps before the plan
    * - T2
      - ``cw_in_ready`` from a flop at 350 ps. With 5% OCV on the insertion,
        488 - 1.05 x 350 = 120.5 ps remain for clock-to-output, the reset gate

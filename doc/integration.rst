@@ -6,9 +6,8 @@ The decoder reaches the chip as one hardened block, ``ldpc_top``, of about
 on ``core_clk`` (codeword input on the west edge, sector and status outputs on
 the east edge) and a register ring node on ``ring_clk`` on the south edge. The
 ports, registers and reset behaviour are specified in "Interfaces and
-registers", and the design in "Lisburn-LDPC decoder specification". None of
-the views below has been built yet, so every figure here is planned or
-estimated.
+registers", and the design in "Lisburn-LDPC decoder specification". The
+figures below are planned or estimated unless they name a run.
 
 Clocks
 ------
@@ -125,21 +124,23 @@ Hand-off views
 
 ``make LEVEL-views`` writes a level's views into ``build/views/LEVEL/`` once
 the level has been routed, and ``make signoff`` builds every level from a clean
-checkout first. No level had finished routing at this revision, so the state
-column gives what the make targets and scripts cover, not a built view.
+checkout first. The partitions' views were built from runs engine-final1 and
+frontend-final2, whose layouts do not pass sign-off yet (``signoff/pending``).
+The top was routed once (run top-final1) and its views were not made, since
+its tree scripts have been changed after that run.
 
-=============== ================================================================= ===================================
+=============== ================================================================= ====================================
 view            content                                                           state
-=============== ================================================================= ===================================
-GDS             each level, the top with the engine and front-end layouts         make target, not built yet
-LEF             abstracts of ``ldpc_top``, ``ldpc_engine`` and ``ldpc_frontend``  make target, not built yet
-Liberty         timing model of each level at SS, TT and FF                       make target, not built yet
-netlist         ``ldpc_top``, ``ldpc_engine`` and ``ldpc_frontend``               make target, not built yet
-SPEF            each level at each corner                                         make target, not built yet
+=============== ================================================================= ====================================
+GDS             each level, the top with the engine and front-end layouts         partitions built; top routed once
+LEF             abstracts of ``ldpc_top``, ``ldpc_engine`` and ``ldpc_frontend``  partitions built
+Liberty         timing model of each level at SS, TT and FF                       partitions built
+netlist         ``ldpc_top``, ``ldpc_engine`` and ``ldpc_frontend``               partitions built
+SPEF            each level at each corner                                         partitions built
 SDC             each level in ``func`` and ``shift``, with the partition budgets  in ``constraints/``
-H-tree          ``flow/ldpc_top/clock_tree.tcl`` and its tap-arrival report       script in the flow; report on placed partition views only
-flat timing     ``scripts/flat_timing.tcl``, both levels, SS and FF               script, not run on routed levels yet
-=============== ================================================================= ===================================
+H-tree          ``flow/ldpc_top/clock_tree.tcl`` and its tap-arrival report       in the flow, run on routed partitions
+flat timing     ``scripts/flat_timing.tcl``, both levels, SS and FF               run on top-final1, misses listed
+=============== ================================================================= ====================================
 
 Each Liberty corner is written in a session of its own, because with several
 corners loaded every view takes the slow clock-to-output. The SDC used for the

@@ -1,0 +1,112 @@
+Top to GDS
+==========
+
+The top was built from synthesis on the routed partitions (run top-final1):
+``make abstracts`` wrote the partitions' LEF, Liberty and SPEF from runs
+engine-final1 and frontend-final2, one corner a session, and ``make
+ldpc_top-final FLOW_CORES=5`` took the top to GDS with both partitions' layouts
+merged in. It was signed off by ``signoff run signoff/ldpc_top.toml -j 6
+--record``. The engine's floorplan stage predates the pin change in
+``flow/lib/pins.tcl`` and was kept for this pass (``-o`` on its
+``2_floorplan.odb``), so the top reads the engine as routed.
+
+Detailed route on placed views
+------------------------------
+
+Before that, the top of run top-grt2 (placed partition views) was routed in
+detail. Its markers went 4,913, 1,076, 1,029, 162, 93 and 74 in six passes,
+and the last passes took 18 minutes each on one thread without removing any.
+20 of the 74 were shorts and spacing faults between the east M4 output pins
+(x = 389.38 to 389.88 um) and the last M5 strap pair of the top's grid, which
+ended 0.53 um from the edge. Two changes followed:
+
+- The M5 straps start at 1.5 um instead of 0.3 um, so the last pair ends at
+  379.75 um, and the pins in the centre channel keep clear of the pairs.
+- The detailed route is bounded at ten passes.
+
+The rest of the 74 sat at the front end's lower corners on M6 and in the
+crossing of the centre channel with the lower band channel (x = 194 um,
+y = 119 um), where 146 cells stood in 5 x 6 um. That run was stopped, since a
+top on placed views has no partition layouts to merge.
+
+Clock tree and global route
+---------------------------
+
+The tree step balanced the five taps to 184.8 to 186.2 ps (spread 1.4 ps) and
+the port flops to 334.4 to 346.5 ps on placement parasitics. The global route
+had no overflow and read, on its own parasitics at SS::
+
+    tap u_engine0/core_clk       195.0
+    tap u_engine1/core_clk       208.2
+    tap u_engine2/core_clk       195.2
+    tap u_engine3/core_clk       208.4
+    tap u_frontend/core_clk      190.5
+    tap_spread 17.9
+    io_flops             433   349.0   373.3   386.8
+    core_flops          1240   396.7   419.3   449.4
+    core_skew 100.5
+    core_latency_max 449.4
+
+The tree and the route added 510 and 350 hold buffers.
+
+Detailed route and sign-off
+---------------------------
+
+The detailed route went from 5,077 markers to 65 in its ten passes and left
+them at two places: 43 among the sector station's cells at x = 357 to 359 um,
+y = 140 to 145 um, and 22 M6 shorts between the top's VDD and the front end's
+pins at its lower corners. The top's tree reached the taps at 140.9 to
+148.7 ps on sign-off's parasitics (spread 7.8 ps, ``make tap-spread``).
+
+Sign-off passed lock, size, placement, design, corners, bench, constrained,
+exceptions, coverage, sdc and mutants. Most other checks stopped on three
+faults of the top's own flow, all fixed since in the committed flow but not
+yet run:
+
+- The tree's leaf and delay buffers had the same names as their nets, which
+  Yosys refuses in a netlist. The rtl, structure, crossings, equiv, power, IR
+  and the final-netlist gatesim runs stopped there, 413 clock nets were read
+  without parasitics, and Verilator refused the netlist for the scan shift.
+- The supplies of all 502 dont-touch tree buffers were open (grid: 1,004
+  pins), because the flow's global connections pass over dont-touch cells.
+- The functional constraints hold ``scan_en`` at 0, so repair left it
+  unbuffered on about 1,800 scan enables: 43.6 ns of slew (electrical, 1,929
+  pins at SS) and -4.5 ns of setup in shift from ``core_rst_n`` into its
+  synchronizer. A scratch placement with the fix buffered the test controls
+  with 74 cells.
+
+=========== ==================================================================
+check       figure
+=========== ==================================================================
+slack       hold -1.0 ps at SS and FF (``scan_in[10]`` into a scan input,
+            ``u_frontend/ld_data[17]`` into its station flop); setup in shift
+            -4.5 ns as above; setup in func met at every corner
+clocks      port skew 52.3 ps at SS against 47.2 ps, 54 of 435 port registers
+electrical  slew as above; ``scan_in[10]`` and ``scan_in[11]`` have no port
+            buffer
+routing     65 router markers, 29 shorts (above)
+macros      the partitions were compared with their abstracts, not with the
+            routing copies that the top was laid out with; 11 of 11 pass with
+            the copies (``--only macros``)
+DRCLVS
+=========== ==================================================================
+
+Flat timing (``make project-checks``, own script, each level's sign-off
+netlist and SPEF) gave, at SS in func mode, setup -20.4 ps (the engine's own
+paths), root to flop 431.6 ps and skew across the hierarchy 132.0 ps, from
+the earliest sector output flop at 299.6 ps to the latest engine register;
+at FF, hold -20.9 ps on the front end's boundary. Partition-boundary hold
+passed at SS for all five partitions and at FF for the engines (worst
+8.4 ps). Its annotation check found 1,599 clock-tree drivers without
+parasitics, from the name clash above.
+
+Open
+----
+
+- The three flow faults above are fixed in the committed flow, checked on a
+  scratch placement and tree only; the top has not been routed again.
+- The station cells at the east end of the band are packed into a spot that
+  the router could not clear, and the front end's lower corners need the
+  top's VDD kept off M6 next to their pins.
+- The port flops come about 40 ps earlier than planned on sign-off's
+  parasitics, which sets the skew across the hierarchy at 132 ps.
