@@ -291,6 +291,18 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 56.9
      - `Front end to GDS`_
 
+   * - top-final1
+     - ldpc_top
+     - from synthesis on the routed partitions (engine-final1, frontend-final2) to GDS, sign-off and flat timing
+     - met at the top (-20.4 flat)
+     - 0
+     - -1.0 at SS and FF
+     - 0
+     - 65
+     - 389.9 x 353.7
+     - --
+     - `Top to GDS`_
+
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
 .. _First placement of every level: first_placement.rst
@@ -303,3 +315,4 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
 .. _Engine word-select trials: engine_word_select.rst
 .. _Engine to GDS: engine_route.rst
 .. _Front end to GDS: frontend_route.rst
+.. _Top to GDS: top_route.rst
