@@ -88,7 +88,10 @@ routing     65 router markers, 29 shorts (above)
 macros      the partitions were compared with their abstracts, not with the
             routing copies that the top was laid out with; 11 of 11 pass with
             the copies (``--only macros``)
-DRCLVS
+lvs         12 shorts, VDD to VSS among them at the front end's corner pins,
+            the rest in the sector station; one n-well without a tap in the
+            trunk row (194.94, 7.22 um), whose blocked sites get no filler
+drc         281 windows on the merged GDS, not finished at this revision
 =========== ==================================================================
 
 Flat timing (``make project-checks``, own script, each level's sign-off

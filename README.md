@@ -36,7 +36,7 @@ routed again.
 | mutants | 26 of 30 overall, 14 of 20 in control | engine 29/30 and 20/20, front end 30/30 and 20/20, top 27/30 and 20/20 | same runs, `runs/mutants_first.rst` |
 | four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` |
 | scan shift | every chain shifts | engine 2, front end 2 and top 12 (placed netlist; the routed one was refused, see below) chains pass on the final netlists | `make scan-shift` |
-| cells | engine 23,000, front end 20,000, top 10,000 | 31,270, 39,579 and TOP_CELLS placed at the end | runs engine-final1, frontend-final2, top-final1 |
+| cells | engine 23,000, front end 20,000, top 10,000 | 31,270, 39,579 and 9,710 placed at the end | runs engine-final1, frontend-final2, top-final1 |
 | engine outline | 1.6 to 1.7:1, 56% | 190.08 x 115.83 um, 1.64:1, 54.6% of the rows at placement | run engine-route |
 | front-end outline | about 135 x 95 um, 56% | 152.06 x 102.60 um, 56.9% at the end | run frontend-final2 |
 | top outline | near 1.2:1, channels at most 10 um | 389.88 x 353.70 um, 1.102:1 (open), channels 9.72 um | top-final1 |
@@ -48,7 +48,7 @@ routed again.
 | setup at SS, sign-off | 0 ps or better | engine -20.4 ps, front end -20.3 ps, top met in func at the top's own paths; -4.5 ns in shift (open) | runs engine-final1, frontend-final2, top-final1 |
 | hold at FF, sign-off | 0 ps or better | engine -12.2 ps, front end +1.7 ps, top -1.0 ps (open) | same runs |
 | global route overflow | none | engine 526 (open), front end 0, top 0 | same runs |
-| DRC, LVS, routing | clean | front end clean; engine 242 deck markers and 137 shorts in the slot (open); top TOP_DRC | same runs |
+| DRC, LVS, routing | clean | front end clean; engine 242 deck markers and 137 shorts in the slot (open); top 65 router markers and 12 LVS shorts, DRC not finished (open) | same runs |
 | IR drop | 1% in a partition, 1.5% at the top | engine not measurable across its supply short, front end 6.6% and 8.5% at one edge (open); top not measured, the netlist stopped the power run (open) | same runs |
 | power at the workload | as the specification | engine 111.2 mW, front end 32.1 mW, top not measured (open) | same runs |
 | flat timing | setup and hold met across the hierarchy | setup -20.4 ps at SS (engine paths), hold -20.9 ps at FF on the front end's boundary, 1,599 tree drivers without parasitics (open) | `make project-checks` |
