@@ -111,5 +111,7 @@ Open
 - The station cells at the east end of the band are packed into a spot that
   the router could not clear, and the front end's lower corners need the
   top's VDD kept off M6 next to their pins.
+- The trunk row at the clock pin keeps its sites blocked, so no filler joins
+  the buffer's n-well to the row's taps.
 - The port flops come about 40 ps earlier than planned on sign-off's
   parasitics, which sets the skew across the hierarchy at 132 ps.
