@@ -31,20 +31,20 @@ routed again.
 |---|---|---|---|
 | sustained input rate | at least 113 data bits a cycle | 113.78 | `test=workload`, in `make mutants` |
 | slot-pool rate at 3 iterations (model) | at least 113 | 113.50 (2.98 iterations at a raw error rate of 2.93e-3) | `python3 model/throughput.py` |
-| testbench | every run passes at every level | passes on RTL and on the final netlists (`bench`, `gatesim`) | runs engine-final1, frontend-final2, top-final1 |
+| testbench | every run passes at every level | passes on RTL at every level and on the partitions' final netlists; the top's final-netlist run stopped on its names (open) | runs engine-final1, frontend-final2, top-final1 |
 | coverage | 90% of lines and branches | 100% and 100% at every level | same runs |
 | mutants | 26 of 30 overall, 14 of 20 in control | engine 29/30 and 20/20, front end 30/30 and 20/20, top 27/30 and 20/20 | same runs, `runs/mutants_first.rst` |
 | four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` |
-| scan shift | every chain shifts | engine 2, front end 2 and top 12 (placed netlist; the routed one was refused, see below) chains pass on the final netlists | `make scan-shift` |
+| scan shift | every chain shifts | the engine's 2 and the front end's 2 chains pass on their final netlists; the top's 12 pass on its placed netlist, and Verilator refused its routed one (open) | `make scan-shift` |
 | cells | engine 23,000, front end 20,000, top 10,000 | 31,270, 39,579 and 9,710 placed at the end | runs engine-final1, frontend-final2, top-final1 |
 | engine outline | 1.6 to 1.7:1, 56% | 190.08 x 115.83 um, 1.64:1, 54.6% of the rows at placement | run engine-route |
 | front-end outline | about 135 x 95 um, 56% | 152.06 x 102.60 um, 56.9% at the end | run frontend-final2 |
-| top outline | near 1.2:1, channels at most 10 um | 389.88 x 353.70 um, 1.102:1 (open), channels 9.72 um | top-final1 |
+| top outline | near 1.2:1, channels at most 10 um | 389.88 x 353.70 um, 1.102:1 (open), channels 9.72 um | run top-final1 |
 | local utilization | about 60% at most | engine 60.9%, front end 62.5% at placement (open) | `scripts/check_floorplan.py` |
 | partition insertion | tap + 215 to 245 ps (design review T1) | engine 209.9 to 259.8 ps, front end 230.1 to 278.9 ps after the tree; means at sign-off 247.7 and 234.6 ps | runs engine-cts, frontend-final2 |
-| tap spread at SS | at most 20 ps | 7.8 ps on sign-off parasitics (140.9 to 148.7 ps) | top-final1 |
-| skew across the hierarchy | at most 100 ps | 132.0 ps at SS (open): the port flops come about 40 ps early | top-final1 |
-| root to any flop | at most 600 ps | 431.6 ps at SS | top-final1 |
+| tap spread at SS | at most 20 ps | 7.8 ps on sign-off parasitics (140.9 to 148.7 ps) | run top-final1 |
+| skew across the hierarchy | at most 100 ps | 132.0 ps at SS (open): the port flops come about 40 ps early | run top-final1 |
+| root to any flop | at most 600 ps | 431.6 ps at SS | run top-final1 |
 | setup at SS, sign-off | 0 ps or better | engine -20.4 ps, front end -20.3 ps, top met in func at the top's own paths; -4.5 ns in shift (open) | runs engine-final1, frontend-final2, top-final1 |
 | hold at FF, sign-off | 0 ps or better | engine -12.2 ps, front end +1.7 ps, top -1.0 ps (open) | same runs |
 | global route overflow | none | engine 526 (open), front end 0, top 0 | same runs |
