@@ -236,6 +236,7 @@ $(ldpc_top_RESULTS)/2_floorplan.odb: flow/lib/top_partition_blockage.tcl
 $(ldpc_top_RESULTS)/3_place.odb: flow/lib/top_global_place.tcl flow/lib/scan_clock_stitch.tcl flow/lib/top_place_repair.tcl
 $(ldpc_top_RESULTS)/4_cts.odb: $(TOP_CLOCK_TREE)
 $(ldpc_top_RESULTS)/5_1_grt.odb: flow/ldpc_top/clock_common.tcl flow/ldpc_top/route_layers.tcl flow/ldpc_top/clock_routed.tcl
+$(ldpc_top_RESULTS)/5_route.odb: flow/ldpc_top/trunk_row_fill.tcl
 $(ldpc_top_RESULTS)/6_final.odb: flow/lib/upper_layer_rc.tcl
 
 .PHONY: top-views

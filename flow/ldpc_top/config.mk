@@ -115,9 +115,11 @@ export HTREE_BUFFER = BUFx12f_ASAP7_75t_SL
 export HTREE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export HTREE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export CLOCK_IO_PORTS = cw_in_* sec_out_* sts_out_*
-# The port flops' mean is set 5 ps under the middle of the 340 to 350 ps window, because the
-# repair after the tree moved it about 6 ps later.
-export CLOCK_IO_INSERTION = 340
+# The port budgets count from the mean register arrival, so the port flops are set 30 ps later
+# than the 340 ps of run top-final1. There sign-off read them 40 to 52 ps before that mean (port
+# skew 52.3 ps against 47.2 ps), and 132 ps before the latest engine register. They stay about
+# 50 ps ahead of the top's other flops, because the station to front end paths had 71 ps of setup.
+export CLOCK_IO_INSERTION = 370
 export CLOCK_LEAF_TOLERANCE = 15
 
 # The top's other flops are balanced to the partitions' registers, at the middle of the clock
@@ -146,6 +148,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # On placed partition views the route was down to 74 faults after five iterations, each further
 # iteration took 18 minutes on one thread, and the faults stayed. Ten iterations bound it.
 export DETAILED_ROUTE_END_ITERATION = 10
+# The trunk row's sites are opened again before the filler, so that the trunk buffer's n-well
+# reaches the row's taps through the fillers.
+export PRE_FILLCELL_TCL = $(BLOCK_DIR)/trunk_row_fill.tcl
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(LIBRARY_DIR)/upper_layer_rc.tcl

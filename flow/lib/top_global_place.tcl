@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     if {[string match u_cw_station/* $name]} {
         set x [expr {min($x, $west_end) * $depth / $west_end}]
     } elseif {[string match u_sec_station/* $name] || [string match u_sts_station/* $name]} {
-        set x [expr {$width - max($width - $x, $width - $east_start) * $depth / ($width - $east_start)}]
+        set x [expr {$width - min($width - $x, $width - $east_start) * $depth / ($width - $east_start)}]
     } else {
         continue
     }
