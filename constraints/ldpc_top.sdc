@@ -8,10 +8,11 @@ if {$mode ni {func shift}} {
 
 # CLOCKS
 if {$mode eq "func"} {
-    create_clock -name core_clk -period 943 [get_ports core_clk]
+    set core_period 943
 } else {
-    create_clock -name core_clk -period 10000 [get_ports core_clk]
+    set core_period 10000
 }
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -104,7 +105,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[11]}]
 # RESET SYNCHRONIZERS
 # The reset pins are asynchronous, and each is sampled by a two-stage synchronizer in its own
 # clock. Bound each pin to one period of its clock, and drop hold, which no asynchronous pin has.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 943
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -43,3 +43,41 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+# CLOCK-DOMAIN CROSSINGS
+# Settings and counter snapshots cross between ring_clk and core_clk on toggle handshakes
+# (specification, section "Register ring"). Each toggle and acknowledge enters the far domain
+# through a two-stage ldpc_sync.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.reset_notice", "u_ring_bridge.settings_ack", "u_ring_bridge.snapshot_ack", "u_ring_node.reset_echo", "u_ring_node.settings_toggle", "u_ring_node.snapshot_toggle"]
+reason = "handshake toggles, acknowledges and the core reset notice, one bit each into a two-stage synchronizer of the far domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+reason = "core reset pin, asserted asynchronously and released through the core domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1"]
+reason = "ring reset pin, asserted asynchronously and released through the ring domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.logic_rst_n"]
+reason = "the ring domain's synchronized reset, taken into the core through u_ring_bridge.u_ring_reset_sync, so that a ring reset also resets the core side of the handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.settings_data"]
+to = ["u_ring_bridge.limit", "u_ring_bridge.thresholds"]
+reason = "settings words held by the ring from the toggle until the acknowledge, loaded in the core only on the capture that the synchronized settings toggle gives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.snapshot"]
+to = ["u_ring_node.ring_out_data"]
+reason = "counter snapshot held in the core from its acknowledge until the next request, read by the ring only while no request is pending after the synchronized acknowledge"

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. lib pins.tcl]
 
 # The M5 strap pairs of the top's grid (pdn.tcl), which the M5 pins in the centre channel must
 # keep clear of.
-set ::pin_straps {M5 {1.5 0.12 0.072 10.8}}
+set ::pin_straps {M5 {1.5 0.12 0.072 5.4}}
 
 # OUTLINE
 set block [ord::get_db_block]

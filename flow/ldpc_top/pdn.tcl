@@ -80,8 +80,38 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # At an offset of 0.3 um the last strap pair ended 0.53 um from the east edge, inside the reach of
 # the M4 output pins there, and the detailed route kept shorts and spacing faults on 20 of them.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+# At a pitch of 10.8 um the rows beside a partition's halo could end up to 10.5 um from the next
+# strap, and in run top-final1 a tree buffer at such a row end dropped VSS by 20.8 mV (3.0%).
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+
+# The band channels hold rows but no M9, so their M5 straps reach the mesh only through M8. At a
+# pitch of 20 um no M8 pair crossed the upper channel, and its rows drew VDD along their rails from
+# beyond the front end's ends (65.5 mV, 9.4%, in run top-final1). The pitch is set so that one pair
+# lies in the middle of each band channel, and stays near 20 um.
+set frontend_box [[$block findInst u_frontend] getBBox]
+set below 0
+set above [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] || [$inst getName] eq "u_frontend"} {
+        continue
+    }
+    if {[$box yMax] <= [$frontend_box yMin]} {
+        set below [expr {max($below, [$box yMax])}]
+    }
+    if {[$box yMin] >= [$frontend_box yMax]} {
+        set above [expr {min($above, [$box yMin])}]
+    }
+}
+set pair_height [expr {2 * 1.6 + 1.6}]
+set lower_pair [expr {($below + [$frontend_box yMin]) / 2.0 / $dbu - $pair_height / 2}]
+set upper_pair [expr {($above + [$frontend_box yMax]) / 2.0 / $dbu - $pair_height / 2}]
+set pairs [expr {max(1, round(($upper_pair - $lower_pair) / 20.0))}]
+set mesh_pitch [expr {0.008 * round(($upper_pair - $lower_pair) / $pairs / 0.008)}]
+set mesh_offset [expr {0.008 * round(fmod($lower_pair, $mesh_pitch) / 0.008)}]
+puts [format "pdn: M8 pitch %.3f um, offset %.3f um, pairs at %.2f and %.2f um" $mesh_pitch $mesh_offset \
+    $lower_pair [expr {$lower_pair + $pairs * $mesh_pitch}]]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
