@@ -82,3 +82,114 @@ Open
   um in. Whether that explains the whole drop was not tested by a change.
 - Setup at SS moved between the two runs with the placement (+12.0 ps and
   -20.3 ps), so the block has no margin at the matrix-to-accumulator paths.
+
+Grid, corner pins, clock leaves and the first beat
+--------------------------------------------------
+
+Four of the failures of run frontend-final2 were worked on in a scratch build
+from placement to global route, on a new synthesis. The figures below come
+from the same scripts on the committed databases of frontend-final2 and on the
+scratch build. Detailed routing and sign-off were not run.
+
+IR drop. The platform grid puts a 2 um halo around each RAM, and pdngen left
+the rails inside it without their M2-to-M5 stacks. Under the staging RAMs that
+takes in the strip's top four rails (y = 16.74 to 17.55 um), which therefore
+had no stack between the west edge and x = 43.5 um and were fed from their
+east ends only. This is the drop of run frontend-final2, 46 mV on VDD and 60
+mV on VSS at the west edge, falling to nothing at x = 45 um. The codeword pins
+on M4 also kept the first strap pair's stacks off most rails of the strip,
+which costs far less (3 to 4 mV). The block now has its own grid
+(``flow/ldpc_frontend/pdn.tcl``): the platform's rails and straps, a RAM halo
+of 0.5 um, inside the 1 um that the rows leave, and the M5 pairs from x = 1.5
+um, clear of the side pins at both edges. Every rail of the strip then has a
+stack on every pair.
+
+Corner pins. Every side pin that the top left shorted lay in the lowest
+8.3 um of its edge (``cw_in_data[0,3,19,38]`` at 2.3 to 6.7 um,
+``sec_out_data[0,5,16,59]`` at 2.2 to 8.3 um) or within 3.1 um of the sector
+RAM (``sts_out_*``). The top's wires to the low ones ran along the foot of
+the band, turned inside the 9.72 um band channel below it and came back up the
+front end's edge on M7 and M6. The side columns now start one band channel up,
+at 9.72 um. The 157 east pins need 16 um at the present spacing (0.103 um, a
+little over two M4 tracks), so the strip below the RAMs grows from 18.6 to
+27.2 um, and the outline goes from 152.064 x 102.6 um to 140.292 x 111.24 um,
+which keeps the rows' area. The top's outline follows the front end's LEF and
+grows by the same 8.64 um in height.
+
+Clock slew. The 62.9 ps were on the 13 flops of one leaf of a gated row. The
+tree builder had left its buffer beside staging RAM 1, at (40.3, 22.5) um,
+45 um from the farthest of them in the strip below. Limiting the leaf
+clusters to 30 um across did not help, as a leaf of another row then spanned
+50 um and read 70 ps at TT in the estimate below. After the tree, every leaf
+buffer whose farthest flop is more than 20 um away is now moved to the centre
+of its flops' box (``flow/ldpc_frontend/clock_tree_leaves.tcl``, 233 buffers on
+882 register clock nets), before the RAM branch and the repair.
+
+First beat. ``beat_first`` chose the select of each beat between the column 0
+table and ``next_select`` in the beat's own cycle, so its 116 loads stood
+ahead of the rotators. The select is now registered as the beat is captured
+(``beat_select``, chosen from ``cw_in_first``), which adds 84 flops and moves
+the 116-load net onto paths that end in registers. ``make
+function-ldpc_frontend function-ldpc_top`` passed on the new RTL (lock, design
+and bench). The new flops take their data from an input port with no minimum
+delay, which costs about 250 hold buffers.
+
+The figures were taken the same way on both builds:
+
+- IR drop: ``analyze_power_grid`` on each ``4_cts.odb`` at TT, fed over the
+  M6 supply pins, with the sign-off's layer resistances. Each RAM draws
+  5.0 mW (its Liberty power and the 2.0 mW that the sign-off adds), and the
+  cells draw the timer's power at its default activity, scaled to the
+  sign-off's 17.1 mW.
+- Timing: each ``5_1_grt.odb`` routed again globally in a session of one
+  corner (M2 to M6 with the stage's layer adjustments) and timed on
+  global-route parasitics. The clock slew in brackets comes from the same
+  route with the clock nets held to M4 to M6, which finds the sign-off's
+  worst pin (``u_accumulator1/row[1].value[53]``) at 64.9 ps against its
+  62.9 ps.
+- The flow's slack after global route is its own report, with both corners.
+
+================================== ===================== =====================
+figure                             frontend-final2       this change
+================================== ===================== =====================
+side pin columns, height (um)      1.0 to 17.1           9.70 to 25.73
+IR estimate, VDD / VSS (mV)        18.6 / 19.0           2.0 / 3.1
+same, strip under staging RAMs     18.6 / 19.0           1.3 / 2.0
+clock slew at TT, worst flop (ps)  56.4 (64.9)           42.7 (49.5)
+setup at SS from ``beat_first``    +33.1 ps              +91.2 ps
+setup at SS, worst endpoint        +5.3 ps               -1.2 ps
+flow's slack after global route    +11.7 ps              +20.5 ps
+hold buffers, tree + global route  1,294 + 12            1,537 + 231
+cells at global route              39,579 (6,484 um2)    40,026 (6,526 um2)
+M2 / M3 / M4 use at global route   61.1 / 60.9 / 52.6%   59.9 / 63.5 / 47.1%
+================================== ===================== =====================
+
+The IR estimate reads the committed floorplan at 18.6 mV where the sign-off
+read 46.3 mV, because the workload puts more of the power into the hold
+buffers along the west edge, so it reads hot spots low by up to 2.5 times. It
+does find the unfed rails, and after the change no rail lies farther than one
+strap pitch (5.4 um) from a stack, which is how the rest of the committed block
+was built, where the sign-off read under 5 mV (0.7%).
+
+The worst endpoint at SS is now ``drain_address[4]`` into ``row_value[13]``
+(-1.2 ps in the session above, +20.5 ps in the flow's report). Its clock
+arrives 314 ps at the launch and 215 ps at the capture, behind the row
+register's clock gate, on global-route parasitics, against 256 and 244 ps in
+the tree step's own estimate. In run frontend-final2 the same paths were
+within 30 ps at sign-off. Sign-off read setup 32 ps worse than the flow's
+report after global route in that run, so this path may miss by about 10 ps.
+
+Not run or not checked:
+
+- Detailed routing, extraction and sign-off of the new build. The final run is
+  ``make ldpc_frontend-final FLOW_CORES=6`` and a full ``signoff run``, which
+  also synthesizes the new RTL.
+- The top with the taller front end. Its outline grows from 389.88 x 353.70 um
+  to 389.88 x 362.34 um (aspect 1.102 to 1.076, against the 1.12 to 1.20 of the
+  floorplan check, which is open already).
+- The status pins at the top of the east column still end 1.5 um below the
+  sector RAM, where three of them shorted 1.6 to 3.1 um below it. The column
+  is at its two-track spacing, so they were not moved.
+- Coverage, mutants, gate-level simulation, the scan shift and the four-state
+  simulation on the new RTL. The floorplan check passes for the front end
+  (56.3% utilization) with the local utilization open as before (62.4%).

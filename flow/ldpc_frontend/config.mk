@@ -28,13 +28,15 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_MEMORY_MAX_BITS = 9216
 
 # FLOORPLAN
-# The height is the RAMs' 84 um plus an 18.6 um strip below them, which the west and east pin
-# columns need on M4. The width gives 56% of the rows to the scan netlist's 6,020 um2 of cells.
-export DIE_AREA = 0 0 152.064 102.6
-export CORE_AREA = 0 0 152.064 102.6
+# The height is the RAMs' 84 um plus a 27.2 um strip below them, which holds the west and east pin
+# columns on M4 from 9.72 um up (floorplan.tcl). The width gives 56% of the rows to the scan
+# netlist's 6,020 um2 of cells.
+export DIE_AREA = 0 0 140.292 111.24
+export CORE_AREA = 0 0 140.292 111.24
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LIBRARY_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
@@ -51,7 +53,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 # The chains keep each clock gate's flops together (scan_stitch.tcl in this folder).
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/place_checks.tcl
+# The slew repair covers the constant and tie nets that the resizer passes over and the cells that
+# detailed placement moved, legalizes again and then runs the placement checks (repair_slew.tcl).
+export POST_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/repair_slew.tcl
 export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 
 # Placement reads the routing layers too, for its routability mode and the trial global route.
@@ -70,9 +74,10 @@ export LAYER_PARASITICS_FILE = $(LIBRARY_DIR)/wire_rc.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -num_static_layers 1 -apply_ndr none
 export PRE_CTS_TCL = $(LIBRARY_DIR)/clock_tree_pre.tcl
-# The RAMs get a clock branch of their own. Hung one by one on register tree nets, two of the
+# Leaf buffers far from their flops are moved to them (clock_tree_leaves.tcl in this folder), and
+# then the RAMs get a clock branch of their own. Hung one by one on register tree nets, two of the
 # three led the registers' mean by only 25 and 30 ps.
-export POST_CTS_TCL = $(LIBRARY_DIR)/clock_macros.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock_tree_leaves.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow unsets SDC_FILE before the tree's hooks run.
 export CLOCK_TREE_SDC = $(SDC_FILE)

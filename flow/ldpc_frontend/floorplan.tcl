@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] .. lib macros.tcl]
 source [file join [file dirname [info script]] .. lib pins.tcl]
 
-# The platform grid's M5 strap pairs, which the M5 edge pins must keep clear of.
-set ::pin_straps {M5 {0.3 0.12 0.072 5.4}}
+# The M5 strap pairs of the block's grid (pdn.tcl), which the M5 edge pins must keep clear of.
+set ::pin_straps {M5 {1.5 0.12 0.072 5.4}}
 
 # OUTLINE
 # The front end sits at the centre of the band: codewords come in from the west, sectors and
@@ -29,17 +29,20 @@ check_macros
 
 # CODEWORD INPUT
 # The RAMs stand flush with the north edge and block M4 there, so the side pins go in the strip
-# below them.
+# below them. The top's wires to pins in the lowest 8.3 um ran along the foot of the band, turned
+# inside the band channel below it and came back up the block's edge on M6 and M7, where they
+# shorted with its supply pins. The columns therefore start one band channel (9.72 um) up.
+set corner_margin 9.72
 set codeword_pins [concat [port_bits cw_in_valid] [port_bits cw_in_ready] [port_bits cw_in_first] \
     [port_bits cw_in_tag] [port_bits cw_in_data]]
-place_edge_pins $codeword_pins west 1.0 [expr {$ram_y - 1.5}] M4
+place_edge_pins $codeword_pins west $corner_margin [expr {$ram_y - 1.5}] M4
 
 # SECTOR AND STATUS OUTPUTS
 set output_pins [concat [port_bits sec_out_valid] [port_bits sec_out_ready] [port_bits sec_out_first] \
     [port_bits sec_out_last] [port_bits sec_out_tag] [port_bits sec_out_data] \
     [port_bits sts_out_valid] [port_bits sts_out_ready] [port_bits sts_out_tag] [port_bits sts_out_pass] \
     [port_bits sts_out_iters]]
-place_edge_pins $output_pins east 1.0 [expr {$ram_y - 1.5}] M4
+place_edge_pins $output_pins east $corner_margin [expr {$ram_y - 1.5}] M4
 
 # LOAD BUS AND DISPATCHER
 # The load bus goes north and the unload bus south, each with its commands. Both buses serve all

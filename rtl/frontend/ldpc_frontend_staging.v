@@ -102,6 +102,8 @@ module ldpc_frontend_staging (
     // Columns 0 and 1 come from constant tables, because a first beat may arrive at any time.
     reg  [7:0]  column_ahead;   // column + 1
     reg  [83:0] next_select;
+    reg  [83:0] beat_select;    // select of the beat in beat_data
+    wire [83:0] following;
     wire [35:0] ahead_entry;
     wire [35:0] first_entry;
     wire [35:0] second_entry;
@@ -155,15 +157,28 @@ module ldpc_frontend_staging (
         .gated_clk   (select_clk)
     );
 
+    assign following = beat_first ? second_select : ahead_select;
+
     always @(posedge select_clk) begin
-        next_select <= beat_first ? second_select : ahead_select;
+        next_select <= following;
+    end
+
+    // The select of the next beat is chosen from cw_in_first as the beat is captured. Chosen from
+    // beat_first in the beat's own cycle, it put a 116-load net ahead of the rotators.
+    always @(posedge core_clk) begin
+        if (cw_in_first)
+            beat_select <= first_select;
+        else if (keep)
+            beat_select <= following;
+        else
+            beat_select <= next_select;
     end
 
     assign update_valid  = keep;
     assign update_buffer = fill;
     assign update_clear  = beat_first;
     assign update_data   = beat_data;
-    assign update_select = beat_first ? first_select : next_select;
+    assign update_select = beat_select;
 
     // LOAD TARGET
 
