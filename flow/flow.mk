@@ -20,7 +20,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_orfs_before_tree = $(call flow_orfs,$(1),$(2)) CORNERS= LAYER_PARASITICS_FILE=
 
 FLOORPLAN_LIBRARY := flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/scan_swap.tcl flow/lib/tapcell.tcl
-PLACE_LIBRARY := flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_checks.tcl
+PLACE_LIBRARY := flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_checks.tcl flow/lib/repair_slew.tcl
 CLOCK_TREE_LIBRARY := flow/lib/wire_rc.tcl flow/lib/clock_arrival.tcl flow/lib/clock_tree_pre.tcl flow/lib/clock_tree_post.tcl \
 	flow/lib/clock_macros.tcl
 FINISH_LIBRARY := flow/lib/clock_arrival.tcl flow/lib/final_report.tcl
@@ -88,7 +88,7 @@ build/$(1)/placement.png: build/$(1)/place_report.txt flow/lib/layout_image.py
 		IMAGE_LEFS='$$(IMAGE_LEFS) $$($(1)_MACRO_LEFS)' \
 		klayout -b -r flow/lib/layout_image.py > build/$(1)/placement_image.log 2>&1
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CLOCK_TREE_LIBRARY) constraints/$(1).sdc build/$(1)/clock_tree.settings
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CLOCK_TREE_LIBRARY) $$(wildcard flow/$(1)/clock_tree_leaves.tcl) constraints/$(1).sdc build/$(1)/clock_tree.settings
 	$$(call flow_orfs,$(1)) do-cts
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(wildcard flow/$(1)/global_route.tcl flow/$(1)/global_route_stage.tcl) build/$(1)/routing.settings

@@ -78,7 +78,9 @@ export SKIP_REPORT_METRICS = 1
 
 # The top's two chains are split by clock, not by location, so that the ring flops have their own.
 export POST_GLOBAL_PLACE_TCL = $(LIBRARY_DIR)/top_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/place_checks.tcl
+# The slew repair covers the constant and tie nets that the resizer passes over and the cells that
+# detailed placement moved, legalizes again and then runs the placement checks (repair_slew.tcl).
+export POST_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/repair_slew.tcl
 export STATION_DEPTH = 30
 export SCAN_CHAINS = scan_in[10]:scan_out[10]:core_clk scan_in[11]:scan_out[11]:ring_clk
 
