@@ -713,3 +713,16 @@ RAMs, where each 0.27 um row is about 171 um long (46 um2), so 56% is reached
 four rows lower, at 56.2% (1.66:1). The front end's outline already gives
 56%. The top's outline follows from the partitions' and the channels'.
 
+Changes after the freeze:
+
+- ``ldpc_frontend_staging``: the select of each beat is registered from
+  ``cw_in_first`` as the beat is captured (``beat_select``, 84 flops), instead
+  of being chosen from ``beat_first`` in the beat's own cycle. Reason: the
+  sign-off of run frontend-final2 missed setup by 20.3 ps on 114 endpoints
+  behind the 116-load ``beat_first`` net. The outputs are the same cycle for
+  cycle.
+
+The front end's outline was then changed to 140.292 x 111.24 um with the same
+row area, so that its side pins start one band channel (9.72 um) above its
+lower corners (``runs/frontend_route.rst``).
+

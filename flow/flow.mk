@@ -75,7 +75,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_RTL) constraints/$(1).sdc build/$(1)/synth
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) $$(FLOORPLAN_LIBRARY) build/$(1)/floorplan.settings
 	$$(call flow_orfs_before_tree,$(1)) do-floorplan
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$(PLACE_LIBRARY) $$(wildcard flow/$(1)/global_route.tcl flow/$(1)/scan_stitch.tcl) build/$(1)/placement.settings
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$(PLACE_LIBRARY) $$(wildcard flow/$(1)/global_route.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/word_select*.tcl) build/$(1)/placement.settings
 	$$(call flow_orfs_before_tree,$(1)) do-place
 
 build/$(1)/place_report.txt: $$($(1)_RESULTS)/3_place.odb flow/lib/place_report.tcl $$(wildcard flow/$(1)/global_route.tcl)

@@ -52,8 +52,14 @@ export GPL_TIMING_DRIVEN = 1
 # split RAM row it ran, but the trial global route overflowed 44,957 times against 13,506 without it.
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(LIBRARY_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/place_checks.tcl
+# Each slot's word selection gates and their select registers are held under that slot's RAM pair
+# through global placement, and the gates that merge the two RAM halves' words under the rotator
+# slot. The release hook also stitches the scan chains.
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/word_select_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/word_select_release.tcl
+# The slew repair covers the constant and tie nets that the resizer passes over and the cells that
+# detailed placement moved, legalizes again and then runs the placement checks (repair_slew.tcl).
+export POST_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/repair_slew.tcl
 export SCAN_CHAINS = scan_in[0]:scan_out[0] scan_in[1]:scan_out[1]
 
 # Placement reads the routing layers too, for the trial global route of its report.
@@ -87,9 +93,10 @@ export HOLD_SLACK_MARGIN = 5
 # reads it again through its own hook just before it routes.
 export FASTROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_stage.tcl
-# The route goes on with the overflow that is left after 15 iterations (about 500 over the rotator
-# slot), so that the detailed route and sign-off show every remaining fault.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
+# The route goes on with the overflow that is left after 30 iterations (about 100, beside the east
+# register file column and at the RAM row's south edge), so that the detailed route and sign-off
+# show every remaining fault.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # Antenna repair after the global route left the stage without its routes (EST-0005) once the route
 # had overflow, so it runs only after the detailed route. The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
