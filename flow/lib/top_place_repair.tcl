@@ -35,6 +35,34 @@ if {$moved == 0} {
 }
 puts "top_place_repair: $moved south port buffers moved to the centre channel's mouth"
 
+# SCAN INPUT BUFFERS
+# The top's chains are stitched after global placement, once buffer_ports has run, so their scan
+# inputs went without a port buffer in run top-final2. They get one here, at the channel's mouth
+# with the other south port buffers.
+set scan_buffers 0
+foreach chain $::env(SCAN_CHAINS) {
+    set port [$block findBTerm [lindex [split $chain :] 0]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "top_place_repair: no net on scan input [lindex [split $chain :] 0]"
+    }
+    set net [get_nets [[$port getNet] getName]]
+    set buffered 1
+    foreach pin [get_pins -quiet -of_objects $net -filter direction==input] {
+        if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set buffered 0
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set index [regsub -all {[^0-9]} [$port getName] ""]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net \
+        -buffer_name scan_input_buffer_$index -net_name scan_input_$index \
+        -location [list [expr {double($mouth_x) / $dbu}] [expr {double($mouth_y) / $dbu}]]
+    incr scan_buffers
+}
+puts "top_place_repair: $scan_buffers scan inputs buffered"
+
 # REPAIR
 # The top is placed without timing-driven mode, so its nets are buffered again from the new
 # buffer positions, and setup is repaired before legalization.
