@@ -96,7 +96,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(VIEW_DIR)/ldpc_engine_fast.lib \
                         $(VIEW_DIR)/ldpc_frontend_fast.lib \
                         $(MACRO_LIBS)
-export HOLD_SLACK_MARGIN = 5
+# With a 5 ps margin the repair against global-route parasitics left 31 scan paths between the
+# stations 8.4 ps short of hold at FF on sign-off's parasitics (run top-final2).
+export HOLD_SLACK_MARGIN = 15
 
 # The H-tree to the partitions is built by script, and the tree builder only builds the top's own
 # trees below it. The constraints are read again once the tree stands, because the port budgets
