@@ -116,12 +116,14 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# The stock via arrays break the cut spacing above M6, so the stacks get wider cut pitches.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114}
+# The stock via arrays break the cut spacing above M6, so the stacks get wider cut pitches. A stack
+# as wide as the 1.6 um M8 or M9 strap left M6 and M7 pads over their 0.64 um width limit (476
+# deck markers in run top-final2), so each stack is at most four cuts across.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4 -max_columns 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
 # Each partition's M6 supply pins are joined by via stacks from the M9 straps above them.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ldpc_engine ldpc_frontend} \
     -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114} -max_rows 4 -max_columns 4
