@@ -193,3 +193,45 @@ Not run or not checked:
 - Coverage, mutants, gate-level simulation, the scan shift and the four-state
   simulation on the new RTL. The floorplan check passes for the front end
   (56.3% utilization) with the local utilization open as before (62.4%).
+
+Third route (run frontend-final3)
+---------------------------------
+
+The changes above and the slew repair after detailed placement
+(``flow/lib/repair_slew.tcl``) were taken to GDS by ``make
+ldpc_frontend-final FLOW_CORES=5`` from a new synthesis, and signed off by
+``signoff run signoff/ldpc_frontend.toml -j 4 --record``. The slew repair
+found 299 violators on the placed database, all but a few on the constant
+nets of the two tied matrix tables, and left none (3,906 constant nets,
+73.3 um2). The tree step moved 254 leaf buffers to their flops. The global
+route had no overflow, and the detailed route went 15,038, 2,481, 2,061, 96,
+7, 5, 1, 1 and 0 markers in nine passes (58 minutes on five threads).
+
+=================== ===================== =====================
+check               frontend-final2       frontend-final3
+=================== ===================== =====================
+outline (um)        152.064 x 102.60      140.292 x 111.24
+setup at SS         -20.3 ps, 114 ends    +25.6 ps
+hold at FF          +1.7 ps               +3.8 ps
+clock slew at TT    62.9 ps (60)          40.8 ps
+clock latency, skew 234.6 ps, 47.4 ps     242.8 ps, 54.2 ps
+slew over 320 ps    913 pins at SS        48 at SS, 42 at FF
+IR drop             VDD 6.6%, VSS 8.5%    VDD within 1%, VSS 1.81%
+DRC, LVS, routing   clean                 clean
+power               32.1 mW               32.3 mW
+placed cells        39,579                41,109
+=================== ===================== =====================
+
+Sign-off passed 23 checks and left two open:
+
+- IR: 12.7 mV (1.81%) on VSS at the RAMs' clock buffer
+  (``macro_clock_2_buffer``), which stands at the north edge beside staging
+  RAM 1 (40.07, 110.70 um). VDD is within 1%. Not traced further.
+- Slew: 48 pins at SS (worst 337 ps, accumulator scan inputs) and 42 at FF
+  (worst 330 ps, staging table inputs), all on switching nets.
+
+The scan shift passes on the final netlist (``scripts/scan_shift``, 2 chains).
+The two tied matrix tables remain in the netlist as constant logic (2,353
+cells in the first synthesis), because synthesis keeps every module and so
+never sees their constant column. The slew repair only keeps their nets
+within the limit.

@@ -19,15 +19,32 @@ ldpc_frontend,bench_cycles,28381
 ldpc_frontend,bench_data_bits_per_cycle,113.78
 ldpc_frontend,bench_window_end_ns,21766.3
 ldpc_frontend,bench_window_start_ns,2348.1
-ldpc_frontend,cell_area_um2,6483.93
-ldpc_frontend,core_area_um2,15601.8
-ldpc_frontend,die_area_um2,15601.8
+ldpc_frontend,cell_area_um2,6559.78
+ldpc_frontend,core_area_um2,15606.1
+ldpc_frontend,die_area_um2,15606.1
 ldpc_frontend,excepted_endpoints,0
 ldpc_frontend,exceptions,1
-ldpc_frontend,hold_slack_ns,0.001732
+ldpc_frontend,hold_slack_ns,0.003807
 ldpc_frontend,period_ns,0.943
-ldpc_frontend,power_mw,32.0827
-ldpc_frontend,setup_slack_ns,-0.020262
-ldpc_frontend,synth_cells,36561
-ldpc_frontend,timed_endpoints,38313
-ldpc_frontend,wire_length_um,374451
+ldpc_frontend,power_mw,32.3334
+ldpc_frontend,setup_slack_ns,0.025554
+ldpc_frontend,synth_cells,36848
+ldpc_frontend,timed_endpoints,38733
+ldpc_frontend,wire_length_um,370494
+ldpc_top,bench_cycles,28381
+ldpc_top,bench_data_bits_per_cycle,113.78
+ldpc_top,bench_window_end_ns,21766.3
+ldpc_top,bench_window_start_ns,2348.1
+ldpc_top,cell_area_um2,1508.97
+ldpc_top,core_area_um2,137901
+ldpc_top,die_area_um2,137901
+ldpc_top,excepted_endpoints,220
+ldpc_top,exceptions,11
+ldpc_top,hold_slack_ns,-0.008392
+ldpc_top,max_delays_ns,10.943
+ldpc_top,period_ns,0.943
+ldpc_top,power_mw,484.534
+ldpc_top,setup_slack_ns,-4.57411
+ldpc_top,synth_cells,7438
+ldpc_top,timed_endpoints,9658
+ldpc_top,wire_length_um,249162
