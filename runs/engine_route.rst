@@ -62,3 +62,33 @@ Open
   the repair skips nets for that reason was not found out.
 - Hold at the ``ld_data`` inputs misses by up to 12 ps on the extracted
   parasitics after repair against the global route's.
+
+Held word selects (run engine-final2)
+-------------------------------------
+
+The placement of run 9 of ``runs/engine_word_select.rst`` went into the flow,
+with the slew repair after detailed placement, and ``make ldpc_engine-final
+FLOW_CORES=6`` rebuilt the engine from its floorplan (the trials ran on three
+threads, so the placement is not the same as run 9's). The slew repair found
+no violator on the placed database. The global route left 121 overflows after
+30 iterations (M2 14, M3 6, M4 35, M5 40, M6 26, against 526 in run
+engine-final1) and met setup at +12.7 ps and hold at +4.8 ps on its own
+parasitics, 52 minutes on six threads.
+
+The detailed route did worse than on the committed placement of run
+engine-final1:
+
+============ ================ ================
+pass         engine-final1    engine-final2
+============ ================ ================
+1            26,860           46,029
+2            10,690           29,221
+3            10,362           31,262
+============ ================ ================
+
+It had not finished its six passes at this revision, so no sign-off ran on
+it, and the engine's figures elsewhere are still those of run engine-final1.
+Where the markers lie, and why fewer overflows give more markers, was not
+looked at yet. The placement check puts the densest 20 um bin of this
+placement at 67.4%, at (40, 20) um, under the west RAM pairs where the held
+gates stand, against 60.9% before.

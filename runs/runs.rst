@@ -303,6 +303,30 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - --
      - `Top to GDS`_
 
+   * - top-final2
+     - ldpc_top
+     - from placement on engine-final1 and frontend-final2 to GDS and sign-off
+     - met in func, -4.57 ns in shift (constraint)
+     - 0
+     - -8.4 at FF
+     - 0
+     - 18
+     - 389.9 x 353.7
+     - --
+     - `Top to GDS`_
+
+   * - frontend-final3
+     - ldpc_frontend
+     - from synthesis to GDS and sign-off, new grid, pins, leaf buffers and beat select
+     - +25.6
+     - 0
+     - +3.8 at FF
+     - 0
+     - 0
+     - 140.3 x 111.2
+     - 57.0
+     - `Front end to GDS`_
+
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
 .. _First placement of every level: first_placement.rst

@@ -115,3 +115,105 @@ Open
   the buffer's n-well to the row's taps.
 - The port flops come about 40 ps earlier than planned on sign-off's
   parasitics, which sets the skew across the hierarchy at 132 ps.
+
+Second route (run top-final2)
+-----------------------------
+
+The top was placed, built and routed again on the same partitions (engine-final1,
+frontend-final2) with the fixes of the first route in the flow, and with three
+more found in its records:
+
+- The east station cells were drawn into the band's end with ``max`` where
+  ``min`` was meant, so every one of them landed on one line 30 um from the
+  east edge (``flow/lib/top_global_place.tcl``). That is the crowding of the
+  first route. They now spread over x = 360 to 374 um.
+- The port flops are balanced to 370 ps instead of 340 ps, because sign-off
+  read them 40 to 52 ps before the mean register arrival, which the port
+  budgets count from.
+- The trunk row's blockages are removed before the filler
+  (``flow/ldpc_top/trunk_row_fill.tcl``), so the trunk buffer's n-well
+  reaches the row's taps.
+
+The tree put the port flops at 365.1 to 377.5 ps on placement parasitics and
+375.8 to 417.2 ps after the global route, which had no overflow. The detailed
+route went from 4,271 markers to 18 in ten passes, all of them the top's M6
+and V6 at the front end's lower corners (9 shorts with its supply pins).
+
+======================= =================== ===================
+check                   top-final1          top-final2
+======================= =================== ===================
+router markers          65                  18
+LVS shorts              12 and a well       1 (the engine's own
+                        without a tap       VDD to VSS short)
+rtl, structure, equiv   stopped on names    pass
+crossings               stopped on names    135 crossings not
+                                            listed, pass once
+                                            listed
+grid, parasitics        1,004 open pins,    pass
+                        413 nets
+port skew (SS)          52.3 ps (47.2)      pass
+power, final gatesim    stopped on names    pass
+setup in shift          -4.5 ns             -4.57 ns (below)
+hold at FF              -1.0 ps             -8.4 ps, 31 scan
+                                            paths
+slew over 320 ps (SS)   1,929 pins          100 pins, and two
+                                            scan inputs without
+                                            a port buffer
+IR drop VDD / VSS       not run             9.36% / 2.97%
+======================= =================== ===================
+
+Sign-off also showed three faults that the route could not have mended:
+
+- Shift setup. The reset pin was bounded to 943 ps in both modes, against its
+  5 ns input delay in shift, so the -4.57 ns was the constraint's own. It is
+  now bounded to the mode's period, and ``signoff run --only slack`` on the
+  same database passed setup in shift.
+- IR drop. The 65.5 mV on VDD sits in the row just above the front end, over
+  its whole width, worst in the middle (x = 190 um). The upper band channel
+  had no M8 pair (pitch 20 um from y = 2 um), so its M5 straps over the front
+  end reached the mesh only through the rails from the band's ends. The M8
+  pitch is now taken from the band channels (18.72 um, one pair in the middle
+  of each). The 20.8 mV on VSS is at the end of a row beside the front end's
+  east halo, 10.5 um from the next M5 strap, where the core tree's first
+  buffers stand. The M5 straps now have the partitions' 5.4 um pitch.
+- The scan inputs of the top's chains are stitched after ``buffer_ports`` has
+  run. They now get their port buffers in the placement repair.
+- DRC finished this time (281 windows, 113 minutes into the run) with 752
+  markers. 476 are the supply via stacks' M6 and M7 pads, as wide as the
+  1.6 um M8 and M9 straps against a width limit of 0.64 um. Each stack is now
+  at most four cuts across, which gives pads of 0.40 and 0.63 um on a scratch
+  floorplan. 68 are M5 spacing at the lower engines' bus pins (y = 115.3 um),
+  26 are M6 at the front end's corner pins, and 182 are the engine's own, in
+  its rotator slots.
+
+The hold repair margin goes from 5 to 15 ps, since the route's repair at 5 ps
+left the 31 scan paths 8.4 ps short on sign-off's parasitics. The front end's
+corner pins are moved up in its own floorplan (``runs/frontend_route.rst``).
+None of these fixes has been routed at this revision.
+
+Third route (run top-final3)
+----------------------------
+
+The top was built again from synthesis with every fix above, on the routed
+front end of run frontend-final3 (140.292 x 111.24 um) and the engine of run
+engine-final1. It ran in a separate checkout of the same commit with those
+partitions' databases copied in, because the engine was being rebuilt in the
+main one. The outline grew to 389.88 x 362.34 um with the taller front end.
+
+- The grid took an M8 pitch of 20.16 um, with pairs at 118.30 and 239.26 um
+  in the middle of both band channels.
+- The placement repair buffered both scan inputs. The slew repair found 181
+  violators on the placed top and left 160, none of them on a constant net,
+  so repair_design itself leaves them; not traced.
+- The tree balanced the taps to 184.4 to 192.9 ps and the port flops to
+  371.7 to 390.8 ps on placement parasitics. With the 15 ps margin, hold
+  repair added 1,294 buffers at the tree and 193 at the global route (510
+  and 350 in run top-final2).
+- The global route had no overflow. The detailed route went 4,984, 925, 769,
+  129, 65, 43, 18, 18, 7, 7 and 6 markers in ten passes (45 minutes on six
+  threads). Five of the six lie where the centre channel meets the lower
+  band channel, at the lower-left engine's corner (190.1, 115 to 118 um),
+  and one is an M6 short of ``fe_cw_in_data[1]`` with the front end's VSS,
+  11.2 um above its lower corner.
+
+Its sign-off was still running at this revision.

@@ -8,22 +8,29 @@ slots each, and returns each sector with a pass/fail status word. The target is
 ASAP7 at 1.06 GHz (943 ps): four engine partitions (`ldpc_engine`), a front-end
 partition (`ldpc_frontend`) and the top (`ldpc_top`), with 67 SRAMs.
 
-![The routed top level (run top-final1): four engines around the band with the front end at its centre, the station logic at the band's ends](runs/ldpc_top_final.png)
+![The routed top level (run top-final3): four engines around the band with the front end at its centre, the station logic at the band's ends, and the M8 and M9 supply mesh](runs/ldpc_top_final.png)
 
 The design is **not signed off**. The RTL, the reference model and the
-testbench are complete at full size and pass at every level, and the RTL is
-frozen at commit 139d5e1 (specification, section "RTL freeze"). Every level
-has been taken to GDS once and signed off with `signoff run` in full, and
-every failing item stands in `signoff/pending` with its figure. The front end
-is clean in layout (DRC, LVS, routing) and misses setup by 20 ps, clock slew
-on 8 pins, slew in its matrix tables and IR drop at one edge. The engine's
-layout is not clean: its placement still puts the word-select gates in the
-rotator slot (design review T3), which leaves shorts there. The top was
-built on the routed partitions and signed off, and three faults of its own
-flow stopped several checks: tree buffers named like their nets, their
-supplies left open, and an unbuffered scan enable. They are fixed in the
-flow, checked on a scratch placement and tree, but the top has not been
-routed again.
+testbench are complete at full size and pass at every level. The RTL was
+frozen at commit 139d5e1, and one change to the front end's staging select
+followed from a sign-off report (specification, section "RTL freeze"). Every
+level has been taken to GDS and signed off with `signoff run` in full, and
+every failing item stands in `signoff/pending` with its figure.
+
+- The front end (run frontend-final3) meets setup, hold and clock slew and is
+  clean in DRC, LVS and routing. It leaves a 1.81% VSS drop at one clock
+  buffer and 48 slew pins open.
+- The engine's last complete run (engine-final1) still has the word-select
+  crossing in its rotator slot (design review T3), with shorts there. The
+  committed flow now holds those gates under their RAMs, which cuts the
+  global-route overflow from 526 to 121, but its detailed route (run
+  engine-final2) had not finished at this revision and had more markers
+  after three passes than engine-final1.
+- The top (run top-final2) now passes the netlist checks, crossings, grid,
+  parasitics, power and port skew. It fails on IR drop, DRC (supply via pads
+  and the partitions' own markers), hold by 8.4 ps and slew. These are fixed
+  in the flow, and the top was routed again (run top-final3, 6 router
+  markers) on the new front end; that sign-off had not finished.
 
 ## Targets and results
 
@@ -31,26 +38,26 @@ routed again.
 |---|---|---|---|
 | sustained input rate | at least 113 data bits a cycle | 113.78 | `test=workload`, in `make mutants` |
 | slot-pool rate at 3 iterations (model) | at least 113 | 113.50 (2.98 iterations at a raw error rate of 2.93e-3) | `python3 model/throughput.py` |
-| testbench | every run passes at every level | passes on RTL at every level and on the partitions' final netlists; the top's final-netlist run stopped on its names (open) | runs engine-final1, frontend-final2, top-final1 |
+| testbench | every run passes at every level | passes on RTL and on the synthesized and final netlists at every level | runs engine-final1, frontend-final3, top-final2 |
 | coverage | 90% of lines and branches | 100% and 100% at every level | same runs |
 | mutants | 26 of 30 overall, 14 of 20 in control | engine 29/30 and 20/20, front end 30/30 and 20/20, top 27/30 and 20/20 | same runs, `runs/mutants_first.rst` |
 | four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` |
-| scan shift | every chain shifts | the engine's 2 and the front end's 2 chains pass on their final netlists; the top's 12 pass on its placed netlist, and Verilator refused its routed one (open) | `make scan-shift` |
-| cells | engine 23,000, front end 20,000, top 10,000 | 31,270, 39,579 and 9,710 placed at the end | runs engine-final1, frontend-final2, top-final1 |
+| scan shift | every chain shifts | the engine's 2 and the front end's 2 chains pass on their final netlists (runs engine-final1, frontend-final3); the top's 12 pass on its placed netlist, and its routed netlists were not run (open) | `make scan-shift` |
+| cells | engine 23,000, front end 20,000, top 10,000 | 31,270, 41,109 and 9,710 placed at the end | runs engine-final1, frontend-final3, top-final1 |
 | engine outline | 1.6 to 1.7:1, 56% | 190.08 x 115.83 um, 1.64:1, 54.6% of the rows at placement | run engine-route |
-| front-end outline | about 135 x 95 um, 56% | 152.06 x 102.60 um, 56.9% at the end | run frontend-final2 |
-| top outline | near 1.2:1, channels at most 10 um | 389.88 x 353.70 um, 1.102:1 (open), channels 9.72 um | run top-final1 |
-| local utilization | about 60% at most | engine 60.9%, front end 62.5% at placement (open) | `scripts/check_floorplan.py` |
-| partition insertion | tap + 215 to 245 ps (design review T1) | engine 209.9 to 259.8 ps, front end 230.1 to 278.9 ps after the tree; means at sign-off 247.7 and 234.6 ps | runs engine-cts, frontend-final2 |
+| front-end outline | about 135 x 95 um, 56% | 140.29 x 111.24 um, 57.0% at placement; taller than planned so that the side pins start one band channel up | run frontend-final3 |
+| top outline | near 1.2:1, channels at most 10 um | 389.88 x 362.34 um, 1.076:1 (open), channels 9.74 um at most | run top-final3 |
+| local utilization | about 60% at most | engine 67.4% under the held word selects, front end 62.4% at placement (open) | runs engine-final2, frontend-final3, `scripts/check_floorplan.py` |
+| partition insertion | tap + 215 to 245 ps (design review T1) | engine 209.9 to 259.8 ps after the tree, mean 247.7 ps at sign-off; front end mean 242.8 ps and skew 54.2 ps at sign-off | runs engine-cts, engine-final1, frontend-final3 |
 | tap spread at SS | at most 20 ps | 7.8 ps on sign-off parasitics (140.9 to 148.7 ps) | run top-final1 |
 | skew across the hierarchy | at most 100 ps | 132.0 ps at SS (open): the port flops come about 40 ps early | run top-final1 |
 | root to any flop | at most 600 ps | 431.6 ps at SS | run top-final1 |
-| setup at SS, sign-off | 0 ps or better | engine -20.4 ps, front end -20.3 ps, top met in func at the top's own paths; -4.5 ns in shift (open) | runs engine-final1, frontend-final2, top-final1 |
-| hold at FF, sign-off | 0 ps or better | engine -12.2 ps, front end +1.7 ps, top -1.0 ps (open) | same runs |
-| global route overflow | none | engine 526 (open), front end 0, top 0 | same runs |
-| DRC, LVS, routing | clean | front end clean; engine 242 deck markers and 137 shorts in the slot (open); top 65 router markers and 12 LVS shorts, DRC not finished (open) | same runs |
-| IR drop | 1% in a partition, 1.5% at the top | engine not measurable across its supply short, front end 6.6% and 8.5% at one edge (open); top not measured, the netlist stopped the power run (open) | same runs |
-| power at the workload | as the specification | engine 111.2 mW, front end 32.1 mW, top not measured (open) | same runs |
+| setup at SS, sign-off | 0 ps or better | engine -20.4 ps (open), front end +25.6 ps, top met in func; -4.57 ns in shift from the reset pin's own bound, since corrected (open) | runs engine-final1, frontend-final3, top-final2 |
+| hold at FF, sign-off | 0 ps or better | engine -12.2 ps (open), front end +3.8 ps, top -8.4 ps on 31 scan paths (open) | same runs |
+| global route overflow | none | engine 526 (121 in run engine-final2) (open), front end 0, top 0 | same runs |
+| DRC, LVS, routing | clean | front end clean; engine 242 deck markers and 137 shorts in the slot (open); top 18 router markers at the front end's corners, 752 deck markers, 1 LVS short from the engine (open), 6 router markers in run top-final3 | same runs |
+| IR drop | 1% in a partition, 1.5% at the top | engine not measurable across its supply short (open), front end VDD within 1% and VSS 1.81% (open), top VDD 9.36% and VSS 2.97% before the grid change (open) | same runs |
+| power at the workload | as the specification | engine 111.2 mW, front end 32.3 mW, whole top 484.5 mW with four engines | same runs |
 | flat timing | setup and hold met across the hierarchy | setup -20.4 ps at SS (engine paths), hold -20.9 ps at FF on the front end's boundary, 1,599 tree drivers without parasitics (open) | `make project-checks` |
 
 Each figure names its run, recorded in `runs/runs.rst`. Timing rests on the
@@ -61,30 +68,44 @@ timing figure is an estimate until sign-off.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- The engine's placement puts its word-select gates in the rotator slot, so
-  about 1,300 nets cross the register-file columns (design review T3). Its
-  global route keeps 526 overflows there, and the detailed route ends with
-  3,861 markers, 137 LVS shorts and a supply short (`runs/engine_route.rst`).
-  Holding the gates under their RAMs removes the overflow but misses setup by
-  83 ps so far (`runs/engine_word_select.rst`).
-- Slew: small drivers with high fanout, mostly in the front end's matrix
-  tables, stay over 320 ps (913 pins in the front end, 67 in the engine),
-  and the flow's repair does not count them. The cause is not found.
-- Setup at SS misses by about 20 ps in both partitions, and the front end's
-  margin moved by 32 ps between two placements. The engine misses hold by
-  12 ps at its `ld_data` inputs on the extracted parasitics.
-- The front end's IR drop (6.6% and 8.5% against 1%) is local to its west
-  edge under the staging RAMs, where the edge pins keep most rails from the
-  first M5 strap pair.
-- The front end's clock reaches 8 register pins with 62.9 ps of slew at TT,
-  over ASAP7's 60 ps.
-- The top needs another route with the fixed tree scripts and scan-enable
-  repair. Its detailed route left 65 markers at the sector station's cells
-  and at the front end's lower corners, and its port flops arrive about
-  40 ps before the plan, which puts the skew across the hierarchy at 132 ps
-  (`runs/top_route.rst`).
+- The engine's word-select gates sit in the rotator slot in its last
+  complete run (engine-final1: 526 global-route overflows, 3,861 router
+  markers, 137 LVS shorts with a supply short, `runs/engine_route.rst`). The
+  committed flow holds the gates, their select registers and the half merge
+  in place through global placement (121 overflows, setup +12.7 ps after the
+  global route), but the detailed route of that placement (run
+  engine-final2) went 46,029, 29,221 and 31,262 markers in its first three
+  passes and had not finished at this revision
+  (`runs/engine_word_select.rst`).
+- The engine misses setup by 20 ps and hold by 12 ps at its `ld_data`
+  inputs on the extracted parasitics (engine-final1). A scripted ECO after
+  the detailed route was written and tried, and its detailed route on the
+  routed database reworked the whole block and broke connections, so it is
+  not in the flow.
+- Slew: `repair_design` passes over nets that carry a logic constant, which
+  were nearly all of the front end's 913 slew pins (its two tied matrix
+  tables) and the ties that the global placer left with up to 169 loads. A
+  hook after detailed placement repairs them (`flow/lib/repair_slew.tcl`).
+  48 pins on switching nets stay in the front end; the top keeps 160 on its
+  placement that repair_design leaves, not traced.
+- The tied matrix tables stay in the front end's netlist as constant logic,
+  because synthesis keeps every module and never sees their constant column.
+- IR drop: the front end's VSS drop is 1.81% at one clock buffer. The top's
+  9.36% (VDD) and 2.97% (VSS) came from an upper band channel without an M8
+  pair and a row end 10.5 um from the next M5 strap; the grid is changed and
+  routed in run top-final3, whose sign-off had not finished.
+- The top's DRC found the supply via pads too wide for M6 and M7 (fixed in
+  the grid, routed in top-final3), M5 spacing at the lower engines' bus pins
+  and the engine's own markers. Its hold misses by 8.4 ps on 31 scan paths
+  (the repair margin is 15 ps since), and its port flops came about 40 ps
+  early in run top-final1 (skew across the hierarchy 132 ps), balanced 30 ps
+  later since.
 - Local utilization is over 60% in both partitions, and the top's aspect
-  ratio is 1.102:1, below the 1.12 that the specification derives.
+  ratio is 1.076:1 with the taller front end, below the 1.12 that the
+  specification derives.
+- Flat timing, the tap spread and the skew across the hierarchy were last
+  run on top-final1, and the scan shift of the top's routed netlist was not
+  run at this revision.
 - The cell counts are over the plan's estimates (engine 36%, front end 98%
   at the end), mostly in the rotators and accumulators. No function was cut.
 - Three mutants of the top and one of the engine survive, and the
