@@ -327,6 +327,30 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 57.0
      - `Front end to GDS`_
 
+   * - engine-final2
+     - ldpc_engine
+     - from floorplan with the held word selects; detailed route at pass 3 of 6 at this revision, no sign-off
+     - +12.7 (global route)
+     - 0
+     - +4.8 (global route)
+     - 121
+     - 31,262 (pass 3)
+     - 190.1 x 115.8
+     - 54.5
+     - `Engine to GDS`_
+
+   * - top-final3
+     - ldpc_top
+     - from synthesis on engine-final1 and frontend-final3 to GDS; sign-off not finished at this revision
+     - --
+     - --
+     - --
+     - 0
+     - 6
+     - 389.9 x 362.3
+     - --
+     - `Top to GDS`_
+
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
 .. _First placement of every level: first_placement.rst
