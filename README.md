@@ -26,11 +26,11 @@ every failing item stands in `signoff/pending` with its figure.
   global-route overflow from 526 to 121, but its detailed route (run
   engine-final2) had not finished at this revision and had more markers
   after three passes than engine-final1.
-- The top (run top-final2) now passes the netlist checks, crossings, grid,
-  parasitics, power and port skew. It fails on IR drop, DRC (supply via pads
-  and the partitions' own markers), hold by 8.4 ps and slew. These are fixed
-  in the flow, and the top was routed again (run top-final3, 6 router
-  markers) on the new front end; that sign-off had not finished.
+- The top (runs top-final2 and top-final3, the latter on the new front end)
+  now passes the netlist checks, crossings, grid, parasitics, power, port
+  skew, setup and hold. It fails on IR drop, slew and 6 router markers, and
+  top-final2's DRC found supply via pads too wide (fixed in top-final3) and
+  the partitions' own markers. The DRC of top-final3 had not finished.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ every failing item stands in `signoff/pending` with its figure.
 | coverage | 90% of lines and branches | 100% and 100% at every level | same runs |
 | mutants | 26 of 30 overall, 14 of 20 in control | engine 29/30 and 20/20, front end 30/30 and 20/20, top 27/30 and 20/20 | same runs, `runs/mutants_first.rst` |
 | four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` |
-| scan shift | every chain shifts | the engine's 2 and the front end's 2 chains pass on their final netlists (runs engine-final1, frontend-final3); the top's 12 pass on its placed netlist, and its routed netlists were not run (open) | `make scan-shift` |
+| scan shift | every chain shifts | every chain shifts on the final netlists: engine 2, front end 2, top 12 through the partitions (31 items) | runs engine-final1, frontend-final3, top-final3, `make scan-shift` |
 | cells | engine 23,000, front end 20,000, top 10,000 | 31,270, 41,109 and 9,710 placed at the end | runs engine-final1, frontend-final3, top-final1 |
 | engine outline | 1.6 to 1.7:1, 56% | 190.08 x 115.83 um, 1.64:1, 54.6% of the rows at placement | run engine-route |
 | front-end outline | about 135 x 95 um, 56% | 140.29 x 111.24 um, 57.0% at placement; taller than planned so that the side pins start one band channel up | run frontend-final3 |
@@ -52,11 +52,11 @@ every failing item stands in `signoff/pending` with its figure.
 | tap spread at SS | at most 20 ps | 7.8 ps on sign-off parasitics (140.9 to 148.7 ps) | run top-final1 |
 | skew across the hierarchy | at most 100 ps | 132.0 ps at SS (open): the port flops come about 40 ps early | run top-final1 |
 | root to any flop | at most 600 ps | 431.6 ps at SS | run top-final1 |
-| setup at SS, sign-off | 0 ps or better | engine -20.4 ps (open), front end +25.6 ps, top met in func; -4.57 ns in shift from the reset pin's own bound, since corrected (open) | runs engine-final1, frontend-final3, top-final2 |
-| hold at FF, sign-off | 0 ps or better | engine -12.2 ps (open), front end +3.8 ps, top -8.4 ps on 31 scan paths (open) | same runs |
+| setup at SS, sign-off | 0 ps or better | engine -20.4 ps (open), front end +25.6 ps, top +25.9 ps in both modes | runs engine-final1, frontend-final3, top-final3 |
+| hold at FF, sign-off | 0 ps or better | engine -12.2 ps (open), front end +3.8 ps, top +0.5 ps | same runs |
 | global route overflow | none | engine 526 (121 in run engine-final2) (open), front end 0, top 0 | same runs |
-| DRC, LVS, routing | clean | front end clean; engine 242 deck markers and 137 shorts in the slot (open); top 18 router markers at the front end's corners, 752 deck markers, 1 LVS short from the engine (open), 6 router markers in run top-final3 | same runs |
-| IR drop | 1% in a partition, 1.5% at the top | engine not measurable across its supply short (open), front end VDD within 1% and VSS 1.81% (open), top VDD 9.36% and VSS 2.97% before the grid change (open) | same runs |
+| DRC, LVS, routing | clean | front end clean; engine 242 deck markers and 137 shorts in the slot (open); top 6 router markers with 3 shorts (top-final3), and in top-final2 752 deck markers and 1 LVS short from the engine (open) | same runs, top-final2 |
+| IR drop | 1% in a partition, 1.5% at the top | engine not measurable across its supply short (open), front end VDD within 1% and VSS 1.81% (open), top VDD 10.78% in one row and VSS 2.18% at an engine's pins (open) | same runs |
 | power at the workload | as the specification | engine 111.2 mW, front end 32.3 mW, whole top 484.5 mW with four engines | same runs |
 | flat timing | setup and hold met across the hierarchy | setup -20.4 ps at SS (engine paths), hold -20.9 ps at FF on the front end's boundary, 1,599 tree drivers without parasitics (open) | `make project-checks` |
 
@@ -90,22 +90,21 @@ Every miss stands in `signoff/pending` with its figure.
   placement that repair_design leaves, not traced.
 - The tied matrix tables stay in the front end's netlist as constant logic,
   because synthesis keeps every module and never sees their constant column.
-- IR drop: the front end's VSS drop is 1.81% at one clock buffer. The top's
-  9.36% (VDD) and 2.97% (VSS) came from an upper band channel without an M8
-  pair and a row end 10.5 um from the next M5 strap; the grid is changed and
-  routed in run top-final3, whose sign-off had not finished.
-- The top's DRC found the supply via pads too wide for M6 and M7 (fixed in
-  the grid, routed in top-final3), M5 spacing at the lower engines' bus pins
-  and the engine's own markers. Its hold misses by 8.4 ps on 31 scan paths
-  (the repair margin is 15 ps since), and its port flops came about 40 ps
-  early in run top-final1 (skew across the hierarchy 132 ps), balanced 30 ps
-  later since.
+- IR drop: the front end's VSS drop is 1.81% at one clock buffer. At the
+  top (run top-final3) VDD drops 10.78% in the one row just above the front
+  end, whose rail lies below the ends of the M5 straps over the front end's
+  span, and VSS 2.18% at an engine's supply pins, fed through via stacks of
+  at most four cuts (`runs/top_route.rst`).
+- The top's DRC (run top-final2) found the supply via pads too wide for M6
+  and M7 (fixed in the grid and routed in top-final3, whose DRC had not
+  finished), M5 spacing at the lower engines' bus pins and the engine's own
+  markers. Its port flops came about 40 ps early in run top-final1 (skew
+  across the hierarchy 132 ps), and are balanced 30 ps later since.
 - Local utilization is over 60% in both partitions, and the top's aspect
   ratio is 1.076:1 with the taller front end, below the 1.12 that the
   specification derives.
 - Flat timing, the tap spread and the skew across the hierarchy were last
-  run on top-final1, and the scan shift of the top's routed netlist was not
-  run at this revision.
+  run on top-final1.
 - The cell counts are over the plan's estimates (engine 36%, front end 98%
   at the end), mostly in the rotators and accumulators. No function was cut.
 - Three mutants of the top and one of the engine survive, and the
