@@ -216,4 +216,30 @@ main one. The outline grew to 389.88 x 362.34 um with the taller front end.
   and one is an M6 short of ``fe_cw_in_data[1]`` with the front end's VSS,
   11.2 um above its lower corner.
 
-Its sign-off was still running at this revision.
+Its sign-off (``signoff run signoff/ldpc_top.toml -j 6`` in that checkout)
+had passed every check but four when this record was written; DRC and LVS
+were still running. Setup is met by 25.9 ps at SS and hold by 0.5 ps at FF,
+the port skew passes, and the scan shift (``scripts/scan_shift``) passes all
+31 items on the routed netlist, through both partitions.
+
+=========== ==================================================================
+check       figure (run top-final3)
+=========== ==================================================================
+routing     6 router markers, 3 shorts: two at the lower-left engine's corner
+            (190.1, 115.0 to 117.5 um), one of ``fe_cw_in_data[1]`` with the
+            front end's VSS on V6, 11.2 um above its lower corner
+electrical  106 pins over 320 ps at SS (worst 484 ps), 2 at TT, 1 at FF
+ir          VDD 10.78% (75.5 mV) at (200.37, 237.87 um), VSS 2.18% (15.3 mV)
+            at ``u_engine3``'s supply pins
+=========== ==================================================================
+
+The VDD drop is again one row, the first above the front end's halo, worst
+in the middle of the front end's span and falling to nothing beyond its
+ends, so the M8 pair in the channel did not cure it. The M5 straps over the
+front end's span start at y = 238.39 um, on the second rail of the channel,
+and the first rail (y = 237.87 um) has no stack to them. The rows below the
+front end end the same way (the grid log drops the stacks of the rail at
+y = 124.47 um). Keeping the rows one more row away from the partitions, or
+a smaller grid halo, would give every rail a stack; neither was tried. The
+VSS drop now sits at an engine's pins, where the stacks of at most four cuts
+feed the engine's 111 mW; more stacks per strap crossing would lower it.
