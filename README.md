@@ -54,6 +54,7 @@ every failing item stands in `signoff/pending` with its figure.
 | root to any flop | at most 600 ps | 431.6 ps at SS | run top-final1 |
 | setup at SS, sign-off | 0 ps or better | engine -20.4 ps (open), front end +25.6 ps, top +25.9 ps in both modes | runs engine-final1, frontend-final3, top-final3 |
 | hold at FF, sign-off | 0 ps or better | engine -12.2 ps (open), front end +3.8 ps, top +0.5 ps | same runs |
+| hold buffers, SLVT | at most 10% of cell area, 35% of cells per level | hold buffers 3.44%, 1.41% and 6.98% of cell area, SLVT 1.1%, 3.8% and 3.2% of cells (engine, front end, top) | runs engine-final1, frontend-final3, top-final3, `make cell-mix` |
 | global route overflow | none | engine 526 (121 in run engine-final2) (open), front end 0, top 0 | same runs |
 | DRC, LVS, routing | clean | front end clean; engine 242 deck markers and 137 shorts in the slot (open); top 6 router markers with 3 shorts (top-final3), and in top-final2 752 deck markers and 1 LVS short from the engine (open) | same runs, top-final2 |
 | IR drop | 1% in a partition, 1.5% at the top | engine not measurable across its supply short (open), front end VDD within 1% and VSS 1.81% (open), top VDD 10.78% in one row and VSS 2.18% at an engine's pins (open) | same runs |
