@@ -49,9 +49,9 @@ every failing item stands in `signoff/pending` with its figure.
 | top outline | near 1.2:1, channels at most 10 um | 389.88 x 362.34 um, 1.076:1 (open), channels 9.74 um at most | run top-final3 |
 | local utilization | about 60% at most | engine 67.4% under the held word selects, front end 62.4% at placement (open) | runs engine-final2, frontend-final3, `scripts/check_floorplan.py` |
 | partition insertion | tap + 215 to 245 ps (design review T1) | engine 209.9 to 259.8 ps after the tree, mean 247.7 ps at sign-off; front end mean 242.8 ps and skew 54.2 ps at sign-off | runs engine-cts, engine-final1, frontend-final3 |
-| tap spread at SS | at most 20 ps | 7.8 ps on sign-off parasitics (140.9 to 148.7 ps) | run top-final1 |
-| skew across the hierarchy | at most 100 ps | 132.0 ps at SS (open): the port flops come about 40 ps early | run top-final1 |
-| root to any flop | at most 600 ps | 431.6 ps at SS | run top-final1 |
+| tap spread at SS | at most 20 ps | 24.4 ps on sign-off parasitics (171.5 to 195.9 ps, open); 7.8 ps in run top-final1 | run top-final3 |
+| skew across the hierarchy | at most 100 ps | 92.7 ps at SS, 108.9 ps at FF (open) | run top-final3, flat timing |
+| root to any flop | at most 600 ps | 457.9 ps at SS | run top-final3, flat timing |
 | setup at SS, sign-off | 0 ps or better | engine -20.4 ps (open), front end +25.6 ps, top +25.9 ps in both modes | runs engine-final1, frontend-final3, top-final3 |
 | hold at FF, sign-off | 0 ps or better | engine -12.2 ps (open), front end +3.8 ps, top +0.5 ps | same runs |
 | hold buffers, SLVT | at most 10% of cell area, 35% of cells per level | hold buffers 3.44%, 1.41% and 6.98% of cell area, SLVT 1.1%, 3.8% and 3.2% of cells (engine, front end, top) | runs engine-final1, frontend-final3, top-final3, `make cell-mix` |
@@ -59,7 +59,7 @@ every failing item stands in `signoff/pending` with its figure.
 | DRC, LVS, routing | clean | front end clean; engine 242 deck markers and 137 shorts in the slot (open); top 6 router markers with 3 shorts (top-final3), and in top-final2 752 deck markers and 1 LVS short from the engine (open) | same runs, top-final2 |
 | IR drop | 1% in a partition, 1.5% at the top | engine not measurable across its supply short (open), front end VDD within 1% and VSS 1.81% (open), top VDD 10.78% in one row and VSS 2.18% at an engine's pins (open) | same runs |
 | power at the workload | as the specification | engine 111.2 mW, front end 32.3 mW, whole top 484.5 mW with four engines | same runs |
-| flat timing | setup and hold met across the hierarchy | setup -20.4 ps at SS (engine paths), hold -20.9 ps at FF on the front end's boundary, 1,599 tree drivers without parasitics (open) | `make project-checks` |
+| flat timing | setup and hold met across the hierarchy | func mode: setup -26.5 ps at SS, hold -20.4 ps at FF at the front end's ld_data outputs, every driver annotated (open); shift mode not run | run top-final3, `make project-checks` |
 
 Each figure names its run, recorded in `runs/runs.rst`. Timing rests on the
 kit's abstract SRAM views, which exist at the typical corner only, so every
@@ -104,8 +104,12 @@ Every miss stands in `signoff/pending` with its figure.
 - Local utilization is over 60% in both partitions, and the top's aspect
   ratio is 1.076:1 with the taller front end, below the 1.12 that the
   specification derives.
-- Flat timing, the tap spread and the skew across the hierarchy were last
-  run on top-final1.
+- Flat timing on top-final3 misses hold by 20.4 ps at FF where the front
+  end's ld_data outputs meet the bus station, while the top's own sign-off
+  with the front end's fast view reads +0.5 ps there; the difference is not
+  traced. The tap spread is 24.4 ps on sign-off parasitics, because the front
+  end's branch was matched on global-route parasitics, which read the M6 and
+  M7 arms slow.
 - The cell counts are over the plan's estimates (engine 36%, front end 98%
   at the end), mostly in the rotators and accumulators. No function was cut.
 - Three mutants of the top and one of the engine survive, and the
