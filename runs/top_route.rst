@@ -243,3 +243,20 @@ y = 124.47 um). Keeping the rows one more row away from the partitions, or
 a smaller grid halo, would give every rail a stack; neither was tried. The
 VSS drop now sits at an engine's pins, where the stacks of at most four cuts
 feed the engine's 111 mW; more stacks per strap crossing would lower it.
+
+The project's own scripts ran on top-final3 with the partitions it was built
+on (``make tap-spread``, ``make flat-timing-func-SS``, ``make
+flat-timing-func-FF`` and ``make cell-mix`` in that checkout):
+
+- Tap spread 24.4 ps at SS on sign-off parasitics: the engines at 171.5 to
+  174.8 ps and the front end at 195.9 ps. The front end's branch delay was
+  matched on global-route parasitics, where the engines' M6 and M7 arms read
+  185 to 214 ps.
+- Flat timing in func mode: setup -26.5 ps at SS, hold +16.7 ps at SS and
+  -20.4 ps at FF, the latter from the front end's ``ld_data`` flops (clock at
+  222.1 ps) into the bus station (312.3 ps) over a 51 ps path. Skew across
+  the hierarchy 92.7 ps at SS and 108.9 ps at FF, root to flop 457.9 ps.
+  Every driver was annotated.
+- Hold buffers 6.98% of the top's cell area, SLVT 3.2% of its cells.
+
+Shift mode was not timed flat at this revision.
