@@ -9,7 +9,9 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
 flow_results = build/$(1)/results/asap7/$(1)/base
-flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stage goals of one call run in the order given: -j 1 keeps an outer parallel make from
+# starting, say, do-1_synth beside do-yosys, whose netlist it reads.
+flow_orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(FLOW_CORES) \
