@@ -52,11 +52,10 @@ export GPL_TIMING_DRIVEN = 1
 # split RAM row it ran, but the trial global route overflowed 44,957 times against 13,506 without it.
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
-# Each slot's word selection gates and their select registers are held under that slot's RAM pair
-# through global placement, and the gates that merge the two RAM halves' words under the rotator
-# slot. The release hook also stitches the scan chains.
-export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/word_select_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/word_select_release.tcl
+# The word-select gates are left to the placer. Held under their RAM pairs (run engine-final2) they
+# cut the global route's overflow from 526 to 121, but the detailed route then started at 46,029
+# markers against 26,860 and fell more slowly.
+export POST_GLOBAL_PLACE_TCL = $(LIBRARY_DIR)/scan_stitch.tcl
 # The slew repair covers the constant and tie nets that the resizer passes over and the cells that
 # detailed placement moved, legalizes again and then runs the placement checks (repair_slew.tcl).
 export POST_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/repair_slew.tcl
@@ -85,8 +84,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(SDC_FILE)
 # The macros see their clock ahead of the registers, so that their 50 ps Liberty hold needs few delay cells.
 export MACRO_CLOCK_LEAD = 40
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+# Sign-off read setup 32 ps and hold 17 ps worse than the global route's repair (run engine-final1).
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 # The floorplan step and the placement report's trial route read FASTROUTE_TCL, and the route step
@@ -101,9 +101,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # had overflow, so it runs only after the detailed route. The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Six iterations bound the detailed route of this first pass to under an hour on eight threads,
-# clean or not.
-export DETAILED_ROUTE_END_ITERATION = 6
+# After six iterations run engine-final1 still had 3,861 markers and was falling by about 4% a pass.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
