@@ -84,11 +84,14 @@ pass         engine-final1    engine-final2
 1            26,860           46,029
 2            10,690           29,221
 3            10,362           31,262
+4            5,025            20,787
+5            4,258            17,583
 ============ ================ ================
 
-It had not finished its six passes at this revision, so no sign-off ran on
-it, and the engine's figures elsewhere are still those of run engine-final1.
-Where the markers lie, and why fewer overflows give more markers, was not
-looked at yet. The placement check puts the densest 20 um bin of this
+The run stopped in its sixth pass when the machine was restarted, so no
+sign-off ran on it, and its DRC report was never written. Where the markers
+lay, and why fewer overflows gave more markers, was not looked at. At every
+pass it stood three to four times above run engine-final1, so the held word
+selects were taken out of the flow again (run engine-final3). The placement check puts the densest 20 um bin of this
 placement at 67.4%, at (40, 20) um, under the west RAM pairs where the held
 gates stand, against 60.9% before.

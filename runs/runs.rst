@@ -329,12 +329,12 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
 
    * - engine-final2
      - ldpc_engine
-     - from floorplan with the held word selects; detailed route at pass 3 of 6 at this revision, no sign-off
+     - from floorplan with the held word selects; detailed route stopped at pass 5 of 6 (machine restart), no sign-off
      - +12.7 (global route)
      - 0
      - +4.8 (global route)
      - 121
-     - 31,262 (pass 3)
+     - 17,583 (pass 5)
      - 190.1 x 115.8
      - 54.5
      - `Engine to GDS`_
