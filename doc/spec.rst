@@ -656,12 +656,23 @@ directed phase in an existing run:
 - ``test=stall`` holds ``sec_out_ready`` low for 1,500 cycles in mid-sector,
   which fills the sector buffer, and then checks that everything drains.
 
-Three mutants of the top survive and change nothing at the ports. A flag
+Four mutants of the top survive and change nothing at the ports. A flag
 written during a load is rewritten by iteration 0 before the stop check can
 read it, because every block row holds 36 circulants. The ``decoding`` flop of
-slot 1 is read only in its own turn cycles, in which an inverted value that
-toggles every cycle reads true. The settings registers loaded during a core
-reset are overwritten by the settings sent after it before any load starts.
+slot 1 is read only in its own turn cycles. Inverted, it toggles every cycle
+outside them, and because the turn period is even it reads its correct value
+in every turn cycle. The settings registers loaded during a core reset are
+overwritten by the settings sent after it before any load starts. The
+accumulator's ``fresh`` flag of block row 2, with ``!row_hit`` stuck at 1, is
+loaded only on a column 0 beat, and column 0 of the matrix touches rows 0, 7,
+9 and 14, so ``row_hit`` of row 2 is always 0 there. This one rests on the
+matrix: a matrix whose column 0 touched row 2 would make the mutant visible in
+the sector data. A trace of every output port at every edge of both clocks,
+over all eleven runs of the bench, was the same with and without each of the
+four mutants (a scratch probe, not kept in the repository). The tool's own
+equivalence proof of the ``fresh`` mutant ran out of its time limit in the
+last ``make mutants-ldpc_top``, so the top's draw stands at 26 of 30, exactly
+at its limit.
 The engine's mutant run on the frozen RTL (run engine-route) left one survivor,
 ``syndrome_row_start`` stuck at 1 in the load unit. It changes the row flags
 that the load builds from the sideband, and for the reason given above for the

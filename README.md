@@ -112,9 +112,10 @@ Every miss stands in `signoff/pending` with its figure.
   M7 arms slow.
 - The cell counts are over the plan's estimates (engine 36%, front end 98%
   at the end), mostly in the rotators and accumulators. No function was cut.
-- Three mutants of the top and one of the engine survive, and the
+- Four mutants of the top and one of the engine survive, and the
   specification, section "Verification", gives why each changes nothing at
-  the ports. The engine's survivor shows that the row flags built during a
+  the ports. The top's draw catches 26 of 30, exactly its limit, so one more
+  survivor would fail the check. The engine's survivor shows that the row flags built during a
   load are never read, so that logic does no work; it stays in the frozen RTL
   until a change is made for another reason.
 
