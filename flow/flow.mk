@@ -120,7 +120,8 @@ $(foreach block,ldpc_engine ldpc_frontend ldpc_top,$(eval $(call flow_block,$(bl
 # TIMING VIEWS
 # LEF and Liberty of a level, each corner written in a session of its own and the LEF with the slow
 # one. A routed level also gets its extracted SPEF. The SDC goes without set_driving_cell, which
-# write_timing_model would count into every arc.
+# write_timing_model would count into every arc, and the view script takes the output load off for
+# the same reason.
 VIEW_SCRIPT := flow/lib/abstract.tcl
 VIEW_CORNERS := slow:WC typical:TC fast:BC
 view_corners = $(foreach view,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(view))))

@@ -281,3 +281,99 @@ Open
   single net, so they need routes or guides of their own.
 - Detailed routing was not run, and the M6 and M7 clock routing was not
   checked against the M8 and M9 straps' via stacks.
+
+Front-end view against flat timing
+----------------------------------
+
+On run top-final3 the top's sign-off read hold at FF in func mode as
++0.5 ps, with the front end as its fast view, while flat timing on the same
+netlists and parasitics read -20.4 ps at the front end's ``ld_data`` outputs
+into the bus station. We followed one path, ``u_staging/ld_data[94]`` to
+``u_bus_station/ld_data[94]``, through both runs and through the front end
+alone (FF libraries, sign-off netlist and parasitics, the view's SDC).
+
+Sign-off, ``timing/func/FF/hold.rpt``::
+
+                        0.0162    0.0029    0.1061 ^ u_frontend/core_clk (ldpc_frontend)
+         1    0.8430    0.0066    0.2183    0.3244 v u_frontend/ld_data[94] (ldpc_frontend)
+                        0.0154    0.0024    0.3123 ^ u_bus_station/ld_data[94]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                            0.0009   slack (MET)
+
+Flat timing, ``flat_timing/func_FF/boundary_hold.txt``::
+
+                   222.1  222.1   clock network delay (propagated)
+       0.8    6.6   26.2  303.0 v u_frontend/output483/Y (BUFx2_ASAP7_75t_L)
+                   312.3  312.3   clock network delay (propagated)
+                          -20.4   slack (VIOLATED)
+
+The clocks agree. Both runs reach the capturing flop at 312.3 ps, with the
+same 2.5 ps of reconvergence pessimism, 8 ps of uncertainty and 5.7 ps of
+hold, so the data must arrive by 323.5 ps in both. The sign-off puts the
+front end's clock pin at 106.1 ps, the front end alone takes 116.0 ps from
+its pin to the launching flop, and the flat run clocks that flop at their
+sum, 222.1 ps. The difference is the view's clock-to-output arc, 218.3 ps
+after the top's 5% early derate, against 197.0 ps from the pin to the
+capturing flop's D in the flat run. Every loaded driver of the flat run is
+annotated (only the 1,194 dummy clock loads are not), so the flat figure is
+the right one.
+
+Before derating, the arc is 22 ps too long, for two reasons:
+
+- ``write_timing_model`` counted the SDC's 10 fF output load into every
+  clock-to-output arc. It takes the arrival at the port, which already
+  drives the 10 fF, and adds the output buffer's delay at the table's load
+  less its delay at the internal net alone. Written without the load, the
+  front end's fast view lost 12.8 to 30.9 ps (mean 13.5 ps) at the smallest
+  load on each of its 323 outputs, and no input arc changed. A
+  ``set_load 0`` after the SDC had no effect until the SPEF was read again,
+  because the timer keeps the loads it had when the SDC's budgets asked for
+  arrivals.
+- The view holds one arc per edge, taken from the late analysis. The late
+  analysis uses the upper end of the kit's pin capacitance ranges (BUFx12f
+  input 2.83 fF against 2.39 fF), so in the front end alone the launching
+  flop's clock comes 7.5 ps later and the data 3.9 ps later than in the
+  early analysis, both before derating. At the top's load and derate this is
+  the remaining 9.3 ps, and a single table cannot carry both.
+
+The session's derates do not reach the view. The arc came out the same with
+derates of 1.0 and of 0.8 and 1.2, so the top's own derate is applied once.
+The view's clock pin takes an ideal edge, and the tap's 16 ps slew would add
+1.2 ps to the arc, which errs on the safe side for hold.
+
+The view script now sets the output load to 0 after the SDC and reads the
+SPEF again, and a placed view sets it before the parasitics estimate.
+Every view's Liberty depends on the script, so make writes them all again.
+We wrote the front end's fast and slow views again with the changed script
+into a scratch folder and read them in the top with the sign-off netlist and
+parasitics of top-final3. The same session with the committed views gives the
+sign-off's figures.
+
+=============================================== ============== ============== ==============
+``ld_data`` hold                                committed view fixed view     flat timing
+=============================================== ============== ============== ==============
+FF, arc or pin to D of ``ld_data[94]``          218.3 ps       206.3 ps       197.0 ps
+FF, slack of ``ld_data[94]``                    +0.9 ps        -11.1 ps       -20.4 ps
+FF, worst ``ld_data`` slack                     +0.5 ps        -11.3 ps       -20.4 ps
+FF, ``ld_data`` endpoints below 0               0 of 128       107 of 128     127 of 128
+SS, slack of ``ld_data[94]``                    +98.0 ps       +75.6 ps       +56.7 ps
+=============================================== ============== ============== ==============
+
+With the fixed views the top's sign-off sees the miss, and the top's hold
+repair will see it on its next run. The remaining 9.3 ps at FF (18.9 ps at SS, about 5% of the arc
+at either corner) is real hold at the boundary that no view shows. We
+propose a hold margin of 10 ps on the top flops that capture partition
+outputs, in the top's constraints, so that both its repair and its sign-off
+count it, and flat timing stays the check of boundary hold. The alternative,
+a 10 ps hold requirement in the partitions' output budgets, would put the
+delay into each partition instead.
+
+Not checked:
+
+- The engine and typical views were not written again. The engine's outputs
+  will lose about 13 ps at FF in the same way, where flat timing reads
+  +30.2 ps or more at every engine boundary.
+- The top was not run again on the fixed views, and shift mode was not
+  looked at.
+- The views' input arcs were not compared with flat timing.
+- The views were written by running the script with the flow's settings,
+  not through make.

@@ -7,6 +7,8 @@ read_db $::env(ABSTRACT_DESIGN)
 source $::env(SET_RC_TCL)
 
 # The constraints come without set_driving_cell, which write_timing_model would add to every arc.
+# Their output load is taken off too, because the model adds the level above's load to an
+# arrival that already drives the 10 fF (13 ps more clock-to-output at FF).
 if {[info exists ::env(ABSTRACT_SPEF)]} {
     # ROUTED PARTITION
     # The arcs carry the built tree's insertion, so the top sees each port against the clock pin.
@@ -17,10 +19,16 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
     set ::clock_tree_built 1
     read_sdc $::env(ABSTRACT_SDC)
     set_propagated_clock [all_clocks]
+
+    # The timer keeps the loads that it had when the SDC asked for arrivals, so the SPEF is read
+    # again after the change.
+    set_load 0 [all_outputs]
+    read_spef $::env(ABSTRACT_SPEF)
 } else {
     # PLACED PARTITION
     # The clock is still ideal, so the arcs count from the clock pin with no insertion.
     read_sdc $::env(ABSTRACT_SDC)
+    set_load 0 [all_outputs]
     estimate_parasitics -placement
     set_clock_latency -source 0 [all_clocks]
 }
