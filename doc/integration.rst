@@ -139,13 +139,18 @@ netlist         ``ldpc_top``, ``ldpc_engine`` and ``ldpc_frontend``             
 SPEF            each level at each corner                                         partitions built
 SDC             each level in ``func`` and ``shift``, with the partition budgets  in ``constraints/``
 H-tree          ``flow/ldpc_top/clock_tree.tcl`` and its tap-arrival report       in the flow, run on routed partitions
-flat timing     ``scripts/flat_timing.tcl``, both levels, SS and FF               run on top-final1, misses listed
+flat timing     ``scripts/flat_timing.tcl``, both levels, SS and FF               run on top-final3, misses listed
 =============== ================================================================= ====================================
 
 Each Liberty corner is written in a session of its own, because with several
 corners loaded every view takes the slow clock-to-output. The SDC used for the
-views leaves out the clock port's driving cell, which the timing model would
-otherwise count into every arc.
+views leaves out the clock port's driving cell, and the view script sets
+the output load to zero, because the timing model would otherwise count both
+into every arc. With the 10 fF load left in, the front end's fast view read
+its ``ld_data`` outputs 12 ps late, so the top passed hold there while flat
+timing missed it (``runs/top_clock.rst``). A view keeps one arc per edge, from
+the late analysis, so boundary hold at FF reads about 9 ps better in the top's
+own sign-off than flat. Flat timing is the check of boundary hold.
 
 Known limits
 ------------
