@@ -112,7 +112,12 @@ set mesh_offset [expr {0.008 * round(fmod($lower_pair, $mesh_pitch) / 0.008)}]
 puts [format "pdn: M8 pitch %.3f um, offset %.3f um, pairs at %.2f and %.2f um" $mesh_pitch $mesh_offset \
     $lower_pair [expr {$lower_pair + $pairs * $mesh_pitch}]]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+# Each partition takes its supply through the via stacks where the M9 straps cross its M6 pins, and
+# those stacks are four cuts across at most, however wide the strap. At 1.6 um every 20 um the
+# engines' pins read 18.7 mV on VDD and 15.3 mV on VSS (2.7% and 2.2%, run top-final3, the VDD
+# figure behind the row drop). Narrow straps every 4 um give five times the stacks, and read 6.4 and
+# 7.1 mV on that run's cells and powers.
+add_pdn_stripe -grid top -layer M9 -width 0.8 -spacing 0.8 -pitch 4.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
