@@ -68,6 +68,11 @@ export SCAN_EXCLUDE = ^u_(core|ring)_reset/u_sync/
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+# Repair leaves a driver that misses the slew limit by a few ps, and the broadcast nets to the four
+# engines cross the front end, where no buffer can stand. At no margin 160 pins stayed over 320 ps
+# at placement and 106 at sign-off (up to 484 ps on the routed wires, run top-final3), so every
+# slew repair of the top aims 30% below the limit.
+export SLEW_MARGIN = 30
 
 # Timing-driven placement stopped in its buffering with RSZ-2008 on a port buffer, and the top's
 # paths are short, so the placer runs without it and repair follows.

@@ -35,15 +35,24 @@ if {$moved == 0} {
 }
 puts "top_place_repair: $moved south port buffers moved to the centre channel's mouth"
 
-# SCAN INPUT BUFFERS
-# The top's chains are stitched after global placement, once buffer_ports has run, so their scan
-# inputs went without a port buffer in run top-final2. They get one here, at the channel's mouth
-# with the other south port buffers.
-set scan_buffers 0
-foreach chain $::env(SCAN_CHAINS) {
-    set port [$block findBTerm [lindex [split $chain :] 0]]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-        error "top_place_repair: no net on scan input [lindex [split $chain :] 0]"
+# UNBUFFERED INPUTS
+# buffer_ports passes over inputs under case analysis, and the top's chains are stitched after it
+# has run, so scan_mode reached its five partition pins straight from the pin (385 ps of slew in
+# run top-final3) and the scan inputs went without a buffer in run top-final2. Every south input
+# that still drives anything but a buffer gets one here, at the channel's mouth with the others.
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getIoType] ne "INPUT" || $name in $clock_ports || [$port getNet] eq "NULL"
+        || [llength [$port getBPins]] == 0} {
+        continue
+    }
+    if {[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] yMin] != $south_edge} {
+        continue
     }
     set net [get_nets [[$port getNet] getName]]
     set buffered 1
@@ -55,25 +64,25 @@ foreach chain $::env(SCAN_CHAINS) {
     if {$buffered} {
         continue
     }
-    set index [regsub -all {[^0-9]} [$port getName] ""]
+    set stem [regsub -all {[^A-Za-z0-9]+} [string trimright $name \]] _]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net \
-        -buffer_name scan_input_buffer_$index -net_name scan_input_$index \
+        -buffer_name input_buffer_$stem -net_name input_$stem \
         -location [list [expr {double($mouth_x) / $dbu}] [expr {double($mouth_y) / $dbu}]]
-    incr scan_buffers
+    incr port_buffers
 }
-puts "top_place_repair: $scan_buffers scan inputs buffered"
+puts "top_place_repair: $port_buffers south inputs buffered"
 
 # REPAIR
 # The top is placed without timing-driven mode, so its nets are buffered again from the new
 # buffer positions, and setup is repaired before legalization.
 estimate_parasitics -placement
-repair_design
+repair_design_helper
 
 # The functional constraints hold the test controls at 0, and repair leaves a constant net as it
 # is, which left scan_en unbuffered on 1,800 scan enables (43 ns of slew in shift). Their nets are
 # repaired once more with the case analysis lifted.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design_helper
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 repair_timing -setup -repair_tns 100
