@@ -155,8 +155,10 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/clock_routed.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # On placed partition views the route was down to 74 faults after five iterations, each further
-# iteration took 18 minutes on one thread, and the faults stayed. Ten iterations bound it.
-export DETAILED_ROUTE_END_ITERATION = 10
+# iteration took 18 minutes on one thread, and the faults stayed, so the route is bounded. On the
+# routed partitions (run top-final3) the last passes took seconds and went 18, 7, 7 and 6 markers,
+# so the bound is 14 iterations.
+export DETAILED_ROUTE_END_ITERATION = 14
 # The trunk row's sites are opened again before the filler, so that the trunk buffer's n-well
 # reaches the row's taps through the fillers.
 export PRE_FILLCELL_TCL = $(BLOCK_DIR)/trunk_row_fill.tcl
