@@ -45,11 +45,9 @@ foreach inst [$block getInsts] {
     }
     if {[$box xMax] <= $port_x && ($west eq "" || [$box xMax] > $west)} {
         set west [$box xMax]
-        set west_top [$box yMax]
     }
     if {[$box xMin] >= $port_x && ($east eq "" || [$box xMin] < $east)} {
         set east [$box xMin]
-        set east_top [$box yMax]
     }
 }
 if {$west eq "" || $east eq ""} {
@@ -67,55 +65,6 @@ foreach {side x} [list Left $start Right [expr {$end - $tap_width}]] {
 }
 odb::dbBlockage_create $block [expr {$start + $tap_width}] $y [expr {$end - $tap_width}] [expr {$y + [$site getHeight]}]
 puts "pdn: trunk row of [expr {double($end - $start) / $dbu}] um at the clock pin"
-
-# MOUTH CORNERS
-# The south pins, the clock trunk and the lower partitions' inner bus pins all meet where the centre
-# channel opens into the band channel above them. In run top-final3 the rows beside the lower-left
-# engine's corner there were full, and the router left two shorts at that corner. The first rows
-# beside both corners are kept free of cells, so that the wires have room to turn into the band.
-# The taps stay, so each row is blocked between them.
-set corner_width [expr {round(6.0 * $dbu)}]
-set corner_halo [expr {round(1.5 * $dbu)}]
-set corner_height [expr {round(4.5 * $dbu)}]
-set corners [list \
-    [list [expr {$west - $corner_width}] [expr {$west + $corner_halo}] $west_top] \
-    [list [expr {$east - $corner_halo}] [expr {$east + $corner_width}] $east_top]]
-set corner_blockages 0
-foreach corner $corners {
-    lassign $corner x1 x2 bottom
-    set top [expr {$bottom + $corner_height}]
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        if {[$row_box yMin] < $bottom || [$row_box yMax] > $top} {
-            continue
-        }
-        set taps {}
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [$box yMin] == [$row_box yMin]
-                && [$box xMax] > $x1 && [$box xMin] < $x2} {
-                lappend taps [list [$box xMin] [$box xMax]]
-            }
-        }
-        set from [expr {max($x1, [$row_box xMin])}]
-        foreach tap [lsort -integer -index 0 $taps] {
-            if {[lindex $tap 0] > $from} {
-                odb::dbBlockage_create $block $from [$row_box yMin] [lindex $tap 0] [$row_box yMax]
-                incr corner_blockages
-            }
-            set from [lindex $tap 1]
-        }
-        set to [expr {min($x2, [$row_box xMax])}]
-        if {$to > $from} {
-            odb::dbBlockage_create $block $from [$row_box yMin] $to [$row_box yMax]
-            incr corner_blockages
-        }
-    }
-}
-if {$corner_blockages == 0} {
-    error "pdn: no row beside the centre channel's mouth"
-}
-puts "pdn: $corner_blockages row blockages at the centre channel's mouth"
 
 # SUPPLY NETS
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

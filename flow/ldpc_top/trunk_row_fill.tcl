@@ -26,13 +26,3 @@ if {$opened == 0} {
     error "trunk_row_fill: no blockage on the trunk row"
 }
 puts "trunk_row_fill: $opened blockages removed from the trunk row"
-
-# MOUTH CORNERS
-# The cells kept off the corners of the centre channel's mouth (floorplan.tcl) are routed too, so
-# those rows are filled like the rest.
-set corners 0
-foreach blockage [$block getBlockages] {
-    odb::dbBlockage_destroy $blockage
-    incr corners
-}
-puts "trunk_row_fill: $corners blockages removed at the mouth's corners"
