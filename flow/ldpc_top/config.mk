@@ -123,6 +123,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -bu
 export HTREE_BUFFER = BUFx12f_ASAP7_75t_SL
 export HTREE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export HTREE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+# The front-end branch is matched on placement parasitics, which read the H's long M6 and M7 arms
+# slow. In run top-final3 the match read the H at 189.7 ps and the front end at 195.7 ps, and
+# sign-off at 172.9 ps (mean) and 195.9 ps, a tap spread of 24.4 ps. The branch is therefore matched
+# 12 ps ahead of the H, which leaves the front end a few ps after the engines at sign-off.
+export CLOCK_BRANCH_LEAD = 12
 export CLOCK_IO_PORTS = cw_in_* sec_out_* sts_out_*
 # The port budgets count from the mean register arrival, so the port flops are set 30 ps later
 # than the 340 ps of run top-final1. There sign-off read them 40 to 52 ps before that mean (port
