@@ -114,8 +114,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
 
 # The stock tree puts a double-spacing rule on its root nets, which the global router kept
-# dropping one net at a time, each time starting its iterations again (GRT-0273).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list BUFx24_ASAP7_75t_SL
+# dropping one net at a time, each time starting its iterations again (GRT-0273). The tree builder
+# also delayed the register tree to match its clock-gate tree, which put the top's flops 23 ps after
+# the partitions' registers on the placement of run top-final4 (core skew 74.3 ps at the tree).
+# Without that insertion the flops came 11 ps after them, with a skew of 48.9 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list BUFx24_ASAP7_75t_SL \
+                  -no_insertion_delay
 
 # The H-tree and the top's trees are built in SLVT. With LVT the taps came at 196 ps against the
 # 190 ps budget, and the top's trees put their flops 30 ps after the partitions' registers before
