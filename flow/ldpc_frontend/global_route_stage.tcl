@@ -8,3 +8,11 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
+
+# SLEW MARGIN
+# This repair is the last before the detailed route. It met the slew limit on global-route
+# parasitics in run frontend-final3, and sign-off then read 48 pins over 320 ps, at 1.05 to 1.40
+# times their global-route slew, on long scan hops between clock-gate branches and on two buffers
+# of 29 and 114 loads. The margin is set in this hook rather than in config.mk, which the flow
+# passes to every stage, because the placement's repair would spend buffers on it too.
+set ::env(SLEW_MARGIN) 30
