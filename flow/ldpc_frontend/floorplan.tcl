@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] .. lib macros.tcl]
 source [file join [file dirname [info script]] .. lib pins.tcl]
 
 # The M5 strap pairs of the block's grid (pdn.tcl), which the M5 edge pins must keep clear of.
-set ::pin_straps {M5 {1.5 0.12 0.072 5.4}}
+# The grid cuts a strap short of the edge where a pin lies within 0.096 um of it, and such a
+# strap then feeds neither of the two outer rails. The pins keep 0.12 um.
+set ::pin_straps {M5 {1.8 0.12 0.072 5.4 0.12}}
 
 # OUTLINE
 # The front end sits at the centre of the band: codewords come in from the west, sectors and

@@ -9,9 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M6
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 pairs start at 1.5 um, clear of the M4 side pins at both edges. At the platform's 0.3 um
-# the pins kept the first pair's stacks off most rails of the strip.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+# The M5 pairs start at 1.8 um, clear of the M4 side pins at both edges. At the platform's 0.3 um
+# the pins kept the first pair's stacks off most rails of the strip. At 1.5 um the VSS strap beside
+# staging RAM 1 lay 0.07 um west of the rows' ends, and the rails there took VSS from the next pair
+# 5.4 um east. The two RAM clock buffers at their north end dropped 12.7 mV (1.8%) in run
+# frontend-final3.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.8
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

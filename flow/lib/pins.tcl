@@ -63,13 +63,17 @@ proc place_edge_pins {ports edge start end layer_name {depth 0.5}} {
 # A pin on the layer of the grid's straps must keep clear of them, because the strap ends just
 # above or below the pin and breaks the end-of-line rules there. Six front-end pins under M5
 # straps were left shorted by the detailed route. An entry gives a layer's strap pair as in the
-# block's grid: the first strap's centre, the width, the spacing and the pitch.
+# block's grid: the first strap's centre, the width, the spacing and the pitch, and optionally the
+# clearance between a pin and a strap, which is the spacing when left out.
 set ::pin_straps {}
 
 proc pin_under_strap {layer_name along wire} {
-    lassign [dict get $::pin_straps $layer_name] offset width spacing pitch
-    set low [expr {$offset - $width / 2 - $spacing}]
-    set high [expr {$offset + 1.5 * $width + 2 * $spacing}]
+    lassign [dict get $::pin_straps $layer_name] offset width spacing pitch clearance
+    if {$clearance eq ""} {
+        set clearance $spacing
+    }
+    set low [expr {$offset - $width / 2 - $clearance}]
+    set high [expr {$offset + 1.5 * $width + $spacing + $clearance}]
     set position [expr {fmod($along - $low, $pitch)}]
     if {$position < 0} {
         set position [expr {$position + $pitch}]
