@@ -59,7 +59,11 @@ export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
 export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+# The rows keep 1.3 um from the partitions in y, so that the rail nearest each partition is a ground
+# rail. At 1 um the power rails next to the front end and the engines' bus edges lay within 0.1 um
+# of the grid's partition halo, where pdngen drops their stacks to M5 (PDN-0195), and the first row
+# above the front end drew VDD along its rail from the band's ends (75.5 mV, run top-final3).
+export MACRO_ROWS_HALO_Y = 1.3
 export MACRO_PLACE_HALO = 1 1
 
 # Only the reset synchronizers stay out of the chains.
