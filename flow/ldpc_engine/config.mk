@@ -93,6 +93,12 @@ export HOLD_SLACK_MARGIN = 15
 # reads it again through its own hook just before it routes.
 export FASTROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_stage.tcl
+# Clock nets route on M5 and M6 only. On M4 to M6 the global route's congestion iterations led the
+# net into clkbuf_4_4_0 round the rotator slot (56 fF against 20.7 fF at placement), clocked the
+# registers under two leaves about 175 ps after the rest, and left hold at -76.8 ps after repair
+# (TNS -783 ps, scan inputs). From the same tree with M5 and M6 the repair ended at +9.0 ps hold
+# and +20.4 ps setup, with 405 overflows against 321 (run engine-final4).
+export MIN_CLK_ROUTING_LAYER = M5
 # The route goes on with the overflow that is left after 30 iterations (about 100, beside the east
 # register file column and at the RAM row's south edge), so that the detailed route and sign-off
 # show every remaining fault.
