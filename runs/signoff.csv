@@ -19,18 +19,18 @@ ldpc_frontend,bench_cycles,28381
 ldpc_frontend,bench_data_bits_per_cycle,113.78
 ldpc_frontend,bench_window_end_ns,21766.3
 ldpc_frontend,bench_window_start_ns,2348.1
-ldpc_frontend,cell_area_um2,6559.78
+ldpc_frontend,cell_area_um2,6596.72
 ldpc_frontend,core_area_um2,15606.1
 ldpc_frontend,die_area_um2,15606.1
 ldpc_frontend,excepted_endpoints,0
 ldpc_frontend,exceptions,1
-ldpc_frontend,hold_slack_ns,0.003807
+ldpc_frontend,hold_slack_ns,0.002033
 ldpc_frontend,period_ns,0.943
-ldpc_frontend,power_mw,32.3334
-ldpc_frontend,setup_slack_ns,0.025554
+ldpc_frontend,power_mw,32.3739
+ldpc_frontend,setup_slack_ns,0.007933
 ldpc_frontend,synth_cells,36848
 ldpc_frontend,timed_endpoints,38733
-ldpc_frontend,wire_length_um,370494
+ldpc_frontend,wire_length_um,371359
 ldpc_top,bench_cycles,28381
 ldpc_top,bench_data_bits_per_cycle,113.78
 ldpc_top,bench_window_end_ns,21766.3
