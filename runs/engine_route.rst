@@ -95,3 +95,27 @@ pass it stood three to four times above run engine-final1, so the held word
 selects were taken out of the flow again (run engine-final3). The placement check puts the densest 20 um bin of this
 placement at 67.4%, at (40, 20) um, under the west RAM pairs where the held
 gates stand, against 60.9% before.
+
+Clock nets on M5 and M6 (run engine-final4)
+-------------------------------------------
+
+Run engine-final3 (the flow of engine-final1 with repair margins of 20 ps
+setup and 15 ps hold) ended its global route's repair with hold at -76.8 ps
+(TNS -783 ps) on scan inputs, and was lost with its machine in detailed
+route. The cause is one tree net: on global-route parasitics the input net
+of ``clkbuf_4_4_0_core_clk_regs`` carries 56 fF against 20.7 fF at placement,
+because the congestion iterations led it round the rotator slot on M4, and
+the registers under two leaves are clocked about 175 ps after the rest.
+
+The same tree (the 4_cts database of run engine-final4, rebuilt identically
+from synthesis) was routed twice, once as committed and once with
+``MIN_CLK_ROUTING_LAYER = M5``::
+
+    clock layers      overflow   setup after repair   hold before / after repair
+    M4 to M6          321        +20.1 ps             -103.9 / -76.8 ps
+    M5 and M6         405        +20.4 ps             -36.8 / +9.0 ps
+
+The flow now routes clock nets on M5 and M6, and run engine-final4 went on
+from that global route. Its detailed route on eight threads went 40,193,
+20,826, 19,485, 9,799, 8,070, 6,937, 6,564, 6,020, 5,549 and 4,953 markers in
+its first ten passes and had not finished at this revision.

@@ -235,3 +235,36 @@ The two tied matrix tables remain in the netlist as constant logic (2,353
 cells in the first synthesis), because synthesis keeps every module and so
 never sees their constant column. The slew repair only keeps their nets
 within the limit.
+
+Signed off (run frontend-final4)
+--------------------------------
+
+Two changes after frontend-final3: the grid's M5 pairs start at 1.8 um and the
+edge pins keep 0.12 um clear of them, so that every rail beside staging RAM 1
+and at the north edge has a VSS stack; and the repair after the global route
+aims 30% below the slew limit (a setting of the stage's hook only, so that the
+placement's repair spends no buffers on it). ``make ldpc_frontend-final
+FLOW_CORES=6`` took the block from synthesis to GDS in 65 minutes, with no
+global-route overflow and a detailed route that ended with 0 markers, and
+``make signoff-ldpc_frontend`` then ran ``signoff run`` in full::
+
+    SIGNOFF FAIL ldpc_frontend (not signed off): 26 passed; failed: ir, electrical
+        fail pending/*: nothing fails under the pending row ldpc_frontend:ir:*: remove the row
+        fail pending/slew/*: nothing fails under the pending row ldpc_frontend:electrical:slew/*: remove the row
+
+Both failures are pending rows that no longer fail. With the rows removed,
+the same databases gave::
+
+    SIGNOFF PASS ldpc_frontend: 27 passed
+
+=================== =====================
+run                 frontend-final4
+=================== =====================
+setup at SS         +7.9 ps (skid read pointer to sector output data)
+hold at FF          +2.0 ps (beat select scan hop)
+IR drop             VDD 0.52% (3.61 mV), VSS 0.59% (4.12 mV)
+slew at SS          worst 279 ps, 0 pins over 320 ps
+clock port skew     25.6 ps at SS, mean 238.8 ps
+DRC, LVS, routing   clean
+power               32.37 mW at TT on the workload
+=================== =====================

@@ -326,6 +326,28 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 140.3 x 111.2
      - 57.0
      - `Front end to GDS`_
+   * - frontend-final4
+     - ldpc_frontend
+     - from synthesis to GDS and sign-off (SIGNOFF PASS), M5 pairs from 1.8 um, 30% slew margin after the global route
+     - +7.9 (extracted)
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0
+     - 140.3 x 111.2
+     - 60.4 (global placement)
+     - `Front end to GDS`_
+   * - engine-final4
+     - ldpc_engine
+     - from synthesis, clock nets on M5 and M6 from the global route on; detailed route not finished at this revision
+     - +20.4 (global route)
+     - 0
+     - +9.0 at FF (global route)
+     - 405
+     - 4,953 (pass 9)
+     - 190.1 x 115.8
+     - --
+     - `Engine to GDS`_
 
    * - engine-final2
      - ldpc_engine

@@ -1,0 +1,529 @@
+# ECO ROUTE STAGE
+# Repairs setup and hold on the routed database against its own extracted parasitics, legalizes
+# only the new and resized cells, and routes only the nets that changed while every other net is
+# held as special wiring. It writes 6_1_fill.odb and .sdc, so that the flow's final report and GDS
+# follow (see the comments below for each step's reason). Status at this revision: flow.mk does not
+# call it yet, and it has not been run to its end on a routed block.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+foreach name {SDC_FILE RCX_RULES FILL_CELLS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN
+    ECO_DETAILED_ROUTE_END_ITERATION ECO_ROUTE_ROUNDS} {
+    if {![env_var_exists_and_non_empty $name]} {
+        utl::error FLW 940 "eco_route: $name is not set"
+    }
+}
+if {[llength [env_var_or_empty CORNERS]] < 2} {
+    utl::error FLW 941 "eco_route: CORNERS must name the slow and the fast corner"
+}
+
+# DESIGN
+# The routed SDC is not read. Its port delays refer to a register picked at the clock tree stage,
+# and an input delay with a reference pin must not be replaced in OpenSTA, so the block's own SDC
+# is read once, on the extracted parasitics, as sign-off reads it.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/5_route.odb
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set_dont_use $::env(DONT_USE_CELLS)
+if {![design_is_routed -verbose]} {
+    utl::error FLW 942 "eco_route: 5_route.odb has unrouted nets"
+}
+set block [ord::get_db_block]
+
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+proc note {line} {
+    puts $::report $line
+    puts $line
+}
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+proc read_extraction {stage} {
+    set spef_file $::env(OBJECTS_DIR)/5_4_eco_$stage.spef
+    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+    log_cmd write_spef $spef_file
+    file delete $::env(DESIGN_NAME).totCap
+    foreach corner $::env(CORNERS) {
+        log_cmd read_spef -corner $corner $spef_file
+    }
+}
+
+proc worst_slack {side} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+
+proc report_slack {stage} {
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            note [format "%s %s %s wns_ps %.1f tns_ps %.1f" $stage $corner $check \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+    note [format "%s violating_endpoints setup %d hold %d" $stage \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+# The SPEF is read once more after the SDC, because a load that is set after a SPEF is timed
+# wrongly until the SPEF is read again.
+read_extraction before
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before.spef
+}
+report_slack before
+
+# SNAPSHOT
+# Each cell's master, place and pin connections, so that the changed nets can be found after repair.
+proc instance_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
+# Masters of one footprint, such as the threshold flavours of a cell, have the same pin shapes.
+set footprints [dict create]
+proc footprint {master_name} {
+    global footprints
+    if {![dict exists $footprints $master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        set shapes {}
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        dict set footprints $master_name [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+    }
+    return [dict get $footprints $master_name]
+}
+
+# Fillers go before the snapshot, so that new and larger cells find room next to their old place.
+log_cmd remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [instance_state $inst]
+}
+
+# REPAIR
+# The global router takes the routing stage's layers and adjustments, and must follow every
+# netlist change from here on. Resized without it, the router's callbacks crashed.
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+log_cmd global_route -start_incremental
+
+# Setup is repaired by sizing and threshold swaps only. Rebuffering builds its tree from the
+# net's global route, which on the engine reached 1 of 18 pins and stopped the repair (RSZ-0074).
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -skip_buffering \
+    -skip_gate_cloning -verbose
+log_cmd repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+report_slack repaired
+
+# CHANGED CELLS
+set added {}
+set resized {}
+set swapped 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [instance_state $inst]
+    if {![dict exists $before $name]} {
+        lappend added $inst
+        foreach {pin net} [lindex $state 3] {
+            dict set changed_nets $net 1
+        }
+        continue
+    }
+    set old [dict get $before $name]
+    if {$old eq $state} {
+        continue
+    }
+    set old_master [lindex $old 0]
+    set master [lindex $state 0]
+    if {$old_master ne $master} {
+        if {[footprint $old_master] eq [footprint $master]} {
+            incr swapped
+        } else {
+            lappend resized $inst
+        }
+    }
+
+    # A new master gets every pin routed again, because the global router gives all of its nets
+    # new guides.
+    set old_pins [lindex $old 3]
+    set pins [lindex $state 3]
+    foreach {pin net} [concat $old_pins $pins] {
+        if {$old_master ne $master || ![dict exists $old_pins $pin] || ![dict exists $pins $pin]
+            || [dict get $old_pins $pin] ne [dict get $pins $pin]} {
+            dict set changed_nets $net 1
+        }
+    }
+}
+set removed 0
+dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+        foreach {pin net} [lindex $state 3] {
+            dict set changed_nets $net 1
+        }
+    }
+}
+note [format "eco added_cells %d resized_cells %d swapped_cells %d removed_cells %d" \
+    [llength $added] [llength $resized] $swapped $removed]
+
+# A block that needs no repair leaves the stage as it came.
+if {![dict size $changed_nets]} {
+    close $report
+    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    exit
+}
+
+# LEGALIZATION
+# Every cell that kept its footprint is locked, so that only new and resized cells move.
+set movable [dict create]
+foreach inst [concat $added $resized] {
+    dict set movable $inst 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set violations [check_placement -verbose]
+if {$violations ne "" && $violations != 0} {
+    utl::error FLW 943 "eco_route: check_placement found $violations violations after legalization"
+}
+
+set moved 0
+foreach inst [concat $added $resized] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        incr moved
+    }
+    foreach {pin net} [lindex [instance_state $inst] 3] {
+        dict set changed_nets $net 1
+    }
+}
+note "eco moved_cells $moved"
+
+# REROUTE
+proc net_terms {net} {
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+set rerouted {}
+dict for {name flag} $changed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    lappend rerouted $net
+}
+note "eco rerouted_nets [llength $rerouted]"
+
+# The routed database already has overflow beside the macros, which would stop the incremental
+# route (GRT-0116), so the route takes what congestion is left and the detailed route judges it.
+log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Area of the rerouted nets: their new guides, in squares of one micron.
+set dbu [$block getDbUnitsPerMicron]
+set area [dict create]
+foreach net $rerouted {
+    if {[net_terms $net] < 2} {
+        continue
+    }
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+        utl::error FLW 944 "eco_route: the global route left [$net getName] without guides"
+    }
+    foreach guide $guides {
+        set box [$guide getBox]
+        for {set x [expr {[$box xMin] / $dbu}]} {$x <= [$box xMax] / $dbu} {incr x} {
+            for {set y [expr {[$box yMin] / $dbu}]} {$y <= [$box yMax] / $dbu} {incr y} {
+                dict set area $x,$y 1
+            }
+        }
+    }
+}
+note "eco rerouted_area_um2 [dict size $area]"
+
+# Router markers stored in the database: all of them, and those inside the rerouted area.
+proc router_markers {name} {
+    set category [$::block findMarkerCategory $name]
+    set boxes {}
+    if {$category eq "NULL"} {
+        return $boxes
+    }
+    set categories [list $category]
+    while {[llength $categories]} {
+        set categories [lassign $categories category]
+        lappend categories {*}[$category getMarkerCategories]
+        foreach marker [$category getMarkers] {
+            set box [$marker getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc markers_in_area {boxes} {
+    set count 0
+    foreach box $boxes {
+        lassign [lmap value $box {expr {$value / $::dbu}}] x0 y0 x1 y1
+        set inside 0
+        for {set x $x0} {$x <= $x1 && !$inside} {incr x} {
+            for {set y $y0} {$y <= $y1 && !$inside} {incr y} {
+                set inside [dict exists $::area $x,$y]
+            }
+        }
+        incr count $inside
+    }
+    return $count
+}
+
+set markers [router_markers DRC]
+note "before router_markers [llength $markers] in_rerouted_area [markers_in_area $markers]"
+
+# HELD NETS
+# The router routes every net that has a guide again in its first pass, over the old wires. Run
+# so on the engine, that pass ended with 2.0 million markers and broken nets. Every net that is
+# not rerouted is therefore held: its wire is copied as special wiring and the net is marked
+# special, so that the router takes its shapes as fixed and leaves the net alone. The router
+# still deletes the wires of special nets when it writes its result, so each held wire is also
+# kept as a copy outside any net and put back afterwards. The router stops on a guide that it
+# cannot join to a net's pins (DRT-0218), so a held net's guides are kept aside until then too.
+set held [dict create]
+proc hold_net {net} {
+    set wire [$net getWire]
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $special_wire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special_wire [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+    }
+    $net setSpecial
+
+    set copy [odb::dbWire_create $::block]
+    $copy append $wire
+    set guides [lmap guide [$net getGuides] {
+        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+    }]
+    dict set ::held $net [list $copy [$wire count] $guides]
+    $net clearGuides
+}
+
+# The net gets its guides back and loses its special wiring, and its wire is put back if kept.
+proc release_net {net keep_wire} {
+    lassign [dict get $::held $net] copy count guides
+    dict unset ::held $net
+    foreach special_wire [$net getSWires] {
+        odb::dbSWire_destroy $special_wire
+    }
+    $net clearSpecial
+    foreach guide $guides {
+        odb::dbGuide_create $net {*}$guide
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {$keep_wire} {
+        set wire [odb::dbWire_create $net]
+        $wire append $copy
+        if {[$wire count] != $count} {
+            utl::error FLW 951 "eco_route: the wire of the held net [$net getName] came back changed"
+        }
+    }
+    odb::dbWire_destroy $copy
+}
+
+set rerouted_names [dict create]
+foreach net $rerouted {
+    dict set rerouted_names [$net getName] 1
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted_names [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    hold_net $net
+}
+note "eco held_nets [dict size $held]"
+
+# The router writes the pins' access points anew at its end, and crashed in
+# dbITerm::setAccessPoint on those that the database still held, so they go before each route.
+proc clear_access_points {} {
+    foreach inst [$::block getInsts] {
+        foreach iterm [$inst getITerms] {
+            foreach access_point [$iterm getPrefAccessPoints] {
+                odb::dbAccessPoint_destroy $access_point
+            }
+        }
+    }
+}
+
+# DETAILED ROUTE
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args ECO_DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
+# Held nets named in the lines of the log or the marker report that match the pattern.
+proc held_nets_in {text pattern} {
+    set nets {}
+    foreach line [split $text \n] {
+        if {![string match $pattern $line]} {
+            continue
+        }
+        foreach word [regexp -all -inline {[^\s()]+} $line] {
+            regsub {^[a-z]+:} [string trimright $word .,:] {} word
+            foreach name [list $word [string map {\\ {}} $word]] {
+                set net [$::block findNet $name]
+                if {$net eq "NULL" && [$::block findITerm $name] ne "NULL"} {
+                    set net [[$::block findITerm $name] getNet]
+                }
+                if {$net ne "NULL" && [dict exists $::held $net]} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# A new cell can leave a held net's pin without an access point (DRT-1231), and a new wire can
+# meet a held wire where only moving the held one helps. Those held nets are released and routed
+# too, and the route runs again, up to ECO_ROUTE_ROUNDS times in all.
+for {set round 1} {1} {incr round} {
+    clear_access_points
+    file delete $drc_file
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route -output_drc $drc_file -verbose 1 {*}$route_args} code]
+    set log [utl::teeStringEnd]
+    if {$failed && $code ne "DRT-1231"} {
+        utl::error FLW 945 "eco_route: detailed_route stopped with $code in round $round"
+    }
+    if {$failed} {
+        set nets [held_nets_in $log {*DRT-1231*}]
+        if {![llength $nets]} {
+            utl::error FLW 952 "eco_route: DRT-1231 names no held net"
+        }
+    } else {
+        if {![file exists $drc_file]} {
+            utl::error FLW 948 "eco_route: the detailed route wrote no $drc_file"
+        }
+        set channel [open $drc_file]
+        set nets [held_nets_in [read $channel] {*srcs:*}]
+        close $channel
+    }
+    note "eco round $round [expr {$failed ? "stopped on $code" : "routed"}] held_nets_to_release [llength $nets]"
+    if {(!$failed && ![llength $nets]) || $round == $::env(ECO_ROUTE_ROUNDS)} {
+        break
+    }
+    foreach net $nets {
+        release_net $net 0
+        lappend rerouted $net
+    }
+
+    # The next round routes every rerouted net from its guides again, because the router would
+    # route a net with a guide anew over its own old wire.
+    foreach net $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+if {$failed} {
+    utl::error FLW 953 "eco_route: detailed_route still stopped with $code in round $round"
+}
+
+foreach net [dict keys $held] {
+    release_net $net 1
+}
+if {![design_is_routed -verbose]} {
+    utl::error FLW 946 "eco_route: unrouted nets after the detailed route"
+}
+foreach net $rerouted {
+    if {[net_terms $net] >= 2 && [$net getWire] eq "NULL"} {
+        utl::error FLW 947 "eco_route: [$net getName] has no wire after the detailed route"
+    }
+}
+note "eco rerouted_nets_in_all [llength [lsort -unique $rerouted]]"
+
+# The router's last markers name only rerouted nets, so the whole block is checked again.
+set die [$block getDieArea]
+log_cmd drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+    -output_file $::env(REPORTS_DIR)/5_4_eco_check.rpt -marker_name "ECO check"
+set markers [router_markers "ECO check"]
+note "after router_markers [llength $markers] in_rerouted_area [markers_in_area $markers]"
+
+# FILL
+log_cmd filler_placement $::env(FILL_CELLS)
+set violations [check_placement -verbose]
+if {$violations ne "" && $violations != 0} {
+    utl::error FLW 949 "eco_route: check_placement found $violations violations after filling"
+}
+global_connect
+
+# The database takes its final name only after the timing below, so that make runs the stage
+# again after any failure.
+set partial_file $::env(RESULTS_DIR)/5_4_eco.odb
+log_cmd write_db $partial_file
+
+read_extraction after
+report_slack after
+foreach {check side} {setup max hold min} {
+    if {[worst_slack $side] < 0} {
+        utl::warn FLW 950 [format "eco_route: %s still misses by %.1f ps" $check [worst_slack $side]]
+    }
+}
+close $report
+file delete $::env(OBJECTS_DIR)/5_4_eco_before.spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
+
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file rename -force $partial_file $::env(RESULTS_DIR)/6_1_fill.odb

@@ -17,20 +17,30 @@ followed from a sign-off report (specification, section "RTL freeze"). Every
 level has been taken to GDS and signed off with `signoff run` in full, and
 every failing item stands in `signoff/pending` with its figure.
 
-- The front end (run frontend-final3) meets setup, hold and clock slew and is
-  clean in DRC, LVS and routing. It leaves a 1.81% VSS drop at one clock
-  buffer and 48 slew pins open.
+- The front end is signed off: `signoff run` in full on run frontend-final4
+  ends in SIGNOFF PASS. Setup is +7.9 ps at SS, hold +2.0 ps at FF, IR drop
+  0.52% on VDD and 0.59% on VSS, no pin over the slew or capacitance limit,
+  and DRC, LVS and routing are clean.
 - The engine's last complete run (engine-final1) still has the word-select
-  crossing in its rotator slot (design review T3), with shorts there. The
-  committed flow now holds those gates under their RAMs, which cuts the
-  global-route overflow from 526 to 121, but its detailed route (run
-  engine-final2) had not finished at this revision and had more markers
-  after three passes than engine-final1.
+  crossing in its rotator slot (design review T3), with shorts there. Holding
+  those gates under their RAMs (run engine-final2) was tried and taken out of
+  the flow again, since its detailed route fell more slowly. The committed
+  flow routes the clock nets on M5 and M6 only, which took hold after the
+  global route's repair from -76.8 ps to +9.0 ps on the same tree. Its run
+  (engine-final4) was in detailed route at this revision: 40,193 markers
+  after the first pass and 4,953 after the tenth, falling by about 10% a
+  pass.
 - The top (runs top-final2 and top-final3, the latter on the new front end)
   now passes the netlist checks, crossings, grid, parasitics, power, port
   skew, setup and hold. It fails on IR drop, slew and 6 router markers, and
   top-final2's DRC found supply via pads too wide (fixed in top-final3) and
   the partitions' own markers. The DRC of top-final3 had not finished.
+  The top's flow has changed since top-final3 (rows 1.3 um from the
+  partitions, M9 straps every 4 um, slew repair 30% below the limit, port
+  buffers on every south input, free rows at the centre channel's mouth, the
+  tree builder without insertion-delay matching). Each change was judged on a
+  placement or a clock tree only; no top run from synthesis to GDS on the
+  committed flow had finished at this revision.
 
 ## Targets and results
 
@@ -48,16 +58,16 @@ every failing item stands in `signoff/pending` with its figure.
 | front-end outline | about 135 x 95 um, 56% | 140.29 x 111.24 um, 57.0% at placement; taller than planned so that the side pins start one band channel up | run frontend-final3 |
 | top outline | near 1.2:1, channels at most 10 um | 389.88 x 362.34 um, 1.076:1 (open), channels 9.74 um at most | run top-final3 |
 | local utilization | about 60% at most | engine 67.4% under the held word selects, front end 62.4% at placement (open) | runs engine-final2, frontend-final3, `scripts/check_floorplan.py` |
-| partition insertion | tap + 215 to 245 ps (design review T1) | engine 209.9 to 259.8 ps after the tree, mean 247.7 ps at sign-off; front end mean 242.8 ps and skew 54.2 ps at sign-off | runs engine-cts, engine-final1, frontend-final3 |
+| partition insertion | tap + 215 to 245 ps (design review T1) | engine 209.9 to 259.8 ps after the tree, mean 247.7 ps at sign-off; front end mean 238.8 ps at sign-off, latest register 25.6 ps after the mean | runs engine-cts, engine-final1, frontend-final4 |
 | tap spread at SS | at most 20 ps | 24.4 ps on sign-off parasitics (171.5 to 195.9 ps, open); 7.8 ps in run top-final1 | run top-final3 |
 | skew across the hierarchy | at most 100 ps | 92.7 ps at SS, 108.9 ps at FF (open) | run top-final3, flat timing |
 | root to any flop | at most 600 ps | 457.9 ps at SS | run top-final3, flat timing |
-| setup at SS, sign-off | 0 ps or better | engine -20.4 ps (open), front end +25.6 ps, top +25.9 ps in both modes | runs engine-final1, frontend-final3, top-final3 |
-| hold at FF, sign-off | 0 ps or better | engine -12.2 ps (open), front end +3.8 ps, top +0.5 ps | same runs |
+| setup at SS, sign-off | 0 ps or better | engine -20.4 ps (open), front end +7.9 ps, top +25.9 ps in both modes | runs engine-final1, frontend-final4, top-final3 |
+| hold at FF, sign-off | 0 ps or better | engine -12.2 ps (open), front end +2.0 ps, top +0.5 ps | same runs |
 | hold buffers, SLVT | at most 10% of cell area, 35% of cells per level | hold buffers 3.44%, 1.41% and 6.98% of cell area, SLVT 1.1%, 3.8% and 3.2% of cells (engine, front end, top) | runs engine-final1, frontend-final3, top-final3, `make cell-mix` |
 | global route overflow | none | engine 526 (121 in run engine-final2) (open), front end 0, top 0 | same runs |
-| DRC, LVS, routing | clean | front end clean; engine 242 deck markers and 137 shorts in the slot (open); top 6 router markers with 3 shorts (top-final3), and in top-final2 752 deck markers and 1 LVS short from the engine (open) | same runs, top-final2 |
-| IR drop | 1% in a partition, 1.5% at the top | engine not measurable across its supply short (open), front end VDD within 1% and VSS 1.81% (open), top VDD 10.78% in one row and VSS 2.18% at an engine's pins (open) | same runs |
+| DRC, LVS, routing | clean | front end clean (frontend-final4); engine 242 deck markers and 137 shorts in the slot (open); top 6 router markers with 3 shorts (top-final3), and in top-final2 752 deck markers and 1 LVS short from the engine (open) | same runs, top-final2 |
+| IR drop | 1% in a partition, 1.5% at the top | engine not measurable across its supply short (open), front end 0.52% on VDD and 0.59% on VSS (frontend-final4), top VDD 10.78% in one row and VSS 2.18% at an engine's pins (open) | same runs |
 | power at the workload | as the specification | engine 111.2 mW, front end 32.3 mW, whole top 484.5 mW with four engines | same runs |
 | flat timing | setup and hold met across the hierarchy | func mode: setup -26.5 ps at SS, hold -20.4 ps at FF at the front end's ld_data outputs, every driver annotated (open); shift mode not run | run top-final3, `make project-checks` |
 
@@ -87,15 +97,22 @@ Every miss stands in `signoff/pending` with its figure.
   were nearly all of the front end's 913 slew pins (its two tied matrix
   tables) and the ties that the global placer left with up to 169 loads. A
   hook after detailed placement repairs them (`flow/lib/repair_slew.tcl`).
-  48 pins on switching nets stay in the front end; the top keeps 160 on its
-  placement that repair_design leaves, not traced.
+  The front end's repair after the global route now aims 30% below the
+  limit, and run frontend-final4 has no slew pin over it. The top's
+  placement in run top-final3 kept 160 that repair_design left, not traced;
+  the committed top flow repairs with the same margin and buffers every
+  south input (0 violators on a scratch placement).
 - The tied matrix tables stay in the front end's netlist as constant logic,
   because synthesis keeps every module and never sees their constant column.
-- IR drop: the front end's VSS drop is 1.81% at one clock buffer. At the
+- IR drop: the front end is within its 1% (frontend-final4, after its M5
+  pairs were moved so that every rail has a VSS stack). At the
   top (run top-final3) VDD drops 10.78% in the one row just above the front
   end, whose rail lies below the ends of the M5 straps over the front end's
   span, and VSS 2.18% at an engine's supply pins, fed through via stacks of
-  at most four cuts (`runs/top_route.rst`).
+  at most four cuts (`runs/top_route.rst`). The committed top grid has
+  rows 1.3 um from the partitions and M9 straps every 4 um, which read 6.4
+  and 7.1 mV at the engines' pins on top-final3's currents; no routed top
+  has been measured with it.
 - The top's DRC (run top-final2) found the supply via pads too wide for M6
   and M7 (fixed in the grid and routed in top-final3, whose DRC had not
   finished), M5 spacing at the lower engines' bus pins and the engine's own
