@@ -105,9 +105,12 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[11]}]
 # RESET SYNCHRONIZERS
 # The reset pins are asynchronous, and each is sampled by a two-stage synchronizer in its own
 # clock. Bound each pin to one period of its clock, and drop hold, which no asynchronous pin has.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+# The bound keeps the clock latencies, because the input delay already counts the latency of its
+# reference register. With -ignore_clock_latency only the capture side lost it, which left
+# core_rst_n 91 ps for its wire to the synchronizer (run top-final4).
+set_max_delay -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
+set_max_delay -from [get_ports ring_rst_n] 10000
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # RING AND CORE CROSSINGS
