@@ -26,6 +26,11 @@ PLACE_LIBRARY := flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_check
 CLOCK_TREE_LIBRARY := flow/lib/wire_rc.tcl flow/lib/clock_arrival.tcl flow/lib/clock_tree_pre.tcl flow/lib/clock_tree_post.tcl \
 	flow/lib/clock_macros.tcl
 FINISH_LIBRARY := flow/lib/clock_arrival.tcl flow/lib/final_report.tcl
+ECO_LIBRARY := flow/lib/eco_route.tcl
+
+# A block whose config.mk sets ECO_DETAILED_ROUTE_END_ITERATION repairs its routed database in
+# place of the fill step, which the platform leaves as a copy.
+flow_eco = $(shell grep -q '^export ECO_DETAILED_ROUTE_END_ITERATION' flow/$(1)/config.mk && echo yes)
 COMMON_RTL := $(wildcard rtl/common/*.v)
 
 # UNIT CELL COUNTS
@@ -99,8 +104,9 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(wildcard flow/$(1)/g
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	$$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(FINISH_LIBRARY) build/$(1)/finishing.settings
-	$$(call flow_orfs,$(1)) do-finish
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(FINISH_LIBRARY) $(if $(call flow_eco,$(1)),$(ECO_LIBRARY)) build/$(1)/finishing.settings
+	$(if $(call flow_eco,$(1)),$$(call flow_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/$(ECO_LIBRARY) RUN_LOG_NAME_STEM=5_4_eco run)
+	$$(call flow_orfs,$(1)) $(if $(call flow_eco,$(1)),do-6_final.sdc do-6_report,do-finish)
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
 	$$(call flow_orfs,$(1)) do-gds

@@ -1,14 +1,11 @@
 # ECO ROUTE STAGE
-# Repairs setup and hold on the routed database against its own extracted parasitics, legalizes
-# only the new and resized cells, and routes only the nets that changed while every other net is
-# held as special wiring. It writes 6_1_fill.odb and .sdc, so that the flow's final report and GDS
-# follow (see the comments below for each step's reason). Status at this revision: flow.mk does not
-# call it yet, and it has not been run to its end on a routed block.
+# Every net that the repair leaves alone is held as special wiring while the changed ones are
+# routed. The stage writes 6_1_fill.odb and .sdc for the final report and GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
 foreach name {SDC_FILE RCX_RULES FILL_CELLS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN
-    ECO_DETAILED_ROUTE_END_ITERATION ECO_ROUTE_ROUNDS} {
+    ECO_DETAILED_ROUTE_END_ITERATION} {
     if {![env_var_exists_and_non_empty $name]} {
         utl::error FLW 940 "eco_route: $name is not set"
     }
@@ -126,6 +123,12 @@ foreach inst [$block getInsts] {
 # netlist change from here on. Resized without it, the router's callbacks crashed.
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 log_cmd global_route -start_incremental
+
+# Slew is repaired only where ECO_SLEW_MARGIN is set. The repair reads the extracted parasitics
+# and warns that it has no estimate of its own (EST-0027).
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+    log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
 
 # Setup is repaired by sizing and threshold swaps only. Rebuffering builds its tree from the
 # net's global route, which on the engine reached 1 of 18 pins and stopped the repair (RSZ-0074).
@@ -354,8 +357,8 @@ proc hold_net {net} {
     $net clearGuides
 }
 
-# The net gets its guides back and loses its special wiring, and its wire is put back if kept.
-proc release_net {net keep_wire} {
+# The net gets its guides and its wire back and loses its special wiring.
+proc release_net {net} {
     lassign [dict get $::held $net] copy count guides
     dict unset ::held $net
     foreach special_wire [$net getSWires] {
@@ -368,12 +371,10 @@ proc release_net {net keep_wire} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    if {$keep_wire} {
-        set wire [odb::dbWire_create $net]
-        $wire append $copy
-        if {[$wire count] != $count} {
-            utl::error FLW 951 "eco_route: the wire of the held net [$net getName] came back changed"
-        }
+    set wire [odb::dbWire_create $net]
+    $wire append $copy
+    if {[$wire count] != $count} {
+        utl::error FLW 951 "eco_route: the wire of the held net [$net getName] came back changed"
     }
     odb::dbWire_destroy $copy
 }
@@ -413,77 +414,18 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args ECO_DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
-# Held nets named in the lines of the log or the marker report that match the pattern.
-proc held_nets_in {text pattern} {
-    set nets {}
-    foreach line [split $text \n] {
-        if {![string match $pattern $line]} {
-            continue
-        }
-        foreach word [regexp -all -inline {[^\s()]+} $line] {
-            regsub {^[a-z]+:} [string trimright $word .,:] {} word
-            foreach name [list $word [string map {\\ {}} $word]] {
-                set net [$::block findNet $name]
-                if {$net eq "NULL" && [$::block findITerm $name] ne "NULL"} {
-                    set net [[$::block findITerm $name] getNet]
-                }
-                if {$net ne "NULL" && [dict exists $::held $net]} {
-                    lappend nets $net
-                }
-            }
-        }
-    }
-    return [lsort -unique $nets]
-}
-
-# A new cell can leave a held net's pin without an access point (DRT-1231), and a new wire can
-# meet a held wire where only moving the held one helps. Those held nets are released and routed
-# too, and the route runs again, up to ECO_ROUTE_ROUNDS times in all.
-for {set round 1} {1} {incr round} {
-    clear_access_points
-    file delete $drc_file
-    utl::teeStringBegin
-    set failed [catch {log_cmd detailed_route -output_drc $drc_file -verbose 1 {*}$route_args} code]
-    set log [utl::teeStringEnd]
-    if {$failed && $code ne "DRT-1231"} {
-        utl::error FLW 945 "eco_route: detailed_route stopped with $code in round $round"
-    }
-    if {$failed} {
-        set nets [held_nets_in $log {*DRT-1231*}]
-        if {![llength $nets]} {
-            utl::error FLW 952 "eco_route: DRT-1231 names no held net"
-        }
-    } else {
-        if {![file exists $drc_file]} {
-            utl::error FLW 948 "eco_route: the detailed route wrote no $drc_file"
-        }
-        set channel [open $drc_file]
-        set nets [held_nets_in [read $channel] {*srcs:*}]
-        close $channel
-    }
-    note "eco round $round [expr {$failed ? "stopped on $code" : "routed"}] held_nets_to_release [llength $nets]"
-    if {(!$failed && ![llength $nets]) || $round == $::env(ECO_ROUTE_ROUNDS)} {
-        break
-    }
-    foreach net $nets {
-        release_net $net 0
-        lappend rerouted $net
-    }
-
-    # The next round routes every rerouted net from its guides again, because the router would
-    # route a net with a guide anew over its own old wire.
-    foreach net $rerouted {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-if {$failed} {
-    utl::error FLW 953 "eco_route: detailed_route still stopped with $code in round $round"
+# A new cell can leave a held net's pin without an access point (DRT-1231), and the stage then
+# stops. A second round that released such nets and routed them again from guides drawn over their
+# pins stopped on those guides (DRT-0218) in a trial on the front end, so there is one round.
+clear_access_points
+file delete $drc_file
+log_cmd detailed_route -output_drc $drc_file -verbose 1 {*}$route_args
+if {![file exists $drc_file]} {
+    utl::error FLW 948 "eco_route: the detailed route wrote no $drc_file"
 }
 
 foreach net [dict keys $held] {
-    release_net $net 1
+    release_net $net
 }
 if {![design_is_routed -verbose]} {
     utl::error FLW 946 "eco_route: unrouted nets after the detailed route"
@@ -493,7 +435,6 @@ foreach net $rerouted {
         utl::error FLW 947 "eco_route: [$net getName] has no wire after the detailed route"
     }
 }
-note "eco rerouted_nets_in_all [llength [lsort -unique $rerouted]]"
 
 # The router's last markers name only rerouted nets, so the whole block is checked again.
 set die [$block getDieArea]
