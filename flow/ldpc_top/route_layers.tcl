@@ -31,3 +31,62 @@ foreach net [$block getNets] {
     }
 }
 puts "route_layers: [llength $::clock_leaf_nets] clock nets below the H-tree routed as signal nets"
+
+# PARTITION SIDE PINS
+# The front end's side pins are M4 stubs inside its outline, in a gcell column that lies wholly
+# inside it, where M7 is open. The global router overflowed on the M4 edges into that column, ran
+# the surplus bits along it on M7 and dropped them onto their pins. The detailed router can join
+# such an M7 wire to the pin's M4 only outside the outline, through an M6 jog across the front
+# end's straps and the M6 blockage (34 shorts on placed partition views). M7 is therefore blocked
+# over each side edge's pin span, as deep as the pin and one 0.57 um gcell, so that every pin is
+# reached on its own layer from the channel.
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set side_layer [$tech findLayer $::env(MAX_ROUTING_LAYER)]
+set side_depth [expr {round(1.2 * $dbu)}]
+set side_margin [expr {round(1.0 * $dbu)}]
+set side_blocks 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set spans [dict create]
+    foreach iterm [$inst getITerms] {
+        set mpins [[$iterm getMTerm] getMPins]
+        if {[llength $mpins] == 0 || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+        if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == [$box xMin]} {
+            set side west
+        } elseif {[$pin xMax] == [$box xMax]} {
+            set side east
+        } else {
+            continue
+        }
+        if {[dict exists $spans $side]} {
+            lassign [dict get $spans $side] low high
+            dict set spans $side [list [expr {min($low, [$pin yMin])}] [expr {max($high, [$pin yMax])}]]
+        } else {
+            dict set spans $side [list [$pin yMin] [$pin yMax]]
+        }
+    }
+    dict for {side span} $spans {
+        lassign $span low high
+        if {$side eq "west"} {
+            set x0 [$box xMin]
+            set x1 [expr {[$box xMin] + $side_depth}]
+        } else {
+            set x0 [expr {[$box xMax] - $side_depth}]
+            set x1 [$box xMax]
+        }
+        odb::dbObstruction_create $block $side_layer $x0 [expr {$low - $side_margin}] $x1 [expr {$high + $side_margin}]
+        incr side_blocks
+    }
+}
+puts "route_layers: [$side_layer getName] blocked over $side_blocks partition side pin spans"
