@@ -119,3 +119,45 @@ The flow now routes clock nets on M5 and M6, and run engine-final4 went on
 from that global route. Its detailed route on eight threads went 40,193,
 20,826, 19,485, 9,799, 8,070, 6,937, 6,564, 6,020, 5,549 and 4,953 markers in
 its first ten passes and had not finished at this revision.
+
+Eight passes and an ECO trial (runs engine-final5 and engine-final6)
+--------------------------------------------------------------------
+
+Run engine-final5 repeated engine-final4's flow on a new machine with eight
+threads and gave the same figures through its tenth pass (405 overflows,
++20.4 ps setup and +9.0 ps hold after the global route's repair, 40,193 to
+4,953 markers). The passes then slowed down: the eighth to the twelfth took
+6.2, 8.9, 10.3, 14.0 and 19.6 minutes on eight threads, at about 2.7 cores of
+CPU time each, while the markers fell 4,953, 4,194, 3,632. Eighteen more
+passes would not have ended within the session, so the run was stopped in its
+thirteenth pass. The flow now ends the route after nine passes (iterations 0
+to 8), and run engine-final6 routed the same global route that way, ending at
+5,549 markers.
+
+The ECO stage (``flow/lib/eco_route.tcl``) was first tried on the front
+end's routed database (frontend-final5). With a hold margin of 6 ps it added
+23 hold buffers, rerouted 50 nets with every other net held, and ended with
+no marker in the whole block and hold at FF from +2.0 to +6.2 ps. With a 30%
+slew margin as well it added 95 cells and rerouted 182 nets, and the route
+kept 17 markers. A second round that released the held nets named in those
+markers stopped on their guides (DRT-0218), so the stage has one round.
+
+On engine-final6's routed block the stage read the extracted timing as
+follows (``5_4_eco.rpt``)::
+
+    before    slow setup -64.4 ps (TNS -1,455.6 ps)   fast hold -5.7 ps
+    repaired  slow setup  +5.4 ps                     fast hold +6.1 ps
+    eco added_cells 237 resized_cells 66 swapped_cells 147
+    eco rerouted_nets 1003, held_nets 33560
+    before router_markers 5549, after 3775
+    after     slow setup -457.1 ps (TNS -49,179 ps)   fast hold -22.6 ps
+
+The repair itself met both checks, and the route removed 1,774 of the old
+markers around the rerouted nets, but the slew repair's wire buffers were
+routed round the rotator slot. On the worst path ``wire9217`` drives 45 fF
+at 222 ps and ``wire9152`` 57.7 fF at 381 ps, and the inverter and OR gate
+behind them take 441 and 358 ps. The engine therefore leaves the stage out,
+and engine-final6 was finished from its routed block without it. The stage
+stays in the flow library for blocks whose route has room; on the engine a
+repair without slew buffers, or with the buffers placed on the nets' routed
+paths, was not tried.

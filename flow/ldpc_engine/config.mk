@@ -107,19 +107,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # had overflow, so it runs only after the detailed route. The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The route stops after eight passes. From the tenth pass on each took 14 to 20 minutes on eight
-# threads and removed about 13% of what was left (4,953 markers after ten passes and 3,632 after
-# twelve in run engine-final5), so the remaining faults are listed from sign-off instead.
+# The route stops after nine passes (iterations 0 to 8). The eleventh and twelfth took 14 and 20
+# minutes on eight threads and removed about 15% of what was left (4,953, 4,194 and 3,632 markers
+# after the tenth to the twelfth in run engine-final5), so the remaining faults are listed from
+# sign-off instead.
 export DETAILED_ROUTE_END_ITERATION = 8
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
 
-# The routed block is repaired once more on its own extracted parasitics (eco_route.tcl), because
-# sign-off read setup 32 ps and hold 17 ps worse than the global route's repair (run engine-final1).
-# The hold margin covers the 4 to 6 ps by which flat timing reads hold inside a block worse than
-# the block alone. Slew is repaired here too, since the route stage's repair has no margin.
-export ECO_SETUP_SLACK_MARGIN = 5
-export ECO_HOLD_SLACK_MARGIN = 6
-export ECO_SLEW_MARGIN = 20
-export ECO_DETAILED_ROUTE_END_ITERATION = 10
+# The ECO stage (eco_route.tcl) is not used here. On the routed block of run engine-final6 it met
+# setup and hold on its own parasitics, but its slew buffers' nets were routed around the rotator
+# slot, and the extracted setup fell from -64.4 ps to -457.1 ps.
