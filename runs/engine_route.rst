@@ -161,3 +161,29 @@ and engine-final6 was finished from its routed block without it. The stage
 stays in the flow library for blocks whose route has room; on the engine a
 repair without slew buffers, or with the buffers placed on the nets' routed
 paths, was not tried.
+
+Sign-off of run engine-final6 (``make signoff-ldpc_engine SIGNOFF_CORES=6``):
+
+=========== ======= ===============================================================
+check       result  figure (run engine-final6)
+=========== ======= ===============================================================
+slack       open    setup -64.4 ps at SS (47 endpoints, TNS -1,457 ps), worst from
+                    ``reset_n`` to ``u_unload/ul_data[120]``; hold -5.7 ps at FF
+                    (7 endpoints, ``ld_data`` inputs)
+lvs         open    204 shorts, one of them VDD to VSS, in the slot
+routing     open    29 of 33 rules fail, among them 184 V3 and 141 V4 cut spacings
+ir          open    47.1% on VDD and 83.5% on VSS, across the supply short
+electrical  open    184 pins over 320 ps at SS (worst 570 ps), 33 at TT, 35 at FF
+clocks      fail    port skew 49.0 ps at SS and 52.3 ps at FF against 47.2 ps;
+                    clock slew 68.9 ps at TT against 60 ps at 5 pins
+=========== ======= ===============================================================
+
+Lock, placement, grid, size, structure, design, equivalence, crossings,
+parasitics, corners, RTL, coverage, macros, bench, exceptions, constrained,
+SDC, power and the gate-level simulation passed. DRC and mutants had not
+finished at this revision. The clock misses are new against engine-final1;
+the tree and the clock nets' layers are those of engine-final4, and the cause
+was not traced. Setup is 44 ps worse than engine-final1 after nine passes
+against six, with the paths now led round the slot, and hold at the
+``ld_data`` inputs improved from -12.2 to -5.7 ps with the 15 ps repair
+margin.

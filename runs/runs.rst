@@ -373,6 +373,51 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - --
      - `Top to GDS`_
 
+   * - frontend-final5
+     - ldpc_frontend
+     - frontend-final4's flow from synthesis on a new machine, six threads, sign-off (SIGNOFF PASS, every figure as in frontend-final4)
+     - +7.9 (extracted)
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0
+     - 140.3 x 111.2
+     - 60.4 (global placement)
+     - `Front end to GDS`_
+   * - engine-final5
+     - ldpc_engine
+     - engine-final4's flow again on eight threads (the same figures through pass 10); stopped in pass 13 of 30, since passes 10 to 12 took 14 to 20 minutes each
+     - +20.4 (global route)
+     - 0
+     - +9.0 at FF (global route)
+     - 405
+     - 3,632 (pass 12)
+     - 190.1 x 115.8
+     - --
+     - `Engine to GDS`_
+   * - engine-final6
+     - ldpc_engine
+     - engine-final5's global route, detailed route of nine passes, ECO stage tried and left out, sign-off
+     - -64.4 (extracted)
+     - -1,457
+     - -5.7 at FF
+     - 405
+     - 5,549
+     - 190.1 x 115.8
+     - --
+     - `Engine to GDS`_
+   * - top-final4
+     - ldpc_top
+     - committed top flow from synthesis to GDS on placed partition views (engine-final5, frontend-final5); sign-off without DRC, LVS and IR (no engine GDS)
+     - -20.6 (reset constraint, met after its fix)
+     - --
+     - -17.1 at FF (planned engine view)
+     - 0
+     - 35 (2 with the M7 side-pin block)
+     - 389.9 x 362.3
+     - --
+     - `Top to GDS`_
+
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
 .. _First placement of every level: first_placement.rst

@@ -260,3 +260,83 @@ flat-timing-func-FF`` and ``make cell-mix`` in that checkout):
 - Hold buffers 6.98% of the top's cell area, SLVT 3.2% of its cells.
 
 Shift mode was not timed flat at this revision.
+
+Committed top flow on placed partitions (run top-final4)
+--------------------------------------------------------
+
+The top's flow changes since top-final3 (rows 1.3 um from the partitions, M9
+straps every 4 um, slew repair 30% below the limit, port buffers on the south
+inputs, free rows at the centre channel's mouth, the tree without insertion
+matching) were run together for the first time, from synthesis to GDS, in a
+scratch checkout with ``make ldpc_top-final ABSTRACT_STAGE=3_place
+FLOW_CORES=5``. The partitions' views came from their placed databases (run
+engine-final5 up to placement, frontend-final5), with the planned insertion of
+each corner, so the timing figures below are estimates. The whole run took 58
+minutes, 29 of them in the detailed route.
+
+- The tree placed the five taps within 9.8 ps of each other (148.5 to
+  158.3 ps) on placement parasitics. Hold repair added 1,704 buffers at the
+  tree and 329 at the global route.
+- The global route had no overflow. The detailed route went 5,028, 1,000,
+  840, 236, 190, 179, 153, 141, 105, 105, 88, 43, 43, 35 and 35 markers in 15
+  passes and stopped there.
+- Of the 35, 34 are M6 shorts of ``fe_cw_in_*`` nets at the front end's west
+  edge (x = 124.8 to 125.1 um, 6 to 28 um above its lower corner) and of
+  ``fe_sec_out_data[*]`` at its east edge. The router reaches those M4 edge
+  pins over M6 and M7 and drops back through M6 inside the partition's
+  outline, where the top's M6 blockage and the front end's supply straps
+  are. In top-final3 there was one such short.
+
+``signoff run signoff/ldpc_top.toml -j 4`` on that database:
+
+=========== ==================================================================
+check       figure (run top-final4, placed partition views)
+=========== ==================================================================
+routing     35 router markers, of which the check lists 15 as shorts, all
+            but one at the front end's side pins as above
+electrical  1 pin over 320 ps at SS (340 ps at ``u_ring_bridge/_201_/Y``),
+            none at TT and FF (106 pins in top-final3)
+slack       setup -20.6 ps at SS on ``core_rst_n`` to its synchronizer, hold
+            -17.1 ps at FF from ``u_engine0/ev_done_pass`` on the planned
+            engine view
+drc, lvs,   not run: they read the engine's GDS, which no run had at this
+ir, power   point
+=========== ==================================================================
+
+The reset pin's miss was in its constraint. ``set_max_delay
+-ignore_clock_latency`` dropped the capture clock's latency while the input
+delay kept that of its reference register (427 ps), which left 91 ps for the
+wire from the south pin to the synchronizer. The bound now keeps the
+latencies, and the same database then met setup (+0.7 ps worst, on another
+path) in ``signoff run --only slack``.
+
+The side pins' shorts came from the global route. The front end's side pins
+are M4 stubs 0.5 um deep, in a column of global-route tiles that lies wholly
+inside its outline, and up to six pins share one tile row where the route
+has four or five M4 tracks into the column. The route overflowed there (the
+congestion report of the fifth iteration lists x = 124.26 to 124.83 um,
+y = 141.9 to 151.0 um), carried the surplus along the column on M7, which is
+open over the partitions, and dropped it onto the pins; 23 side-pin nets had
+M7 guides. The detailed router could then join M7 to M4 only outside the
+outline, through M6 jogs over the front end's straps. The supply stacks into
+the front end are 0.8 um (west) and 2.7 um (east) inside its edges, clear of
+the pins. ``route_layers.tcl`` now blocks M7 over each side's pin span, 1.2 um
+deep and 1 um past the span's ends. Rerun from the global route on the same
+clock tree database (three threads):
+
+=============================== ================== ==================
+figure                          top-final4         with the M7 block
+=============================== ================== ==================
+global-route overflow           0                  0
+side-pin nets with M7 guides    23                 0
+router markers, last passes     88, 43, 43, 35, 35 68, 8, 8, 3, 2
+setup at SS, final report       -16.9 ps           -13.0 ps
+hold at FF, final report        -17.1 ps           -19.5 ps
+=============================== ================== ==================
+
+The two markers left are shorts where the centre channel crosses the lower
+band channel (x = 190, y = 116 um), the place of top-final3's five. The east
+arm of the H-tree, planned on M6 and M7, then ran about 75 um on M2 on the
+global route's parasitics, and the taps there spread by 57.3 ps against 32.0
+ps before; the final report read the partitions' clock pins at 151 to 164
+ps. No GDS, DRC or LVS was run on the rerouted database.

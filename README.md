@@ -18,29 +18,29 @@ level has been taken to GDS and signed off with `signoff run` in full, and
 every failing item stands in `signoff/pending` with its figure.
 
 - The front end is signed off: `signoff run` in full on run frontend-final4
-  ends in SIGNOFF PASS. Setup is +7.9 ps at SS, hold +2.0 ps at FF, IR drop
-  0.52% on VDD and 0.59% on VSS, no pin over the slew or capacitance limit,
-  and DRC, LVS and routing are clean.
-- The engine's last complete run (engine-final1) still has the word-select
-  crossing in its rotator slot (design review T3), with shorts there. Holding
-  those gates under their RAMs (run engine-final2) was tried and taken out of
-  the flow again, since its detailed route fell more slowly. The committed
-  flow routes the clock nets on M5 and M6 only, which took hold after the
-  global route's repair from -76.8 ps to +9.0 ps on the same tree. Its run
-  (engine-final4) was in detailed route at this revision: 40,193 markers
-  after the first pass and 4,953 after the tenth, falling by about 10% a
-  pass.
-- The top (runs top-final2 and top-final3, the latter on the new front end)
-  now passes the netlist checks, crossings, grid, parasitics, power, port
-  skew, setup and hold. It fails on IR drop, slew and 6 router markers, and
-  top-final2's DRC found supply via pads too wide (fixed in top-final3) and
-  the partitions' own markers. The DRC of top-final3 had not finished.
-  The top's flow has changed since top-final3 (rows 1.3 um from the
-  partitions, M9 straps every 4 um, slew repair 30% below the limit, port
-  buffers on every south input, free rows at the centre channel's mouth, the
-  tree builder without insertion-delay matching). Each change was judged on a
-  placement or a clock tree only; no top run from synthesis to GDS on the
-  committed flow had finished at this revision.
+  ends in SIGNOFF PASS, and run frontend-final5 repeated it from synthesis on
+  a new machine with the same figures. Setup is +7.9 ps at SS, hold +2.0 ps
+  at FF, IR drop 0.52% on VDD and 0.59% on VSS, no pin over the slew or
+  capacitance limit, and DRC, LVS and routing are clean.
+- The engine's route does not converge in its rotator slot, where the
+  word-select gates send their nets across the register-file columns (design
+  review T3). Its detailed route slowed to 14 to 20 minutes a pass after the
+  tenth pass with 3,600 to 5,000 markers left (run engine-final5), so the
+  flow now stops after nine passes. Run engine-final6 ended there with 5,549
+  markers; its sign-off figures are in `signoff/pending` and
+  `runs/engine_route.rst`. An ECO stage on the routed block
+  (`flow/lib/eco_route.tcl`) met timing on the front end, but on the engine
+  its slew buffers were routed round the slot and setup fell to -457 ps, so
+  the engine does not use it.
+- The top's committed flow ran from synthesis to GDS for the first time in
+  run top-final4, on the partitions' placed views. The global route had no
+  overflow, 1 pin was over the slew limit (106 in top-final3), and the
+  detailed route kept 35 markers, 34 of them where the router reached the
+  front end's M4 side pins over M7 inside its outline. M7 is now blocked over
+  those pin spans, and a rerun from the global route ended with 2 markers.
+  A constraint fault on `core_rst_n` was fixed. DRC, LVS and IR were not
+  run on the top with the routed engine at this revision, and no top has
+  been built on the routed partitions' views since top-final3.
 
 ## Targets and results
 
@@ -62,11 +62,11 @@ every failing item stands in `signoff/pending` with its figure.
 | tap spread at SS | at most 20 ps | 24.4 ps on sign-off parasitics (171.5 to 195.9 ps, open); 7.8 ps in run top-final1 | run top-final3 |
 | skew across the hierarchy | at most 100 ps | 92.7 ps at SS, 108.9 ps at FF (open) | run top-final3, flat timing |
 | root to any flop | at most 600 ps | 457.9 ps at SS | run top-final3, flat timing |
-| setup at SS, sign-off | 0 ps or better | engine -20.4 ps (open), front end +7.9 ps, top +25.9 ps in both modes | runs engine-final1, frontend-final4, top-final3 |
-| hold at FF, sign-off | 0 ps or better | engine -12.2 ps (open), front end +2.0 ps, top +0.5 ps | same runs |
+| setup at SS, sign-off | 0 ps or better | engine -64.4 ps (open), front end +7.9 ps, top +25.9 ps in both modes | runs engine-final6, frontend-final4, top-final3 |
+| hold at FF, sign-off | 0 ps or better | engine -5.7 ps (open), front end +2.0 ps, top +0.5 ps | same runs |
 | hold buffers, SLVT | at most 10% of cell area, 35% of cells per level | hold buffers 3.44%, 1.41% and 6.98% of cell area, SLVT 1.1%, 3.8% and 3.2% of cells (engine, front end, top) | runs engine-final1, frontend-final3, top-final3, `make cell-mix` |
-| global route overflow | none | engine 526 (121 in run engine-final2) (open), front end 0, top 0 | same runs |
-| DRC, LVS, routing | clean | front end clean (frontend-final4); engine 242 deck markers and 137 shorts in the slot (open); top 6 router markers with 3 shorts (top-final3), and in top-final2 752 deck markers and 1 LVS short from the engine (open) | same runs, top-final2 |
+| global route overflow | none | engine 405 (open), front end 0, top 0 (also in top-final4) | same runs |
+| DRC, LVS, routing | clean | front end clean (frontend-final4); engine 5,549 router markers and 204 shorts in the slot (engine-final6), 242 deck markers in engine-final1 (open); top 35 router markers in top-final4 and 2 shorts after its rerun with the M7 side-pin block, and in top-final2 752 deck markers and 1 LVS short from the engine (open) | same runs, top-final2 |
 | IR drop | 1% in a partition, 1.5% at the top | engine not measurable across its supply short (open), front end 0.52% on VDD and 0.59% on VSS (frontend-final4), top VDD 10.78% in one row and VSS 2.18% at an engine's pins (open) | same runs |
 | power at the workload | as the specification | engine 111.2 mW, front end 32.3 mW, whole top 484.5 mW with four engines | same runs |
 | flat timing | setup and hold met across the hierarchy | func mode: setup -26.5 ps at SS, hold -20.4 ps at FF at the front end's ld_data outputs, every driver annotated (open); shift mode not run | run top-final3, `make project-checks` |
@@ -79,29 +79,24 @@ timing figure is an estimate until sign-off.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- The engine's word-select gates sit in the rotator slot in its last
-  complete run (engine-final1: 526 global-route overflows, 3,861 router
-  markers, 137 LVS shorts with a supply short, `runs/engine_route.rst`). The
-  committed flow holds the gates, their select registers and the half merge
-  in place through global placement (121 overflows, setup +12.7 ps after the
-  global route), but the detailed route of that placement (run
-  engine-final2) went 46,029, 29,221 and 31,262 markers in its first three
-  passes and had not finished at this revision
-  (`runs/engine_word_select.rst`).
-- The engine misses setup by 20 ps and hold by 12 ps at its `ld_data`
-  inputs on the extracted parasitics (engine-final1). A scripted ECO after
-  the detailed route was written and tried, and its detailed route on the
-  routed database reworked the whole block and broke connections, so it is
-  not in the flow.
+- The engine's word-select gates sit in the rotator slot, which neither the
+  committed placement (engine-final1, engine-final6) nor gates held under
+  their RAMs (engine-final2, `runs/engine_word_select.rst`) routes clean.
+  The slot's width or the gates' place in the floorplan has to change; no
+  such floorplan was tried.
+- The engine's timing after its route misses setup by about 70 ps on the
+  extracted parasitics (engine-final6), on paths that the router led round
+  the slot. The ECO stage met setup and hold on the same block before its
+  route, and lost it in the route (`runs/engine_route.rst`).
 - Slew: `repair_design` passes over nets that carry a logic constant, which
   were nearly all of the front end's 913 slew pins (its two tied matrix
   tables) and the ties that the global placer left with up to 169 loads. A
   hook after detailed placement repairs them (`flow/lib/repair_slew.tcl`).
   The front end's repair after the global route now aims 30% below the
   limit, and run frontend-final4 has no slew pin over it. The top's
-  placement in run top-final3 kept 160 that repair_design left, not traced;
-  the committed top flow repairs with the same margin and buffers every
-  south input (0 violators on a scratch placement).
+  placement in run top-final3 kept 160 that repair_design left; the
+  committed top flow repairs with the same margin and buffers every south
+  input, and run top-final4 has one pin over the limit (340 ps).
 - The tied matrix tables stay in the front end's netlist as constant logic,
   because synthesis keeps every module and never sees their constant column.
 - IR drop: the front end is within its 1% (frontend-final4, after its M5
@@ -112,7 +107,7 @@ Every miss stands in `signoff/pending` with its figure.
   at most four cuts (`runs/top_route.rst`). The committed top grid has
   rows 1.3 um from the partitions and M9 straps every 4 um, which read 6.4
   and 7.1 mV at the engines' pins on top-final3's currents; no routed top
-  has been measured with it.
+  with the routed engine has been measured with it.
 - The top's DRC (run top-final2) found the supply via pads too wide for M6
   and M7 (fixed in the grid and routed in top-final3, whose DRC had not
   finished), M5 spacing at the lower engines' bus pins and the engine's own
