@@ -187,3 +187,7 @@ was not traced. Setup is 44 ps worse than engine-final1 after nine passes
 against six, with the paths now led round the slot, and hold at the
 ``ld_data`` inputs improved from -12.2 to -5.7 ps with the 15 ps repair
 margin.
+
+``ldpc_engine_final.png`` is the final report's picture of run engine-final6.
+The router's markers (white crosses) lie in the rotator slot between the two
+register-file columns, densest in its lower half.
