@@ -180,8 +180,10 @@ clocks      fail    port skew 49.0 ps at SS and 52.3 ps at FF against 47.2 ps;
 
 Lock, placement, grid, size, structure, design, equivalence, crossings,
 parasitics, corners, RTL, coverage, macros, bench, exceptions, constrained,
-SDC, power and the gate-level simulation passed. DRC and mutants had not
-finished at this revision. The clock misses are new against engine-final1;
+SDC, power (111.8 mW), the gate-level simulation and mutants passed. The
+deck found 477 markers in 8 rules, all in the slot (180 M4 and 128 M5
+spacings, 76 V4 and 45 V5 spacings, among others), and the record check
+fails because ``runs/signoff.csv`` still holds engine-final1's figures. The clock misses are new against engine-final1;
 the tree and the clock nets' layers are those of engine-final4, and the cause
 was not traced. Setup is 44 ps worse than engine-final1 after nine passes
 against six, with the paths now led round the slot, and hold at the
