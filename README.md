@@ -66,9 +66,9 @@ every failing item stands in `signoff/pending` with its figure.
 | hold at FF, sign-off | 0 ps or better | engine -5.7 ps (open), front end +2.0 ps, top +0.5 ps | same runs |
 | hold buffers, SLVT | at most 10% of cell area, 35% of cells per level | hold buffers 3.44%, 1.41% and 6.98% of cell area, SLVT 1.1%, 3.8% and 3.2% of cells (engine, front end, top) | runs engine-final1, frontend-final3, top-final3, `make cell-mix` |
 | global route overflow | none | engine 405 (open), front end 0, top 0 (also in top-final4) | same runs |
-| DRC, LVS, routing | clean | front end clean (frontend-final4); engine 5,549 router markers and 204 shorts in the slot (engine-final6), 242 deck markers in engine-final1 (open); top 35 router markers in top-final4 and 2 shorts after its rerun with the M7 side-pin block, and in top-final2 752 deck markers and 1 LVS short from the engine (open) | same runs, top-final2 |
+| DRC, LVS, routing | clean | front end clean (frontend-final4); engine 5,549 router markers, 477 deck markers and 204 shorts in the slot (engine-final6) (open); top 35 router markers in top-final4 and 2 shorts after its rerun with the M7 side-pin block, and in top-final2 752 deck markers and 1 LVS short from the engine (open) | same runs, top-final2 |
 | IR drop | 1% in a partition, 1.5% at the top | engine not measurable across its supply short (open), front end 0.52% on VDD and 0.59% on VSS (frontend-final4), top VDD 10.78% in one row and VSS 2.18% at an engine's pins (open) | same runs |
-| power at the workload | as the specification | engine 111.2 mW, front end 32.3 mW, whole top 484.5 mW with four engines | same runs |
+| power at the workload | as the specification | engine 111.8 mW (engine-final6), front end 32.3 mW, whole top 484.5 mW with four engines | same runs |
 | flat timing | setup and hold met across the hierarchy | func mode: setup -26.5 ps at SS, hold -20.4 ps at FF at the front end's ld_data outputs, every driver annotated (open); shift mode not run | run top-final3, `make project-checks` |
 
 Each figure names its run, recorded in `runs/runs.rst`. Timing rests on the
