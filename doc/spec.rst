@@ -388,8 +388,8 @@ synthesis gives the real cell area, and the height is then
 119 um, that is 4,600 to 5,300 um2 of cells. At 116 um the engine is 1.64:1.
 
 The datapath strip lies between the RAM row and the bus edge, about
-116 - 84 - 5 = 27 um tall. It holds most of the logic, and the RAM channels
-hold the macros' interface flops. Because 56% overall leaves little room below
+116 - 84 - 5 = 27 um tall. It holds most of the logic, including the macros'
+interface flops, since the RAM channels have no rows. Because 56% overall leaves little room below
 60% locally, the first placement run decides whether the row stays whole. If
 placement shows long P1 or P3 wires or a crowded strip, the RAM row is split
 to both ends of the engine, which is a change of the architecture.
@@ -405,16 +405,19 @@ about 2,300 tracks (run engine-ci, 58,233 overflows).
 The RAM row is therefore split to both ends of the engine:
 
 - Slots 0 and 1 stand at the west end and slots 2 and 3 at the east end, each
-  pair facing its own 5 um pin channel. Each half is
-  2 x (2 x 16.72 + 5) = 76.88 um wide.
+  pair facing its own 3 um pin channel. Each half is
+  2 x (2 x 16.72 + 3) = 72.88 um wide. The buses leave the pins on M4 and
+  turn up to M5 over the RAMs, so a channel needs little more than the turn.
 - The register files of groups 0 to 2 stand three high between the halves and
-  face each other across a 17.6 um slot, which opens into the strip over its
-  full width and holds the rotators.
+  face each other across a 25.6 um slot, which opens into the strip over its
+  full width and holds the rotators. The slot has 17.6 um of rows in the
+  middle and a 4 um corridor without rows along each column's pin edge, which
+  carries the register-file nets and the slot's wiring down to the strip.
 - Group 3's low half stands at the west end of the strip and its high half at
   the east end.
-- The width is 2 x 76.88 + 2 x (8.36 + 1) + 17.6 = 190.08 um. The height is
-  84 + 31.83 = 115.83 um (1.64:1), which gives the cells 54.6% of the rows
-  (run engine-route).
+- The width is 2 x 72.88 + 2 x (8.36 + 1) + 25.6 = 190.08 um. The height is
+  84 + 31.83 = 115.83 um (1.64:1), which gives the cells 53.4% of the rows
+  (run engine-final7).
 
 Two RTL changes came with the split. Each slot's channel-RAM write enable is a
 flop that captures ``ld_valid`` and the decoded ``ld_slot`` at the port, so the
@@ -422,7 +425,9 @@ enable starts beside its RAM. That decode is the only logic between an engine
 input and its capture flop. The P1 channel and hd words and the unload word
 are ORed slot by slot along each RAM half (slots 0 to 1 and 3 to 2), and only
 the two half results meet in the middle. This split and the clock budget were
-reviewed as described in "Design review", third review.
+reviewed as described in "Design review", third review. The 3 um channels
+and the slot's corridors came from the detailed routes of runs engine-final6
+and engine-channel3, and were reviewed in the fourth review.
 
 Front-end outline
 ~~~~~~~~~~~~~~~~~

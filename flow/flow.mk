@@ -25,6 +25,7 @@ FLOORPLAN_LIBRARY := flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/scan.tcl flo
 PLACE_LIBRARY := flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_checks.tcl flow/lib/repair_slew.tcl
 CLOCK_TREE_LIBRARY := flow/lib/wire_rc.tcl flow/lib/clock_arrival.tcl flow/lib/clock_tree_pre.tcl flow/lib/clock_tree_post.tcl \
 	flow/lib/clock_macros.tcl
+ROUTE_LIBRARY := flow/lib/route_incremental.tcl
 FINISH_LIBRARY := flow/lib/clock_arrival.tcl flow/lib/final_report.tcl
 ECO_LIBRARY := flow/lib/eco_route.tcl
 
@@ -98,7 +99,7 @@ build/$(1)/placement.png: build/$(1)/place_report.txt flow/lib/layout_image.py
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CLOCK_TREE_LIBRARY) $$(wildcard flow/$(1)/clock_tree_leaves.tcl) constraints/$(1).sdc build/$(1)/clock_tree.settings
 	$$(call flow_orfs,$(1)) do-cts
 
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(wildcard flow/$(1)/global_route.tcl flow/$(1)/global_route_stage.tcl) build/$(1)/routing.settings
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(wildcard flow/$(1)/global_route.tcl flow/$(1)/global_route_stage.tcl flow/$(1)/route_layers.tcl) $$(ROUTE_LIBRARY) build/$(1)/routing.settings
 	$$(call flow_orfs,$(1)) do-5_1_grt
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb

@@ -32,16 +32,18 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_MEMORY_MAX_BITS = 9216
 
 # FLOORPLAN
-# The width is set by the macros: two RAM halves of two facing pairs each (4 x 16.72 + 2 x 5 um),
-# the register file columns (8.36 um) beside them with 1 um gaps, and a 17.6 um rotator slot
-# between the columns, 190.08 um in all. The height is the 84 um RAMs and a 31.83 um strip,
-# 115.83 um at 1.64:1, which gives the cells 54% of the rows. At 116.64 um they had 52.8%, under
-# the 53% that the floorplan check accepts.
+# The width is set by the macros: two RAM halves of two facing pairs each (4 x 16.72 + 2 x 3 um),
+# the register file columns (8.36 um) beside them with 1 um gaps, and a 25.6 um rotator slot
+# between the columns, 190.08 um in all. The slot has 17.6 um of rows and a 4 um corridor without
+# rows along each column. The height is the 84 um RAMs and a 31.83 um strip, 115.83 um at 1.64:1,
+# which gives the cells 53.4% of the rows at placement. At 116.64 um they had 52.8%, under the
+# 53% that the floorplan check accepts.
 export DIE_AREA = 0 0 190.08 115.83
 export CORE_AREA = 0 0 190.08 115.83
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LIBRARY_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 

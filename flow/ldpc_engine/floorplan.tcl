@@ -12,7 +12,11 @@ set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 lassign [macro_size fakeram_256x128] ram_width ram_height
 lassign [macro_size fakeregfile_64x64] file_width file_height
-set channel 5.0
+
+# The RAM buses leave their pins on M4 and turn up to M5 over the RAMs, so a pin channel needs
+# little more than the turn. At 3 um rather than 5 um the four channels give 8 um to the rotator
+# slot, where run engine-final6 left 405 global-route overflows at the slot's south end.
+set channel 3.0
 
 # SLOT RAMS
 # The RAM row is split, slots 0 and 1 at the west end and slots 2 and 3 at the east end, so that
@@ -60,6 +64,16 @@ place_macro_fixed [lindex $files 6] 0.0 0.0 MY
 place_macro_fixed [lindex $files 7] [expr {$width - $file_width}] [expr {$height - 4 * $file_pitch}] R0
 block_placement $west_end $ram_y $low_x $height
 block_placement [expr {$high_x + $file_width}] $ram_y $east_start $height
+
+# PIN CORRIDORS
+# The slot's 25.6 um keep 17.6 um of rows in the middle. Each column's pin edge faces a 4 um
+# corridor without rows, which carries the register-file nets and the slot's wiring down to the
+# strip on tracks free of cell pins. With rows over the whole width the placement diverged, and
+# the detailed route still left 1,143 markers at the slot's south end (run engine-channel3).
+set corridor 4.0
+set column_y [expr {$height - 3 * $file_pitch}]
+cut_rows_across [expr {$low_x + $file_width}] $column_y [expr {$low_x + $file_width + $corridor}] $height
+cut_rows_across [expr {$high_x - $corridor}] $column_y $high_x $height
 check_macros
 
 # BUS PINS

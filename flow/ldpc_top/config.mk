@@ -165,7 +165,12 @@ export LOWER_LAYER_ADJUSTMENT = 0.15
 export UPPER_LAYER_ADJUSTMENT = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/clock_routed.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# A hold buffer on a south-edge scan input had no row in the centre channel and was legalized
+# 114 um up in the band channel, and the incremental route after the repair then stopped on one
+# overflow (GRT-0232, ring_in_data[14] beside u_engine2) in run top-final5. The incremental routes
+# now go on with congestion (route_incremental.tcl), and antenna repair, which loses the routes
+# of a congested route (EST-0005), runs only after the detailed route. The kit has no antenna rules.
+export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # On placed partition views the route was down to 74 faults after five iterations, each further
 # iteration took 18 minutes on one thread, and the faults stayed, so the route is bounded. On the

@@ -90,3 +90,5 @@ foreach inst [$block getInsts] {
     }
 }
 puts "route_layers: [$side_layer getName] blocked over $side_blocks partition side pin spans"
+
+source [file join [file dirname [info script]] .. lib route_incremental.tcl]

@@ -90,3 +90,37 @@ proc check_macros {} {
     }
     puts "check_macros: [llength $boxes] macros placed"
 }
+
+# Rows across a box are cut back to its edges (um), so that the box holds no row at all.
+proc cut_rows_across {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set left [expr {round($x1 * $dbu)}]
+    set right [expr {round($x2 * $dbu)}]
+    set bottom [expr {round($y1 * $dbu)}]
+    set top [expr {round($y2 * $dbu)}]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        set site [$row getSite]
+        set step [$row getSpacing]
+        lassign [$row getOrigin] origin_x origin_y
+        set orient [$row getOrient]
+        set name [$row getName]
+        set sites_left [expr {($left - $origin_x) / $step}]
+        set start_right [expr {$origin_x + (($right - $origin_x + $step - 1) / $step) * $step}]
+        set sites_right [expr {([$box xMax] - $start_right) / $step}]
+        odb::dbRow_destroy $row
+        if {$sites_left > 0} {
+            odb::dbRow_create $block ${name}_a $site $origin_x $origin_y $orient HORIZONTAL $sites_left $step
+        }
+        if {$sites_right > 0} {
+            odb::dbRow_create $block ${name}_b $site $start_right $origin_y $orient HORIZONTAL $sites_right $step
+        }
+        incr cut
+    }
+    return $cut
+}
