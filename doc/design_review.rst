@@ -273,9 +273,11 @@ flops at 330 to 350 ps, front-end insertion 273 to 314 ps, skew 161 ps).
        RAMs, and pin nets leave each channel upward, held by route guides or
        blockages on the channel mouths and the slot.
      - the engine's global route (overflow per layer)
-     - open: the crossing comes from the word-select gates that the placer
-       puts in the slot; holding them under their RAMs gave no overflow but
-       missed setup by 83 ps (run record "Engine word-select trials")
+     - open: with 3 um pin channels and a 25.6 um slot that keeps 4 um
+       corridors without rows at the register-file pin edges, continued 6 um
+       into the strip, the global route has no overflow and the detailed
+       route leaves 168 markers, 132 of them at the slot's south end (run
+       engine-final8, fourth review)
 
 Checked in the third review with no fault shown: the engine outline (1.64:1,
 2 um to spare in width) and the group 3 register files in the 31.83 um strip;
@@ -288,3 +290,74 @@ to flop (at most 476 ps with the fix); the sector and status outputs
 HB4xp67 an input, about 100 um2 for 140 inputs); partition-boundary hold at FF
 (one or two hold buffers a bit); SRAM hold with the 40 ps early clock (one
 hold buffer an input, about 2.2% of an engine's cell area).
+
+Fourth review
+-------------
+
+One later change was reviewed in the same way. Change C is the engine
+floorplan of run engine-channel3: RAM pin channels of 3 um instead of 5 um, the
+8 um gained given to the rotator slot (25.6 um), and a block grid whose macro
+halo is 0.5 um instead of the platform's 2 um, since the platform grid found no
+strap for the strip's top row with narrower channels (PDN-0179).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - E1
+     - The 5 um channels had no rows, so the 8 um adds only rows in the slot,
+       6,579 to 7,258 um2. The 3,588 um2 of cells then fill 49.4%, under the
+       53% that the floorplan check accepts. At 1.7:1 no height brings it back
+       to 56%.
+     - high
+     - The 8 um stays free of rows, as a 4 um corridor along each column's
+       pin edge, and the slot keeps 17.6 um of rows.
+     - floorplan check (utilization)
+     - fixed: 53.4% (run engine-final7), 53.7% (run engine-final8)
+   * - E2
+     - The figures rest on a placement that did not converge. Global
+       placement diverged and went back to its iteration 348 (overflow
+       0.194), legalization moved cells 30,479 um in all, and the densest
+       20 um bin reached 64.6%.
+     - high
+     - Judge only a converged placement, and rewrite the local-utilization
+       pending row from it.
+     - floorplan check (local utilization), placement log
+     - fixed for convergence: run engine-final7 converged at 0.099 with
+       its densest bin at 59.5%. Run engine-final8, whose corridors reach
+       into the strip, has its densest bin at 60.5% (open, pending row)
+   * - E3
+     - T3 stays open. 57 of the 63 overflowing gcells and 1,143 of the 1,270
+       detailed-route markers lie at the slot's south end, where 1,182 nets
+       cross 1,528 raw tracks (103% of a 75% share). Only group 0's rotators
+       and part of group 1's stand in the slot.
+     - high
+     - The corridors of E1 give the crossing tracks without cell pins.
+     - the engine's global and detailed route
+     - open: no overflow and 817 markers, 574 of them at x = 100 to 110 um,
+       y = 25 to 30 um, just below the east corridor (run engine-final7).
+       With the corridors continued 6 um into the strip, 168 markers, 132 of
+       them at x = 95 to 110 um, y = 25 to 35 um (run engine-final8)
+   * - E4
+     - The specification and the settings still give 5 um channels, a 17.6 um
+       slot and about 55%, and say that the RAM channels hold the interface
+       flops, which no channel row can.
+     - low
+     - Update them with the change.
+     - --
+     - fixed with the change
+
+Checked in the fourth review with no fault shown: RAM pin escape (137 to 144
+vertical tracks at a 3 um channel's mouth, 95 to 108 wires leave each, and no
+marker lies in a channel or over a RAM); the M5 strap pair in the two inner
+channels; the grid near the macros (every rail segment has at least four strap
+connections, where the platform grid had one on the top ground rail under each
+RAM half); no row in any channel; the outline (1.641:1), the pin edge and the
+pins' distance from the straps; the standard cells' drop in a static estimate
+(0.63%, within the partition's 1.0%).

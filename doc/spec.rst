@@ -416,8 +416,9 @@ The RAM row is therefore split to both ends of the engine:
 - Group 3's low half stands at the west end of the strip and its high half at
   the east end.
 - The width is 2 x 72.88 + 2 x (8.36 + 1) + 25.6 = 190.08 um. The height is
-  84 + 31.83 = 115.83 um (1.64:1), which gives the cells 53.4% of the rows
-  (run engine-final7).
+  84 + 31.83 = 115.83 um (1.64:1), which gives the cells 53.7% of the rows
+  (run engine-final8). The corridors go on 6 um into the strip, where the
+  wiring fans out to the strip's cells.
 
 Two RTL changes came with the split. Each slot's channel-RAM write enable is a
 flop that captures ``ld_valid`` and the decoded ``ld_slot`` at the port, so the
@@ -427,7 +428,8 @@ are ORed slot by slot along each RAM half (slots 0 to 1 and 3 to 2), and only
 the two half results meet in the middle. This split and the clock budget were
 reviewed as described in "Design review", third review. The 3 um channels
 and the slot's corridors came from the detailed routes of runs engine-final6
-and engine-channel3, and were reviewed in the fourth review.
+and engine-channel3, and were reviewed in the fourth review. Run engine-final8 took the corridors
+into the strip.
 
 Front-end outline
 ~~~~~~~~~~~~~~~~~

@@ -21,7 +21,7 @@ flow_orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # run at their one corner and with the platform's wire values.
 flow_orfs_before_tree = $(call flow_orfs,$(1),$(2)) CORNERS= LAYER_PARASITICS_FILE=
 
-FLOORPLAN_LIBRARY := flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/scan_swap.tcl flow/lib/tapcell.tcl
+FLOORPLAN_LIBRARY := flow/lib/partition_pdn.tcl flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/scan_swap.tcl flow/lib/tapcell.tcl
 PLACE_LIBRARY := flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_checks.tcl flow/lib/repair_slew.tcl
 CLOCK_TREE_LIBRARY := flow/lib/wire_rc.tcl flow/lib/clock_arrival.tcl flow/lib/clock_tree_pre.tcl flow/lib/clock_tree_post.tcl \
 	flow/lib/clock_macros.tcl

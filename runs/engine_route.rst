@@ -190,6 +190,142 @@ against six, with the paths now led round the slot, and hold at the
 ``ld_data`` inputs improved from -12.2 to -5.7 ps with the 15 ps repair
 margin.
 
-``ldpc_engine_final.png`` is the final report's picture of run engine-final6.
+The final report's picture of this run was replaced by engine-final8's.
 The router's markers (white crosses) lie in the rotator slot between the two
 register-file columns, densest in its lower half.
+
+Pin channels and slot corridors (runs engine-channel3 and engine-final7)
+------------------------------------------------------------------------
+
+The markers of engine-final6 sit where the slot opens into the strip. At
+placement about 1,520 nets crossed the slot's south end (x = 77.9 to 112.2 um,
+y = 31.7 um) against about 1,300 raw vertical tracks: the reads and writes of
+groups 1 and 2, whose rotators the placer put in the strip, half of group 0's
+input rotator, and the repair buffers of the rotators' shift selects. The
+17.6 um slot holds only group 0's rotators (641 um2 of cells in 1,312 um2 of
+rows). The outline cannot grow, since 53% utilization and 1.7:1 bound it, so
+the width had to come from the RAM pin channels, which have no rows.
+
+Each trial below started from the committed netlist on a new floorplan and was
+judged first at the placement report's trial global route. All ran on four
+threads except engine-final7 (eight), and the placement of engine-channel3 was
+the same on four and eight threads.
+
+================== ==================================== ========= ======= ==========
+run                floorplan                            overflow  util.   placement
+================== ==================================== ========= ======= ==========
+engine-channel5    committed (5 um channels)            1,203     54.9%   converged
+engine-density66   committed, PLACE_DENSITY 0.66        9,082     --      converged
+engine-channel4    4 um channels, slot 21.6 um          508,523   59.9%   blown up
+engine-channel3lo  3 um channels, 112.32 um tall        45,805    55.9%   converged
+engine-channel3    3 um channels, slot 25.6 um          122       49.4%   diverged
+engine-final7      engine-channel3, 4 um corridors      51        53.4%   converged
+================== ==================================== ========= ======= ==========
+
+The platform grid failed with any channel under 5 um (PDN-0179), because its
+2 um macro halo left the strip's top row without a strap under either RAM
+half. The partitions now share one grid script (``flow/lib/partition_pdn.tcl``)
+with a 0.5 um halo, and its supply shapes on the front end are the same as
+those of the front end's own grid (34,641 shapes compared).
+
+Run engine-channel3 kept rows over the whole 25.6 um slot. Its utilization fell
+to 49.4%, and its global placement diverged and fell back to iteration 348
+(overflow 0.194), so its figures are not those of a finished placement. It was
+routed and signed off all the same: 121 global-route overflows, 1,270 markers
+after nine passes, setup -6.5 ps, hold +5.0 ps, 97 LVS shorts and IR drop of
+1.04% and 1.36%.
+
+Run engine-final7 keeps 17.6 um of rows in the slot and leaves a 4 um corridor
+without rows along each register-file column's pin edge. Its placement
+converged, the densest 20 um bin is at 59.5%, and the flow's global route after
+the clock tree ended with no overflow and +24.0 ps setup after repair. The
+detailed route went::
+
+    pass            0      1      2      3      4      5      6      7      8
+    engine-final6  40,193 20,826 19,485  9,799  8,070  6,937  6,564  6,020  5,549
+    engine-channel3 25,553  9,270  9,604  3,891  2,573  2,098  1,709  1,460  1,270
+    engine-final7  24,941  9,331  9,471  2,613  1,734  1,303  1,077  1,001    817
+
+It took 31 minutes on eight threads. Of the 817 markers 710 lie at x = 74 to
+116 um and y = 25 to 40 um, 574 of them at x = 100 to 110 um, y = 25 to 30 um,
+just below the east column and its corridor, and 445 of all are on M2, where
+the strip's cells are reached.
+
+Sign-off of run engine-final7 (``make signoff-ldpc_engine SIGNOFF_CORES=4``):
+
+=========== ======= ===============================================================
+check       result  figure (run engine-final7, engine-final6 in brackets)
+=========== ======= ===============================================================
+slack       fail    setup -33.5 ps at SS (7 endpoints, TNS -107.6 ps), from
+                    ``channel_select_low[0]`` to ``p2_hd[59]`` (-64.4 ps); hold
+                    +2.9 ps at FF (-5.7 ps)
+routing     open    818 router markers (5,549)
+lvs         open    54 shorts, one of them VDD to a signal net, none VDD to VSS (204)
+drc         open    26 deck markers in 3 rules, 18 M4.S.2, 4 M5.S.2 and 4 V4 spacing,
+                    at x = 100 to 107 um, y = 26 to 29 um (477)
+ir          open    1.21% on VDD and 1.11% on VSS against 1.0%, at clock leaf
+                    buffers near the south edge (47.1% and 83.5% across the short)
+electrical  fail    138 pins over 320 ps at SS (worst 424.5 ps), 76 at TT, 95 at FF
+                    (184, 33, 35); ``scan_out[1]`` is driven by its chain's last
+                    flop with no buffer, which the slew repair had added by chance
+                    in engine-final6
+clocks      fail    port skew 85.8 ps at SS against 47.2 ps (49.0 ps), the latest
+                    port register ``p2_syndrome[147]`` at 326.5 ps against a mean
+                    of 240.6 ps; register skew 126.8 ps; clock slew met (68.9 ps)
+=========== ======= ===============================================================
+
+Lock, placement, grid, size, structure, design, equivalence, crossings,
+parasitics, corners, RTL, coverage, macros, bench (113.78 data bits a cycle),
+exceptions, constrained, SDC, power (111.2 mW), the gate-level simulation and
+mutants (96.7%) passed. Cell area is 3,909 um2 and wire length 441,790 um.
+The clock skew and port skew were not traced, and the scan output's buffer
+belongs in the scan stitch, which was not changed in this run.
+The final report's picture of this run was replaced by engine-final8's.
+
+Corridors into the strip and an ECO trial (runs engine-final7-eco and engine-final8)
+------------------------------------------------------------------------------------
+
+The ECO stage was tried again on engine-final7's routed block, without slew
+repair (setup margin 10 ps, hold margin 6 ps, six route passes). It resized 13
+cells, added 10 hold buffers and rerouted 56 nets, and its own check read
+setup +9.9 ps and hold +6.3 ps with 9 router markers left. Sign-off of the
+result read setup +9.9 ps and hold +6.3 ps as well, but 27,191 router markers
+and 17,628 deck markers spread over the whole block, most of them M2 minimum
+area (14,617) and M3 and M4 corner spacing (4,708 and 1,793). The cause was
+not traced, and the engine leaves the stage out.
+
+Run engine-final8 continues each corridor 6 um into the strip, below the
+register-file columns, since engine-final7's markers sat in the 5 um just
+below the east one. Everything else is engine-final7's flow. The placement
+converged (utilization 53.7%, densest 20 um bin 60.5% at (60, 20) um), the
+global route had no overflow, and the detailed route took 49 minutes on four
+threads::
+
+    pass            0      1      2      3      4      5      6      7      8
+    engine-final7  24,941  9,331  9,471  2,613  1,734  1,303  1,077  1,001    817
+    engine-final8  23,800  9,007  8,524  2,068    943    588    428    260    167
+
+Sign-off of run engine-final8 (``make signoff-ldpc_engine SIGNOFF_CORES=4``):
+
+=========== ======= ===============================================================
+check       result  figure (run engine-final8, engine-final7 in brackets)
+=========== ======= ===============================================================
+slack       fail    setup -17.9 ps at SS (5 endpoints, TNS -66.7 ps), from
+                    ``slot[0].u_slot/row_nonzero[7]`` to a register file's
+                    ``ren_in`` (-33.5 ps); hold +2.0 ps at FF (+2.9 ps)
+routing     open    168 router markers, 132 at x = 95 to 110 um, y = 25 to 35 um (818)
+lvs         open    20 shorts, VDD and VSS each to signal nets, none VDD to VSS (54)
+drc         open    9 deck markers in 5 rules at the slot's south end (26)
+ir          open    1.44% on VDD and 1.22% on VSS against 1.0%, at a clock leaf
+                    buffer near the south edge (1.21% and 1.11%)
+electrical  fail    68 pins over 320 ps at SS (worst 399.5 ps), 10 at TT, 13 at FF
+                    (138, 76, 95); ``scan_out[1]`` without a buffer
+clocks      fail    port skew 50.6 ps at SS, 52.4 ps at TT, 55.9 ps at FF against
+                    47.2 ps (85.8 ps); register skew 104.8 ps; clock slew met
+=========== ======= ===============================================================
+
+The other checks passed as in engine-final7, the record check among them
+(power 111.0 mW, cell area 3,888 um2, wire length 435,927 um, all within the
+tolerance of ``runs/signoff.csv``). The committed flow is engine-final8's.
+The top of run top-final6 was built on engine-final7's views before this run
+ended. ``ldpc_engine_final.png`` is the final report's picture of this run.

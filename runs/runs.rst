@@ -406,6 +406,94 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 190.1 x 115.8
      - --
      - `Engine to GDS`_
+   * - engine-channel5
+     - ldpc_engine
+     - committed floorplan placed again as the trials' reference
+     - +86.7
+     - 0
+     - +1.1
+     - 1,203
+     - --
+     - 190.1 x 115.8
+     - 54.9
+     - `Engine to GDS`_
+   * - engine-density66
+     - ldpc_engine
+     - committed floorplan, PLACE_DENSITY 0.66
+     - --
+     - --
+     - --
+     - 9,082
+     - --
+     - 190.1 x 115.8
+     - --
+     - `Engine to GDS`_
+   * - engine-channel4
+     - ldpc_engine
+     - 4 um RAM pin channels, 21.6 um slot; placement blew up
+     - -260.5
+     - --
+     - -2.8
+     - 508,523
+     - --
+     - 190.1 x 115.8
+     - 59.9
+     - `Engine to GDS`_
+   * - engine-channel3lo
+     - ldpc_engine
+     - 3 um channels, outline 112.32 um tall
+     - -231.7
+     - --
+     - -2.7
+     - 45,805
+     - --
+     - 190.1 x 112.3
+     - 55.9
+     - `Engine to GDS`_
+   * - engine-channel3
+     - ldpc_engine
+     - 3 um channels, 25.6 um slot of rows, block grid with 0.5 um macro halo; placement diverged; to GDS and sign-off
+     - -6.5 (extracted)
+     - -11.9
+     - +5.0 at FF
+     - 121
+     - 1,270
+     - 190.1 x 115.8
+     - 49.4
+     - `Engine to GDS`_
+   * - engine-final7
+     - ldpc_engine
+     - engine-channel3 with 4 um corridors without rows at the register-file pin edges; to GDS and sign-off
+     - -33.5 (extracted)
+     - -107.6
+     - +2.9 at FF
+     - 0
+     - 817
+     - 190.1 x 115.8
+     - 53.4
+     - `Engine to GDS`_
+   * - engine-final7-eco
+     - ldpc_engine
+     - ECO stage on engine-final7 without slew repair; sign-off
+     - +9.9 (extracted)
+     - 0
+     - +6.3 at FF
+     - --
+     - 27,191
+     - 190.1 x 115.8
+     - --
+     - `Engine to GDS`_
+   * - engine-final8
+     - ldpc_engine
+     - engine-final7 with the corridors continued 6 um into the strip; to GDS and sign-off (committed flow)
+     - -17.9 (extracted)
+     - -66.7
+     - +2.0 at FF
+     - 0
+     - 168
+     - 190.1 x 115.8
+     - 53.7
+     - `Engine to GDS`_
    * - top-final4
      - ldpc_top
      - committed top flow from synthesis to GDS on placed partition views (engine-final5, frontend-final5); sign-off without DRC, LVS and IR (no engine GDS)

@@ -36,14 +36,16 @@ export SYNTH_MEMORY_MAX_BITS = 9216
 # the register file columns (8.36 um) beside them with 1 um gaps, and a 25.6 um rotator slot
 # between the columns, 190.08 um in all. The slot has 17.6 um of rows and a 4 um corridor without
 # rows along each column. The height is the 84 um RAMs and a 31.83 um strip, 115.83 um at 1.64:1,
-# which gives the cells 53.4% of the rows at placement. At 116.64 um they had 52.8%, under the
+# which gives the cells 53.7% of the rows at placement (run engine-final8). At 116.64 um they had 52.8%, under the
 # 53% that the floorplan check accepts.
 export DIE_AREA = 0 0 190.08 115.83
 export CORE_AREA = 0 0 190.08 115.83
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LIBRARY_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
-export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export PDN_TCL = $(LIBRARY_DIR)/partition_pdn.tcl
+# The M5 pairs keep the platform's offset, which the south edge's M5 pins are placed clear of.
+export PDN_M5_OFFSET = 0.3
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
@@ -118,6 +120,8 @@ export DETAILED_ROUTE_END_ITERATION = 8
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
 
-# The ECO stage (eco_route.tcl) is not used here. On the routed block of run engine-final6 it met
-# setup and hold on its own parasitics, but its slew buffers' nets were routed around the rotator
-# slot, and the extracted setup fell from -64.4 ps to -457.1 ps.
+# The ECO stage (eco_route.tcl) is not used here. On engine-final6 its slew buffers were routed
+# round the old 17.6 um slot and setup fell from -64.4 to -457.1 ps. On engine-final7, without slew
+# repair, it met setup (+9.9 ps) and hold (+6.3 ps) with 13 resized cells and 10 hold buffers, but
+# sign-off then read 27,191 router markers and 17,628 deck markers spread over the whole block,
+# most of them M2 to M5 minimum-area and corner-spacing faults. The cause was not traced.

@@ -69,9 +69,12 @@ block_placement [expr {$high_x + $file_width}] $ram_y $east_start $height
 # The slot's 25.6 um keep 17.6 um of rows in the middle. Each column's pin edge faces a 4 um
 # corridor without rows, which carries the register-file nets and the slot's wiring down to the
 # strip on tracks free of cell pins. With rows over the whole width the placement diverged, and
-# the detailed route still left 1,143 markers at the slot's south end (run engine-channel3).
+# the detailed route still left 1,143 markers at the slot's south end (run engine-channel3). The
+# corridors go on 6 um into the strip, where the wiring fans out to the strip's cells. Ending at
+# the columns, they left 574 of 817 markers in the 5 um just below the east one (engine-final7).
 set corridor 4.0
-set column_y [expr {$height - 3 * $file_pitch}]
+set corridor_reach 6.0
+set column_y [expr {$height - 3 * $file_pitch - $corridor_reach}]
 cut_rows_across [expr {$low_x + $file_width}] $column_y [expr {$low_x + $file_width + $corridor}] $height
 cut_rows_across [expr {$high_x - $corridor}] $column_y $high_x $height
 check_macros

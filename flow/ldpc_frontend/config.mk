@@ -36,7 +36,13 @@ export CORE_AREA = 0 0 140.292 111.24
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LIBRARY_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
-export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export PDN_TCL = $(LIBRARY_DIR)/partition_pdn.tcl
+# The M5 pairs start at 1.8 um, clear of the M4 side pins at both edges. At the platform's 0.3 um
+# the pins kept the first pair's stacks off most rails of the strip. At 1.5 um the VSS strap beside
+# staging RAM 1 lay 0.07 um west of the rows' ends, and the rails there took VSS from the next pair
+# 5.4 um east. The two RAM clock buffers at their north end dropped 12.7 mV (1.8%) in run
+# frontend-final3.
+export PDN_M5_OFFSET = 1.8
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
