@@ -505,6 +505,28 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 389.9 x 362.3
      - --
      - `Top to GDS`_
+   * - top-final5
+     - ldpc_top
+     - committed top flow from synthesis on engine-final6 and frontend-final5 routed views; stopped after the global route's repair on one overflow (GRT-0232)
+     - --
+     - --
+     - --
+     - 1 (after repair)
+     - --
+     - 389.9 x 362.3
+     - --
+     - `Top to GDS`_
+   * - top-final6
+     - ldpc_top
+     - committed top flow from synthesis to GDS on engine-final7 and frontend-final5 routed views; full sign-off and the project's scripts
+     - +19.7 (extracted)
+     - 0
+     - -5.8 at FF
+     - 0
+     - 7
+     - 389.9 x 362.3
+     - --
+     - `Top to GDS`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst

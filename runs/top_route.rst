@@ -340,3 +340,50 @@ arm of the H-tree, planned on M6 and M7, then ran about 75 um on M2 on the
 global route's parasitics, and the taps there spread by 57.3 ps against 32.0
 ps before; the final report read the partitions' clock pins at 151 to 164
 ps. No GDS, DRC or LVS was run on the rerouted database.
+
+Top on routed partitions (run top-final6)
+-----------------------------------------
+
+``make abstracts`` and ``make ldpc_top-final FLOW_CORES=6`` built the top
+from synthesis on the routed views of engine-final7 and frontend-final5, the
+first top on routed partitions since top-final3. It took 80 minutes, 57 of
+them in the detailed route. A first attempt on engine-final6's views
+(top-final5) stopped after the global route's repair with one overflow
+(GRT-0232, ``ring_in_data[14]`` beside ``u_engine2``): a hold buffer on
+``scan_in[7]`` had no row in the centre channel and was legalized 114 um up
+in the band channel. The incremental routes of the stage now go on with
+congestion (``flow/lib/route_incremental.tcl``, as the engine's already did),
+and antenna repair runs after the detailed route only. In top-final6 the
+repair added 75 hold buffers, moved no cell more than 4.2 um, and the global
+route had no overflow.
+
+The detailed route went 5,028, 1,078, 831, 117, 85, 81, 77, 77, 31, 26, 20,
+20, 9, 9 and 7 markers. The global route's parasitics read the taps 186.5 to
+235.5 ps (49.0 ps spread), the two east engines late, since the east arm runs
+on M2 under the M7 side-pin block. On placement parasitics the final report
+reads them at 181.8 to 192.5 ps.
+
+Sign-off (``make signoff-ldpc_top SIGNOFF_CORES=8``):
+
+=========== ======= ===============================================================
+check       result  figure (run top-final6)
+=========== ======= ===============================================================
+slack       fail    setup +19.7 ps at SS; hold -5.8 ps at FF (8 endpoints),
+                    -1.8 ps at TT and -0.5 ps at SS, from ``u_engine0/ev_done_iters[5]``
+                    into the dispatcher
+clocks      fail    port skew 63.8 ps at SS and 50.9 ps at TT against 47.2 ps, the
+                    codeword station's flops early (343.7 ps against a mean of
+                    407.5 ps)
+routing     open    7 router markers, 6 of them at ``u_engine2``'s corner where the
+                    centre channel meets the lower band channel
+drc         open    20 deck markers in 3 rules, all inside ``u_engine1`` at its
+                    slot's south end, the engine's own
+levels      open    the engine's run fails
+record      fail    the figures of top-final2 in ``runs/signoff.csv``; recorded
+                    again from this run
+=========== ======= ===============================================================
+
+LVS is clean at the top (the partitions traced to their pins), IR drop is
+1.10% on VDD and 1.37% on VSS within the top's 1.5%, no pin is over the slew or
+capacitance limit, and power at the workload is 486.0 mW. The other checks
+passed. The pending rows for the top's slew, IR, power and LVS were removed.
