@@ -35,16 +35,16 @@ ldpc_top,bench_cycles,28381
 ldpc_top,bench_data_bits_per_cycle,113.78
 ldpc_top,bench_window_end_ns,21766.3
 ldpc_top,bench_window_start_ns,2348.1
-ldpc_top,cell_area_um2,1508.97
-ldpc_top,core_area_um2,137901
-ldpc_top,die_area_um2,137901
+ldpc_top,cell_area_um2,1675.42
+ldpc_top,core_area_um2,141269
+ldpc_top,die_area_um2,141269
 ldpc_top,excepted_endpoints,220
 ldpc_top,exceptions,11
-ldpc_top,hold_slack_ns,-0.008392
+ldpc_top,hold_slack_ns,-0.005787
 ldpc_top,max_delays_ns,10.943
 ldpc_top,period_ns,0.943
-ldpc_top,power_mw,484.534
-ldpc_top,setup_slack_ns,-4.57411
+ldpc_top,power_mw,485.988
+ldpc_top,setup_slack_ns,0.019748
 ldpc_top,synth_cells,7438
 ldpc_top,timed_endpoints,9658
-ldpc_top,wire_length_um,249162
+ldpc_top,wire_length_um,262853
