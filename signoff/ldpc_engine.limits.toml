@@ -25,3 +25,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# 190.08 x 114.75 um gives 56% to the 3,591 um2 of cells placed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 21820

@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# 15,602 um2 (152.06 x 102.60 um) gives 56% to the 6,004 um2 of cells placed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 15610
