@@ -559,6 +559,23 @@ def check_chains(block, indexes):
     return ok, "; ".join(details) + (f"; {len(missing)} scan flops on no chain" if missing else "")
 
 
+def check_scan_port_buffers(block, indexes):
+    """Each chain's scan_out port is driven by a buffer of its own, not by the chain's last flop."""
+    wrong = []
+    for index in indexes:
+        port = block.findBTerm(f"scan_out[{index}]")
+        if port is None or port.getNet() is None:
+            raise ValueError(f"scan_out[{index}] is missing or unconnected")
+        drivers = [t for t in port.getNet().getITerms() if t.isOutputSignal()]
+        if len(drivers) != 1:
+            raise ValueError(f"scan_out[{index}] has {len(drivers)} drivers")
+        master = drivers[0].getInst().getMaster().getName()
+        if not master.startswith("BUF"):
+            wrong.append(f"scan_out[{index}] by {master}")
+    return not wrong, ("every scan_out port has its own buffer" if not wrong
+                       else f"unbuffered: {', '.join(wrong)}")
+
+
 def driver_through(net, seen=None):
     """The output pin or input port that drives a net, seen back through buffers and inverters."""
     seen = seen or set()
@@ -645,10 +662,12 @@ def check_level(checker, level, path, flow):
         checker.run(f"{level} supply layers", check_top_supply, block)
         checker.run(f"{level} partition supply", check_partition_joins, block)
         checker.run(f"{level} scan chains", check_chains, block, (10, 11))
+        checker.run(f"{level} scan port buffers", check_scan_port_buffers, block, (10, 11))
         checker.run(f"{level} partition chains", check_top_partition_chains, block)
     else:
         checker.run(f"{level} supply layers", check_partition_supply, block)
         checker.run(f"{level} scan chains", check_chains, block, (0, 1))
+        checker.run(f"{level} scan port buffers", check_scan_port_buffers, block, (0, 1))
 
 
 def main():

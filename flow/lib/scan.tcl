@@ -149,8 +149,9 @@ proc scan_output_net {flop} {
 # the tie cell, and move that one load onto the chain's last flop.
 proc scan_drive_port {port_name chain_net} {
     set block [ord::get_db_block]
-    set load [$block findBTerm $port_name]
-    set net [$load getNet]
+    set port [$block findBTerm $port_name]
+    set load $port
+    set net [$port getNet]
     while {1} {
         set driver [scan_net_driver $net]
         if {$driver eq "NULL"} {
@@ -170,11 +171,42 @@ proc scan_drive_port {port_name chain_net} {
     }
 
     $load disconnect
+    if {$load eq $port} {
+        set load [scan_port_buffer $port]
+    }
     $load connect $chain_net
     if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
     }
+}
+
+# buffer_ports passes over an output that the RTL ties low, so a port that the tie drives directly
+# gets the same buffer here, at its pin. Without it the chain's last flop drives the port and the
+# top's wire (run engine-final8).
+proc scan_port_buffer {port} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    if {$master eq "NULL"} {
+        error "scan_port_buffer: BUFx2_ASAP7_75t_L is not loaded"
+    }
+    set name [string map {[ _ ] {}} [$port getName]]_buffer
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $port connect $net
+    [$buffer findITerm Y] connect $net
+
+    set pins [$port getBPins]
+    if {[llength $pins] == 0} {
+        error "scan_port_buffer: [$port getName] is not placed"
+    }
+    set box [[lindex $pins 0] getBBox]
+    set die [$block getDieArea]
+    set x [expr {min(max([$box xMin], [$die xMin]), [$die xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$die yMin]), [$die yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [$buffer findITerm A]
 }
 
 proc scan_net_driver {net} {
