@@ -121,10 +121,6 @@ module ldpc_engine #(
     // LOAD
     wire [7:0] beat_column;
     wire       load_end;
-    wire       syndrome_beat;
-    wire [3:0] syndrome_row;
-    wire       syndrome_row_start;
-    wire       syndrome_nonzero;
     wire [7:0] row_write;                        // one copy per syndrome macro
     wire [1:0] row_group;
     wire       row_half;
@@ -142,10 +138,6 @@ module ldpc_engine #(
         .write_select       (p1_select),
         .beat_column        (beat_column),
         .load_end           (load_end),
-        .syndrome_beat      (syndrome_beat),
-        .syndrome_row       (syndrome_row),
-        .syndrome_row_start (syndrome_row_start),
-        .syndrome_nonzero   (syndrome_nonzero),
         .row_write          (row_write),
         .row_group          (row_group),
         .row_half           (row_half),
@@ -246,10 +238,6 @@ module ldpc_engine #(
                 .load_column        (beat_column),
                 .load_data          (load_data),
                 .load_end           (load_here & load_end),
-                .syndrome_beat      (load_here & syndrome_beat),
-                .syndrome_row       (syndrome_row),
-                .syndrome_row_start (syndrome_row_start),
-                .syndrome_nonzero   (syndrome_nonzero),
                 .write_cycle        (p3_write[s]),
                 .write_column       (p3_column),
                 .write_word         (p3_hd),

@@ -12,10 +12,6 @@ module ldpc_engine_load (
 
     output wire [7:0]   beat_column,
     output wire         load_end,
-    output wire         syndrome_beat,
-    output wire [3:0]   syndrome_row,
-    output wire         syndrome_row_start,
-    output wire         syndrome_nonzero,
 
     output reg  [7:0]   row_write,           // identical copies, one per syndrome macro
     output wire [1:0]   row_group,
@@ -27,6 +23,8 @@ module ldpc_engine_load (
     // BEAT COUNT
     reg [7:0] beat_count;
 
+    wire syndrome_beat;
+
     assign beat_column = beat_first ? 8'd0 : beat_count;
 
     always @(posedge clk) begin
@@ -36,9 +34,6 @@ module ldpc_engine_load (
 
     assign load_end = beat_valid & (beat_column == 8'd143);
     assign syndrome_beat = beat_valid & ~beat_column[7];
-    assign syndrome_row = beat_column[6:3];
-    assign syndrome_row_start = beat_column[2:0] == 3'd0;
-    assign syndrome_nonzero = |beat_syndrome;
 
     // ROW ASSEMBLY
     genvar q;

@@ -26,10 +26,6 @@ module ldpc_engine_slot #(
     input  wire [7:0]   load_column,
     input  wire [127:0] load_data,
     input  wire         load_end,
-    input  wire         syndrome_beat,
-    input  wire [3:0]   syndrome_row,
-    input  wire         syndrome_row_start,
-    input  wire         syndrome_nonzero,
 
     // P3 write back
     input  wire         write_cycle,         // registered, this slot is in P3 with a turn
@@ -69,12 +65,18 @@ module ldpc_engine_slot #(
         .gated_clk   (settings_clk)
     );
 
+    wire [5:0] limit_value;
+    wire [5:0] limit_next;
+
+    assign limit_value = (limit_in == 6'd0) ? 6'd1 : limit_in;
+    assign limit_next = settings_load ? limit_value : limit;
+
     integer i;
 
     always @(posedge settings_clk) begin
         for (i = 0; i < 8; i = i + 1)
             thresholds[3 * i +: 3] <= (thresholds_in[3 * i +: 3] < 3'd2) ? 3'd2 : thresholds_in[3 * i +: 3];
-        limit <= (limit_in == 6'd0) ? 6'd1 : limit_in;
+        limit <= limit_value;
     end
 
     // SLOT STATE
@@ -84,19 +86,21 @@ module ldpc_engine_slot #(
     reg [7:0]  column_count;
     reg [5:0]  iteration;
     reg [15:0] row_nonzero;
+    reg        rows_zero;                        // equals ~|row_nonzero
+    reg        finish;                           // stop rule, from flops
 
     wire start;
-    wire finish;
     wire column_end;
     wire last_column;
+    wire iteration_end;
 
     // Decoding starts in the slot's own P0 cycle, so the matrix lookup ahead of its first turn sees column 0.
     assign start = turn_cycle & loaded & ~held & ~decoding;
-    assign syndrome_zero = ~|row_nonzero;
-    assign finish = ((iteration != 6'd0) & syndrome_zero) | (iteration == limit);
+    assign syndrome_zero = rows_zero;
     assign stop = turn_cycle & decoding & finish;
     assign turn = turn_cycle & decoding & ~finish;
     assign last_column = column_count == 8'd143;
+    assign iteration_end = turn & column_end & last_column;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -137,11 +141,12 @@ module ldpc_engine_slot #(
             column_count <= last_column ? 8'd0 : column_count + 8'd1;
     end
 
+    wire [5:0] iteration_next;
+
+    assign iteration_next = start ? 6'd0 : (iteration_end ? iteration + 6'd1 : iteration);
+
     always @(posedge clk) begin
-        if (start)
-            iteration <= 6'd0;
-        else if (turn & column_end & last_column)
-            iteration <= iteration + 6'd1;
+        iteration <= iteration_next;
     end
 
     assign column = column_count;
@@ -171,16 +176,31 @@ module ldpc_engine_slot #(
     assign threshold = iteration_threshold;
 
     // ROW NONZERO FLAGS
-    // The load fills a row's flag from its sideband beats, and P3 of every turn refreshes the four rows it wrote.
+    // Only P3 writes the flags, and the load leaves them alone. A slot stops no earlier than the end of
+    // iteration 0, and every row lies in some column, so iteration 0 writes each flag before it is read.
+    reg [15:0] row_nonzero_next;
+
     integer r;
 
-    always @(posedge clk) begin
+    always @(*) begin
         for (r = 0; r < 16; r = r + 1) begin
-            if (syndrome_beat && syndrome_row == r[3:0])
-                row_nonzero[r] <= syndrome_nonzero | (row_nonzero[r] & ~syndrome_row_start);
-            else if (write_cycle && write_rows[2 * (r / 4) +: 2] == r[1:0])
-                row_nonzero[r] <= write_nonzero[r / 4];
+            if (write_cycle && write_rows[2 * (r / 4) +: 2] == r[1:0])
+                row_nonzero_next[r] = write_nonzero[r / 4];
+            else
+                row_nonzero_next[r] = row_nonzero[r];
         end
+    end
+
+    always @(posedge clk) begin
+        row_nonzero <= row_nonzero_next;
+    end
+
+    // STOP CHECK
+    // The stop rule is registered from the next state of its inputs, so the turn and the register file
+    // read enables start at flops.
+    always @(posedge clk) begin
+        rows_zero <= ~|row_nonzero_next;
+        finish <= ((iteration_next != 6'd0) & ~|row_nonzero_next) | (iteration_next == limit_next);
     end
 
     // CHANNEL RAM
