@@ -223,6 +223,7 @@ module ldpc_engine #(
                 .reset_n            (reset_n),
                 .scan_en            (scan_en),
                 .turn_cycle         (turn_select[s]),
+                .next_turn_cycle    (next_select[s]),
                 .turn               (slot_turn[s]),
                 .stop               (slot_stop[s]),
                 .column             (slot_column[8 * s +: 8]),

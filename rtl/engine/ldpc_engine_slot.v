@@ -9,7 +9,8 @@ module ldpc_engine_slot #(
 
     // turn control
     input  wire         turn_cycle,          // this slot is in P0
-    output wire         turn,
+    input  wire         next_turn_cycle,     // this slot is in P3, whose P0 follows
+    output reg          turn,
     output wire         stop,
     output wire [7:0]   column,
     output wire         half,                // upper lanes of the column at 64 lanes
@@ -90,6 +91,7 @@ module ldpc_engine_slot #(
     reg        finish;                           // stop rule, from flops
 
     wire start;
+    wire decoding_next;
     wire column_end;
     wire last_column;
     wire iteration_end;
@@ -98,7 +100,7 @@ module ldpc_engine_slot #(
     assign start = turn_cycle & loaded & ~held & ~decoding;
     assign syndrome_zero = rows_zero;
     assign stop = turn_cycle & decoding & finish;
-    assign turn = turn_cycle & decoding & ~finish;
+    assign decoding_next = start | (decoding & ~stop);
     assign last_column = column_count == 8'd143;
     assign iteration_end = turn & column_end & last_column;
 
@@ -109,7 +111,7 @@ module ldpc_engine_slot #(
             held <= 1'b0;
         end else begin
             loaded <= load_end | (loaded & ~start);
-            decoding <= start | (decoding & ~stop);
+            decoding <= decoding_next;
             held <= stop | (held & ~unload_end);
         end
     end
@@ -195,12 +197,23 @@ module ldpc_engine_slot #(
         row_nonzero <= row_nonzero_next;
     end
 
-    // STOP CHECK
-    // The stop rule is registered from the next state of its inputs, so the turn and the register file
-    // read enables start at flops.
+    // STOP CHECK AND TURN
+    // The stop rule and the turn are registered from the next state of their inputs, so the register
+    // file read enables start at flops.
+    wire finish_next;
+
+    assign finish_next = ((iteration_next != 6'd0) & ~|row_nonzero_next) | (iteration_next == limit_next);
+
     always @(posedge clk) begin
         rows_zero <= ~|row_nonzero_next;
-        finish <= ((iteration_next != 6'd0) & ~|row_nonzero_next) | (iteration_next == limit_next);
+        finish <= finish_next;
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            turn <= 1'b0;
+        else
+            turn <= next_turn_cycle & decoding_next & ~finish_next;
     end
 
     // CHANNEL RAM
