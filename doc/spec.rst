@@ -663,23 +663,23 @@ directed phase in an existing run:
 - ``test=stall`` holds ``sec_out_ready`` low for 1,500 cycles in mid-sector,
   which fills the sector buffer, and then checks that everything drains.
 
-Three mutants of the top survive its draw on the RTL changed after the
-freeze (run top-stopflag), and they change nothing at the ports. The
-``decoding`` flop of slot 1 is read only in its own turn cycles. Inverted, it
-toggles every cycle outside them, and because the turn period is even it reads
-its correct value in every turn cycle. The settings registers loaded during a
-core reset are overwritten by the settings sent after it before any load
-starts. The accumulator's ``fresh`` flag of block row 2, with ``!row_hit``
-stuck at 1, is loaded only on a column 0 beat, and column 0 of the matrix
-touches rows 0, 7, 9 and 14, so ``row_hit`` of row 2 is always 0 there. This
-one rests on the matrix: a matrix whose column 0 touched row 2 would make the
-mutant visible in the sector data. A trace of every output port at every edge
-of both clocks, over all eleven runs of the bench, was the same with and
-without each of these mutants on the frozen RTL (a scratch probe, not kept in
-the repository). The top's draw catches 27 of 30, one above its limit. On the
-frozen RTL it stood at 26 of 30, with a fourth survivor in the load-built row
-flags and with the tool's own equivalence proof of the ``fresh`` mutant out of
-its time limit.
+Two mutants of the top survive its draw on the RTL changed after the freeze
+(run top-stopflag), and they change nothing at the ports. The settings
+registers loaded during a core reset are overwritten by the settings sent
+after it before any load starts. The accumulator's ``fresh`` flag of block
+row 2, with ``!row_hit`` stuck at 1, is loaded only on a column 0 beat, and
+column 0 of the matrix touches rows 0, 7, 9 and 14, so ``row_hit`` of row 2 is
+always 0 there. This one rests on the matrix: a matrix whose column 0 touched
+row 2 would make the mutant visible in the sector data. A trace of every
+output port at every edge of both clocks, over all eleven runs of the bench,
+was the same with and without each of these mutants on the frozen RTL (a
+scratch probe, not kept in the repository). The top's draw catches 28 of 30,
+two above its limit. On the frozen RTL it stood at 26 of 30. Its other two
+survivors were in the load-built row flags, which are gone, and in the
+``decoding`` flop of slot 1, which was read only in its own turn cycles, so
+that inverted it toggled outside them and read its correct value in every
+turn cycle. The registered turn now reads that flop in the slot's P3, and
+``test=framing`` catches the inversion.
 
 The engine's mutant run on the frozen RTL (run engine-route) left one survivor,
 ``syndrome_row_start`` stuck at 1 in the load unit. It changed only the row
@@ -688,7 +688,7 @@ one of those flags before the stop check can read them, because every block
 row holds 36 circulants. That logic did no work and was removed after the
 freeze (section "RTL freeze"). The engine's draw on the changed RTL (run
 engine-stopflag) catches 30 of 30 mutants and 20 of 20 in control, with all
-371 lines and 245 branches covered.
+375 lines and 247 branches covered.
 
 The project's own scripts add what ``signoff`` does not measure:
 
@@ -741,22 +741,29 @@ Changes after the freeze:
   sign-off of run frontend-final2 missed setup by 20.3 ps on 114 endpoints
   behind the 116-load ``beat_first`` net. The outputs are the same cycle for
   cycle.
-- ``ldpc_engine_slot``: the stop rule and the syndrome-zero flag are
-  registered (``finish`` and ``rows_zero``) from the next state of the 16
-  row-nonzero flags, the iteration and the limit, instead of being decoded
-  from those registers in P0. The slot's turn, and with it the read enable of
-  the eight syndrome register files, then starts at flops. The load no longer
-  builds row flags from the sideband, so the load unit's ``syndrome_row``,
-  ``syndrome_row_start`` and ``syndrome_nonzero`` outputs are gone. Reason: the
-  sign-off of run engine-final8 missed setup at SS by 17.9 ps on 5 endpoints,
-  worst from ``row_nonzero[7]`` through the 16-input OR and the stop rule to a
-  register file's ``ren_in``. The mutant report of that sign-off left
-  ``syndrome_row_start`` stuck at 1 as its one survivor, which showed that the
-  load-built flags were never read. A slot stops no earlier than the end of
-  iteration 0, and every block row holds 36 circulants, so P3 writes each of
-  the 16 flags during iteration 0 before any stop check reads it, with two
-  turns a column at 64 lanes as well. The outputs are the same cycle for
-  cycle, since a slot is loaded only while it is not decoding.
+- ``ldpc_engine_slot``: the stop rule, the syndrome-zero flag and the turn
+  are registered (``finish``, ``rows_zero`` and ``turn``) from the next state
+  of the 16 row-nonzero flags, the iteration, the limit and ``decoding``,
+  instead of being decoded from those registers in P0. The turn takes the
+  slot ring's P3 copy (``next_select``) as its next turn cycle. The read enable
+  of the eight syndrome register files is then one OR of four flops. The load
+  no longer builds row flags from the sideband, so the load unit's
+  ``syndrome_row``, ``syndrome_row_start`` and ``syndrome_nonzero`` outputs are
+  gone. Reason: the sign-off of run engine-final8 missed setup at SS by
+  17.9 ps on 5 endpoints, worst from ``row_nonzero[7]`` through the 16-input
+  OR and the stop rule to a register file's ``ren_in``. On the same routed
+  database the path from the ring flop ``turn_select[0]`` to that pin had
+  21.0 ps of slack, so the turn is registered as well. The mutant report of
+  that sign-off left ``syndrome_row_start`` stuck at 1 as its one survivor,
+  which showed that the load-built flags were never read. A slot stops no
+  earlier than the end of iteration 0, and every block row holds 36
+  circulants, so P3 writes each of the 16 flags during iteration 0 before any
+  stop check reads it, with two turns a column at 64 lanes as well. The
+  outputs are the same cycle for cycle, since a slot is loaded only while it
+  is not decoding. A comparison of the frozen slot, with its sideband inputs
+  held idle, against the new one over 400,000 cycles of random inputs and
+  resets, at 128 and at 64 lanes, found no difference at any output (a
+  scratch probe, not kept in the repository).
 
 The front end's outline was then changed to 140.292 x 111.24 um with the same
 row area, so that its side pins start one band channel (9.72 um) above its
