@@ -88,7 +88,7 @@ module ldpc_engine_slot #(
     reg [5:0]  iteration;
     reg [15:0] row_nonzero;
     reg        rows_zero;                        // equals ~|row_nonzero
-    reg        finish;                           // stop rule, from flops
+    reg        finish;                           // registered stop rule
 
     wire start;
     wire decoding_next;
