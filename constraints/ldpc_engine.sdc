@@ -47,6 +47,15 @@ if {$mode eq "func"} {
     set late 6000
 }
 
+# Minimum delays follow the clock insertion, so SS has its own. The flow times both corners in
+# one session and takes the FF figures, where this partition's own paths are shortest.
+set slow [expr {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"}]
+
+# Every input keeps a minimum of 0. The station flop's clock-to-output exceeds the insertion
+# difference, so the derived minimum is positive, and the partition's limits allow at most 0.
+# An output must hold its data past the mean arrival for as long as its station flop may clock
+# after it, with the OCV window and the station flop's hold time added.
+
 # LOAD BUS
 set load_bus [get_ports {ld_valid ld_slot[*] ld_first ld_data[*] ld_syn[*]}]
 set_input_delay {*}$outside -max $late $load_bus
@@ -62,12 +71,12 @@ set_input_delay {*}$outside -max $late [get_ports ul_credit]
 set_input_delay {*}$outside -min 0 [get_ports ul_credit]
 set unload_bus [get_ports {ul_valid ul_data[*]}]
 set_output_delay {*}$outside -max $late $unload_bus
-set_output_delay {*}$outside -min 0 $unload_bus
+set_output_delay {*}$outside -min [expr {$slow ? -75 : -55}] $unload_bus
 
 # EVENTS
 set events [get_ports {ev_done_valid ev_done_slot[*] ev_done_pass ev_done_iters[*]}]
 set_output_delay {*}$outside -max $late $events
-set_output_delay {*}$outside -min 0 $events
+set_output_delay {*}$outside -min [expr {$slow ? -105 : -75}] $events
 
 # RESET AND TEST
 set controls [get_ports {core_rst_n scan_en scan_mode scan_in[*]}]

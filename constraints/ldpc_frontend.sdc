@@ -47,6 +47,15 @@ if {$mode eq "func"} {
     set late 6000
 }
 
+# Minimum delays follow the clock insertion, so SS has its own. The flow times both corners in
+# one session and takes the FF figures, where this partition's own paths are shortest.
+set slow [expr {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"}]
+
+# Every input keeps a minimum of 0. The station flop's clock-to-output exceeds the insertion
+# difference, so the derived minimum is positive, and the partition's limits allow at most 0.
+# An output must hold its data past the mean arrival for as long as its station flop may clock
+# after it, with the OCV window and the station flop's hold time added.
+
 # CODEWORD INPUT
 set codeword_input [get_ports {cw_in_valid cw_in_first cw_in_data[*] cw_in_tag[*]}]
 set_input_delay {*}$outside -max $late $codeword_input
@@ -59,26 +68,26 @@ set_input_delay {*}$outside -max $late [get_ports sec_out_ready]
 set_input_delay {*}$outside -min 0 [get_ports sec_out_ready]
 set sector_output [get_ports {sec_out_valid sec_out_first sec_out_last sec_out_data[*] sec_out_tag[*]}]
 set_output_delay {*}$outside -max $late $sector_output
-set_output_delay {*}$outside -min 0 $sector_output
+set_output_delay {*}$outside -min [expr {$slow ? -35 : -30}] $sector_output
 
 # STATUS OUTPUT
 set_input_delay {*}$outside -max $late [get_ports sts_out_ready]
 set_input_delay {*}$outside -min 0 [get_ports sts_out_ready]
 set status_output [get_ports {sts_out_valid sts_out_tag[*] sts_out_pass sts_out_iters[*]}]
 set_output_delay {*}$outside -max $late $status_output
-set_output_delay {*}$outside -min 0 $status_output
+set_output_delay {*}$outside -min [expr {$slow ? 0 : -10}] $status_output
 
 # LOAD BUS
 set load_bus [get_ports {ld_valid[*] ld_slot[*] ld_first ld_data[*] ld_syn[*]}]
 set_output_delay {*}$outside -max $late $load_bus
-set_output_delay {*}$outside -min 0 $load_bus
+set_output_delay {*}$outside -min [expr {$slow ? -110 : -75}] $load_bus
 
 # UNLOAD BUS
 set unload_bus [get_ports {ul_valid ul_data[*]}]
 set_input_delay {*}$outside -max $late $unload_bus
 set_input_delay {*}$outside -min 0 $unload_bus
 set_output_delay {*}$outside -max $late [get_ports {ul_credit[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {ul_credit[*]}]
+set_output_delay {*}$outside -min [expr {$slow ? -85 : -60}] [get_ports {ul_credit[*]}]
 
 # COMMANDS
 set commands [get_ports {cmd_ld_valid cmd_ld_engine[*] cmd_ld_slot[*] cmd_ul_valid cmd_ul_engine[*] cmd_ul_tag[*] cmd_ul_pass cmd_ul_iters[*]}]
@@ -88,7 +97,7 @@ set_input_delay {*}$outside -min 0 $commands
 # EVENTS
 set events [get_ports {ev_ld_start ev_ld_tag[*] ev_ul_credit}]
 set_output_delay {*}$outside -max $late $events
-set_output_delay {*}$outside -min 0 $events
+set_output_delay {*}$outside -min [expr {$slow ? -70 : -60}] $events
 
 # RESET AND TEST
 set controls [get_ports {core_rst_n scan_en scan_mode scan_in[*]}]
