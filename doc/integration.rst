@@ -87,6 +87,223 @@ Every port is driven and loaded in the budgets by ``BUFx4_ASAP7_75t_R`` and
 the height of the middle band, and the output pins on the east edge within it.
 The exact pin positions come from the floorplan scripts in ``flow/``.
 
+Partition budgets
+-----------------
+
+Each partition is timed against one set of port budgets, which the four
+engine copies share. Every delay counts from the partition's own mean
+register arrival (``at_mean_arrival``), and every budget assumes the partition
+is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. In the top each port
+meets a station flop (``SDFHx1_ASAP7_75t_L`` through an inverter) across the
+channel. The maximum delay is 200 ps for every port in ``func`` and 6 ns in
+``shift``. The minimum delay is the same in both modes, since hold does not
+depend on the period, and differs between SS and FF. TT takes the FF figures.
+
+The minima are derived as set out in the specification, section "Partition
+port budgets". The last column gives the derived figure, in which the station
+flop's clock stands where the top's clock plan allows, from run
+h-budget-flat1 (flat timing of top-final6 with engine-final8 and
+frontend-final5) and run h-budget-part1 (each partition alone). A positive
+derived minimum leaves 0 in the budget, because the partitions' limits allow
+no positive minimum. The test ports meet the top's own pins, whose budgets
+have a minimum of 0 from the top's mean, and they were not derived pin by pin.
+In flat timing at FF they have at least 50.9 ps of hold slack.
+
+Engine (``ldpc_engine``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 9 9 18 20
+
+   * - port group
+     - ports
+     - delay
+     - min SS (ps)
+     - min FF (ps)
+     - driver and load
+     - derived min SS, FF (ps)
+   * - load bus
+     - ``ld_valid``, ``ld_slot``, ``ld_first``, ``ld_data``, ``ld_syn``
+     - input
+     - 0
+     - 0
+     - bus station flop
+     - +49.7, +15.7
+   * - commands
+     - ``cmd_thresh``, ``cmd_limit``, ``cmd_ul_valid``, ``cmd_ul_slot``
+     - input
+     - 0
+     - 0
+     - dispatcher and ring bridge flops
+     - +104.2, +50.4
+   * - credit
+     - ``ul_credit``
+     - input
+     - 0
+     - 0
+     - bus station flop
+     - +49.6, +14.2
+   * - unload bus
+     - ``ul_valid``, ``ul_data``
+     - output
+     - -75
+     - -55
+     - bus station flop behind the OR of the four engines
+     - -70.7, -52.3
+   * - events
+     - ``ev_done_valid``, ``ev_done_slot``, ``ev_done_pass``, ``ev_done_iters``
+     - output
+     - -105
+     - -75
+     - dispatcher flop
+     - -102.8, -72.5
+   * - reset
+     - ``core_rst_n``
+     - input
+     - 0
+     - 0
+     - core reset synchronizer
+     - +117.6, +63.9
+   * - test
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - both
+     - 0
+     - 0
+     - top pins and chains
+     - not derived
+
+Front end (``ldpc_frontend``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 9 9 18 20
+
+   * - port group
+     - ports
+     - delay
+     - min SS (ps)
+     - min FF (ps)
+     - driver and load
+     - derived min SS, FF (ps)
+   * - codeword input
+     - ``cw_in_valid``, ``cw_in_first``, ``cw_in_data``, ``cw_in_tag``
+     - input
+     - 0
+     - 0
+     - codeword station flop, early branch
+     - +74.3, +31.1
+   * - codeword ready
+     - ``cw_in_ready``
+     - output
+     - 0
+     - 0
+     - codeword station flop, early branch
+     - +68.7, +48.3
+   * - sector ready
+     - ``sec_out_ready``
+     - input
+     - 0
+     - 0
+     - sector station ready flop, early branch
+     - +170.8, +81.5
+   * - sector output
+     - ``sec_out_valid``, ``sec_out_first``, ``sec_out_last``, ``sec_out_data``, ``sec_out_tag``
+     - output
+     - -35
+     - -30
+     - sector station skid flop
+     - -32.6, -28.0
+   * - status ready
+     - ``sts_out_ready``
+     - input
+     - 0
+     - 0
+     - status station ready flop, early branch
+     - +214.0, +113.4
+   * - status output
+     - ``sts_out_valid``, ``sts_out_tag``, ``sts_out_pass``, ``sts_out_iters``
+     - output
+     - 0
+     - -10
+     - status station skid flop
+     - +1.9, -5.1
+   * - load bus
+     - ``ld_valid``, ``ld_slot``, ``ld_first``, ``ld_data``, ``ld_syn``
+     - output
+     - -110
+     - -75
+     - bus station flop
+     - -107.5, -71.1
+   * - unload bus
+     - ``ul_valid``, ``ul_data``
+     - input
+     - 0
+     - 0
+     - bus station flop
+     - +25.7, +5.8
+   * - credits
+     - ``ul_credit``
+     - output
+     - -85
+     - -60
+     - bus station flop
+     - -82.5, -57.0
+   * - commands
+     - ``cmd_ld_*``, ``cmd_ul_*``
+     - input
+     - 0
+     - 0
+     - dispatcher flop
+     - +100.5, +38.8
+   * - events
+     - ``ev_ld_start``, ``ev_ld_tag``, ``ev_ul_credit``
+     - output
+     - -70
+     - -60
+     - dispatcher flop
+     - -69.8, -57.4
+   * - reset
+     - ``core_rst_n``
+     - input
+     - 0
+     - 0
+     - core reset synchronizer
+     - +55.6, +19.3
+   * - test
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - both
+     - 0
+     - 0
+     - top pins and chains
+     - not derived
+
+On the clock of top-final6 itself, whose tap spread and station flops do not
+meet the plan yet, the same method gives -149.1 ps (SS) and -94.9 ps (FF) on
+the engine's events and -147.8 ps and -122.1 ps on the front end's load bus.
+The top's tree must therefore come to its plan before these budgets cover the
+flat boundary.
+
+Against these budgets the routed partitions miss hold at their outputs (run
+h-budget-part2, OpenSTA on the sign-off netlists and parasitics of
+engine-final8 and frontend-final5):
+
+================= ====== ==================== ============================ =============================
+partition         corner outputs below 0      worst                        estimate
+================= ====== ==================== ============================ =============================
+``ldpc_engine``   FF     54 (TNS -356.0 ps)   -16.4 ps at ``ul_data[126]`` 66 BUFx2, 4.8 um2
+``ldpc_engine``   SS     0                    met                          none
+``ldpc_frontend`` FF     118 (TNS -1954.6 ps) -34.2 ps at ``ld_slot[1]``   231 BUFx2, 16.8 um2
+``ldpc_frontend`` SS     26 (TNS -211.2 ps)   -16.8 ps at ``ld_slot[1]``   expected met by the FF repair
+================= ====== ==================== ============================ =============================
+
+The estimate counts one ``BUFx2_ASAP7_75t_R`` (0.0729 um2) for each 11.5 ps
+missed at FF, before the flow's hold margin. It would take the engine's hold
+buffers from 5.70% to 5.81% of its cell area and the front end's from 1.84%
+to 2.09%. The front end's misses at SS are on the same ports, and the cells
+added for FF give about 1.4 times their FF delay there. Every input meets its
+budget on both databases, with at least 15.8 ps (engine) and 6.5 ps (front
+end) at FF.
+
 Scan
 ----
 

@@ -547,10 +547,65 @@ partition's own mean register arrival:
 - On an output the top needs the wire, the station flop's setup (about 55 ps)
   and the skew, about 110 ps.
 - We give both directions 200 ps, which leaves the partition
-  943 - 200 - 30 = 713 ps. The minimum is 0, because clock-to-output at FF
-  (about 30 ps) exceeds the 20 ps of skew that the top allows between taps.
+  943 - 200 - 30 = 713 ps.
 - In ``shift`` mode the budget is 6 ns, the top pins' 5 ns and up to 1 ns of
   wiring in the top.
+
+The minimum delays come from hold. A boundary path's hold depends on how far
+the station flop's clock stands from the partition's mean register arrival
+(the insertion difference), so each minimum is derived from the difference
+that the top's clock plan allows:
+
+- The bus stations, the dispatcher and the status and sector skid flops hang
+  on the top's core tree, whose mean is matched to the taps plus the
+  partitions' insertion. A station flop may stand 15 ps off that mean, the
+  tolerance to which the top's leaves are levelled, and a tap 10 ps off the
+  taps' mean, half the 20 ps spread. The difference is therefore within
+  25 ps at SS, and 18 ps at FF, where the clock paths are 0.7 times as long.
+- The codeword station and the ready flops of the output stations hang on
+  the early branch at 370 ps, against about 400 ps for the partitions' flops.
+  They stand 5 to 55 ps ahead of the mean at SS and 4 to 39 ps at FF.
+
+An output's station flop captures, so the worst case has its clock late by
+that difference and the partition's launch early. An input's station flop
+launches, so the worst case has its clock early. The other terms are taken
+from flat timing of run top-final6 on the routed partitions of engine-final8
+and frontend-final5 (run h-budget-flat1), pin by pin:
+
+- The flat run gives each boundary pin's hold slack, and the partition alone
+  with a minimum of 0 gives the slack at the port (run h-budget-part1). Their
+  difference is the minimum delay at which the partition's own check equals
+  the flat check on the clock of top-final6.
+- That difference holds every term of the boundary: the station flop's
+  clock-to-output (39 to 56 ps at FF with its inverter) or hold time (-5 to
+  7 ps at FF), the wire and any gate of the top after the pin (the OR of the
+  four unload buses, 15 to 50 ps at FF), the output stage's lower delay into
+  the few fF of the real load than into the 10 fF of the budget, and the 5%
+  derate on both clock paths below the common trunk. The 8 ps hold
+  uncertainty is in both checks, so the partition's own check keeps it.
+- The derate shows as the spread between a register's early and late clock
+  arrival, 37 to 39 ps at FF and 55 to 62 ps at SS at the partitions' mean
+  register, less the common trunk's 2.6 ps (4.8 ps at SS). Sign-off times the
+  reference register early on both sides, so an output sees the whole spread
+  and an input only the part in front of the tap, because its capturing flop
+  is timed late inside the partition.
+- The station flop's clock is then moved from where top-final6 put it to the
+  worst place that the plan allows. Each group's minimum is the lowest pin's
+  figure over the four engines, rounded down to 5 ps.
+
+The tree of top-final6 does not meet the plan yet (a tap spread of 33.9 ps,
+and the dispatcher and bus stations up to 75 ps after a partition's mean at
+FF), so the budgets rest on the plan's figures rather than on that tree. On
+that tree the partitions would need up to -95 ps at FF on the engine's events
+and -122 ps on the front end's load bus.
+
+Every input's derived minimum is positive, because the station flop's
+clock-to-output exceeds the insertion difference, so the inputs keep a
+minimum of 0, the highest that the partitions' limits allow. The outputs get
+negative minima, one figure for SS and one for FF. A flow session that loads
+both corners takes the FF figures, because the partition's own paths are
+shortest there. The figures of each group are in "Integration notes",
+section "Partition budgets".
 
 Power and layers
 ----------------
