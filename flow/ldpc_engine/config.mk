@@ -35,11 +35,10 @@ export SYNTH_MEMORY_MAX_BITS = 9216
 # The width is set by the macros: two RAM halves of two facing pairs each (4 x 16.72 + 2 x 3 um),
 # the register file columns (8.36 um) beside them with 1 um gaps, and a 25.6 um rotator slot
 # between the columns, 190.08 um in all. The slot has 17.6 um of rows and a 4 um corridor without
-# rows along each column. The height is the 84 um RAMs and a 31.83 um strip, 115.83 um at 1.64:1,
-# which gives the cells 53.7% of the rows at placement (run engine-final8). At 116.64 um they had 52.8%, under the
-# 53% that the floorplan check accepts.
-export DIE_AREA = 0 0 190.08 115.83
-export CORE_AREA = 0 0 190.08 115.83
+# rows along each column. The height is the 84 um RAMs and a 30.75 um strip, 114.75 um at 1.66:1,
+# the outline that gives 56% to the cells placed at the RTL freeze.
+export DIE_AREA = 0 0 190.08 114.75
+export CORE_AREA = 0 0 190.08 114.75
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LIBRARY_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
@@ -80,7 +79,13 @@ export LAYER_PARASITICS_FILE = $(LIBRARY_DIR)/wire_rc.tcl
 # middle of the rotator slot and ended 260 to 310 ps in. The root nets keep the default rule,
 # because the router gave up the double spacing net by net and started its iterations again.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -num_static_layers 1 -apply_ndr none
+# The tree builder moves a branch point that falls on a macro to the nearest free site. Over the RAM
+# rows that took the east strip's leaf buffers down to its south rows, up to 25 um from their
+# registers, which spread the registers over 95 ps and put 16 leaf buffers in one row (1.44% of
+# IR drop in run engine-final8). Without it the legalizer places them, and the registers came
+# within 33 ps of each other at the tree (trial on engine-final8's placement).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -num_static_layers 1 -apply_ndr none \
+                  -no_obstruction_aware
 export PRE_CTS_TCL = $(LIBRARY_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(LIBRARY_DIR)/clock_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -111,11 +116,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # had overflow, so it runs only after the detailed route. The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The route stops after nine passes (iterations 0 to 8). The eleventh and twelfth took 14 and 20
-# minutes on eight threads and removed about 15% of what was left (4,953, 4,194 and 3,632 markers
-# after the tenth to the twelfth in run engine-final5), so the remaining faults are listed from
-# sign-off instead.
-export DETAILED_ROUTE_END_ITERATION = 8
+# The route runs until no marker is left. The pass limit is only a time guard: in run engine-final8
+# the ninth pass left 167 markers and took under two minutes, and each pass after the fourth
+# removed a quarter to two fifths of what was left.
+export DETAILED_ROUTE_END_ITERATION = 40
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
