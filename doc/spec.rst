@@ -161,12 +161,12 @@ four stages:
 ===== ============================================================ ===============================
 stage work                                                         registered at the end
 ===== ============================================================ ===============================
-P0    column index and stop check, matrix ROM, SRAM addresses      addresses (taken by the macros)
+P0    column index, matrix ROM, SRAM addresses                     addresses (taken by the macros)
 P1    read the 4 syndrome rows (8 macros) and the hd and channel   4 x 128 rotated rows, 128 hd,
       words, rotate each row by its shift                          128 channel bits
 P2    count, threshold compare, flips, rows XOR flips, new hd      4 x 128 updated rows, 128 hd
-P3    rotate each row back, write the syndrome rows and hd word,   (macro write), row-nonzero flags
-      row-nonzero flags of the four rows
+P3    rotate each row back, write the syndrome rows and hd word,   (macro write), row-nonzero flags,
+      row-nonzero flags of the four rows, stop rule and next turn  stop rule, turn
 ===== ============================================================ ===============================
 
 A row read at edge ``t`` is written at edge ``t + 3`` and read again by the same
@@ -175,10 +175,13 @@ and the loop needs no bypass. No two slots share a syndrome address, so the read
 and the write of one cycle (for slots ``s`` and ``s + 1``) never meet on one
 word.
 
-The stop check at P0 reads the slot's 16 row-nonzero flags, which the previous
-turn wrote at its P3. They describe the syndrome after the previous column,
-which is what the decoding rule checks, so no extra column is processed after
-the syndrome clears.
+The stop check is made at P3 from the next state of the slot's 16 row-nonzero
+flags, its iteration count and its limit, and registered with the slot's turn
+flag for the next P0. It therefore describes the syndrome after the previous
+column, which is what the decoding rule checks, so no extra column is processed
+after the syndrome clears. The P0 cycle itself only reads flops, and the
+register files' read enables are one OR of the four slots' turn flags
+("RTL freeze", changes after the freeze).
 
 P1 carries the tightest path. The register file's clock-to-output is about
 240 ps with derate (est.), which leaves about 630 ps of the 943 ps after the

@@ -47,7 +47,7 @@ every failing item stands in `signoff/pending` with its figure.
 | slot-pool rate at 3 iterations (model) | at least 113 | 113.50 (2.98 iterations at a raw error rate of 2.93e-3) | `python3 model/throughput.py` |
 | testbench | every run passes at every level | passes on RTL and on the synthesized and final netlists at every level | runs engine-final1, frontend-final3, top-final2 |
 | coverage | 90% of lines and branches | 100% and 100% at every level | same runs |
-| mutants | 26 of 30 overall, 14 of 20 in control | engine 29/30 and 20/20, front end 30/30 and 20/20, top 27/30 and 20/20 | same runs, `runs/mutants_first.rst` |
+| mutants | 26 of 30 overall, 14 of 20 in control | engine 30/30 and 20/20, front end 30/30 and 20/20, top 28/30 and 20/20 | runs engine-stopflag, frontend-final3, top-stopflag, `runs/mutants_first.rst` |
 | four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` |
 | scan shift | every chain shifts | every chain shifts on the final netlists: engine 2, front end 2, top 12 through the partitions (31 items) | runs engine-final7, frontend-final5, top-final6, `make scan-shift` |
 | cells | engine 23,000, front end 20,000, top 10,000 | 31,270, 41,109 and 9,710 placed at the end | runs engine-final1, frontend-final3, top-final1 |
@@ -112,12 +112,11 @@ Every miss stands in `signoff/pending` with its figure.
   specification derives.
 - The cell counts are over the plan's estimates (engine 36%, front end 98%
   at the end), mostly in the rotators and accumulators. No function was cut.
-- Four mutants of the top and one of the engine survive, and the
-  specification, section "Verification", gives why each changes nothing at
-  the ports. The top's draw catches 26 of 30, exactly its limit, so one more
-  survivor would fail the check. The engine's survivor shows that the row flags built during a
-  load are never read, so that logic does no work; it stays in the frozen RTL
-  until a change is made for another reason.
+- Two mutants of the top survive, and the specification, section
+  "Verification", gives why neither changes anything at the ports. The
+  engine's draw catches 30 of 30 since the row flags that the load built, and
+  that no check ever read, were removed with the registered stop rule (runs
+  engine-stopflag and top-stopflag).
 
 ## Running it
 
