@@ -77,18 +77,37 @@ signoff:
 	exit $$status
 
 # PROJECT SIGN-OFF SCRIPTS
-# Flat timing reads each level's sign-off netlist and parasitics under build/signoff/full_LEVEL.
+# Flat timing reads each level's sign-off netlist and parasitics under build/signoff/full_LEVEL,
+# or the hand-off views with FLAT_VIEWS=build/views. Each run first times the top through the
+# partitions' views, as the top's own sign-off does, for the boundary report.
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 FLAT_TARGETS := $(addprefix flat-timing-,$(FLAT_RUNS))
+flat_environment = SIGNOFF_MODE=$(word 1,$(subst -, ,$(1))) FLAT_CORNER=$(word 2,$(subst -, ,$(1)))
 
 $(FLAT_TARGETS): flat-timing-%:
 	@mkdir -p build/flat_timing
-	set -o pipefail; SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	set -o pipefail; $(call flat_environment,$*) FLAT_SESSION=views \
+		sta -no_splash -threads 2 -exit scripts/flat_timing.tcl | tee build/flat_timing/$*.views.log
+	set -o pipefail; $(call flat_environment,$*) \
 		sta -no_splash -threads 2 -exit scripts/flat_timing.tcl | tee build/flat_timing/$*.log
+
+# Every run goes ahead when another fails, and the target fails at the end if any did.
+flat-timing:
+	status=0; \
+	for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-timing-$$run || status=1; done; \
+	exit $$status
+
+# The tap report quotes the flat runs' clock arrivals, so it follows them.
+TAP_CORNERS := SS FF
 
 tap-spread:
 	@mkdir -p build/flat_timing
-	set -o pipefail; sta -no_splash -threads 2 -exit scripts/tap_spread.tcl | tee build/flat_timing/tap_spread.log
+	status=0; \
+	for corner in $(TAP_CORNERS); do \
+		set -o pipefail; TAP_CORNER=$$corner openroad -no_splash -threads 2 -exit scripts/tap_spread.tcl \
+			| tee build/flat_timing/tap_spread_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 cell-mix:
 	set -o pipefail; openroad -no_splash -threads 1 -exit scripts/cell_mix.tcl | tee build/cell_mix.log
@@ -104,4 +123,4 @@ four-state:
 
 project-checks: $(FLAT_TARGETS) tap-spread cell-mix scan-shift four-state floorplan-check
 
-.PHONY: signoff $(FLAT_TARGETS) tap-spread cell-mix scan-shift four-state project-checks
+.PHONY: signoff $(FLAT_TARGETS) flat-timing tap-spread cell-mix scan-shift four-state project-checks
