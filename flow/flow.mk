@@ -134,16 +134,27 @@ VIEW_CORNERS := slow:WC typical:TC fast:BC
 view_corners = $(foreach view,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(view))))
 view_orfs_corner = $(word 2,$(subst :, ,$(filter $(1):%,$(VIEW_CORNERS))))
 
-# $(1) level, $(2) corner, $(3) folder, $(4) database, $(5) SPEF to write or nothing, $(6) session name
+# The top's flow reads its partitions' slow views at every corner, so its own view of a corner is
+# given that corner's partition views instead.
+view_libraries = $(if $(filter ldpc_top,$(1)),$(foreach block,ldpc_engine ldpc_frontend,build/ldpc_top/partitions/$(block)_$(2).lib))
+
+# $(1) level, $(2) corner, $(3) folder, $(4) database, $(5) SPEF to write or nothing, $(6) session name,
+# $(7) command run on the written view or nothing
 define flow_timing_view
-$(3)/$(1)_$(2).lib: $(4) $(3)/$(1)_model.sdc $(VIEW_SCRIPT)
+$(3)/$(1)_$(2).lib: $(4) $(3)/$(1)_model.sdc $(VIEW_SCRIPT) $(call view_libraries,$(1),$(2))
 	@mkdir -p build/$(1)/$(6)_$(2)
 	$$(call flow_orfs,$(1)) WORK_HOME=$(CURDIR)/build/$(1)/$(6)_$(2) CORNER=$$(call view_orfs_corner,$(2)) \
 		RUN_SCRIPT=$(CURDIR)/$(VIEW_SCRIPT) ABSTRACT_DESIGN=$(CURDIR)/$(4) \
 		ABSTRACT_SDC=$(CURDIR)/$(3)/$(1)_model.sdc ABSTRACT_NAME=$(1)_$(2) ABSTRACT_LIB=$(CURDIR)/$$@ \
 		$(if $(5),ABSTRACT_SPEF=$(CURDIR)/$(5)) \
 		$(if $(filter slow,$(2)),ABSTRACT_LEF=$(CURDIR)/$(3)/$(1).lef) \
+		$(if $(call view_libraries,$(1),$(2)),ADDITIONAL_LIBS='$(abspath $(call view_libraries,$(1),$(2)))') \
 		run > build/$(1)/$(6)_$(2).log 2>&1 || { tail -20 build/$(1)/$(6)_$(2).log; exit 1; }
+	$(7)
+
+$(if $(5),$(5): $(3)/$(1)_$(2).lib
+	@test -s $$@ || { echo "$$@: not written by the view session"; exit 1; }
+	@touch $$@)
 endef
 
 define flow_model_sdc
@@ -154,6 +165,8 @@ $(1)/$(2)_model.sdc: constraints/$(2).sdc
 
 $(1)/$(2).lef: $(1)/$(2)_slow.lib
 	@grep -q '^END LIBRARY' $$@
+	@grep -q 'USE POWER' $$@ && grep -q 'USE GROUND' $$@ && grep -q '^  OBS' $$@ || \
+		{ echo "$$@: no supply pin or no obstruction"; exit 1; }
 endef
 
 # PARTITION ABSTRACTS
@@ -178,29 +191,67 @@ $(foreach block,ldpc_engine ldpc_frontend,$(eval $(call flow_abstract,$(block)))
 abstracts: ldpc_engine-abstract ldpc_frontend-abstract
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of a routed level.
-define flow_views
-$(eval $(call flow_model_sdc,build/views/$(1),$(1)))
-$(foreach corner,$(view_corners),$(eval $(call flow_timing_view,$(1),$(corner),build/views/$(1),$$($(1)_RESULTS)/6_final.odb,build/views/$(1)/$(1)_$(corner).spef,view)))
+# Every view of a level comes from its final database: GDS, LEF, Liberty and SPEF of each corner,
+# the netlist, and the constraints of each mode as plain SDC. The top's GDS has the partitions'
+# layouts merged in by its flow, and each must be the partition's own hand-off GDS.
+VIEW_DIR := build/views
+VIEW_MODES := func shift
+VIEW_SDC_SCRIPT := flow/lib/view_sdc.tcl
+VIEW_GDS_SCRIPT := flow/lib/view_gds.py
+view_partitions = $(if $(filter ldpc_top,$(1)),$(foreach block,ldpc_engine ldpc_frontend,$(VIEW_DIR)/$(block)/$(block).gds))
 
-build/views/$(1)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
+# The Liberty comment says what the model leaves out.
+VIEW_NOTE := Timing model of the routed block with its extracted parasitics, one corner a session. \
+	Each output arc (rising_edge) has one delay table, from the late analysis, so a hold check at the \
+	level above reads the output late. Setup arcs come from the late analysis and hold arcs from the \
+	early one. Paths through the SRAMs rest on their typical-only views with a 10% derate, so their \
+	figures are estimates.
+view_note = sed -i 's|^  comment  *: "";$$|  comment : "$(strip $(VIEW_NOTE))";|' $(1) && \
+	test $$(grep -c '^  comment : "Timing model' $(1)) -eq 1 || { echo "$(1): no empty comment to fill"; exit 1; }
+
+# A netlist holds its level alone, and the top's names the four engines and the front end.
+VIEW_NETLIST_CHECK = awk -v level=$(1) '$$1 == "module" {modules++; name = $$2; sub(/\(.*/, "", name)} \
+	$$1 == "ldpc_engine" && $$2 ~ /^u_engine[0-3]$$/ && !seen[$$2]++ {engines++} \
+	$$1 == "ldpc_frontend" && $$2 == "u_frontend" {frontends++} \
+	END {if (modules != 1 || name != level) {print FILENAME ": not the one module " level; exit 1} \
+	if (level == "ldpc_top" && (engines != 4 || frontends != 1)) {print FILENAME ": " engines + 0 " engines and " frontends + 0 " front ends"; exit 1}}' $(2)
+
+define flow_view_sdc
+$(VIEW_DIR)/$(1)/$(1)_$(2).sdc: $$($(1)_RESULTS)/6_final.odb $(VIEW_DIR)/$(1)/$(1)_slow.spef constraints/$(1).sdc $(VIEW_SDC_SCRIPT)
+	@mkdir -p build/$(1)/view_sdc_$(2)
+	$$(call flow_orfs,$(1)) WORK_HOME=$(CURDIR)/build/$(1)/view_sdc_$(2) CORNER=WC SIGNOFF_MODE=$(2) \
+		RUN_SCRIPT=$(CURDIR)/$(VIEW_SDC_SCRIPT) VIEW_DESIGN=$(CURDIR)/$$($(1)_RESULTS)/6_final.odb \
+		VIEW_SPEF=$(CURDIR)/$(VIEW_DIR)/$(1)/$(1)_slow.spef VIEW_SDC=constraints/$(1).sdc \
+		VIEW_SDC_OUT=$(CURDIR)/$$@ VIEW_PROJECT=$(CURDIR) \
+		run > build/$(1)/view_sdc_$(2).log 2>&1 || { tail -20 build/$(1)/view_sdc_$(2).log; exit 1; }
+endef
+
+define flow_views
+$(eval $(call flow_model_sdc,$(VIEW_DIR)/$(1),$(1)))
+$(foreach corner,$(view_corners),$(eval $(call flow_timing_view,$(1),$(corner),$(VIEW_DIR)/$(1),$$($(1)_RESULTS)/6_final.odb,$(VIEW_DIR)/$(1)/$(1)_$(corner).spef,view,$$(call view_note,$$@))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call flow_view_sdc,$(1),$(mode))))
+
+$(VIEW_DIR)/$(1)/$(1).gds: $$($(1)_RESULTS)/6_final.gds $(VIEW_GDS_SCRIPT) $(call view_partitions,$(1))
 	@mkdir -p $$(@D)
+	VIEW_GDS=$$< VIEW_LEVEL=$(1) VIEW_PARTITIONS='$(foreach gds,$(call view_partitions,$(1)),$(basename $(notdir $(gds)))=$(gds))' \
+		klayout -b -r $(VIEW_GDS_SCRIPT)
 	cp $$< $$@
 
-build/views/$(1)/$(1).v: $$($(1)_RESULTS)/6_final.odb
+$(VIEW_DIR)/$(1)/$(1).v: $$($(1)_RESULTS)/6_final.odb
 	@mkdir -p $$(@D)
+	$$(call VIEW_NETLIST_CHECK,$(1),$$($(1)_RESULTS)/6_final.v)
 	cp $$($(1)_RESULTS)/6_final.v $$@
 
-build/views/$(1)/$(1).sdc: constraints/$(1).sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
 .PHONY: $(1)-views
-$(1)-views: build/views/$(1)/$(1).gds build/views/$(1)/$(1).lef build/views/$(1)/$(1).v build/views/$(1)/$(1).sdc \
-	$(foreach corner,$(view_corners),build/views/$(1)/$(1)_$(corner).lib)
+$(1)-views: $(VIEW_DIR)/$(1)/$(1).gds $(VIEW_DIR)/$(1)/$(1).lef $(VIEW_DIR)/$(1)/$(1).v \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(1)/$(1)_$(mode).sdc) \
+	$(foreach corner,$(view_corners),$(VIEW_DIR)/$(1)/$(1)_$(corner).lib $(VIEW_DIR)/$(1)/$(1)_$(corner).spef)
 endef
 
 $(foreach block,ldpc_engine ldpc_frontend ldpc_top,$(eval $(call flow_views,$(block))))
+
+.PHONY: views
+views: ldpc_engine-views ldpc_frontend-views ldpc_top-views
 
 # TOP WITH PARTITION ABSTRACTS
 # The top reads its own copies of the partitions' abstracts from synthesis on, so a new partition
