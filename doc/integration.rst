@@ -1,61 +1,186 @@
 Integration notes
 =================
 
-The decoder reaches the chip as one hardened block, ``ldpc_top``, of about
-400 x 345 um (planned) with 67 SRAMs inside. It has three streaming interfaces
-on ``core_clk`` (codeword input on the west edge, sector and status outputs on
-the east edge) and a register ring node on ``ring_clk`` on the south edge. The
-ports, registers and reset behaviour are specified in "Interfaces and
-registers", and the design in "Lisburn-LDPC decoder specification". The
-figures below are planned or estimated unless they name a run.
+The decoder reaches the chip as one hardened block, ``ldpc_top``, of
+389.88 x 362.34 um with four engine partitions, a front-end partition and
+67 SRAMs inside. It has three streaming interfaces on ``core_clk`` (codeword
+input on the west edge, sector and status outputs on the east edge) and a
+register ring node on ``ring_clk`` on the south edge. The ports, registers and
+reset behaviour are specified in "Interfaces and registers", and the design in
+"Lisburn-LDPC decoder specification".
+
+The block is not signed off (``signoff/pending``). Every figure below names the
+run that made it. The layout is that of run top-final6, which was built on the
+views of runs engine-final7 and frontend-final5. Runs flat-top6 (flat timing)
+and taps-top6 (tap report) timed that layout on its sign-off parasitics. Timing
+figures rest on the kit's SRAM views, which exist at the typical corner only,
+so they are estimates.
+
+Outline and pins
+----------------
+
+The engines stand above and below a middle band that holds the front end and
+the top's station logic:
+
+============== =========== ========================== ===========================
+instance       orientation lower left, upper right    note
+============== =========== ========================== ===========================
+``u_engine0``  R0          (0, 246.51), (190.08,      upper left
+                           362.34)
+``u_engine1``  MY          (199.80, 246.51),          upper right
+                           (389.88, 362.34)
+``u_engine2``  MX          (0, 0), (190.08, 115.83)   lower left
+``u_engine3``  R180        (199.80, 0), (389.88,      lower right
+                           115.83)
+``u_frontend`` R0          (124.80, 125.57),          band centre
+                           (265.09, 236.81)
+============== =========== ========================== ===========================
+
+Signal pins are on three edges, within the band on the west and east:
+
+======================================= ===== ===== ========================
+pins                                    edge  layer position (um)
+======================================= ===== ===== ========================
+``cw_in_*`` (139)                       west  M4    y 127.5 to 234.8
+``sec_out_*`` (140)                     east  M4    y 127.5 to 223.1
+``sts_out_*`` (17)                      east  M4    y 223.8 to 234.8
+``ring_in_*``, ``ring_out_*`` (66)      south M7    x 190.7 to 199.2
+clocks, resets, ``scan_*`` (30)         south M5    x 190.9 to 199.2
+======================================= ===== ===== ========================
+
+Signals use M1 to M7, so the chip must route nothing over the block. The exact
+pin shapes are in the LEF view.
+
+Supply
+------
+
+The block is fed from the chip's bumps on M9. Its mesh, from the top down:
+
+- M9: VDD and VSS straps, 0.8 um wide, every 4 um in x over the full height,
+  97 of each. They are the block's supply pins, and the chip's bumps must land
+  on them.
+- M8: strap pairs, 1.6 um wide, about 20 um apart in y, one pair in the middle
+  of each band channel. They carry the supply to the rows in the channels,
+  where there is no partition below.
+- M5 pairs every 5.4 um and the M1 and M2 rails serve the top's own rows, as
+  in the partitions.
+- Each partition has its supply pins on M6 (0.288 um straps every 5.4 um,
+  across its width). The top joins them with via stacks from every M9 strap
+  that crosses them, at most four cuts across.
+
+The static IR limit of 2.5% per rail is split between the levels, because their
+drops add. The top's sign-off feeds the M9 straps over their whole length, so
+the chip's own drop up to the straps is outside the block's 2.5%.
+
+=================== ====== ================ ==================================
+level               share  VDD / VSS        run
+=================== ====== ================ ==================================
+top                 1.5%   1.10% / 1.37%    top-final6
+engine              1.0%   1.44% / 1.22%    engine-final8 (open)
+front end           1.0%   0.52% / 0.59%    frontend-final4
+=================== ====== ================ ==================================
+
+At the sustained workload the whole block draws 486.0 mW at TT (run
+top-final6). Of this, 477.3 mW is in the five partitions, as their own sign-off
+runs give it, and 8.7 mW in the top's own cells. An engine draws 111.0 mW
+(engine-final8) and the front end 32.3 mW (frontend-final4). For IR analysis
+each RAM 256x128 draws 2.0 mW and each register file 64x64 0.8 mW, 95.6 mW in
+all.
 
 Clocks
 ------
 
-``core_clk`` (1.06 GHz) and ``ring_clk`` (100 MHz, asynchronous to it) enter on
-the south edge. Inside, an H-tree drives the partitions, and the top's port
-flops hang on an early branch of it. The planned arrivals behind the
-``core_clk`` pin are:
+``core_clk`` enters on M5 at x = 194.9 um on the south edge, and ``ring_clk``
+at x = 190.9 um. ``ring_clk`` has its own small tree in the top. Each pin is
+modelled as driven by ``BUFx4_ASAP7_75t_R``.
 
-=============================== ====================
-flops                           insertion (planned)
-=============================== ====================
-top port flops                  300 to 350 ps
-partition flops                 about 400 ps (est.)
-any flop                        at most 600 ps
-=============================== ====================
+Behind ``core_clk`` an H-tree runs to one tap per partition. A buffer at the
+pin drives the trunk up the centre channel to the mouth of the lower band
+channel. There two buffers drive the arms, a branch of three delay buffers and
+a buffer drives the front end's tap, and the top's own two trees start. Each
+arm ends in a buffer midway between two engines, which drives both their taps.
+The routed lengths by layer (run taps-top6):
 
-The port budgets are met against the mean clock arrival at the port flops. The
-chip's clock must therefore reach those flops at the same time as the
-neighbours' flops that face them, within the chip's own skew. This means
-driving ``core_clk`` into our pin earlier by the port-flop insertion, or
-including that insertion in the chip's balancing. The tap-arrival report and
-the Liberty model give the figure.
+============================ =================== =================================
+net                          taps                routed length (um)
+============================ =================== =================================
+``clock_htree_trunk_net``    all five            M7 113.2, M6 11.3, M2 to M5 2.0
+``clock_htree_west_arm``     engines 0 and 2     M6 100.4, M7 61.2
+``clock_htree_east_arm``     engines 1 and 3     M2 67.0, M3 56.3, M4 26.6,
+                                                 M7 14.5, M6 6.0
+``clock_htree_west_tap``     engines 0 and 2     M5 130.8
+``clock_htree_east_tap``     engines 1 and 3     M5 126.9
+front-end branch             front end           M2 to M5 6.2
+============================ =================== =================================
 
-The insertion is kept at or below about 350 ps so that the outputs still meet
-their budgets if the chip does not compensate (for ``cw_in_ready``,
-943 - 30 - 425 = 488 ps covers insertion, clock-to-output and the output
-buffer). The inputs do not. With a minimum input delay of 0 counted from the
-pin, every core-clock input would need about the insertion in hold delay, so
-the compensation is required for hold.
+The east arm runs mostly on M2 to M4 under the M7 blockage over the front end's
+side pins, and its taps come 33 ps after the west ones. Late arrivals at the
+taps, with the 5% derate (run taps-top6):
+
+============== ========= =========
+tap            SS (ps)   FF (ps)
+============== ========= =========
+``u_engine0``  168.9     132.1
+``u_engine1``  201.3     162.6
+``u_engine2``  169.0     132.1
+``u_engine3``  202.8     164.1
+``u_frontend`` 182.8     117.3
+spread         33.9      46.7
+============== ========= =========
+
+Behind their taps the engines' flops come 186 to 319 ps later at SS and the
+front end's 197 to 253 ps, and the top's own flops sit at 371.5 to 509.6 ps
+from the pin. Root to the latest flop is 522.1 ps at SS and 418.1 ps at FF,
+within 600 ps. The skew across the hierarchy is 167.2 ps at SS and 174.5 ps at
+FF against 100 ps, most of it inside the engine (run flat-top6).
+
+What the chip's clock must do at ``core_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from a reference register of the top, the one whose
+arrival lies nearest the mean of the top's flops. At SS that is 407.6 ps behind
+the pin (midway between its early 374.9 ps and late 440.2 ps), and at FF
+284.9 ps (263.2 and 306.5 ps). The 433 flops of the streaming ports sit at
+371.5 to 414.5 ps (SS) and 256.9 to 301.1 ps (FF), late (run taps-top6). The
+hand-off SDC names the reference register.
+
+The chip must therefore bring ``core_clk`` to our pin early by that insertion,
+or count it in its own balancing, so that our reference register is clocked
+together with the flops that face our ports. Our outputs would still meet their
+budgets if the chip did not compensate, since for ``cw_in_ready``
+943 - 30 - 425 = 488 ps covers the insertion, clock-to-output and the output
+buffer. The inputs would not. Their minimum input delay is 0 against the
+reference register, and counted from the pin every core-clock input would need
+about the insertion in hold delay.
 
 Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and may be driven
 asynchronously. Each is synchronized on its own clock in assertion and release,
-and every flop behind it is reset synchronously. The chip must therefore:
+and every flop behind it is reset synchronously. Let edge ``k`` be the first
+edge of the domain's clock that samples the pin low, and ``m`` the first that
+samples it high again.
 
-- keep both clocks running while either reset is low, because the handshakes
-  between the domains are reset from both sides
-- hold a reset low across at least two rising edges of its clock, so that the
-  synchronizer is sure to see it
-- expect no transfer on the ports of that domain for the interval that
-  "Interfaces and registers" gives, which starts three edges after the reset
-  is first sampled
+- Core reset alone. Transfers on ``cw_in``, ``sec_out`` and ``sts_out`` may
+  complete up to edge ``k + 2``, and none completes from ``k + 3`` through
+  ``m + 2``, because ``cw_in_ready``, ``sec_out_valid`` and ``sts_out_valid``
+  are held low. Every codeword in the decoder is discarded, including a
+  partial input codeword and a sector in mid-transfer, whose ``sec_out_last``
+  never comes. ``cw_in_ready`` is high again by edge ``m + 8``. The ring
+  registers and a pending snapshot request are kept, and the settings are sent
+  to the core again.
+- Ring reset alone. Ring words that arrive at edges ``k + 2`` through
+  ``m + 1`` leave as idle words, the word at ``m + 2`` passes unserved, and the
+  first word served is the one at ``m + 3``. The ring registers return to
+  their reset values and a pending snapshot request is cleared. Codewords in
+  the core finish with their settings, new loads wait until the reset values
+  have arrived, and the core's counters keep counting.
 
-Either reset may be used alone. What each one keeps and discards is given in
-"Interfaces and registers", section "Clocks, resets and test".
+The chip must keep both clocks running while either reset is low, because the
+handshakes between the domains are reset from both sides. The ring reset must
+be held low for at least four ``ring_clk`` cycles. The edge rules are given in
+full in "Interfaces and registers", section "Clocks, resets and test".
 
 Register ring
 -------------
@@ -83,93 +208,218 @@ interface                        edge    clock         input delay          outp
 ================================ ======= ============= ==================== ============
 
 Every port is driven and loaded in the budgets by ``BUFx4_ASAP7_75t_R`` and
-10 fF, the clock pins included. The codeword pins lie on the west edge within
-the height of the middle band, and the output pins on the east edge within it.
-The exact pin positions come from the floorplan scripts in ``flow/``.
+10 fF.
 
 Scan
 ----
 
-The block has twelve scan chains on ``scan_in[11:0]`` and ``scan_out[11:0]``,
-numbered as in "Interfaces and registers". The modes are:
+The block has twelve chains, which shift at 100 MHz with both clocks at 10 ns,
+``scan_en`` = 1 and ``scan_mode`` = 1. In capture ``scan_mode`` stays 1 and
+``scan_en`` is 0. Every clock gate is open during shift. The two reset
+synchronizers are on no chain, so both reset pins should be held high during
+shift and capture. The chains, as traced and shifted by ``make scan-shift`` on
+the final netlists of top-final6:
 
-========== ============= =============== =============================
-mode       ``scan_en``   ``scan_mode``   clocks
-========== ============= =============== =============================
-``func``   0             0               ``core_clk`` 943 ps
-``shift``  1             1               both at 10 ns
-========== ============= =============== =============================
+========== ================================= ======== ==========
+chain      content                           flops    output
+========== ================================= ======== ==========
+0, 1       ``u_engine0`` chains 0 and 1      1,248,   as input,
+                                             1,249    inverted
+2, 3       ``u_engine1``, likewise           same     same
+4, 5       ``u_engine2``, likewise           same     same
+6, 7       ``u_engine3``, likewise           same     same
+8, 9       ``u_frontend`` chains 0 and 1     3,821,   inverted,
+                                             3,599    inverted
+10         the top's ``core_clk`` flops      1,671    inverted
+11         the top's ``ring_clk`` flops      106      as input
+========== ================================= ======== ==========
 
-In capture ``scan_mode`` stays 1 and ``scan_en`` is 0. Every clock gate is open
-during shift. The two reset synchronizers are not on a chain, so both reset
-pins should be held high during shift and capture. The chain lengths are
-reported by the scan step (planned).
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The flops are stitched
+by location, so their order within a chain follows the placement and is given
+by the netlist.
 
-Power and layers
-----------------
-
-The block uses M1 to M7 for signals and M8 and M9 for its power straps, which
-are fed from a bump array above it. The chip supplies VDD and VSS bumps over the
-block and routes no signal across it. The static IR budget of 2.5% per rail
-(15.8 mV at 0.63 V) is counted from the bumps and is split into 1.5% for the
-top and 1.0% for each partition. The chip's own drop up to the bumps is
-outside it.
-
-For IR analysis the block's macros draw 95.6 mW (2.0 mW per RAM 256x128 and
-0.8 mW per register file 64x64). Logic power comes from the activity of the
-sustained workload run (planned).
+Partition budgets
+-----------------
 
 Hand-off views
 --------------
 
-``make LEVEL-views`` writes a level's views into ``build/views/LEVEL/`` once
-the level has been routed, and ``make signoff`` builds every level from a clean
-checkout first. The partitions' views were built from runs engine-final1 and
-frontend-final2, whose layouts do not pass sign-off yet (``signoff/pending``).
-The top was routed once (run top-final1) and its views were not made, since
-its tree scripts have been changed after that run.
+``make views`` writes the views of every level into ``build/views/LEVEL/`` from
+the level's final database, and ``make LEVEL-views`` those of one level.
+``make signoff`` builds every level from a clean checkout first.
 
-=============== ================================================================= ====================================
-view            content                                                           state
-=============== ================================================================= ====================================
-GDS             each level, the top with the engine and front-end layouts         partitions built; top routed once
-LEF             abstracts of ``ldpc_top``, ``ldpc_engine`` and ``ldpc_frontend``  partitions built
-Liberty         timing model of each level at SS, TT and FF                       partitions built
-netlist         ``ldpc_top``, ``ldpc_engine`` and ``ldpc_frontend``               partitions built
-SPEF            each level at each corner                                         partitions built
-SDC             each level in ``func`` and ``shift``, with the partition budgets  in ``constraints/``
-H-tree          ``flow/ldpc_top/clock_tree.tcl`` and its tap-arrival report       in the flow, run on routed partitions
-flat timing     ``scripts/flat_timing.tcl``, both levels, SS and FF               run on top-final3, misses listed
-=============== ================================================================= ====================================
+================================= ==================================================
+file                              content
+================================= ==================================================
+``LEVEL.gds``                     layout; the top's holds the partitions' layouts,
+                                  which must equal their own ``LEVEL.gds``
+``LEVEL.lef``                     abstract: pins, supply pins, an obstruction on
+                                  each layer that the level uses
+``LEVEL_slow.lib``,               timing model at SS, TT and FF, from the routed
+``_typical.lib``, ``_fast.lib``   block with its extracted parasitics
+``LEVEL_slow.spef`` and so on     parasitics of the level's own nets
+``LEVEL.v``                       netlist after the last stage; the top's names
+                                  ``u_engine0`` to ``u_engine3`` and ``u_frontend``
+``LEVEL_func.sdc``,               the constraints of each mode as plain SDC
+``LEVEL_shift.sdc``
+================================= ==================================================
 
-Each Liberty corner is written in a session of its own, because with several
-corners loaded every view takes the slow clock-to-output. The SDC used for the
-views leaves out the clock port's driving cell, and the view script sets
-the output load to zero, because the timing model would otherwise count both
-into every arc. With the 10 fF load left in, the front end's fast view read
-its ``ld_data`` outputs 12 ps late, so the top passed hold there while flat
-timing missed it (``runs/top_clock.rst``). A view keeps one arc per edge, from
-the late analysis, so boundary hold at FF reads about 9 ps better in the top's
-own sign-off than flat. Flat timing is the check of boundary hold.
+- Each Liberty corner is written in a session of its own, because with several
+  corners loaded every view takes the slow clock-to-output. The top's session
+  at each corner reads the partitions' views of that corner.
+- The SDC for a Liberty view leaves out the ports' driving cell, and the view
+  script sets the output load to zero, because the timing model would
+  otherwise count both into every arc.
+- The kit has one set of extraction rules, so the three SPEF files of a level
+  hold the same extraction. Its values are those of the sign-off extraction
+  (compared on frontend-final5, apart from the form of the names).
+- The port budgets of the SDC count from the mean register arrival, so each mode
+  is read on the final database with its parasitics and written out with the
+  reference register that it chose (``flow/lib/view_sdc.tcl``). The reasons for
+  its exceptions are in the constraints that it was written from.
+- The netlist is checked to hold its level alone, and the top's to name its five
+  partitions. The engine's one netlist serves all four engine instances.
+
+``make views`` was run on the databases at hand (run views-top6: engine-final8,
+frontend-final5 and top-final6). Every view was written except the top's GDS,
+whose check failed as it should: top-final6 merged engine-final7's layout, and
+the engine's database is now engine-final8's::
+
+   view_gds: ldpc_frontend in .../ldpc_top/base/6_final.gds is the layout of build/views/ldpc_frontend/ldpc_frontend.gds
+   view_gds: .../ldpc_top/base/6_final.gds: ldpc_engine differs from build/views/ldpc_engine/ldpc_engine.gds in its instances, shapes
+
+The views must therefore be made again once the top has been built on the final
+partitions.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Liberty. Each output arc has one delay table, from the late analysis, so the
+  level above reads the output's hold late. Setup arcs come from the late
+  analysis and hold arcs from the early one. Both are single values, taken with
+  a sharp edge at the pin, so a slow edge from the level above is not seen:
+  ``sec_out_ready`` reaches the front end with a 101 ps edge, which slows its
+  first buffer by about 48 ps, and its setup reads +50.3 ps through the view
+  against -18.9 ps flat (SS, run flat-top6). The arcs already carry the 5%
+  derates of the level's own constraints, and a derate set at the level above
+  comes on top. Paths through the SRAMs rest on their typical-only views with a
+  10% derate, so they are estimates, and the Liberty comment says so. The clock
+  tree path arcs are no insertion figure: the top's slow view gives 144 to
+  180 ps, about its taps, against 371.5 to 509.6 ps at its flops (run
+  views-top6). The insertion is given by the tap report.
+- LEF. The obstructions cover each used layer whole, so nothing routes over a
+  level on those layers. There are no antenna figures.
+- SPEF. Only the level's own nets, with a partition's pins as instance pins in
+  the level above.
+- Netlist. No supply connections, and none of the physical cells (taps, fill,
+  decap).
+- GDS. The kit's SRAM and register-file cells are empty, because the kit has no
+  layout for them.
+- SDC. The reference registers are named by their place in this netlist, so the
+  files serve this netlist only.
+
+How much the Liberty views miss at the partitions' boundaries is measured by
+flat timing, below. Flat timing, not the top's own sign-off, is therefore the
+check of every path that crosses a boundary.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the whole hierarchy in ``sta`` at SS and FF in both
+modes, from every level's netlist and parasitics, one partition SPEF read for
+each instance with ``read_spef -path``. It reads the sign-off folders under
+``build/signoff/full_LEVEL`` by default. To run it from the views:
+
+.. code-block:: sh
+
+   make flat-timing FLAT_VIEWS=build/views
+
+Each run first times the top through the partitions' Liberty views, as the top's
+own sign-off does, and writes the slack at every partition pin. The flat run
+then reports setup, hold, root to flop and the skew across the hierarchy, the
+hold through each partition's pins, and a table of every partition pin with the
+views' slack beside the flat one (``build/flat_timing/MODE_CORNER/boundary.txt``).
+A missing file, an unread SPEF or an unparsed line fails the run.
+``make tap-spread`` reads the top with the partitions' views for the taps and
+the arms, and quotes the flat run's clock arrivals, so it follows
+``make flat-timing``.
+
+From the views, flat timing was run once at SS in ``func`` (run flat-views1, on
+the views of run views-top6). Because the engine's views there are
+engine-final8's, under a top built on engine-final7, its figures describe no
+layout that will be handed over: hold -22.1 ps at ``u_engine0/ev_done_iters[2]``
+(-14.0 ps through the views) and setup -18.9 ps at ``u_frontend/sec_out_ready``.
+
+Run flat-top6 (top-final6 on engine-final7 and frontend-final5, sign-off
+parasitics):
+
+======================================= ================= =================
+item                                    SS                FF
+======================================= ================= =================
+setup, ``func``                         -33.5 ps          +167.3 ps
+setup, ``shift``                        +590.0 ps         +762.0 ps
+hold, both modes                        -8.0 ps           -10.8 ps
+worst hold through a partition's pins   -8.0 ps           -10.8 ps
+                                        (``u_engine0``)   (``u_engine0``,
+                                                          ``u_frontend``)
+root to flop                            522.1 ps          418.1 ps
+skew across the hierarchy               167.2 ps          174.5 ps
+======================================= ================= =================
+
+The worst setup path is the engine's own (engine-final7 missed by 33.5 ps
+alone). Hold is the same in both modes, because it does not depend on the
+period.
+
+The boundary report sets the slack through each of the 1,932 partition pins, as
+the top's own timing read it through the views, beside the flat slack:
+
+=============================================== ================== ==================
+item (``func``)                                 SS                 FF
+=============================================== ================== ==================
+worst top timing through the views              setup +20.4 ps,    hold -5.8 ps
+                                                hold -0.5 ps
+pins with flat hold below 0                     1 (0 of them below 72 (8 of them below
+                                                0 through the      0 through the
+                                                views)             views)
+pins with flat setup below 0                    1 (none through    none
+                                                the views)
+views better than flat, hold                    up to 40.1 ps      up to 22.5 ps
+views better than flat, hold, flat under 50 ps  up to 17.9 ps      up to 11.8 ps
+views better than flat, setup                   up to 104.7 ps     up to 69.8 ps
+views worse than flat, hold                     up to 64.5 ps      up to 42.9 ps
+=============================================== ================== ==================
+
+- The worst boundary hold paths are ``u_engine0/ev_done_iters[5]`` into the
+  dispatcher, -8.0 ps flat against -0.5 ps through the views (SS) and -10.8 ps
+  against -5.8 ps (FF), and the front end's ``ld_valid[2]`` and ``ld_data``
+  outputs into the bus station, down to -10.8 ps flat and -0.9 ps through the
+  views (FF). At FF 72 pins fail flat, 67 of them front-end outputs, and the
+  views read 64 of them as met, 5.0 to 11.0 ps better than flat, because the
+  output arcs are late ones.
+- The one setup miss at a boundary is ``u_frontend/sec_out_ready`` at SS,
+  -18.9 ps flat against +50.3 ps through the view, from the slow edge described
+  above.
+- The largest differences are at pins with hundreds of ps to spare, such as
+  ``ld_data`` into ``u_engine2`` (setup) and the scan pins (hold).
 
 Known limits
 ------------
 
-- The block is not signed off. Figures that rest on the kit's abstract SRAM
-  models are estimates.
+- The block is not signed off, and the misses above stand in
+  ``signoff/pending``.
 - The sustained rate of 113 data bits a cycle holds up to about 3.75
   iterations on average at 128 lanes, and bursts of slow codewords cost rate
-  that is not won back. At 64 lanes the decoder gives about 70 bits a cycle.
+  that is not won back.
 - A codeword that reaches the limit holds its slot for 144 + 576 x 20 =
   11,664 cycles at the reset limit, as long as six codewords at three
   iterations.
 - Sectors and status words leave in completion order, so the receiver must
   use the tag.
-- A core reset discards every codeword in the decoder, including a sector in
-  mid-transfer, so the receiver must discard an unfinished sector when it sees
-  ``sec_out_first`` and the DMA must send the lost codewords again.
+- A core reset discards every codeword in the decoder, so the receiver must
+  discard an unfinished sector when it sees ``sec_out_first`` and the DMA must
+  send the lost codewords again.
 - While ``ring_rst_n`` is in effect the node passes no words, so ring words for
   other nodes that arrive then are lost.
 - The counter snapshot is undefined until the first snapshot has been taken.
-- The block is about 1.16:1 rather than 1.2:1 (see the specification, section
-  "Floorplan").
+- The block is 1.076:1 rather than 1.2:1, because the front end is taller than
+  planned (specification, section "Floorplan").
