@@ -276,7 +276,11 @@ file                              content
 - The port budgets of the SDC count from the mean register arrival, so each mode
   is read on the final database with its parasitics and written out with the
   reference register that it chose (``flow/lib/view_sdc.tcl``). The reasons for
-  its exceptions are in the constraints that it was written from.
+  its exceptions are in the constraints that it was written from. Read back on
+  the top's netlist and SPEF at SS, the plain SDC gave the same hold as the
+  constraints it came from in both modes, and setup within 0.7 ps (+19.7 against
+  +20.4 ps in ``func``), since the session that wrote it chose its reference
+  register on the database (run views-top6).
 - The netlist is checked to hold its level alone, and the top's to name its five
   partitions. The engine's one netlist serves all four engine instances.
 
