@@ -102,6 +102,33 @@ foreach {instance module} $taps {
 }
 read_spef $spef
 
+# A SPEF of another layout leaves most nets without parasitics. Drivers whose outputs load
+# nothing (the tree's dummy loads) have none anyway and are left out.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+foreach line [split $annotation \n] {
+    if {[string trim $line] eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+        continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        error "unparsed line in the parasitics annotation report: $line"
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+        error "unknown driver $name in the parasitics annotation report"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated]} {
+    error "[llength $unannotated] loaded drivers without parasitics in $spef, such as [lrange $unannotated 0 2]"
+}
+
 # CONSTRAINTS
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
