@@ -239,6 +239,7 @@ $(VIEW_DIR)/$(1)/$(1).gds: $$($(1)_RESULTS)/6_final.gds $(VIEW_GDS_SCRIPT) $(cal
 
 $(VIEW_DIR)/$(1)/$(1).v: $$($(1)_RESULTS)/6_final.odb
 	@mkdir -p $$(@D)
+	@test ! $$($(1)_RESULTS)/6_final.v -ot $$< || { echo "$$($(1)_RESULTS)/6_final.v: older than the final database"; exit 1; }
 	$$(call VIEW_NETLIST_CHECK,$(1),$$($(1)_RESULTS)/6_final.v)
 	cp $$($(1)_RESULTS)/6_final.v $$@
 
