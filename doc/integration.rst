@@ -245,8 +245,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of every level into ``build/views/LEVEL/`` from
-the level's final database, and ``make LEVEL-views`` those of one level.
-``make signoff`` builds every level from a clean checkout first.
+the level's final database, and ``make LEVEL-views`` those of one level. They
+are made after ``make signoff``, which builds every level from a clean
+checkout.
 
 ================================= ==================================================
 file                              content
