@@ -455,9 +455,6 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The flops are stitched
 by location, so their order within a chain follows the placement and is given
 by the netlist.
 
-Partition budgets
------------------
-
 Hand-off views
 --------------
 
