@@ -120,8 +120,10 @@ export DETAILED_ROUTE_END_ITERATION = 8
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
 
-# The ECO stage (eco_route.tcl) is not used here. On engine-final6 its slew buffers were routed
-# round the old 17.6 um slot and setup fell from -64.4 to -457.1 ps. On engine-final7, without slew
-# repair, it met setup (+9.9 ps) and hold (+6.3 ps) with 13 resized cells and 10 hold buffers, but
-# sign-off then read 27,191 router markers and 17,628 deck markers spread over the whole block,
-# most of them M2 to M5 minimum-area and corner-spacing faults. The cause was not traced.
+# The routed block is repaired once more on its own extracted parasitics (eco_route.tcl), because
+# the route stage ends 17.9 ps short of setup with 68 slew pins over the limit at SS (run
+# engine-final8). The stage broke engine-final7's layout until it kept the router's patches past
+# its extraction.
+export ECO_SETUP_SLACK_MARGIN = 10
+export ECO_HOLD_SLACK_MARGIN = 6
+export ECO_DETAILED_ROUTE_END_ITERATION = 6

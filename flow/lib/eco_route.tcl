@@ -65,6 +65,22 @@ proc report_slack {stage} {
     }
     note [format "%s violating_endpoints setup %d hold %d" $stage \
         [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+    note [format "%s slew_violations %d" $stage [sta::max_slew_violation_count]]
+}
+
+# Extraction rewrites every wire of the database as one chain from its driver and drops the
+# router's minimum-area patches (RECT in the DEF). Written back so on engine-final7, the block had
+# 14,617 M2 minimum-area faults at sign-off. Each wire is therefore copied before the extraction
+# and put back once the timer holds the SPEF.
+set originals [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set originals $net [list $copy [$wire count]]
 }
 
 # The SPEF is read once more after the SDC, because a load that is set after a SPEF is timed
@@ -76,6 +92,19 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before.spef
 }
+
+# ROUTED WIRES BACK
+dict for {net original} $originals {
+    lassign $original copy count
+    odb::dbWire_destroy [$net getWire]
+    set wire [odb::dbWire_create $net]
+    $wire append $copy
+    odb::dbWire_destroy $copy
+    if {[$wire count] != $count} {
+        utl::error FLW 952 "eco_route: the wire of [$net getName] came back changed after extraction"
+    }
+}
+note "eco restored_wires [dict size $originals]"
 report_slack before
 
 # SNAPSHOT
@@ -118,17 +147,52 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [instance_state $inst]
 }
 
+# SLEW
+# Each driver of a net over its slew limit takes the SLVT flavour of its cell, which has the same
+# footprint, so that the net keeps its route and its extracted parasitics. repair_design timed its
+# new nets without any wire (EST-0027) and put weak buffers on long nets. Routed, they drove up to
+# 592 ps and cost 39 ps of setup (run engine-eco1). The swaps come before the global router
+# follows netlist changes, since it takes the wires off every net of a swapped cell (run
+# engine-eco2).
+set slew_file $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+report_check_types -max_slew -violators > $slew_file
+set slew_drivers [dict create]
+set stream [open $slew_file]
+foreach line [split [read $stream] "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+        continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set slew_drivers [get_cells -of_objects $driver] 1
+    }
+}
+close $stream
+
+set slew_swaps 0
+foreach cell [dict keys $slew_drivers] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} fast_name]} {
+        continue
+    }
+    set fast_master [[ord::get_db] findMaster $fast_name]
+    if {$fast_master ne "NULL"} {
+        $inst swapMaster $fast_master
+        incr slew_swaps
+    }
+}
+note "eco slew_drivers [dict size $slew_drivers] swapped_to_slvt $slew_swaps"
+
 # REPAIR
 # The global router takes the routing stage's layers and adjustments, and must follow every
 # netlist change from here on. Resized without it, the router's callbacks crashed.
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 log_cmd global_route -start_incremental
 
-# Slew is repaired only where ECO_SLEW_MARGIN is set. The repair reads the extracted parasitics
-# and warns that it has no estimate of its own (EST-0027).
-if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
-    log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-}
 
 # Setup is repaired by sizing and threshold swaps only. Rebuffering builds its tree from the
 # net's global route, which on the engine reached 1 of 18 pins and stopped the repair (RSZ-0074).
@@ -158,20 +222,23 @@ foreach inst [$block getInsts] {
     }
     set old_master [lindex $old 0]
     set master [lindex $state 0]
+    set reshaped 0
     if {$old_master ne $master} {
         if {[footprint $old_master] eq [footprint $master]} {
             incr swapped
         } else {
             lappend resized $inst
+            set reshaped 1
         }
     }
 
-    # A new master gets every pin routed again, because the global router gives all of its nets
-    # new guides.
+    # A cell of a new footprint gets every pin routed again. A threshold swap keeps its pin shapes,
+    # so its nets keep their wires. Rerouted with the cell on engine-eco2, the swapped drivers' long
+    # nets left 33 slew pins over the limit where the swap had left 15.
     set old_pins [lindex $old 3]
     set pins [lindex $state 3]
     foreach {pin net} [concat $old_pins $pins] {
-        if {$old_master ne $master || ![dict exists $old_pins $pin] || ![dict exists $pins $pin]
+        if {$reshaped || ![dict exists $old_pins $pin] || ![dict exists $pins $pin]
             || [dict get $old_pins $pin] ne [dict get $pins $pin]} {
             dict set changed_nets $net 1
         }
@@ -248,12 +315,27 @@ dict for {name flag} $changed_nets {
     }
     lappend rerouted $net
 }
-note "eco rerouted_nets [llength $rerouted]"
 
 # The routed database already has overflow beside the macros, which would stop the incremental
 # route (GRT-0116), so the route takes what congestion is left and the detailed route judges it.
 log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The global router takes the wires off every net of a cell that changed master under it, a
+# threshold swap of the setup repair too, so those nets are routed again as well.
+set rerouted_names [dict create]
+foreach net $rerouted {
+    dict set rerouted_names [$net getName] 1
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [net_terms $net] < 2
+        || [dict exists $rerouted_names [$net getName]]} {
+        continue
+    }
+    lappend rerouted $net
+    dict set rerouted_names [$net getName] 1
+}
+note "eco rerouted_nets [llength $rerouted]"
 
 # Area of the rerouted nets: their new guides, in squares of one micron.
 set dbu [$block getDbUnitsPerMicron]
@@ -323,6 +405,37 @@ note "before router_markers [llength $markers] in_rerouted_area [markers_in_area
 # kept as a copy outside any net and put back afterwards. The router stops on a guide that it
 # cannot join to a net's pins (DRT-0218), so a held net's guides are kept aside until then too.
 set held [dict create]
+
+# The path iterator below leaves out the router's patches, and the new wires then broke corner
+# spacing against them (88 of 95 such markers on engine-eco1 lay within 60 nm of a patch). Tcl has
+# no access to a wire's rectangles, so the patches are read back from a DEF of the block.
+set def_file $::env(OBJECTS_DIR)/5_4_eco_held.def
+log_cmd write_def $def_file
+set patches [dict create]
+set patch_count 0
+set rect_count 0
+set stream [open $def_file]
+while {[gets $stream line] >= 0 && ![string match "NETS *" $line]} {}
+while {[gets $stream line] >= 0 && ![string match "END NETS*" $line]} {
+    if {[regexp {^\s*- (\S+)} $line -> def_name]} {
+        set net_name [string map {\\ {}} $def_name]
+    }
+    incr rect_count [regexp -all {RECT} $line]
+    foreach {match layer x y x0 y0 x1 y1} [regexp -all -inline \
+        {(M\d+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
+        dict lappend patches $net_name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] \
+            [expr {$x + $x1}] [expr {$y + $y1}]]
+        incr patch_count
+    }
+}
+close $stream
+file delete $def_file
+if {$patch_count != $rect_count} {
+    utl::error FLW 953 "eco_route: read $patch_count of the $rect_count patches in $def_file"
+}
+note "eco patches [dict size $patches] nets $patch_count rectangles"
+
+set tech [[ord::get_db] getTech]
 proc hold_net {net} {
     set wire [$net getWire]
     set special_wire [odb::dbSWire_create $net ROUTED]
@@ -344,6 +457,13 @@ proc hold_net {net} {
                 odb::dbSBox_create $special_wire [$shape getTechLayer] \
                     [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
             }
+        }
+    }
+    set name [string map {\\ {}} [$net getName]]
+    if {[dict exists $::patches $name]} {
+        foreach patch [dict get $::patches $name] {
+            lassign $patch layer x0 y0 x1 y1
+            odb::dbSBox_create $special_wire [$::tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
         }
     }
     $net setSpecial
@@ -379,10 +499,6 @@ proc release_net {net} {
     odb::dbWire_destroy $copy
 }
 
-set rerouted_names [dict create]
-foreach net $rerouted {
-    dict set rerouted_names [$net getName] 1
-}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $rerouted_names [$net getName]] || [$net getWire] eq "NULL"} {
         continue
