@@ -329,3 +329,134 @@ The other checks passed as in engine-final7, the record check among them
 tolerance of ``runs/signoff.csv``). The committed flow is engine-final8's.
 The top of run top-final6 was built on engine-final7's views before this run
 ended. ``ldpc_engine_final.png`` is the final report's picture of this run.
+
+ECO stage (runs engine-eco1 to engine-eco4)
+-------------------------------------------
+
+The ECO stage repairs the routed block on its own extracted parasitics and
+routes only the nets that the repair changed, while every other net is held
+as special wiring. On engine-final7 (run engine-final7-eco) its own check
+read 9 router markers, but sign-off read 27,191 router and 17,628 deck
+markers over the whole block. We traced that run from the DEF that sign-off
+exported before and after the stage.
+
+Of the 34,167 nets, 56 had been rerouted, yet only 4 came out with the
+wiring that they went in with. Every other net had been rewritten as one
+chain of vias and points from its driver, and the router's minimum-area
+patches (``RECT`` in the DEF) were gone: 65,512 in engine-final7 against
+217 after the stage, all of them on rerouted nets. One held net shows both::
+
+    engine-final7  - _4273_ ... + ROUTED M5 ( 72252 25936 ) ( * 25980 ) NEW M6 ...
+                     NEW M3 ( 83673 26955 ) RECT ( -9 14 9 17 ) ;
+    after the ECO  - _4273_ ... + ROUTED M1 ( 92601 50301 ) VIA12 ( 91233 * )
+                     VIA23 ( * 49308 ) VIA34 ( 84444 * ) ... VIA12 ;
+
+The lost patches account for the faults that sign-off listed: 14,617 M2,
+1,109 M3, 1,548 M4 and 1,166 M5 minimum-area markers, 14,460
+``V1.M2.EN.2`` enclosures and the corner spacings beside them.
+
+We then decoded the same net's wire on engine-final7's routed database in
+one session. It kept its 168 opcodes and its patch through a copy into a
+wire without a net and back, which is how the stage holds a net, and
+through ``dbWire`` detach and attach. After ``extract_parasitics`` alone it
+had 59 opcodes, started at the driver's pin and had no patch. The stage
+extracts once before the repair, so the database that it wrote carried
+every wire in that form. The platform's final report is not affected,
+because it writes ``6_final.odb`` before it extracts. The other candidates
+did not hold. The stage's ``detailed_route`` takes the same arguments as the
+flow's own (no optional setting is made for the engine, and the flow adds
+only its maze log and report step), and the router read 57 nets and 34,122
+special nets, so no held net was routed again. The stage's check after the
+route did not see the faults, since it only reports markers that involve a
+routed net (on engine-eco4 below it read 2 where sign-off reads 172).
+
+The stage now copies every wire before that extraction and puts it back
+once the timer holds the SPEF. On engine-final8 (run engine-eco1, slew
+repaired by ``repair_design`` with a 10% margin) 33,844 nets came out with
+the same DEF wiring as before, and the patches stayed (65,148 before, 65,269
+after). That run still failed in three ways, each fixed before the next:
+
+- The held nets' special wiring had no patches, because the wire path
+  iterator leaves them out, so the new wires broke corner spacing against
+  them. Of the 95 corner-spacing markers on rerouted nets, 88 lay within
+  60 nm of a patch. The stage now reads the patches from a DEF of the block
+  and adds them to each held net.
+- ``repair_design`` put 57 buffers on 54 nets. It timed their new nets
+  without any wire (EST-0027) and chose weak buffers. Routed, ``wire8752``
+  (BUFx2 SLVT) drove ``_7887_/B``, 47 um away, at 587 ps, setup fell from
+  +19.0 ps after the repair to -20.8 ps, and the slew pins went from 3 to
+  16. Each driver of a net over the limit now takes the SLVT flavour of its
+  cell instead. The footprint is the same, so the net keeps its route and
+  its extracted parasitics.
+- The global router takes the wires off every net of a cell whose master
+  changes while it follows the netlist, a threshold swap too. Run
+  engine-eco2 swapped the slew drivers inside that window, and their long
+  nets were routed again (90 nets, 59 router violations after six passes,
+  33 slew pins against 15 after the swaps). The swaps now come before
+  ``global_route -start_incremental``, and nets that lose their wires there
+  are routed with the changed ones. Run engine-eco3 was stopped in its route
+  when this was seen.
+
+Run engine-eco4 is the committed stage on engine-final8, made by ``make
+ldpc_engine-final FLOW_CORES=3`` on the copied database, which ran only the
+stage, the final report and the GDS. The stage took 5 minutes 51 seconds on
+three threads, of which 127 s were the detailed route and 61 s the
+whole-block check. Its own report (``5_4_eco.rpt``) reads::
+
+    before    slow setup -17.9 ps (TNS -66.6 ps)   fast hold +2.0 ps   slew_violations 68
+    eco slew_drivers 18 swapped_to_slvt 18
+    repaired  slow setup +19.0 ps                  fast hold +6.0 ps   slew_violations 15
+    eco added_cells 10 resized_cells 1 swapped_cells 20 removed_cells 0
+    eco rerouted_nets 31, held_nets 33904, patches on 23374 nets (65074 rectangles)
+    after     slow setup +15.7 ps                  fast hold +6.0 ps   slew_violations 17
+    after router_markers 2 in_rerouted_area 2
+
+The route's passes went 56, 29, 29, 2, 2, 1 and 1 violations. The two
+markers that the stage's check reads are a corner spacing between
+``slot_turn[2]`` and ``net4177`` on M3 at (161.6, 28.8) um and a short
+between ``slot[0].u_slot/_0215_`` and the hold buffer net ``net8737`` on M2
+at (171.3, 21.5) um. While the wires are put back, OpenROAD prints ODB-0062
+(a wire without a net) for the copies until its message limit of 1,000. The
+stage compares each restored wire with its copy by opcode count, and the DEF
+comparison above found them unchanged.
+
+Sign-off of run engine-eco4 (``make signoff-ldpc_engine SIGNOFF_CORES=3``),
+against engine-final8 without the stage and engine-eco1:
+
+=================== ================ ================ ================
+figure              engine-final8    engine-eco1      engine-eco4
+=================== ================ ================ ================
+setup at SS         -17.9 ps         -20.8 ps         +15.7 ps
+hold at FF          +2.0 ps          +4.3 ps          +6.0 ps
+slew pins SS/TT/FF  68 / 10 / 13     16 / 11 / 11     17 / 3 / 11
+worst slew at SS    399.5 ps         592.5 ps         376.9 ps
+router markers      168              386              172
+deck markers        9                64               12
+LVS shorts          20               60               21
+cell area           3,888 um2        3,895 um2        3,889 um2
+power               111.0 mW         111.1 mW         111.0 mW
+=================== ================ ================ ================
+
+All 168 router markers of engine-final8 are still there, with the same
+nets and places, since the stage holds their nets. The four new ones each
+join a rerouted net to a held one: three corner spacings (M2 at (168.8,
+26.1) um, M3 at (101.4, 25.7) and (96.4, 70.3) um) and the M2 short at the
+hold buffer net ``net8737``, which is also the new LVS short. The router
+reported none of the corner spacings against held wiring, and its own last
+violation was the short. The three new deck markers are the same corner
+spacings (one ``M2.S.6``, two ``M3.S.6``). The stage therefore still adds
+four markers to the block, and a second round that reroutes the held
+partners was not tried in this run.
+
+Setup now meets at every corner and the pending row for it no longer
+applies. The slew swaps took the worst pin from 399.5 to 376.9 ps. Of the 17
+pins left at SS, 12 are on ``net5779``, the scan-enable net behind
+``place5780`` (now BUFx10 SLVT), and 3 behind drivers that were swapped as
+well (``place5680`` and ``p3_hd[16]``). The other 2 are on ``u_unload/_011_``,
+the rerouted net to the unbuffered ``scan_out[1]``, which went over the
+limit in the stage's route. Upsizing or buffering the swapped drivers would
+reroute their long nets, which was not tried. Port skew (50.6 ps at SS), IR
+drop (1.44%), the unbuffered ``scan_out[1]`` and the die area goal (22,017
+against 21,820 um2) are unchanged by the stage. The record check fails because
+``runs/signoff.csv`` holds engine-final8's setup slack. The database of run
+engine-eco3 was not kept, and engine-eco2 was not signed off.

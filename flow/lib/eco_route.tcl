@@ -193,7 +193,6 @@ note "eco slew_drivers [dict size $slew_drivers] swapped_to_slvt $slew_swaps"
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 log_cmd global_route -start_incremental
 
-
 # Setup is repaired by sizing and threshold swaps only. Rebuffering builds its tree from the
 # net's global route, which on the engine reached 1 of 18 pins and stopped the repair (RSZ-0074).
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -skip_buffering \
@@ -567,8 +566,8 @@ if {$violations ne "" && $violations != 0} {
 }
 global_connect
 
-# The database takes its final name only after the timing below, so that make runs the stage
-# again after any failure.
+# The database is written ahead of the extraction below, which would rewrite its wires, and takes
+# its final name only after the timing, so that make runs the stage again after any failure.
 set partial_file $::env(RESULTS_DIR)/5_4_eco.odb
 log_cmd write_db $partial_file
 
