@@ -313,3 +313,248 @@ proc clock_level_leaves {block root_net split_cell cell tolerance prefix} {
     puts [format "clock_balance: %d buffers level %d flop groups below %s to %.1f ps" $count [dict size $heads] \
         [$root_net getName] $latest]
 }
+
+# DESIGNED ROUTES
+# The H-tree's nets are given routes of their own after every global route, so that they run on
+# M6 and M7 whatever the congestion passes do. In run top-final6 those passes moved the east arm
+# from M6 onto M2 to M4, with the clock layers set. Each run is checked against the blockages on
+# its layer. A pin is entered at the place that the router gives it.
+proc clock_route_layer {tech direction} {
+    foreach name [list $::env(MIN_CLK_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)] {
+        if {[[$tech findLayer $name] getDirection] eq $direction} {
+            return $name
+        }
+    }
+    error "clock routes: no $direction layer between $::env(MIN_CLK_ROUTING_LAYER) and $::env(MAX_ROUTING_LAYER)"
+}
+
+proc clock_route_pins {file} {
+    grt::write_pin_locations $file
+    set pins [dict create]
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[llength $line] == 3} {
+            dict set pins [string map {\\ ""} [lindex $line 0]] [lrange $line 1 2]
+        }
+    }
+    close $in
+    return $pins
+}
+
+proc clock_route_point {pins iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set name [string map {\\ ""} $name]
+    if {![dict exists $pins $name]} {
+        error "clock routes: the router gives no place for $name"
+    }
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+    return [list {*}[dict get $pins $name] $layer]
+}
+
+# A change of layer between two waypoints is a via stack, a change of x or y a run on one layer.
+proc clock_route_segments {tech waypoints} {
+    set segments {}
+    lassign [lindex $waypoints 0] x y layer
+    foreach point [lrange $waypoints 1 end] {
+        lassign $point next_x next_y next_layer
+        if {$next_layer ne $layer} {
+            if {$next_x != $x || $next_y != $y} {
+                error "clock routes: a via from $layer to $next_layer also moves"
+            }
+            set level [[$tech findLayer $layer] getRoutingLevel]
+            set last [[$tech findLayer $next_layer] getRoutingLevel]
+            set step [expr {$last > $level ? 1 : -1}]
+            while {$level != $last} {
+                set next_level [expr {$level + $step}]
+                lappend segments [list $x $y [[$tech findRoutingLayer $level] getName] \
+                    $x $y [[$tech findRoutingLayer $next_level] getName]]
+                set level $next_level
+            }
+        } elseif {$next_x != $x || $next_y != $y} {
+            if {$next_x != $x && $next_y != $y} {
+                error "clock routes: a run from $x $y to $next_x $next_y on $layer is not straight"
+            }
+            lappend segments [list $x $y $layer $next_x $next_y $layer]
+        }
+        lassign $point x y layer
+    }
+    return $segments
+}
+
+# The gcell row centre nearest to value, on the far side of an outline from it.
+proc clock_route_outside {block value low high step} {
+    set lines [[$block getGCellGrid] getGridY]
+    set centres [lmap lower [lrange $lines 0 end-1] upper [lrange $lines 1 end] {expr {($lower + $upper) / 2}}]
+    set index [lsearch -exact -integer $centres $value]
+    if {$index < 0} {
+        error "clock routes: $value is no gcell row centre"
+    }
+    while {[lindex $centres $index] >= $low && [lindex $centres $index] <= $high} {
+        incr index $step
+    }
+    return [lindex $centres $index]
+}
+
+proc clock_route_check {block tech segments net_name} {
+    set grid [$block getGCellGrid]
+    set half [expr {([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]) / 2}]
+    foreach segment $segments {
+        lassign $segment x0 y0 layer x1 y1
+        if {$x0 == $x1 && $y0 == $y1} {
+            continue
+        }
+        set run_xmin [expr {min($x0, $x1) - $half}]
+        set run_xmax [expr {max($x0, $x1) + $half}]
+        set run_ymin [expr {min($y0, $y1) - $half}]
+        set run_ymax [expr {max($y0, $y1) + $half}]
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] ne $layer} {
+                continue
+            }
+            if {[$box xMin] < $run_xmax && [$box xMax] > $run_xmin && [$box yMin] < $run_ymax && [$box yMax] > $run_ymin} {
+                error "clock routes: $net_name runs on $layer through the blockage at [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            }
+        }
+    }
+}
+
+proc clock_route_htree {block file} {
+    set tech [ord::get_db_tech]
+    set across [clock_route_layer $tech HORIZONTAL]
+    set upright [clock_route_layer $tech VERTICAL]
+    set pins [clock_route_pins $file.pins]
+    set designs [dict create]
+
+    # Trunk: up the centre channel, then along the mouth's rows to each load.
+    set net [[[$block findInst clock_htree_trunk] findITerm Y] getNet]
+    lassign [clock_route_point $pins [$net getFirstOutput]] x0 y0 l0
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [clock_route_point $pins $iterm]
+        }
+    }
+    set terms [dict create [$net getName] [concat [list "$x0 $y0 $l0"] $loads]]
+    set path [list "$x0 $y0 $l0" "$x0 $y0 $upright"]
+    foreach y [lsort -integer -unique [lmap load $loads {lindex $load 1}]] {
+        lappend path "$x0 $y $upright"
+    }
+    set paths [list $path]
+    foreach load $loads {
+        lassign $load x1 y1 l1
+        lappend paths [list "$x0 $y1 $upright" "$x0 $y1 $across" "$x1 $y1 $across" "$x1 $y1 $l1"]
+    }
+    dict set designs [$net getName] $paths
+
+    # Arms: along the band channel, then up or down to the node.
+    foreach side {west east} {
+        set net [$block findNet clock_htree_${side}_arm]
+        lassign [clock_route_point $pins [$net getFirstOutput]] x0 y0 l0
+        set paths {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [clock_route_point $pins $iterm] x1 y1 l1
+                lappend paths [list "$x0 $y0 $l0" "$x0 $y0 $across" "$x1 $y0 $across" "$x1 $y0 $upright" \
+                    "$x1 $y1 $upright" "$x1 $y1 $l1"]
+                dict lappend terms [$net getName] "$x0 $y0 $l0" "$x1 $y1 $l1"
+            }
+        }
+        dict set designs [$net getName] $paths
+    }
+
+    # Taps: up or down to the channel beside each partition, and onto its pin there.
+    foreach net [$block getNets] {
+        if {![regexp {^clock_(htree_(west|east)|branch_.+)_tap$} [$net getName]]} {
+            continue
+        }
+        lassign [clock_route_point $pins [$net getFirstOutput]] x0 y0 l0
+        set paths {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [clock_route_point $pins $iterm] x1 y1 l1
+            set outline [[$iterm getInst] getBBox]
+            set y2 [clock_route_outside $block $y1 [$outline yMin] [$outline yMax] [expr {$y1 > $y0 ? -1 : 1}]]
+            lappend paths [list "$x0 $y0 $l0" "$x0 $y0 $across" "$x1 $y0 $across" "$x1 $y0 $upright" \
+                "$x1 $y2 $upright" "$x1 $y2 $l1" "$x1 $y1 $l1"]
+            dict lappend terms [$net getName] "$x0 $y0 $l0" "$x1 $y1 $l1"
+        }
+        dict set designs [$net getName] $paths
+    }
+
+    set grid [$block getGCellGrid]
+    set half [expr {([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]) / 2}]
+    set routed [dict create]
+    dict for {name paths} $designs {
+        set segments {}
+        foreach path $paths {
+            foreach segment [clock_route_segments $tech $path] {
+                if {$segment ni $segments} {
+                    lappend segments $segment
+                }
+            }
+        }
+        clock_route_check $block $tech $segments $name
+        dict set routed $name $segments
+    }
+
+    # Reading segments replaces every route, so the router's own are written out and read back
+    # with the H-tree's in their place.
+    write_global_route_segments $file.router
+    set in [open $file.router]
+    set out [open $file w]
+    set skip 0
+    set written {}
+    while {[gets $in line] >= 0} {
+        if {$skip} {
+            set skip [expr {$line ne ")"}]
+            continue
+        }
+        if {[dict exists $routed $line]} {
+            gets $in
+            set skip 1
+            continue
+        }
+        puts $out $line
+    }
+    close $in
+    dict for {name segments} $routed {
+        puts $out $name
+        puts $out "("
+        foreach segment $segments {
+            puts $out [join $segment " "]
+        }
+        puts $out ")"
+    }
+    close $out
+    read_global_route_segments $file
+
+    # The router keeps its own guides in the database, so they are written again from the routes.
+    dict for {name segments} $routed {
+        set net [$block findNet $name]
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach segment $segments {
+            lassign $segment x0 y0 l0 x1 y1 l1
+            set box [odb::new_Rect [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+                [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+            set lower [$tech findLayer $l0]
+            set upper [$tech findLayer $l1]
+            if {[$upper getRoutingLevel] < [$lower getRoutingLevel]} {
+                lassign [list $upper $lower] lower upper
+            }
+            set guide [odb::dbGuide_create $net $lower $upper $box 0]
+            foreach term [dict get $terms $name] {
+                lassign $term x y layer
+                if {$layer eq [$lower getName] && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    $guide setIsConnectedToTerm 1
+                }
+            }
+        }
+    }
+    return [dict keys $designs]
+}

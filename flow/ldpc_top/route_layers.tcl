@@ -92,3 +92,18 @@ foreach inst [$block getInsts] {
 puts "route_layers: [$side_layer getName] blocked over $side_blocks partition side pin spans"
 
 source [file join [file dirname [info script]] .. lib route_incremental.tcl]
+
+# H-TREE ROUTES
+# Every global route, the stage's incremental ones included, ends by laying the H-tree's own routes
+# again (clock_common.tcl), so that the repairs are timed and the guides written with them.
+source [file join [file dirname [info script]] clock_common.tcl]
+if {[info commands global_route_without_htree] eq ""} {
+    rename global_route global_route_without_htree
+    proc global_route {args} {
+        global_route_without_htree {*}$args
+        if {"-start_incremental" ni $args} {
+            set nets [clock_route_htree [ord::get_db_block] [file join $::env(OBJECTS_DIR) clock_htree.segments]]
+            puts "route_layers: [llength $nets] H-tree nets laid on their own routes"
+        }
+    }
+}
