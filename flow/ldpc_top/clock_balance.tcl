@@ -33,21 +33,16 @@ foreach lib [[ord::get_db] getLibs] {
 set trim_cells [concat $::env(HTREE_DELAY_BUFFER) [lsort -unique $trim_cells]]
 
 # PARTITION BRANCHES
-# Each branch is matched to the mean of the H's four taps, less CLOCK_BRANCH_LEAD (config.mk).
+# Each branch is matched to the mean of the H's four taps.
 set corner_taps {}
 foreach net {clock_htree_west_tap clock_htree_east_tap} {
     lappend corner_taps {*}[clock_sinks [$block findNet $net]]
 }
 set htree_arrival [clock_mean $corner_taps]
-if {$htree_arrival >= $::env(CLOCK_IO_INSERTION)} {
-    error [format "clock_balance: the H-tree reaches its taps at %.1f ps, after the port flops' %s ps, %s" \
-        $htree_arrival $::env(CLOCK_IO_INSERTION) "which a partition view with an ideal clock gives by its pin load"]
-}
 foreach net [$block getNets] {
     if {[regexp {^clock_branch_(.+)_tap$} [$net getName] -> partition]} {
         set tap [clock_sinks $net]
-        clock_match $block [$block findInst clock_branch_$partition] \
-            [expr {$htree_arrival - $::env(CLOCK_BRANCH_LEAD)}] \
+        clock_match $block [$block findInst clock_branch_$partition] $htree_arrival \
             [list clock_mean $tap] $trim_cells clock_branch_${partition}_delay
     }
 }
@@ -64,18 +59,20 @@ foreach root {clock_core_root clock_io_root} {
 }
 
 # TOP FLOPS
-# The top's own flops are balanced to the partitions' registers, which sit their insertion behind
-# the taps, and the port flops to the early insertion that the port budgets allow.
-set core_sinks [clock_sinks [clock_root_net $block clock_core_root]]
-set insertion $::env(CLOCK_PARTITION_INSERTION)
-if {![string is double -strict $insertion]} {
-    error "clock_balance: no clock insertion read from the partitions' views ('$insertion')"
+# Both roots are matched to one insertion, the later of the two trees' mean arrivals once levelled,
+# so that the port flops lie at the mean of the top's flops, which the port budgets count from.
+if {![string is double -strict $::env(CLOCK_PARTITION_INSERTION)]} {
+    error "clock_balance: no clock insertion read from the partitions' views ('$::env(CLOCK_PARTITION_INSERTION)')"
 }
-clock_match $block [$block findInst clock_core_root] [expr {$htree_arrival + $insertion}] \
-    [list clock_mean $core_sinks] $trim_cells clock_core_delay
+set core_sinks [clock_sinks [clock_root_net $block clock_core_root]]
 set io_sinks [clock_sinks [clock_root_net $block clock_io_root]]
-clock_match $block [$block findInst clock_io_root] $::env(CLOCK_IO_INSERTION) \
-    [list clock_mean $io_sinks] $trim_cells clock_io_delay
+set target [expr {max([clock_mean $core_sinks], [clock_mean $io_sinks])}]
+if {$htree_arrival >= $target} {
+    error [format "clock_balance: the H-tree reaches its taps at %.1f ps, after the top's flops at %.1f ps, %s" \
+        $htree_arrival $target "which a partition view with an ideal clock gives by its pin load"]
+}
+clock_match $block [$block findInst clock_core_root] $target [list clock_mean $core_sinks] $trim_cells clock_core_delay
+clock_match $block [$block findInst clock_io_root] $target [list clock_mean $io_sinks] $trim_cells clock_io_delay
 
 # The H-tree and the delay chains are final, so repair keeps off them.
 foreach net [$block getNets] {

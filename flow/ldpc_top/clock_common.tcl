@@ -137,8 +137,8 @@ proc clock_insert_ahead {block inst cell name} {
 
 # DELAY MATCHING
 # Buffers of the first cell go in ahead of the root until the probe reaches the target. The last
-# one is then given whichever of the cells brings the probe closest, since one step is about as
-# large as the spread allowed between taps.
+# one is then given whichever of the cells brings the probe closest, or taken out again if the
+# probe was closer without it, since one step is about as large as the spread allowed between taps.
 proc clock_match {block root target probe cells prefix} {
     set arrival [{*}$probe]
     if {$arrival >= $target} {
@@ -151,6 +151,7 @@ proc clock_match {block root target probe cells prefix} {
         if {[incr count] > 40} {
             error "clock_balance: [$root getName] still [expr {$target - $arrival}] ps early after 40 buffers"
         }
+        set before $arrival
         set head [clock_insert_ahead $block $head [lindex $cells 0] ${prefix}_$count]
         clock_update
         set arrival [{*}$probe]
@@ -167,13 +168,43 @@ proc clock_match {block root target probe cells prefix} {
             set best_cell $cell
         }
     }
-    $head swapMaster [[ord::get_db] findMaster $best_cell]
-    $head setDoNotTouch 1
+    if {abs($before - $target) < $best} {
+        clock_remove_ahead $block $head
+        incr count -1
+        set best_cell none
+    } else {
+        $head swapMaster [[ord::get_db] findMaster $best_cell]
+        $head setDoNotTouch 1
+    }
     clock_update
     set arrival [{*}$probe]
     puts [format "clock_balance: %d buffers ahead of %s, last %s, %.1f ps against %.1f ps" $count \
         [$root getName] $best_cell $arrival $target]
     return $arrival
+}
+
+# A buffer from clock_insert_ahead taken out again, its load back on the net that drove it.
+proc clock_remove_ahead {block buffer} {
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set inner [$iterm getNet]
+        }
+    }
+    foreach iterm [$inner getITerms] {
+        if {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $inst setDoNotTouch $kept
+        }
+    }
+    $buffer setDoNotTouch 0
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $inner
 }
 
 # TAP REPORT

@@ -160,9 +160,8 @@ foreach iterm $branch_taps {
 }
 
 # PORT FLOPS
-# The flops on the streaming ports' paths hang on an early root of their own, so that their
-# insertion stays within the port budgets. Every other sink of the top is balanced to the
-# partitions' flops.
+# The flops on the streaming ports' paths hang on a root of their own, so that their tree is
+# levelled apart from the rest. Both roots get one insertion once the trees stand.
 set io_inputs {}
 set io_outputs {}
 foreach pattern $::env(CLOCK_IO_PORTS) {
@@ -254,5 +253,5 @@ foreach root {clock_io_root clock_core_root} {
     create_clock -name $root -period $period [get_pins -of_objects [get_cells $root] -filter "direction == output"]
 }
 
-# The top's clock nets are routed on M6 and M7, so the trees are built and timed with their RC.
-set_wire_rc -clock -layers {M6 M7}
+# Clock wire RC as extracted (config.mk), in place of the platform's M6 and M7 values.
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RESISTANCE) -capacitance $::env(CLOCK_WIRE_CAPACITANCE)

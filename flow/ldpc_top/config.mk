@@ -131,21 +131,18 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -bu
 export HTREE_BUFFER = BUFx12f_ASAP7_75t_SL
 export HTREE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export HTREE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
-# The front-end branch is matched on placement parasitics, which read the H's long M6 and M7 arms
-# slow. In run top-final3 the match read the H at 189.7 ps and the front end at 195.7 ps, and
-# sign-off at 172.9 ps (mean) and 195.9 ps, a tap spread of 24.4 ps. The branch is therefore matched
-# 12 ps ahead of the H, which leaves the front end a few ps after the engines at sign-off.
-export CLOCK_BRANCH_LEAD = 12
+# Clock wires are estimated with the RC that extraction gave the trunk and the west arm of run
+# top-final6 (315 um on M6 and M7: 4,437 ohm and 38.3 fF). With the platform's M6 and M7 values
+# (12.2 ohm/um, 0.162 fF/um) the tree step read the H 23 ps later than sign-off and the front end's
+# branch, mostly cells, 1 ps earlier, and the port flops under the long west branch came 24 to 50 ps
+# earlier at sign-off than at the tree.
+export CLOCK_WIRE_RESISTANCE = 0.0141
+export CLOCK_WIRE_CAPACITANCE = 0.122
 export CLOCK_IO_PORTS = cw_in_* sec_out_* sts_out_*
-# The port budgets count from the mean register arrival, so the port flops are set 30 ps later
-# than the 340 ps of run top-final1. There sign-off read them 40 to 52 ps before that mean (port
-# skew 52.3 ps against 47.2 ps), and 132 ps before the latest engine register. They stay about
-# 50 ps ahead of the top's other flops, because the station to front end paths had 71 ps of setup.
-export CLOCK_IO_INSERTION = 370
 export CLOCK_LEAF_TOLERANCE = 15
 
-# The top's other flops are balanced to the partitions' registers, at the middle of the clock
-# insertion that the partitions' slow views give (the planned figure for placed partitions).
+# The tap report counts the partitions' registers at the middle of the clock insertion that their
+# slow views give.
 CLOCK_PARTITION_INSERTION = $(shell awk '/timing_type : (min|max)_clock_tree_path/ {tree = 1} \
     tree && /cell_rise/ {rise = 1} \
     rise && /values/ {gsub(/[^0-9.]/, ""); total += $$0; count++; tree = 0; rise = 0} \
