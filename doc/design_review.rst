@@ -190,11 +190,19 @@ signoff/ldpc_top.toml --only lock,design,bench``).
        250 ps. The 140 core-clock inputs with a minimum input delay of 0 would
        need about 400 ps of hold delay each.
      - high
-     - An insertion limit for the I/O flops derived from the port budgets
-       (about 350 ps). The I/O flops are clocked from an early branch within
-       the 100 ps skew, and the partitions' insertion target is set to match.
-     - the top's clock tree run and sign-off timing (not built yet)
-     - not built yet: the rule is in the specification, section "Clocking"
+     - The budgets are counted from the mean arrival of the top's flops, as
+       sign-off counts them, and the chip brings its clock to the port flops
+       with its own flops, which hold at the inputs needs in any case. The
+       port flops keep a root of their own, and both of the top's roots get
+       one insertion, so that the port flops sit within sign-off's 47.2 ps of
+       that mean. Each partition's target behind its tap is that insertion
+       less the tap arrival, about 225 ps. The early branch of 300 to 350 ps
+       was dropped: with the other flops at about 420 ps it put the port flops
+       63.8 ps from the mean (run top-final6).
+     - the top's clock tree run and sign-off timing
+     - fixed at the global route, not yet signed off: port flops within 9.3 ps
+       of the mean at SS and 17.9 ps at FF, hold met at SS and FF, setup
+       -9.0 ps at ``u_engine0/scan_in[0]`` (run top-h2, estimates)
    * - S5
      - After a core reset in mid-sector, the receiver cannot find the next
        sector boundary.

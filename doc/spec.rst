@@ -505,34 +505,50 @@ root to any flop                       at most 600 ps
 core-domain skew across the hierarchy  at most 100 ps
 ====================================== ======================
 
-Both partition types aim at the same insertion, and the top's flops are
-balanced to it. With about 150 ps of H-tree (est.), a partition flop sees about
-400 ps from the root. SRAM clock pins are taken from the register tree about
-40 ps early, so that the macros' 50 ps Liberty hold (55 ps with derate) needs
-at most two delay cells an input. ``ring_clk`` has its own small tree in the
-top.
+Both partition types aim at the same insertion behind their taps. SRAM clock
+pins are taken from the register tree about 40 ps early, so that the macros'
+50 ps Liberty hold (55 ps with derate) needs at most two delay cells an input.
+``ring_clk`` has its own small tree in the top.
 
-The top's I/O flops are limited by the port budgets rather than by the tree.
-Sign-off counts the budgets from the mean clock arrival at the port flops, but
-the chip sees our pins against the clock at the ``core_clk`` pin, where the
-insertion counts as well. Counted from the pin, ``cw_in_ready`` leaves
-943 - 30 - 425 = 488 ps for the flop's insertion, its clock-to-output and the
-output buffer into 10 fF. The flop and the buffer take about 100 ps (est.) and
-the 5% derate about 25 ps, so the insertion must stay at or below about 350 ps.
-A partition flop at about 400 ps would not fit. The I/O flops are therefore
-clocked from an early branch of the H-tree, balanced between about 300 and
-350 ps so that they stay within the 100 ps skew of the partitions' flops. The
-partitions' 250 ps target is set to keep the two windows within that skew.
+The H-tree's wires are laid by the flow, not left to the global router, whose
+congestion passes moved an arm onto M2 to M4 and whose tap wires took M5. The
+trunk runs up the centre channel on M7 and along the mouth's rows on M6. Each
+arm runs along the lower band channel on M6 and up to its node on M7, and each
+tap wire runs on M7 to the channel beside its partition, where it drops onto
+the partition's M5 pin. The front-end branch starts at the mouth and gets delay
+cells until its tap arrives with the engines' taps.
 
-Every core-clock input has a minimum input delay of 0. Counted from the pin,
-each of the 140 inputs would need as much hold delay as its flop's insertion,
-about 400 ps at a partition's insertion, far beyond the hold-buffer limit of 10%
-of cell area. Counted from the mean arrival at the port flops, an input's hold
-check sees only its flop's offset from that mean. All I/O flops hang on the one
-early branch, which keeps the offsets small, so hold at the inputs is met by
-that clock rather than by hold buffers. At the chip this holds only if the
-chip's clock reaches our port flops together with the neighbours' flops, as
-set out in "Integration notes", section "Clocks".
+The top's own flops hang on two roots at the mouth, one for the 433 flops on
+the streaming ports' paths and one for the rest, and both roots get one
+insertion, the later of the two trees' mean arrivals once each is levelled
+(about 405 ps on the placement estimate, run top-h2). The port budgets set
+this. Sign-off counts them from the mean clock arrival of all the top's
+core-clock flops and holds the port flops within 5% of the period (47.2 ps)
+of that mean. The port flops are about a quarter of the top's flops, so a
+window of their own moves them away from the mean by three quarters of its
+distance from the other flops. An early branch at 370 ps with the other flops
+at about 420 ps put the earliest port flop 63.8 ps ahead of the mean (run
+top-final6).
+
+The partitions' registers lie at their tap plus their own insertion (a mean of
+247.7 ps in the engine and 238.8 ps in the front end at their sign-off, runs
+engine-final1 and frontend-final4), close to the top's flops. Their target
+behind the tap is the top's insertion less the tap arrival, about 225 ps on
+the placement estimate of run top-h2. Any difference between the two comes out
+of the partition budgets below, as setup in one direction across a boundary
+and hold in the other.
+
+Counted from the ``core_clk`` pin, ``cw_in_ready`` leaves 943 - 30 - 425 =
+488 ps for the flop's insertion and its output path, which takes 92.7 ps in LVT
+with derate. That allows at most 376 ps of insertion, and the port flops now
+sit near 410 ps. The chip must therefore bring its clock to our port flops
+together with the neighbours' flops, as set out in "Integration notes",
+section "Clocks". It must do so for hold in any case: every core-clock input
+has a minimum input delay of 0, and counted from the pin each of the 140
+inputs would need as much hold delay as its flop's insertion. Counted from the
+mean arrival, an input's hold check sees only its flop's offset from that
+mean, which the common insertion keeps small, so hold at the inputs is met by
+the clock rather than by hold buffers.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

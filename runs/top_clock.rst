@@ -377,3 +377,206 @@ Not checked:
 - The views' input arcs were not compared with flat timing.
 - The views were written by running the script with the flow's settings,
   not through make.
+
+H-tree routes and one insertion for the top's flops (runs top-h1 and top-h2)
+------------------------------------------------------------------------------
+
+Run top-final6 missed three clock items at sign-off: a tap spread of 33.9 ps,
+a port-register skew of 63.8 ps at SS against 47.2 ps, and hold by 5.8 ps at FF
+into the dispatcher. We traced each from the sign-off reports and from
+sessions on top-final6's own clock-tree database, then changed the clock and
+route scripts and ran the clock tree and the global route again on the same
+placement (engine-final7 and frontend-final5 views).
+
+Tap spread
+~~~~~~~~~~
+
+The stage's own global route, repeated on top-final6's clock-tree database
+(``report_wire_length -global_route``), put the east arm mostly below M6::
+
+    Net clock_htree_west_arm global route wire length: 184.11um
+        Layer M6   : 112.29um
+        Layer M7   :  71.82um
+    Net clock_htree_east_arm global route wire length: 186.39um
+        Layer M2   :  71.82um
+        Layer M3   :  60.99um
+        Layer M4   :  27.36um
+        Layer M6   :   7.98um
+        Layer M7   :  18.24um
+    Net clock_htree_west_tap global route wire length: 133.95um
+        Layer M5   : 132.24um
+
+With no congestion iteration the same route ran the east arm on M6 and M7
+(100.3 and 61.6 um), so the router's congestion passes moved it there, with
+the clock layers set to M6 and M7. The tap wires end on the partitions' clock
+pins, which the router treats as the loads of a leaf clock net, so they took
+the signal layers and ran on M5. Setting the nets below the H to signal type
+in ``route_layers.tcl`` changed nothing (``GRT-0019 Found 613 clock nets`` with
+603 of them set to signal). The east arm extracted at 5,211 ohm against the
+west arm's 2,428 ohm, and sign-off read the east engines 32 ps after the west
+ones. The M7 block over the front end's side pins lies 30 um from either arm's
+turn and was not in the path.
+
+The front-end branch was matched 12 ps ahead of the H at the tree. The tree
+step read the H at 192.0 ps and sign-off at 168.9 ps (west), while the
+branch, mostly delay cells, read 181.8 and 182.8 ps. Routed alike, the east
+arm would have left a spread of 13.9 ps from the estimate alone.
+
+Port-register skew
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's arrivals at SS, grouped by unit (``timing/func/SS``, mean of all
+1,673 core-clock registers 407.5 ps):
+
+================= ======= ============== ======
+unit              flops   arrival (ps)   mean
+================= ======= ============== ======
+``u_cw_station``  276     343.7 - 387.6  349.7
+``u_sec_station`` 278     350.1 - 427.6  387.1
+``u_sts_station`` 32      353.4 - 403.8  377.1
+``u_dispatcher``  562     396.0 - 443.7  413.3
+``u_bus_station`` 284     411.9 - 453.2  434.8
+``u_counters``    99      448.7 - 471.8  456.5
+``u_ring_bridge`` 139     447.6 - 469.9  456.0
+================= ======= ============== ======
+
+Two things put the port flops there. First, the tree set them apart on
+purpose::
+
+    clock_balance: 1 buffers ahead of clock_core_root, last BUFx6f_ASAP7_75t_L, 420.1 ps against 400.6 ps
+    clock_balance: 2 buffers ahead of clock_io_root, last BUFx16f_ASAP7_75t_L, 370.6 ps against 370.0 ps
+
+The port flops are 433 of the 1,673 registers, so the mean lies about three
+quarters of the way to the other flops, and a 50 ps gap leaves the port flops
+about 37 ps ahead of it before their own spread. Second, that spread grew from
+27 ps at the tree to 84 ps at sign-off. The leaf groups under the long west
+branch (``clknet_1_0_1_clock_io``, 147 um of M6 and M7, extracted at 0.112
+fF/um against the estimate's 0.162) arrive at 344 to 351 ps, and the groups
+behind the east branch's repaired long wires (``net1331``, ``net1332``, 0.20
+to 0.22 fF/um) at 350 to 388 ps.
+
+Hold at FF
+~~~~~~~~~~
+
+``timing/func/FF/hold.rpt``::
+
+                    0.0816    0.0233    0.1156 ^ u_engine0/core_clk (ldpc_engine)
+     1    6.5643    0.0178    0.2254    0.3409 v u_engine0/ev_done_iters[5] (ldpc_engine)
+                    0.0180    0.0006    0.3416 v u_dispatcher/done_iters[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                    0.0154    0.0028    0.3372 ^ u_dispatcher/done_iters[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                       -0.0058   slack (VIOLATED)
+
+``u_engine0`` hangs on the west arm, which sign-off read 32 ps ahead of the
+east one, while the dispatcher's flops were balanced to the mean of the four
+taps at the tree, where all four read 192 ps. The global route's repair saw
+the west taps at 186.5 ps and the mean of the core flops 273.5 ps after them,
+where sign-off put the dispatcher's flops 244.4 ps after the west taps at SS.
+The repair thus saw about 29 ps more margin on this path than sign-off, and
+it put no buffer on ``done_iters[5]``.
+
+Changes
+~~~~~~~
+
+- The H-tree's nets get designed routes after every global route, the
+  incremental ones of the stage included (``route_layers.tcl`` and
+  ``clock_common.tcl``). The trunk runs up the centre channel on M7 and along
+  the mouth's rows on M6, each arm along the lower band channel on M6 and up
+  to its node on M7, and each tap wire on M7 to the first gcell row outside
+  its partition, where it drops to the M5 pin. The pins are entered where the
+  router places them, every run is checked against the blockages on its
+  layer, and the routes and guides are read back into the router with every
+  other net's own route.
+- ``clock_routed.tcl`` lists the guides of each H-tree net by layer in the
+  tap report and stops the stage if a run longer than two gcells lies off M6
+  and M7. On top-final6's global route it fails as it should (east arm 66.7 um
+  on M2, 55.9 um on M3 and 26.8 um on M4, both tap wires 131.1 um on M5, the
+  front-end tap 4.6 um on M3).
+- Clock wires are estimated at 14.1 ohm/um and 0.122 fF/um, as extracted for
+  the trunk and the west arm of top-final6, instead of the platform's M6 and
+  M7 values. The front-end branch is matched to the H with no lead, and the
+  match may take its last buffer out again when that lands closer.
+- Both of the top's trees get one insertion, the later of their two mean
+  arrivals once levelled, in place of 370 ps for the port flops and the
+  partitions' insertion for the rest. Run top-h1 kept a 370 ps target for
+  both, and the core tree came out at 406.9 ps before any delay was added,
+  so the port flops join it.
+
+Results
+~~~~~~~
+
+Run top-h1 was the first try (port flops at 370 ps, core tree at 407 ps). Its
+global route stopped in ``repair_design`` on ``RSZ-0074`` (``found route to 1
+pins, expected 2``), because ``read_global_route_segments`` replaces every
+route, not just the ones it reads. Run top-h2 reads the H-tree's routes back
+with all the others. Both ran ``make ldpc_top-cts FLOW_CORES=4`` and the
+5_1_grt stage. At the tree, top-h1 read the engine taps at 182.4 to 183.3 ps
+and the front end at 190.4 ps, the port flops at 363.7 to 378.7 ps and the
+others at 396.3 to 424.9 ps, and its repair added 1,194 hold buffers. Every
+figure below is at SS unless marked, on the placement estimate at the tree and
+on global-route parasitics at the global route. In the sign-off column the
+port flops are the three I/O stations' flops.
+
+=================================== ============= ============= ============= ============= =============
+item                                top-final6    top-final6    top-h2        top-h2        top-final6
+                                    tree          global route  tree          global route  sign-off
+=================================== ============= ============= ============= ============= =============
+engine taps (ps)                    191.5 - 192.5 186.5 - 235.5 181.0 - 181.8 173.4 - 175.3 168.9 - 202.8
+front-end tap (ps)                  181.8         187.5         180.9         190.9         182.8
+tap spread (ps)                     10.6          49.0          0.9           17.4          33.9
+port flops (ps)                     368.0 - 395.4 380.2 - 430.8 400.8 - 415.8 438.5 - 454.0 343.7 - 427.6
+other top flops (ps)                407.2 - 438.6 437.3 - 500.4 394.9 - 423.4 429.1 - 484.5 396.0 - 471.8
+port flops from the mean, SS / FF   --            --            --            9.3 / 17.9    63.8 / 45.4
+hold buffers added                  1,571         75            1,384         295           --
+hold-buffer area                    --            --            --            7.42%         8.70%
+setup WNS after repair (ps)         --            -3.3          +3.5          -9.0          +19.7
+hold after repair, SS / FF (ps)     --            --            --            +19.4 / +13.7 -0.5 / -5.8
+global-route overflow               --            0             --            120           --
+H-tree off M6 and M7 (um)           --            149 and 267   --            0             --
+=================================== ============= ============= ============= ============= =============
+
+The port flops' distance from the mean and the hold slacks of top-h2 come
+from a session of our own on its global-route database, which routes the
+design again with three congestion iterations and the same H-tree routes and
+reads every core-clock register's rising arrival at each corner. Its tap
+arrivals equal the stage's. The hold-buffer area is ``make cell-mix`` with
+``TOP_DATABASE`` set to top-h2's 5_1_grt.odb (1,679 buffers, 122.4 of
+1,650.3 um2).
+
+What the numbers show:
+
+- Every H-tree net now lies on M6 and M7, and the four engine taps agree
+  within 1.9 ps at the global route. The front end reads 16 ps after them
+  there, against 0.5 ps before them at the tree. Its branch is mostly delay
+  cells and short nets that the global route takes up to M6 and M7 through
+  via stacks, and in top-final6 the global route read that branch 4.7 ps
+  later than sign-off did and the H 17.6 ps later. We therefore expect
+  sign-off to read the spread nearer the tree's figure than the global
+  route's, but that is not shown.
+- The port flops lie within 9.3 ps of the mean at SS and 17.9 ps at FF, with
+  none over the 47.2 ps bar, against 63.8 ps at sign-off before.
+- Hold is met at SS and FF after the stage's repair, with 295 buffers at the
+  global route against 75, and the top's hold-buffer area is 7.42%.
+- Setup misses by 9.0 ps at ``u_engine0/scan_in[0]``, a path from the
+  ``scan_in`` pin straight into the engine, whose 425 ps input delay counts
+  from the top's mean arrival. That mean is about 7 ps later than in
+  top-final6, where this path read -3.3 ps at the global route and sign-off's
+  worst, ``scan_in[3]`` into ``u_engine1``, +19.7 ps.
+- The global route ends with 120 overflows on M6, all in one gcell of zero
+  capacity at ``u_engine2``'s east edge (189.24, 84.93 um) on
+  ``ring_out_data[31]``, after all 30 congestion iterations. Top-final6 ended
+  with none. Not traced.
+
+Not run or not checked:
+
+- No detailed route, extraction or sign-off was run, so neither ``make
+  tap-spread`` nor sign-off's port skew has been seen on these changes. Every
+  figure above is an estimate.
+- TT is not loaded in the top's flow, so hold and port skew at TT were not
+  looked at.
+- Flat timing, root to flop and the skew across the hierarchy were not run.
+  At the global route the top's flops reach 484.5 ps, and the partitions'
+  registers lie at their tap plus their own insertion.
+- Pin timing from the ``core_clk`` pin was not checked. With the port flops
+  at about 410 ps instead of 370 ps, ``cw_in_ready`` no longer fits in 488 ps
+  counted from the pin, so the chip must bring its clock to the port flops
+  for the outputs as well as for hold (specification, section "Clocking").
