@@ -12,10 +12,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CLOCK NETS
-# The router gives every clock net the same layer range, and only the H-tree is meant for M6 and
-# M7. The nets below it are routed as signal nets and marked as clock nets again once the route
-# stands (clock_routed.tcl). With every clock net on M6 and M7 the band's M6 overflowed, and
-# with all of them down to M4 the tap wires went to M5.
+# The nets below the H-tree are marked as signal nets for the route and as clock nets again once
+# it stands (clock_routed.tcl). The router finds clock nets through the timer all the same
+# (GRT-0019 counted 613 with 603 marked, run top-final6). It gives the clock layers to those that
+# drive no register, so the tree builder's inner nets run on M6 and M7 and the leaf nets on the
+# signal layers. A net that ends on a partition's clock pin counts as a leaf net, so the tap wires
+# are laid with the H-tree's own routes below.
 set block [ord::get_db_block]
 set htree_nets [list [[[$block findInst clock_htree_trunk] findITerm A] getNet]]
 foreach net [$block getNets] {
