@@ -33,7 +33,7 @@ foreach lib [[ord::get_db] getLibs] {
 set trim_cells [concat $::env(HTREE_DELAY_BUFFER) [lsort -unique $trim_cells]]
 
 # PARTITION BRANCHES
-# Each branch is matched to the mean of the H's four taps.
+# Each branch is matched to the mean of the H's four taps, less CLOCK_BRANCH_LEAD (config.mk).
 set corner_taps {}
 foreach net {clock_htree_west_tap clock_htree_east_tap} {
     lappend corner_taps {*}[clock_sinks [$block findNet $net]]
@@ -42,7 +42,8 @@ set htree_arrival [clock_mean $corner_taps]
 foreach net [$block getNets] {
     if {[regexp {^clock_branch_(.+)_tap$} [$net getName] -> partition]} {
         set tap [clock_sinks $net]
-        clock_match $block [$block findInst clock_branch_$partition] $htree_arrival \
+        clock_match $block [$block findInst clock_branch_$partition] \
+            [expr {$htree_arrival - $::env(CLOCK_BRANCH_LEAD)}] \
             [list clock_mean $tap] $trim_cells clock_branch_${partition}_delay
     }
 }

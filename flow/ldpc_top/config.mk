@@ -138,6 +138,11 @@ export HTREE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 # earlier at sign-off than at the tree.
 export CLOCK_WIRE_RESISTANCE = 0.0141
 export CLOCK_WIRE_CAPACITANCE = 0.122
+# The front-end branch is mostly delay cells, and the estimates part on it. Matched to the H at
+# the tree (run top-h2), it read 16 ps after the engines at the global route and 20 ps after them
+# with M6 and M7 at the extracted RC, while sign-off read it 1 ps after the tree in run top-final6.
+# The branch is therefore matched 10 ps ahead of the H, in the middle of those readings.
+export CLOCK_BRANCH_LEAD = 10
 export CLOCK_IO_PORTS = cw_in_* sec_out_* sts_out_*
 export CLOCK_LEAF_TOLERANCE = 15
 
