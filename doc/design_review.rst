@@ -200,9 +200,10 @@ signoff/ldpc_top.toml --only lock,design,bench``).
        was dropped: with the other flops at about 420 ps it put the port flops
        63.8 ps from the mean (run top-final6).
      - the top's clock tree run and sign-off timing
-     - fixed at the global route, not yet signed off: port flops within 9.3 ps
-       of the mean at SS and 17.9 ps at FF, hold met at SS and FF, setup
-       -9.0 ps at ``u_engine0/scan_in[0]`` (run top-h2, estimates)
+     - fixed at the global route, not yet signed off: port flops within 9.3
+       to 12.5 ps of the mean at SS and 17.9 to 20.6 ps at FF, hold met at SS
+       and FF, setup -9.0 and -32.4 ps at ``u_engine0/scan_in[0]`` (runs
+       top-h2 and top-h3, estimates)
    * - S5
      - After a core reset in mid-sector, the receiver cannot find the next
        sector boundary.

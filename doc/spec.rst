@@ -516,7 +516,10 @@ trunk runs up the centre channel on M7 and along the mouth's rows on M6. Each
 arm runs along the lower band channel on M6 and up to its node on M7, and each
 tap wire runs on M7 to the channel beside its partition, where it drops onto
 the partition's M5 pin. The front-end branch starts at the mouth and gets delay
-cells until its tap arrives with the engines' taps.
+cells until its tap arrives 10 ps ahead of the engines' taps on the tree's
+estimate, because the global route reads this cell-driven branch later against
+the wire-driven H than the tree's estimate and the last sign-off did (run
+top-h3).
 
 The top's own flops hang on two roots at the mouth, one for the 433 flops on
 the streaming ports' paths and one for the rest, and both roots get one

@@ -493,8 +493,9 @@ Changes
   front-end tap 4.6 um on M3).
 - Clock wires are estimated at 14.1 ohm/um and 0.122 fF/um, as extracted for
   the trunk and the west arm of top-final6, instead of the platform's M6 and
-  M7 values. The front-end branch is matched to the H with no lead, and the
-  match may take its last buffer out again when that lands closer.
+  M7 values. The delay match may take its last buffer out again when that
+  lands closer. Run top-h2 matched the front-end branch to the H with no lead, and
+  run top-h3 matches it 10 ps ahead (see below).
 - Both of the top's trees get one insertion, the later of their two mean
   arrivals once levelled, in place of 370 ps for the port flops and the
   partitions' insertion for the rest. Run top-h1 kept a 370 ps target for
@@ -508,63 +509,72 @@ Run top-h1 was the first try (port flops at 370 ps, core tree at 407 ps). Its
 global route stopped in ``repair_design`` on ``RSZ-0074`` (``found route to 1
 pins, expected 2``), because ``read_global_route_segments`` replaces every
 route, not just the ones it reads. Run top-h2 reads the H-tree's routes back
-with all the others. Both ran ``make ldpc_top-cts FLOW_CORES=4`` and the
-5_1_grt stage. At the tree, top-h1 read the engine taps at 182.4 to 183.3 ps
-and the front end at 190.4 ps, the port flops at 363.7 to 378.7 ps and the
-others at 396.3 to 424.9 ps, and its repair added 1,194 hold buffers. Every
-figure below is at SS unless marked, on the placement estimate at the tree and
+with all the others, and top-h3 adds the front-end lead. Each ran ``make
+ldpc_top-cts FLOW_CORES=4`` and the 5_1_grt stage. At the tree, top-h1 read
+the engine taps at 182.4 to 183.3 ps and the front end at 190.4 ps, the port
+flops at 363.7 to 378.7 ps and the others at 396.3 to 424.9 ps, and its repair
+added 1,194 hold buffers. Every figure below is at SS unless marked, on the placement estimate at the tree and
 on global-route parasitics at the global route. In the sign-off column the
 port flops are the three I/O stations' flops.
 
-=================================== ============= ============= ============= ============= =============
-item                                top-final6    top-final6    top-h2        top-h2        top-final6
-                                    tree          global route  tree          global route  sign-off
-=================================== ============= ============= ============= ============= =============
-engine taps (ps)                    191.5 - 192.5 186.5 - 235.5 181.0 - 181.8 173.4 - 175.3 168.9 - 202.8
-front-end tap (ps)                  181.8         187.5         180.9         190.9         182.8
-tap spread (ps)                     10.6          49.0          0.9           17.4          33.9
-port flops (ps)                     368.0 - 395.4 380.2 - 430.8 400.8 - 415.8 438.5 - 454.0 343.7 - 427.6
-other top flops (ps)                407.2 - 438.6 437.3 - 500.4 394.9 - 423.4 429.1 - 484.5 396.0 - 471.8
-port flops from the mean, SS / FF   --            --            --            9.3 / 17.9    63.8 / 45.4
-hold buffers added                  1,571         75            1,384         295           --
-hold-buffer area                    --            --            --            7.42%         8.70%
-setup WNS after repair (ps)         --            -3.3          +3.5          -9.0          +19.7
-hold after repair, SS / FF (ps)     --            --            --            +19.4 / +13.7 -0.5 / -5.8
-global-route overflow               --            0             --            120           --
-H-tree off M6 and M7 (um)           --            149 and 267   --            0             --
-=================================== ============= ============= ============= ============= =============
+============================ ============= ============= ============= ============= ============= ============= =============
+item                         top-final6    top-final6    top-h2        top-h2        top-h3        top-h3        top-final6
+                             tree          global route  tree          global route  tree          global route  sign-off
+============================ ============= ============= ============= ============= ============= ============= =============
+engine taps (ps)             191.5 - 192.5 186.5 - 235.5 181.0 - 181.8 173.4 - 175.3 181.2 - 182.0 173.8 - 175.6 168.9 - 202.8
+front-end tap (ps)           181.8         187.5         180.9         190.9         174.0         183.8         182.8
+tap spread (ps)              10.6          49.0          0.9           17.4          8.0           10.1          33.9
+port flops (ps)              368.0 - 395.4 380.2 - 430.8 400.8 - 415.8 438.5 - 454.0 401.1 - 416.1 430.5 - 445.0 343.7 - 427.6
+other top flops (ps)         407.2 - 438.6 437.3 - 500.4 394.9 - 423.4 429.1 - 484.5 395.1 - 423.6 440.0 - 484.9 396.0 - 471.8
+port flops from mean, SS/FF  --            --            --            9.3 / 17.9    --            12.5 / 20.6   63.8 / 45.4
+hold buffers added           1,571         75            1,384         295           1,406         441           --
+hold-buffer area             --            --            --            7.42%         --            8.10%         8.70%
+setup WNS after repair (ps)  --            -3.3          +3.5          -9.0          +3.4          -32.4         +19.7
+hold, SS / FF (ps)           --            --            --            +19.4 / +13.7 --            +26.9 / +14.7 -0.5 / -5.8
+global-route overflow        --            0             --            120           --            0             --
+H-tree off M6 and M7 (um)    --            149 and 267   --            0             --            0             --
+============================ ============= ============= ============= ============= ============= ============= =============
 
-The port flops' distance from the mean and the hold slacks of top-h2 come
-from a session of our own on its global-route database, which routes the
-design again with three congestion iterations and the same H-tree routes and
-reads every core-clock register's rising arrival at each corner. Its tap
-arrivals equal the stage's. The hold-buffer area is ``make cell-mix`` with
-``TOP_DATABASE`` set to top-h2's 5_1_grt.odb (1,679 buffers, 122.4 of
-1,650.3 um2).
+The port flops' distance from the mean (ps) and the hold slacks at the global
+route come from a session of our own on each run's global-route database. It
+routes the design again with three congestion iterations and the same H-tree
+routes, and reads every core-clock register's rising arrival at each corner.
+Its tap arrivals equal the stage's. The hold-buffer area is ``make cell-mix``
+with ``TOP_DATABASE`` set to each run's 5_1_grt.odb (top-h2 1,679 buffers,
+122.4 of 1,650.3 um2; top-h3 1,847 buffers, 134.6 of 1,662.2 um2).
 
 What the numbers show:
 
 - Every H-tree net now lies on M6 and M7, and the four engine taps agree
-  within 1.9 ps at the global route. The front end reads 16 ps after them
-  there, against 0.5 ps before them at the tree. Its branch is mostly delay
-  cells and short nets that the global route takes up to M6 and M7 through
-  via stacks, and in top-final6 the global route read that branch 4.7 ps
-  later than sign-off did and the H 17.6 ps later. We therefore expect
-  sign-off to read the spread nearer the tree's figure than the global
-  route's, but that is not shown.
-- The port flops lie within 9.3 ps of the mean at SS and 17.9 ps at FF, with
-  none over the 47.2 ps bar, against 63.8 ps at sign-off before.
-- Hold is met at SS and FF after the stage's repair, with 295 buffers at the
-  global route against 75, and the top's hold-buffer area is 7.42%.
-- Setup misses by 9.0 ps at ``u_engine0/scan_in[0]``, a path from the
-  ``scan_in`` pin straight into the engine, whose 425 ps input delay counts
-  from the top's mean arrival. That mean is about 7 ps later than in
-  top-final6, where this path read -3.3 ps at the global route and sign-off's
-  worst, ``scan_in[3]`` into ``u_engine1``, +19.7 ps.
-- The global route ends with 120 overflows on M6, all in one gcell of zero
-  capacity at ``u_engine2``'s east edge (189.24, 84.93 um) on
-  ``ring_out_data[31]``, after all 30 congestion iterations. Top-final6 ended
-  with none. Not traced.
+  within 1.9 ps at the global route.
+- The estimates part on the front-end branch, which is mostly delay cells and
+  short nets that the global route takes up to M6 and M7 through via stacks.
+  Matched to the H at the tree (top-h2), it read 16 ps after the engines at
+  the global route. On the same route with M6 and M7 set to the extracted RC
+  of the changes above, the engines read 166.8 to 168.5 ps and the front end
+  188.3 ps. In top-final6 sign-off read the branch 1 ps after the tree and
+  4.7 ps before the global route, and the H 17.6 ps before the global route.
+  Run top-h3 therefore matches the branch 10 ps ahead of the H, in the middle
+  of those readings, which gives 8.0 ps at the tree and 10.1 ps at the global
+  route. Which estimate sign-off follows is not shown.
+- The port flops lie within 9.3 to 12.5 ps of the mean at SS and 17.9 to
+  20.6 ps at FF, with none over the 47.2 ps bar, against 63.8 ps at sign-off
+  before.
+- Hold is met at SS and FF after the stage's repair, with 295 and 441 buffers
+  at the global route against 75, and the top's hold-buffer area is 7.42% and
+  8.10% against 8.70%.
+- Setup misses at ``u_engine0/scan_in[0]``, by 9.0 ps in top-h2 and 32.4 ps in
+  top-h3. It is a path from the ``scan_in`` pin straight into the engine,
+  whose 425 ps input delay counts from the top's mean arrival, over a wire of
+  about 250 um from the south edge (in a session on top-h2 the same kind of
+  path into ``u_engine1`` took 183 ps of wire and reached the pin with 551 ps
+  of slew). The mean is about 7 ps later than in top-final6, where this path
+  read -3.3 ps at the global route and sign-off's worst, ``scan_in[3]`` into
+  ``u_engine1``, +19.7 ps. The rest moves with the route from run to run.
+- The global route of top-h2 ended with 120 overflows on M6, all in one gcell
+  of zero capacity at ``u_engine2``'s east edge (189.24, 84.93 um) on
+  ``ring_out_data[31]``, after all 30 congestion iterations. Top-h3 ended with
+  none. Not traced.
 
 Not run or not checked:
 
