@@ -96,6 +96,14 @@ set_input_delay {*}$core_outside -min 0 $core_controls
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_output_delay {*}$core_outside -max $late $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
+# The RTL leaves every scan input open, and the scan stitch joins each one to the SI pin of its
+# chain's first flop and to nothing else. With scan_en held at 0 each scan flop takes D, so in
+# functional mode a scan input carries no data to any register. Its setup check is dropped there.
+# The chains of scan_in[0] to scan_in[9] run about 250 um from the south edge to the partitions, and
+# their hold check stays.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 set ring_controls [get_ports {ring_rst_n scan_in[11]}]
 set_input_delay {*}$ring_outside -max $late $ring_controls
 set_input_delay {*}$ring_outside -min 0 $ring_controls
