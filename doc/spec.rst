@@ -419,9 +419,11 @@ The RAM row is therefore split to both ends of the engine:
 - Group 3's low half stands at the west end of the strip and its high half at
   the east end.
 - The width is 2 x 72.88 + 2 x (8.36 + 1) + 25.6 = 190.08 um. The height is
-  84 + 31.83 = 115.83 um (1.64:1), which gives the cells 53.7% of the rows
-  (run engine-final8). The corridors go on 6 um into the strip, where the
-  wiring fans out to the strip's cells.
+  84 + 30.75 = 114.75 um (1.66:1), the outline at 56% of section "RTL
+  freeze". It is four rows lower than the 115.83 um of runs engine-final6 to
+  engine-final8, and at placement the cells fill 55.5% of the rows, 59.2% in
+  the fullest 20 um bin (run engine-final9). The corridors go on 6 um into the
+  strip, where the wiring fans out to the strip's cells.
 
 Two RTL changes came with the split. Each slot's channel-RAM write enable is a
 flop that captures ``ld_valid`` and the decoded ``ld_slot`` at the port, so the

@@ -39,3 +39,39 @@ about 120 ps against the planned 40 ps ahead of the flops.
 
 Next: the engine's clock script, with the SDC re-read after the tree, the
 RAM clock pins hung on the register tree, and the clock wires on M5.
+
+Branch points moved off the macros
+----------------------------------
+
+Run engine-final8 read 104.8 ps of register skew and 1.44% of IR drop on VDD,
+the worst at a clock leaf buffer in the south row. The layout of its tree shows
+the cause. Over the east half the tree's lower branch points fall on the RAM
+row, and the tree builder moves a branch point that lies on a macro to the
+nearest free site. Most of the east strip's leaf buffers ended up in the rows
+at y = 3.5 um, up to 25 um below their registers::
+
+    [INFO CTS-0201] 3 blockages from hard placement blockages and placed macros will be used.
+    clkbuf_leaf_49_core_clk_regs  144.29  3.51  sinks 25  x 141.7-146.6  y 24.3-28.9
+    clkbuf_leaf_44_core_clk_regs  156.92  3.51  sinks 27  x 154.2-159.4  y 14.8-17.8
+
+Sixteen BUFx12f leaf buffers stood in 16 um of one row, about 0.5 mW, and fed
+the drop there. The long leaf wires made the registers beside them the latest
+sinks of the tree.
+
+We rebuilt the tree on engine-final8's placement with the tree builder's own
+options, each from the same database:
+
+============================================ ============== ========= ============
+trial                                        registers (ps) spread    hold buffers
+============================================ ============== ========= ============
+as engine-final8                             199.6 to 294.7 95.1 ps   2,580
+``-no_obstruction_aware``                    186.1 to 219.4 33.3 ps   1,580
+``-sink_clustering_max_diameter 20``, size 16 197.5 to 326.8 129.3 ps —
+``-balance_levels``                          199.6 to 294.7 95.1 ps   —
+============================================ ============== ========= ============
+
+Without the moves the legalizer places each leaf buffer beside its cluster, and
+no row holds more than three of them. The flow now builds the tree with
+``-no_obstruction_aware``. On the 114.75 um outline and the registered stop rule
+the registers came within 197.0 to 220.6 ps at the tree (run engine-final10),
+against 199.7 to 294.7 ps in engine-final8.
