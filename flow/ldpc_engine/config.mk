@@ -49,7 +49,9 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# At 0.60 the port registers by the bus pins filled the strip's south-east bin to 60.3% of its rows
+# on the 114.75 um outline (run engine-final10); at 0.58 the fullest bin holds 59.1%.
+export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 # Routability-driven placement diverged (GPL-0305) once the RTL added its fan-out copies. On the
 # split RAM row it ran, but the trial global route overflowed 44,957 times against 13,506 without it.
