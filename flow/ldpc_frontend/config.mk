@@ -28,34 +28,36 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_MEMORY_MAX_BITS = 9216
 
 # FLOORPLAN
-# The height is the RAMs' 84 um plus a 27.2 um strip below them, which holds the west and east pin
-# columns on M4 from 9.72 um up (floorplan.tcl). The width gives 56% of the rows to the scan
-# netlist's 6,020 um2 of cells.
-export DIE_AREA = 0 0 140.292 111.24
-export CORE_AREA = 0 0 140.292 111.24
+# The three RAMs stand the full height, 84 um and 0.39 um at either end, so that the band and the
+# top stay as low as the RAMs allow (specification, "Front-end outline"). The side pins lie on M6
+# over the outer RAMs (floorplan.tcl). The width keeps the die area, and the rows' area, of the
+# outline at RTL freeze.
+export DIE_AREA = 0 0 184.086 84.78
+export CORE_AREA = 0 0 184.086 84.78
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LIBRARY_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
 export PDN_TCL = $(LIBRARY_DIR)/partition_pdn.tcl
-# The M5 pairs start at 1.8 um, clear of the M4 side pins at both edges. At the platform's 0.3 um
-# the pins kept the first pair's stacks off most rails of the strip. At 1.5 um the VSS strap beside
-# staging RAM 1 lay 0.07 um west of the rows' ends, and the rails there took VSS from the next pair
-# 5.4 um east. The two RAM clock buffers at their north end dropped 12.7 mV (1.8%) in run
-# frontend-final3.
+# The M5 pairs start at 1.8 um. The offset was set for the M4 side pins of the earlier, taller
+# outline and is kept, since the north and south M5 pins are placed clear of the pairs anyway.
 export PDN_M5_OFFSET = 1.8
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
-# The macro placer only checks the placed buffers against the core, and its stock 10 um halo
-# does not fit an 84 um buffer into a 104 um outline.
-export MACRO_PLACE_HALO = 1 1
+# The macro placer only checks the placed buffers against the core, with their halo. The RAMs
+# leave 0.39 um at either end of the outline, so the halo it checks is 0.3 um in height.
+export MACRO_PLACE_HALO = 1 0.3
 
 # PLACEMENT
-# The placer leaves some bins above its target density, so the target sits two points under the
-# specification's local limit of 60%.
+# The global placer raises this to the lowest density that holds its cells (0.60 to 0.62 in the
+# trials of the low outline), so the value is only a floor.
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Partial blockages around the rotators' region even out the global placement, and come off before
+# the detailed placement (place_density.tcl in this folder).
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_density.tcl
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_density_release.tcl
 export SKIP_REPORT_METRICS = 1
 # The chains keep each clock gate's flops together (scan_stitch.tcl in this folder).
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_stitch.tcl
