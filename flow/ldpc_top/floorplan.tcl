@@ -36,16 +36,37 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] .. lib top_partition_blockage.tcl]
 
 # CODEWORD INPUT
+# The top's side pins take the heights of the front end's own side pins, so that each station
+# wire runs straight across the band and none turns at the band's foot or head.
+proc partition_pin_span {inst_name pattern} {
+    set block [ord::get_db_block]
+    set heights {}
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+        if {[regexp $pattern [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            lappend heights [$box yMin] [$box yMax]
+        }
+    }
+    if {![llength $heights]} {
+        error "partition_pin_span: no pin of $inst_name matches $pattern"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    return [list [expr {double([tcl::mathfunc::min {*}$heights]) / $dbu}] \
+        [expr {double([tcl::mathfunc::max {*}$heights]) / $dbu}]]
+}
+
 set codeword_pins [concat [port_bits cw_in_valid] [port_bits cw_in_ready] [port_bits cw_in_first] \
     [port_bits cw_in_tag] [port_bits cw_in_data]]
-place_edge_pins $codeword_pins west [expr {$band_y + 2.0}] [expr {$band_top - 2.0}] M4
+lassign [partition_pin_span u_frontend {^cw_in_}] codeword_low codeword_high
+place_edge_pins $codeword_pins west $codeword_low $codeword_high M4
 
 # SECTOR AND STATUS OUTPUTS
 set output_pins [concat [port_bits sec_out_valid] [port_bits sec_out_ready] [port_bits sec_out_first] \
     [port_bits sec_out_last] [port_bits sec_out_tag] [port_bits sec_out_data] \
     [port_bits sts_out_valid] [port_bits sts_out_ready] [port_bits sts_out_tag] [port_bits sts_out_pass] \
     [port_bits sts_out_iters]]
-place_edge_pins $output_pins east [expr {$band_y + 2.0}] [expr {$band_top - 2.0}] M4
+lassign [partition_pin_span u_frontend {^(sec|sts)_out_}] output_low output_high
+place_edge_pins $output_pins east $output_low $output_high M4
 
 # CLOCKS, RESETS, RING AND TEST
 # The lower engines reach down to the south edge, so these pins fill the centre channel, with
