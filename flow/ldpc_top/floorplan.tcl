@@ -35,9 +35,8 @@ foreach inst [$block getInsts] {
 }
 source [file join [file dirname [info script]] .. lib top_partition_blockage.tcl]
 
-# CODEWORD INPUT
-# The top's side pins take the heights of the front end's own side pins, so that each station
-# wire runs straight across the band and none turns at the band's foot or head.
+# PARTITION PIN SPANS
+# The lowest and highest edge of a partition's pins whose names match, in um.
 proc partition_pin_span {inst_name pattern} {
     set block [ord::get_db_block]
     set heights {}
@@ -55,6 +54,44 @@ proc partition_pin_span {inst_name pattern} {
         [expr {double([tcl::mathfunc::max {*}$heights]) / $dbu}]]
 }
 
+# FRONT-END SIDE PINS
+# The front end's side pins lie on M6, its top layer, which the blockage above covers over the
+# whole outline. Along each pin column the blockage is cut back by the pins' depth, so that the
+# top's M6 wires reach the pins from the band and nothing else of the front end is exposed.
+set frontend [$block findInst u_frontend]
+set frontend_box [$frontend getBBox]
+set pin_depth 0
+foreach iterm [$frontend getITerms] {
+    if {[regexp {^cw_in_} [[$iterm getMTerm] getName]]} {
+        set pin_depth [expr {max($pin_depth, [[$iterm getBBox] dx])}]
+    }
+}
+set side_layer ""
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] == [$frontend_box xMin] && [$box xMax] == [$frontend_box xMax] &&
+        [$box yMin] == [$frontend_box yMin] && [$box yMax] == [$frontend_box yMax]} {
+        set side_layer [$box getTechLayer]
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+if {$side_layer eq "" || $pin_depth == 0} {
+    error "floorplan: no front-end blockage or no side pin to cut it back for"
+}
+lassign [list [$frontend_box xMin] [$frontend_box yMin] [$frontend_box xMax] [$frontend_box yMax]] x1 y1 x2 y2
+odb::dbObstruction_create $block $side_layer [expr {$x1 + $pin_depth}] $y1 [expr {$x2 - $pin_depth}] $y2
+foreach {pattern x_low x_high} [list {^cw_in_} $x1 [expr {$x1 + $pin_depth}] \
+        {^(sec|sts)_out_} [expr {$x2 - $pin_depth}] $x2] {
+    lassign [partition_pin_span u_frontend $pattern] low high
+    set low [expr {round($low * $dbu)}]
+    set high [expr {round($high * $dbu)}]
+    odb::dbObstruction_create $block $side_layer $x_low $y1 $x_high $low
+    odb::dbObstruction_create $block $side_layer $x_low $high $x_high $y2
+}
+
+# CODEWORD INPUT
+# The top's side pins take the heights of the front end's own side pins, so that each station
+# wire runs straight across the band and none turns at the band's foot or head.
 set codeword_pins [concat [port_bits cw_in_valid] [port_bits cw_in_ready] [port_bits cw_in_first] \
     [port_bits cw_in_tag] [port_bits cw_in_data]]
 lassign [partition_pin_span u_frontend {^cw_in_}] codeword_low codeword_high
