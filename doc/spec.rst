@@ -161,12 +161,12 @@ four stages:
 ===== ============================================================ ===============================
 stage work                                                         registered at the end
 ===== ============================================================ ===============================
-P0    column index and stop check, matrix ROM, SRAM addresses      addresses (taken by the macros)
+P0    column index, matrix ROM, SRAM addresses                     addresses (taken by the macros)
 P1    read the 4 syndrome rows (8 macros) and the hd and channel   4 x 128 rotated rows, 128 hd,
       words, rotate each row by its shift                          128 channel bits
 P2    count, threshold compare, flips, rows XOR flips, new hd      4 x 128 updated rows, 128 hd
-P3    rotate each row back, write the syndrome rows and hd word,   (macro write), row-nonzero flags
-      row-nonzero flags of the four rows
+P3    rotate each row back, write the syndrome rows and hd word,   (macro write), row-nonzero flags,
+      row-nonzero flags of the four rows, stop rule and next turn  stop rule, turn
 ===== ============================================================ ===============================
 
 A row read at edge ``t`` is written at edge ``t + 3`` and read again by the same
@@ -175,10 +175,13 @@ and the loop needs no bypass. No two slots share a syndrome address, so the read
 and the write of one cycle (for slots ``s`` and ``s + 1``) never meet on one
 word.
 
-The stop check at P0 reads the slot's 16 row-nonzero flags, which the previous
-turn wrote at its P3. They describe the syndrome after the previous column,
-which is what the decoding rule checks, so no extra column is processed after
-the syndrome clears.
+The stop check is made at P3 from the next state of the slot's 16 row-nonzero
+flags, its iteration count and its limit, and registered with the slot's turn
+flag for the next P0. It therefore describes the syndrome after the previous
+column, which is what the decoding rule checks, so no extra column is processed
+after the syndrome clears. The P0 cycle itself only reads flops, and the
+register files' read enables are one OR of the four slots' turn flags
+("RTL freeze", changes after the freeze).
 
 P1 carries the tightest path. The register file's clock-to-output is about
 240 ps with derate (est.), which leaves about 630 ps of the 943 ps after the
@@ -547,10 +550,65 @@ partition's own mean register arrival:
 - On an output the top needs the wire, the station flop's setup (about 55 ps)
   and the skew, about 110 ps.
 - We give both directions 200 ps, which leaves the partition
-  943 - 200 - 30 = 713 ps. The minimum is 0, because clock-to-output at FF
-  (about 30 ps) exceeds the 20 ps of skew that the top allows between taps.
+  943 - 200 - 30 = 713 ps.
 - In ``shift`` mode the budget is 6 ns, the top pins' 5 ns and up to 1 ns of
   wiring in the top.
+
+The minimum delays come from hold. A boundary path's hold depends on how far
+the station flop's clock stands from the partition's mean register arrival
+(the insertion difference), so each minimum is derived from the difference
+that the top's clock plan allows:
+
+- The bus stations, the dispatcher and the status and sector skid flops hang
+  on the top's core tree, whose mean is matched to the taps plus the
+  partitions' insertion. A station flop may stand 15 ps off that mean, the
+  tolerance to which the top's leaves are levelled, and a tap 10 ps off the
+  taps' mean, half the 20 ps spread. The difference is therefore within
+  25 ps at SS, and 18 ps at FF, where the clock paths are 0.7 times as long.
+- The codeword station and the ready flops of the output stations hang on
+  the early branch at 370 ps, against about 400 ps for the partitions' flops.
+  They stand 5 to 55 ps ahead of the mean at SS and 4 to 39 ps at FF.
+
+An output's station flop captures, so the worst case has its clock late by
+that difference and the partition's launch early. An input's station flop
+launches, so the worst case has its clock early. The other terms are taken
+from flat timing of run top-final6 on the routed partitions of engine-final8
+and frontend-final5 (run h-budget-flat1), pin by pin:
+
+- The flat run gives each boundary pin's hold slack, and the partition alone
+  with a minimum of 0 gives the slack at the port (run h-budget-part1). Their
+  difference is the minimum delay at which the partition's own check equals
+  the flat check on the clock of top-final6.
+- That difference holds every term of the boundary: the station flop's
+  clock-to-output (39 to 56 ps at FF with its inverter) or hold time (-5 to
+  7 ps at FF), the wire and any gate of the top after the pin (the OR of the
+  four unload buses, 15 to 50 ps at FF), the output stage's lower delay into
+  the few fF of the real load than into the 10 fF of the budget, and the 5%
+  derate on both clock paths below the common trunk. The 8 ps hold
+  uncertainty is in both checks, so the partition's own check keeps it.
+- The derate shows as the spread between a register's early and late clock
+  arrival, 37 to 39 ps at FF and 55 to 62 ps at SS at the partitions' mean
+  register, less the common trunk's 2.6 ps (4.8 ps at SS). Sign-off times the
+  reference register early on both sides, so an output sees the whole spread
+  and an input only the part in front of the tap, because its capturing flop
+  is timed late inside the partition.
+- The station flop's clock is then moved from where top-final6 put it to the
+  worst place that the plan allows. Each group's minimum is the lowest pin's
+  figure over the four engines, rounded down to 5 ps.
+
+The tree of top-final6 does not meet the plan yet (a tap spread of 33.9 ps,
+and the dispatcher and bus stations up to 75 ps after a partition's mean at
+FF), so the budgets rest on the plan's figures rather than on that tree. On
+that tree the partitions would need up to -95 ps at FF on the engine's events
+and -122 ps on the front end's load bus.
+
+Every input's derived minimum is positive, because the station flop's
+clock-to-output exceeds the insertion difference, so the inputs keep a
+minimum of 0, the highest that the partitions' limits allow. The outputs get
+negative minima, one figure for SS and one for FF. A flow session that loads
+both corners takes the FF figures, because the partition's own paths are
+shortest there. The figures of each group are in "Integration notes",
+section "Partition budgets".
 
 Power and layers
 ----------------
@@ -663,30 +721,32 @@ directed phase in an existing run:
 - ``test=stall`` holds ``sec_out_ready`` low for 1,500 cycles in mid-sector,
   which fills the sector buffer, and then checks that everything drains.
 
-Four mutants of the top survive and change nothing at the ports. A flag
-written during a load is rewritten by iteration 0 before the stop check can
-read it, because every block row holds 36 circulants. The ``decoding`` flop of
-slot 1 is read only in its own turn cycles. Inverted, it toggles every cycle
-outside them, and because the turn period is even it reads its correct value
-in every turn cycle. The settings registers loaded during a core reset are
-overwritten by the settings sent after it before any load starts. The
-accumulator's ``fresh`` flag of block row 2, with ``!row_hit`` stuck at 1, is
-loaded only on a column 0 beat, and column 0 of the matrix touches rows 0, 7,
-9 and 14, so ``row_hit`` of row 2 is always 0 there. This one rests on the
-matrix: a matrix whose column 0 touched row 2 would make the mutant visible in
-the sector data. A trace of every output port at every edge of both clocks,
-over all eleven runs of the bench, was the same with and without each of the
-four mutants (a scratch probe, not kept in the repository). The tool's own
-equivalence proof of the ``fresh`` mutant ran out of its time limit in the
-last ``make mutants-ldpc_top``, so the top's draw stands at 26 of 30, exactly
-at its limit.
+Two mutants of the top survive its draw on the RTL changed after the freeze
+(run top-stopflag), and they change nothing at the ports. The settings
+registers loaded during a core reset are overwritten by the settings sent
+after it before any load starts. The accumulator's ``fresh`` flag of block
+row 2, with ``!row_hit`` stuck at 1, is loaded only on a column 0 beat, and
+column 0 of the matrix touches rows 0, 7, 9 and 14, so ``row_hit`` of row 2 is
+always 0 there. This one rests on the matrix: a matrix whose column 0 touched
+row 2 would make the mutant visible in the sector data. A trace of every
+output port at every edge of both clocks, over all eleven runs of the bench,
+was the same with and without each of these mutants on the frozen RTL (a
+scratch probe, not kept in the repository). The top's draw catches 28 of 30,
+two above its limit. On the frozen RTL it stood at 26 of 30. Its other two
+survivors were in the load-built row flags, which are gone, and in the
+``decoding`` flop of slot 1, which was read only in its own turn cycles, so
+that inverted it toggled outside them and read its correct value in every
+turn cycle. The registered turn now reads that flop in the slot's P3, and
+``test=framing`` catches the inversion.
+
 The engine's mutant run on the frozen RTL (run engine-route) left one survivor,
-``syndrome_row_start`` stuck at 1 in the load unit. It changes the row flags
-that the load builds from the sideband, and for the reason given above for the
-top's first survivor, iteration 0 rewrites every one of those flags before the
-stop check can read them. The survivor therefore changes nothing at the ports,
-and it shows that the load-time flag logic does no work. That logic is left in
-the frozen RTL and listed as an open item.
+``syndrome_row_start`` stuck at 1 in the load unit. It changed only the row
+flags that the load built from the sideband, and iteration 0 rewrites every
+one of those flags before the stop check can read them, because every block
+row holds 36 circulants. That logic did no work and was removed after the
+freeze (section "RTL freeze"). The engine's draw on the changed RTL (run
+engine-stopflag) catches 30 of 30 mutants and 20 of 20 in control, with all
+375 lines and 247 branches covered.
 
 The project's own scripts add what ``signoff`` does not measure:
 
@@ -739,6 +799,29 @@ Changes after the freeze:
   sign-off of run frontend-final2 missed setup by 20.3 ps on 114 endpoints
   behind the 116-load ``beat_first`` net. The outputs are the same cycle for
   cycle.
+- ``ldpc_engine_slot``: the stop rule, the syndrome-zero flag and the turn
+  are registered (``finish``, ``rows_zero`` and ``turn``) from the next state
+  of the 16 row-nonzero flags, the iteration, the limit and ``decoding``,
+  instead of being decoded from those registers in P0. The turn takes the
+  slot ring's P3 copy (``next_select``) as its next turn cycle. The read enable
+  of the eight syndrome register files is then one OR of four flops. The load
+  no longer builds row flags from the sideband, so the load unit's
+  ``syndrome_row``, ``syndrome_row_start`` and ``syndrome_nonzero`` outputs are
+  gone. Reason: the sign-off of run engine-final8 missed setup at SS by
+  17.9 ps on 5 endpoints, worst from ``row_nonzero[7]`` through the 16-input
+  OR and the stop rule to a register file's ``ren_in``. On the same routed
+  database the path from the ring flop ``turn_select[0]`` to that pin had
+  21.0 ps of slack, so the turn is registered as well. The mutant report of
+  that sign-off left ``syndrome_row_start`` stuck at 1 as its one survivor,
+  which showed that the load-built flags were never read. A slot stops no
+  earlier than the end of iteration 0, and every block row holds 36
+  circulants, so P3 writes each of the 16 flags during iteration 0 before any
+  stop check reads it, with two turns a column at 64 lanes as well. The
+  outputs are the same cycle for cycle, since a slot is loaded only while it
+  is not decoding. A comparison of the frozen slot, with its sideband inputs
+  held idle, against the new one over 400,000 cycles of random inputs and
+  resets, at 128 and at 64 lanes, found no difference at any output (a
+  scratch probe, not kept in the repository).
 
 The front end's outline was then changed to 140.292 x 111.24 um with the same
 row area, so that its side pins start one band channel (9.72 um) above its
