@@ -22,7 +22,8 @@ proc partial_blockage {x1 y1 x2 y2 density} {
     $blockage setMaxDensity $density
 }
 
-# The rotators keep rows from 36 to 62 um high and from the staging buffers to 100 um east.
+# The rotators' region, from 36 to 62 um high and from the staging buffers to 100 um east, stays
+# open, and every other part of the rows loses a tenth of its capacity.
 set rotator_east 100.0
 set rotator_low 36.0
 set rotator_high 62.0
