@@ -437,41 +437,93 @@ into the strip.
 Front-end outline
 ~~~~~~~~~~~~~~~~~
 
-The front end is about 135 x 95 um. Its three RAMs stand 84 um tall, which sets
-the height. The staging buffers are on the west side, near the codeword input,
-and the sector buffer on the east side, near the outputs. The macros cover
-4,210 um2, so the outline leaves 8,610 um2, which holds about 4,800 um2 of cells
-at 56% (est.). The width is set from the first synthesis in the same way as the
-engine's height.
+The front end is 184.086 x 84.78 um. Its three RAMs (16.72 x 84 um) stand the
+full height of the block, with 0.39 um to spare at either end, and every row
+lies between them. The staging buffers stand at the west edge, near the
+codeword input, both facing east: the outer one across a 3 um pin channel
+whose wiring turns up to M5 and crosses the inner RAM on M6, the inner one
+straight onto the logic. The sector buffer stands at the east edge, near the
+outputs, facing west.
+
+The height is set by the RAMs and the top. The band is as tall as the front
+end, so the top is 2 x 114.75 + 2 x 9.72 + h tall and 389.88 um wide ("Top
+outline"), and for 1.16:1 the front end may be at most 87.2 um tall. The RAMs
+need 84 um, so the block is 314 rows of 0.27 um, and no strip of rows runs
+under or over the RAMs.
+
+The width keeps the die area of the outline at RTL freeze, within the goal of
+15,610 um2: 184.086 x 84.78 um is 15,607 um2. The rows between the RAMs are
+166.37 - 37.44 = 128.93 um long, 10,889 um2 in all, against 10,700 um2 in the
+taller outline, because the pin channel between the staging buffers is 2 um
+narrower. The placed cells of runs frontend-low11 and frontend-final6 take 55.9% of them.
+
+The side pins need no rows and no channel of their own. The codeword pins lie
+on M6 at the west edge over the staging buffers, and the sector and status
+pins on M6 at the east edge over the sector buffer, because the RAMs block
+only M1 to M4. Each column runs from 9.74 to 75.09 um, one band channel from
+either corner, so that the top's wires come straight across the band to every
+pin, and keeps 0.3 um from the M6 supply straps. The load bus is on the north
+edge and the unload bus on the south edge, both on M5 between the RAMs. The
+clock pin is at the middle of the south edge (92.03 um), under the top's
+centre channel.
+
+============================ ===== ===== ===== ===============
+pins                         edge  layer count span (um)
+============================ ===== ===== ===== ===============
+``cw_in_*``                  west  M6    139   9.74 to 75.09
+``sec_out_*``, ``sts_out_*`` east  M6    157   9.74 to 75.09
+load bus and its commands    north M5    165   40.00 to 164.36
+unload bus and its commands  south M5    152   94.04 to 164.36
+clock                        south M5    1     92.03
+reset and test               south M5    7     84.06 to 90.06
+============================ ===== ===== ===== ===============
+
+The global placer leaves the rotators' region, west of the middle between 36
+and 62 um high, at 44 to 52% of its rows in every trial without the blockages
+below, and the rest of the
+block at up to 61.6%, over the local limit (run frontend-low1). The crowded
+bins hold the load and unload flops along the north and south edges and the
+skid FIFO and the accumulators' east ends beside the sector buffer. Partial
+blockages that take a tenth of every part of the rows but the rotators' region
+move cells into it during global placement, and are removed before the
+detailed placement, which would treat them as full blockages. The worst 20 um
+bin is then at 59.8% (runs frontend-low11 and frontend-final6,
+``runs/frontend_route.rst``).
 
 Top outline
 ~~~~~~~~~~~
 
 A band across the middle holds the front end at its center and the top logic
-on either side. It must be at least 95 um tall for the front end's RAMs. Two
-engines stand above the band and two below, placed R0 (upper left), MY (upper
-right), MX (lower left) and R180 (lower right), so that one abstract serves all
-four and every bus edge faces the band. Channels are at most 10 um. The centre
-channel between the engines is 10 um and carries the clock trunk, and the
-channels between the engines and the band are about 5 um, because the engines'
-bus pins face the band directly.
+on either side, and is as tall as the front end. Two engines stand above the
+band and two below, placed R0 (upper left), MY (upper right), MX (lower left)
+and R180 (lower right), so that one abstract serves all four and every bus
+edge faces the band. Channels are at most 10 um. The centre channel between
+the engines is 9.72 um and carries the clock trunk. The band channels between
+the engines and the band are 9.72 um as well, because every engine bus bit
+runs along them to pins that mostly face the front end, and at 5 um the trial
+global route overflowed there.
 
-The aspect ratio follows from these sizes:
+The outline follows from the partitions' abstracts and these channels, on the
+row and site grid:
 
-- width = 2 x 190 + 10 = 390 um
-- height = 2 x 116 + 95 + 2 x 5 = 337 um
-- aspect ratio = 390 / 337 = 1.16:1 (1.12:1 with both band channels at 10 um)
-
-With about 5 um at each edge for the pins and their buffers, the outline is
-about 400 x 345 um.
+- width = 2 x 190.08 + 9.72 = 389.88 um
+- height = 2 x 114.75 + 84.78 + 2 x 9.72 = 333.72 um
+- aspect ratio = 389.88 / 333.72 = 1.168:1
 
 The top does not reach 1.2:1 because its height is fixed by parts that cannot
 shrink. The engines' size is set by their macros and their cell area, and the
-band by the 84 um RAMs. At 390 um wide, 1.2:1 would need a height of 325 um,
-which means engines 110 um tall (1.73:1, over 1.7 and over 56%) or a band
-narrower than the RAMs. At 337 um tall it would need 404 um of width, 14 um of
-it unused. We keep the engines between 1.6 and 1.7:1 and accept the ratio that
-they give.
+band by the front end's 84 um RAMs. At 389.88 um wide, 1.2:1 would need a
+height of 324.9 um, which means band channels of 5.3 um, about the 5 um that
+overflowed, or engines 110.3 um tall (1.72:1, over 1.7 and over 56%). At
+333.72 um tall it would need 400.5 um of width, 10.6 um of it unused. We keep the
+engines between 1.6 and 1.7:1 and the band channels at 9.72 um, and accept the
+ratio that they give.
+
+The top's codeword pins lie on its west edge and its sector and status pins on
+its east edge, each at the heights of the front end's own side pins, so that
+the station wires run straight across the band. Placed on the partitions'
+placed views, the top is 389.88 x 333.72 um with no channel wider than 9.73 um
+(run top-low3).
 
 Pins
 ~~~~
@@ -825,5 +877,9 @@ Changes after the freeze:
 
 The front end's outline was then changed to 140.292 x 111.24 um with the same
 row area, so that its side pins start one band channel (9.72 um) above its
-lower corners (``runs/frontend_route.rst``).
+lower corners. That outline made the band 111.24 um tall and the top 1.076:1.
+The outline is now 184.086 x 84.78 um (15,607 um2), with the RAMs standing the
+full height and the side pins on M6 over them, which brings the top to
+1.168:1 with the engine's outline at RTL freeze ("Front-end outline",
+``runs/frontend_route.rst``).
 
