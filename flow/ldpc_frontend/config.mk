@@ -102,8 +102,16 @@ export HOLD_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_stage.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Twelve iterations bound the detailed route of this pass, clean or not.
-export DETAILED_ROUTE_END_ITERATION = 12
+# The route runs until no marker is left; the pass limit is only a time guard.
+export DETAILED_ROUTE_END_ITERATION = 40
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
+
+# The routed block is repaired once more on its own extracted parasitics (eco_route.tcl). With the
+# derived minimum output delays the route stage left hold 3.2 ps short at FF (run frontend-final6,
+# on the earlier 140.292 x 111.24 um outline). The hold margin covers the 4 to 6 ps by which flat
+# timing reads hold inside a block worse than the block alone.
+export ECO_SETUP_SLACK_MARGIN = 10
+export ECO_HOLD_SLACK_MARGIN = 6
+export ECO_DETAILED_ROUTE_END_ITERATION = 6
