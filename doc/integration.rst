@@ -144,9 +144,9 @@ the pin (midway between its early 374.9 ps and late 440.2 ps), and at FF
 371.5 to 414.5 ps (SS) and 256.9 to 301.1 ps (FF), late (run taps-top6). The
 hand-off SDC names the reference register.
 
-The chip must therefore bring ``core_clk`` to our pin early by that insertion,
-or count it in its own balancing, so that our reference register is clocked
-together with the flops that face our ports. Our outputs would still meet their
+The chip must therefore bring ``core_clk`` to the top's pin early by that insertion,
+or count it in its own balancing, so that the top's reference register is clocked
+together with the flops that face the top's ports. The top's outputs would still meet their
 budgets if the chip did not compensate, since for ``cw_in_ready``
 943 - 30 - 425 = 488 ps covers the insertion, clock-to-output and the output
 buffer. The inputs would not. Their minimum input delay is 0 against the

@@ -517,9 +517,8 @@ shrink. The engines' size is set by their macros and their cell area, and the
 band by the front end's 84 um RAMs. At 389.88 um wide, 1.2:1 would need a
 height of 324.9 um, which means band channels of 5.3 um, about the 5 um that
 overflowed, or engines 110.3 um tall (1.72:1, over 1.7 and over 56%). At
-333.72 um tall it would need 400.5 um of width, 10.6 um of it unused. We keep the
-engines between 1.6 and 1.7:1 and the band channels at 9.72 um, and accept the
-ratio that they give.
+333.72 um tall it would need 400.5 um of width, 10.6 um of it unused. The engines stay between 1.6 and 1.7:1 and the band channels at 9.72 um, and the
+ratio is what they give.
 
 The top's codeword pins lie on its west edge and its sector and status pins on
 its east edge, each at the heights of the front end's own side pins, so that
@@ -601,7 +600,7 @@ and hold in the other.
 Counted from the ``core_clk`` pin, ``cw_in_ready`` leaves 943 - 30 - 425 =
 488 ps for the flop's insertion and its output path, which takes 92.7 ps in LVT
 with derate. That allows at most 376 ps of insertion, and the port flops now
-sit near 410 ps. The chip must therefore bring its clock to our port flops
+sit near 410 ps. The chip must therefore bring its clock to the top's port flops
 together with the neighbours' flops, as set out in "Integration notes",
 section "Clocks". It must do so for hold in any case: every core-clock input
 has a minimum input delay of 0, and counted from the pin each of the 140
@@ -622,7 +621,7 @@ partition's own mean register arrival:
   30 ps), and the skew between the taps (about 20 ps), about 140 ps in all.
 - On an output the top needs the wire, the station flop's setup (about 55 ps)
   and the skew, about 110 ps.
-- We give both directions 200 ps, which leaves the partition
+- Both directions get 200 ps, which leaves the partition
   943 - 200 - 30 = 713 ps.
 - In ``shift`` mode the budget is 6 ns, the top pins' 5 ns and up to 1 ns of
   wiring in the top.

@@ -58,7 +58,7 @@ Sixteen BUFx12f leaf buffers stood in 16 um of one row, about 0.5 mW, and fed
 the drop there. The long leaf wires made the registers beside them the latest
 sinks of the tree.
 
-We rebuilt the tree on engine-final8's placement with the tree builder's own
+The tree was rebuilt on engine-final8's placement with the tree builder's own
 options, each from the same database:
 
 ============================================ ============== ========= ============

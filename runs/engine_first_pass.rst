@@ -35,7 +35,7 @@ things set that figure:
   wires to the RAM row slowed every register by about 58 ps (mean 229 ps
   before the hook, 288 ps after it).
 
-We compared the builder's settings on the committed placement in scratch
+The builder's settings were compared on the committed placement in scratch
 sessions (``build/engine_pd``), with the macro pins taken off the clock as the
 shared hook does, at SS with placement parasitics:
 
@@ -108,7 +108,7 @@ M4, 0.15 on M5 and M6) the route still had 8,813 after five iterations and
 - vertical, where the slot opens into the strip below the lowest register
   files (x 80 to 120 um, y 20 to 40 um)
 
-We routed the tree database of a scratch run again with lower adjustments,
+The tree database of a scratch run was routed again with lower adjustments,
 each for five iterations:
 
 ================================== ====== ====== ======

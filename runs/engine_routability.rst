@@ -18,7 +18,7 @@ here has been routed in detail.
 Cause
 -----
 
-We counted tracks against signals at the cuts where the map showed overflow.
+Tracks were counted against signals at the cuts where the map showed overflow.
 The per-layer maps and cut counts were made with scratch scripts on the placed
 database (global route with ``-allow_congestion``, then the GCell usage per
 layer). They are not kept in the repository.

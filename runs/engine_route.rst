@@ -337,7 +337,7 @@ The ECO stage repairs the routed block on its own extracted parasitics and
 routes only the nets that the repair changed, while every other net is held
 as special wiring. On engine-final7 (run engine-final7-eco) its own check
 read 9 router markers, but sign-off read 27,191 router and 17,628 deck
-markers over the whole block. We traced that run from the DEF that sign-off
+markers over the whole block. That run was traced from the DEF that sign-off
 exported before and after the stage.
 
 Of the 34,167 nets, 56 had been rerouted, yet only 4 came out with the
@@ -355,7 +355,7 @@ The lost patches account for the faults that sign-off listed: 14,617 M2,
 1,109 M3, 1,548 M4 and 1,166 M5 minimum-area markers, 14,460
 ``V1.M2.EN.2`` enclosures and the corner spacings beside them.
 
-We then decoded the same net's wire on engine-final7's routed database in
+The same net's wire was then decoded on engine-final7's routed database in
 one session. It kept its 168 opcodes and its patch through a copy into a
 wire without a net and back, which is how the stage holds a net, and
 through ``dbWire`` detach and attach. After ``extract_parasitics`` alone it

@@ -2,8 +2,8 @@ Engine word-select trials
 =========================
 
 The engine's global route after the tree left 526 overflows around the
-rotator slot (run engine-grt). We looked for the cause in the congestion
-reports of that run and then tried placements in a scratch folder, each from
+rotator slot (run engine-grt). The cause was looked for in the congestion
+reports of that run, and placements were then tried in a scratch folder, each from
 the committed netlist, judged at placement and at the global route after the
 clock tree. No detailed route was run. Run 9 below is now the engine's flow
 (``word_select_place.tcl`` and ``word_select_release.tcl`` as the global

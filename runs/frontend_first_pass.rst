@@ -27,7 +27,7 @@ Two problems came up on the way, and each changed the settings:
   stopped with ``[ERROR RSZ-0060] Max buffer count reached`` after 7,930 hold
   buffers (+5.5% area). A margin of 0 found 2,086 and inserted 2,832 (+1.9%) in
   a scratch copy. Most of these sit on the scan inputs, where the chain joins
-  flops of different clock-gate branches. We kept 5 ps.
+  flops of different clock-gate branches. The flow keeps 5 ps.
 - With each RAM clock pin hung straight on a leaf net near it, the 25 fF pin
   made itself and its neighbours the latest sinks of that net, 6 to 27 ps after
   the registers' mean instead of 40 ps before it. With a buffer of its own

@@ -142,10 +142,10 @@ Global route
 ------------
 
 The trial global route of the placed top overflowed 51,204 times in the CI
-run and 51,245 times in our sessions, nearly all of it on M3 and M5 over the
+run and 51,245 times in scratch sessions, nearly all of it on M3 and M5 over the
 front end, while M7 carried 1.6% of its capacity. The router
 reported the same original M7 resources as M6 (932,739 and 918,426), that is,
-M7 was counted only where no partition stands. We read the placed top into
+M7 was counted only where no partition stands. The placed top was read into
 fresh sessions with edited copies of the abstracts and compared the router's
 own resource counts:
 
@@ -273,8 +273,8 @@ Open
 - Scan shift paths between the port flops and the other flops see the 120 ps
   between the two groups, which cost 148 hold buffers in top-cts-6.
 - The global-route stage stops on 592 to 627 overflows, most of them in the
-  gcells along the partitions' edges. We have not yet tried a macro extension
-  or pin-side adjustments there.
+  gcells along the partitions' edges. A macro extension or pin-side
+  adjustments there were not tried.
 - The top's flow loads only the slow corner, so hold at FF was not run.
 - The tap wires to the partition pins were routed on M5, outside the M6 and
   M7 that the specification asks for. The router gives no layer range to a
@@ -288,7 +288,7 @@ Front-end view against flat timing
 On run top-final3 the top's sign-off read hold at FF in func mode as
 +0.5 ps, with the front end as its fast view, while flat timing on the same
 netlists and parasitics read -20.4 ps at the front end's ``ld_data`` outputs
-into the bus station. We followed one path, ``u_staging/ld_data[94]`` to
+into the bus station. One path was followed, ``u_staging/ld_data[94]`` to
 ``u_bus_station/ld_data[94]``, through both runs and through the front end
 alone (FF libraries, sign-off netlist and parasitics, the view's SDC).
 
@@ -343,7 +343,7 @@ The view's clock pin takes an ideal edge, and the tap's 16 ps slew would add
 The view script now sets the output load to 0 after the SDC and reads the
 SPEF again, and a placed view sets it before the parasitics estimate.
 Every view's Liberty depends on the script, so make writes them all again.
-We wrote the front end's fast and slow views again with the changed script
+The front end's fast and slow views were written again with the changed script
 into a scratch folder and read them in the top with the sign-off netlist and
 parasitics of top-final3. The same session with the committed views gives the
 sign-off's figures.
@@ -360,8 +360,8 @@ SS, slack of ``ld_data[94]``                    +98.0 ps       +75.6 ps       +5
 
 With the fixed views the top's sign-off sees the miss, and the top's hold
 repair will see it on its next run. The remaining 9.3 ps at FF (18.9 ps at SS, about 5% of the arc
-at either corner) is real hold at the boundary that no view shows. We
-propose a hold margin of 10 ps on the top flops that capture partition
+at either corner) is real hold at the boundary that no view shows. The
+proposal is a hold margin of 10 ps on the top flops that capture partition
 outputs, in the top's constraints, so that both its repair and its sign-off
 count it, and flat timing stays the check of boundary hold. The alternative,
 a 10 ps hold requirement in the partitions' output budgets, would put the
@@ -383,9 +383,9 @@ H-tree routes and one insertion for the top's flops (runs top-h1 and top-h2)
 
 Run top-final6 missed three clock items at sign-off: a tap spread of 33.9 ps,
 a port-register skew of 63.8 ps at SS against 47.2 ps, and hold by 5.8 ps at FF
-into the dispatcher. We traced each from the sign-off reports and from
-sessions on top-final6's own clock-tree database, then changed the clock and
-route scripts and ran the clock tree and the global route again on the same
+into the dispatcher. Each was traced from the sign-off reports and from
+sessions on top-final6's own clock-tree database, then the clock and
+route scripts were changed and the clock tree and the global route were run again on the same
 placement (engine-final7 and frontend-final5 views).
 
 Tap spread
@@ -536,7 +536,7 @@ H-tree off M6 and M7 (um)    --            149 and 267   --            0        
 ============================ ============= ============= ============= ============= ============= ============= =============
 
 The port flops' distance from the mean (ps) and the hold slacks at the global
-route come from a session of our own on each run's global-route database. It
+route come from a scratch session on each run's global-route database. It
 routes the design again with three congestion iterations and the same H-tree
 routes, and reads every core-clock register's rising arrival at each corner.
 Its tap arrivals equal the stage's. The hold-buffer area is ``make cell-mix``

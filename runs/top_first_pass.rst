@@ -213,7 +213,7 @@ outline, right in front of the M5 pins (for example ``ev_done_valid[2]`` at
 are between the same nets and the top's M6 blockage over the partitions, just
 inside their edges, most likely where the router reached the pins from above
 because it could not reach them along M5. The router did not remove them from one iteration to
-the next (1,914 after the fourth, 1,901 after the fifth), so we stopped it in
+the next (1,914 after the fourth, 1,901 after the fifth), so it was stopped in
 its sixth iteration rather than let it run out its 64. Cutting the obstruction back to the outline in front of the pins is
 the likely fix, but the 22 nm may be the partitions' own spacing margin, so it
 has to be checked against the partitions' layout before it goes into the
