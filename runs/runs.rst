@@ -528,6 +528,186 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - --
      - `Top to GDS`_
 
+   * - engine-stopflag
+     - ldpc_engine
+     - RTL with the registered stop rule, syndrome-zero flag and turn, without the load-built row flags: bench, coverage and mutants (30 of 30, 20 of 20 in control)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+
+   * - top-stopflag
+     - ldpc_top
+     - the same RTL at the top: bench, coverage and mutants (28 of 30, 20 of 20 in control)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+
+   * - engine-eco1
+     - ldpc_engine
+     - ECO stage on engine-final8 with wires restored after extraction; sign-off
+     - -20.8 (extracted)
+     - --
+     - +4.3 at FF
+     - --
+     - 386
+     - 190.1 x 115.8
+     - --
+     - `Engine to GDS`_
+
+   * - engine-eco2
+     - ldpc_engine
+     - as engine-eco1 with SLVT swaps of the slew drivers inside the incremental route; not signed off
+     - --
+     - --
+     - --
+     - --
+     - 59 (router, pass 6)
+     - 190.1 x 115.8
+     - --
+     - `Engine to GDS`_
+
+   * - engine-eco4
+     - ldpc_engine
+     - committed ECO stage on engine-final8 (patches on held nets, swaps before the incremental route); sign-off
+     - +15.7 (extracted)
+     - 0
+     - +6.0 at FF
+     - --
+     - 172
+     - 190.1 x 115.8
+     - --
+     - `Engine to GDS`_
+
+   * - engine-tree-a to engine-tree-d
+     - ldpc_engine
+     - clock tree trials on engine-final8's placement (obstruction-aware moves, cluster diameter, level balancing)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 190.1 x 115.8
+     - --
+     - `Engine clock tree trial`_
+
+   * - engine-final9
+     - ldpc_engine
+     - 114.75 um outline from synthesis, PLACE_DENSITY 0.60; stopped in detailed route pass 2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 190.1 x 114.8
+     - 55.5 (59.2 in the fullest bin)
+     - `Engine clock tree trial`_
+
+   * - engine-final10
+     - ldpc_engine
+     - registered stop rule and port budgets, PLACE_DENSITY 0.60, tree without obstruction-aware moves (registers 197.0 to 220.6 ps); detailed route at 131 markers after pass 13 when the machine was replaced
+     - met with 20 ps margin (global route)
+     - 0
+     - --
+     - 0
+     - 131 (pass 13)
+     - 190.1 x 114.8
+     - 60.3 in the fullest bin
+     - `Engine clock tree trial`_
+
+   * - engine-final11
+     - ldpc_engine
+     - as engine-final10 with PLACE_DENSITY 0.58 (registers 187.9 to 215.0 ps at the tree); detailed route at 1,233 markers after pass 4 when the machine was replaced
+     - met with 20 ps margin (global route)
+     - 0
+     - --
+     - 0
+     - 1,233 (pass 4)
+     - 190.1 x 114.8
+     - 59.1 in the fullest bin
+     - --
+
+   * - frontend-tall6
+     - ldpc_frontend
+     - 140.29 x 111.24 um outline with the derived port budgets, to the detailed route; ECO stage not finished when the machine was replaced
+     - +16.7 (route stage)
+     - 0
+     - -3.2 at FF (TNS -7.3)
+     - 0
+     - --
+     - 140.3 x 111.2
+     - --
+     - --
+
+   * - frontend-low1
+     - ldpc_frontend
+     - 184.09 x 84.78 um outline, RAMs at full height, no partial blockages; placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 184.1 x 84.8
+     - 61.6 in the fullest bin
+     - --
+
+   * - frontend-low12
+     - ldpc_frontend
+     - low outline with side pins on M6, 3 um staging channel and partial blockages during global placement; placement
+     - +125
+     - 0
+     - --
+     - --
+     - --
+     - 184.1 x 84.8
+     - 55.9 (59.8 in the fullest bin)
+     - --
+
+   * - top-h1 to top-h3
+     - ldpc_top
+     - H-tree as designed M6 and M7 routes, one insertion for the top's flops, front-end branch lead (top-h3: 10 ps); clock tree and global route on top-final6's placement
+     - -32.4 (top-h3, global route, scan_in)
+     - --
+     - +14.7 at FF (top-h3, global route)
+     - 0 (top-h3)
+     - --
+     - 389.9 x 362.3
+     - --
+     - `Top clock tree and global route`_
+
+   * - h-budget-flat1, h-budget-part1, h-budget-part2
+     - all
+     - flat timing of top-final6 on engine-final8 and frontend-final5, and each partition alone, for the minimum port delays
+     - --
+     - --
+     - -16.4 (engine) and -34.2 (front end) at FF against the new budgets
+     - --
+     - --
+     - --
+     - --
+     - `Integration notes`_
+
+   * - views-top6, flat-top6, taps-top6, flat-views1
+     - all
+     - hand-off views, flat timing and tap report on engine-final8, frontend-final5 and top-final6
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Integration notes`_
+
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
 .. _First placement of every level: first_placement.rst
@@ -541,3 +721,4 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
 .. _Engine to GDS: engine_route.rst
 .. _Front end to GDS: frontend_route.rst
 .. _Top to GDS: top_route.rst
+.. _Integration notes: ../doc/integration.rst

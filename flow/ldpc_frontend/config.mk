@@ -108,10 +108,11 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
 
-# The routed block is repaired once more on its own extracted parasitics (eco_route.tcl). With the
-# derived minimum output delays the route stage left hold 3.2 ps short at FF (run frontend-final6,
-# on the earlier 140.292 x 111.24 um outline). The hold margin covers the 4 to 6 ps by which flat
-# timing reads hold inside a block worse than the block alone.
-export ECO_SETUP_SLACK_MARGIN = 10
-export ECO_HOLD_SLACK_MARGIN = 6
+# The routed block is repaired once more on its own extracted parasitics (eco_route.tcl), only
+# where it misses. Each new cell there costs the route: run frontend-final7 repaired 1.5 ps of hold
+# at FF with 69 buffers at a 6 ps margin, and sign-off then read 4 shorts and 20 corner spacings
+# between their nets and held wires. The hold margin is therefore taken at the global route
+# (global_route_stage.tcl).
+export ECO_SETUP_SLACK_MARGIN = 0
+export ECO_HOLD_SLACK_MARGIN = 0
 export ECO_DETAILED_ROUTE_END_ITERATION = 6

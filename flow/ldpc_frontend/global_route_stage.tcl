@@ -16,3 +16,12 @@ set_global_routing_layer_adjustment M6 0.15
 # of 29 and 114 loads. The margin is set in this hook rather than in config.mk, which the flow
 # passes to every stage, because the placement's repair would spend buffers on it too.
 set ::env(SLEW_MARGIN) 30
+
+# HOLD MARGIN
+# With the clock tree's 5 ps this repair left hold 1.5 ps short at FF on extracted parasitics (run
+# frontend-final7), and the ECO stage's 69 hold buffers then broke the route in four shorts and
+# twenty corner spacings against the wires that it holds. The margin here covers the 6.5 ps by
+# which extraction read hold worse than the global route, and the 4 to 6 ps by which flat timing
+# reads hold inside a block worse than the block alone, so that the ECO stage finds nothing to
+# repair.
+set ::env(HOLD_SLACK_MARGIN) 12

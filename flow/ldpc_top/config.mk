@@ -175,10 +175,11 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/clock_routed.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # On placed partition views the route was down to 74 faults after five iterations, each further
-# iteration took 18 minutes on one thread, and the faults stayed, so the route is bounded. On the
-# routed partitions (run top-final3) the last passes took seconds and went 18, 7, 7 and 6 markers,
-# so the bound is 14 iterations.
-export DETAILED_ROUTE_END_ITERATION = 14
+# iteration took 18 minutes on one thread, and the faults stayed. On the routed partitions (run
+# top-final3) the last passes took seconds and went 18, 7, 7 and 6 markers, and run top-final6
+# ended its 14 passes with 7. The route runs until no marker is left; the pass limit is only a
+# time guard.
+export DETAILED_ROUTE_END_ITERATION = 40
 # The trunk row's sites are opened again before the filler, so that the trunk buffer's n-well
 # reaches the row's taps through the fillers.
 export PRE_FILLCELL_TCL = $(BLOCK_DIR)/trunk_row_fill.tcl
@@ -186,6 +187,14 @@ export PRE_FILLCELL_TCL = $(BLOCK_DIR)/trunk_row_fill.tcl
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(LIBRARY_DIR)/upper_layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
+
+# The routed top is repaired once more on its own extracted parasitics (eco_route.tcl), only where
+# it misses: run top-final6 left hold 5.8 ps short at FF into the dispatcher. Each new cell costs
+# the route, since its nets are routed against held wires (run frontend-final7: 69 hold buffers,
+# then 4 shorts and 20 corner spacings at sign-off), so the margins stay with the earlier repairs.
+export ECO_SETUP_SLACK_MARGIN = 0
+export ECO_HOLD_SLACK_MARGIN = 0
+export ECO_DETAILED_ROUTE_END_ITERATION = 6
 
 # The partitions' GDS are merged in from their routed databases. A top on placed partitions has
 # none to merge, so only then are their cells left empty.
