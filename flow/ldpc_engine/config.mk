@@ -127,11 +127,12 @@ export DETAILED_ROUTE_END_ITERATION = 40
 export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
 
 # The routed block is repaired once more on its own extracted parasitics (eco_route.tcl), because
-# the route stage ends 17.9 ps short of setup with 68 slew pins over the limit at SS (run
+# the route stage ended 17.9 ps short of setup with 68 slew pins over the limit at SS (run
 # engine-final8). The stage broke engine-final7's layout until it kept the router's patches past
-# its extraction. The route cost setup 3.3 ps (run engine-eco4), and the hold margin covers the 4 to
-# 6 ps by which flat timing reads hold inside a block worse than the block alone. The route was down
-# to one violation from its sixth pass on.
-export ECO_SETUP_SLACK_MARGIN = 10
-export ECO_HOLD_SLACK_MARGIN = 6
+# its extraction. Each new cell still costs the route, since its nets are routed against held
+# wires: engine-eco4 added 4 router markers with 10 cells, and frontend-final7 24 with 69. The
+# stage therefore repairs only misses, and the margins stay with the repairs before the route.
+# Slew drivers take the SLVT flavour of their cell, which keeps every route.
+export ECO_SETUP_SLACK_MARGIN = 0
+export ECO_HOLD_SLACK_MARGIN = 0
 export ECO_DETAILED_ROUTE_END_ITERATION = 6
