@@ -421,8 +421,8 @@ The RAM row is therefore split to both ends of the engine:
 - The width is 2 x 72.88 + 2 x (8.36 + 1) + 25.6 = 190.08 um. The height is
   84 + 30.75 = 114.75 um (1.66:1), the outline at 56% of section "RTL
   freeze". It is four rows lower than the 115.83 um of runs engine-final6 to
-  engine-final8, and at placement the cells fill 55.5% of the rows, 59.2% in
-  the fullest 20 um bin (run engine-final9). The corridors go on 6 um into the
+  engine-final8, and at placement the cells fill 55.4% of the rows, 59.1% in
+  the fullest 20 um bin (run engine-final12). The corridors go on 6 um into the
   strip, where the wiring fans out to the strip's cells.
 
 Two RTL changes came with the split. Each slot's channel-RAM write enable is a
@@ -457,7 +457,7 @@ The width keeps the die area of the outline at RTL freeze, within the goal of
 15,610 um2: 184.086 x 84.78 um is 15,607 um2. The rows between the RAMs are
 166.37 - 37.44 = 128.93 um long, 10,889 um2 in all, against 10,700 um2 in the
 taller outline, because the pin channel between the staging buffers is 2 um
-narrower. The placed cells of runs frontend-low11 and frontend-final6 take 55.9% of them.
+narrower. The placed cells of run frontend-final7 take 55.9% of them.
 
 The side pins need no rows and no channel of their own. The codeword pins lie
 on M6 at the west edge over the staging buffers, and the sector and status
@@ -489,7 +489,7 @@ skid FIFO and the accumulators' east ends beside the sector buffer. Partial
 blockages that take a tenth of every part of the rows but the rotators' region
 move cells into it during global placement, and are removed before the
 detailed placement, which would treat them as full blockages. The worst 20 um
-bin is then at 59.8% (runs frontend-low11 and frontend-final6,
+bin is then at 59.8% (runs frontend-low12 and frontend-final7,
 ``runs/frontend_route.rst``).
 
 Top outline

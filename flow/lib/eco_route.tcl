@@ -198,6 +198,7 @@ log_cmd global_route -start_incremental
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -skip_buffering \
     -skip_gate_cloning -verbose
 log_cmd repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+
 report_slack repaired
 
 # CHANGED CELLS
@@ -255,8 +256,10 @@ dict for {name state} $before {
 note [format "eco added_cells %d resized_cells %d swapped_cells %d removed_cells %d" \
     [llength $added] [llength $resized] $swapped $removed]
 
-# A block that needs no repair leaves the stage as it came.
-if {![dict size $changed_nets]} {
+# A block that needs no repair leaves the stage as it came. Threshold swaps change no net, but
+# they must reach the database: on run frontend-final8 the stage swapped two cells for setup and
+# slew and, leaving as it came, dropped both.
+if {![dict size $changed_nets] && !$swapped && !$slew_swaps} {
     close $report
     file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
@@ -498,11 +501,14 @@ proc release_net {net} {
     odb::dbWire_destroy $copy
 }
 
+# With no net to route, as after threshold swaps alone, the route is left out.
+if {[llength $rerouted]} {
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $rerouted_names [$net getName]] || [$net getWire] eq "NULL"} {
         continue
     }
     hold_net $net
+}
 }
 note "eco held_nets [dict size $held]"
 
@@ -532,11 +538,13 @@ set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 # A new cell can leave a held net's pin without an access point (DRT-1231), and the stage then
 # stops. A second round that released such nets and routed them again from guides drawn over their
 # pins stopped on those guides (DRT-0218) in a trial on the front end, so there is one round.
-clear_access_points
-file delete $drc_file
-log_cmd detailed_route -output_drc $drc_file -verbose 1 {*}$route_args
-if {![file exists $drc_file]} {
-    utl::error FLW 948 "eco_route: the detailed route wrote no $drc_file"
+if {[llength $rerouted]} {
+    clear_access_points
+    file delete $drc_file
+    log_cmd detailed_route -output_drc $drc_file -verbose 1 {*}$route_args
+    if {![file exists $drc_file]} {
+        utl::error FLW 948 "eco_route: the detailed route wrote no $drc_file"
+    }
 }
 
 foreach net [dict keys $held] {
