@@ -460,3 +460,40 @@ drop (1.44%), the unbuffered ``scan_out[1]`` and the die area goal (22,017
 against 21,820 um2) are unchanged by the stage. The record check fails because
 ``runs/signoff.csv`` holds engine-final8's setup slack. The database of run
 engine-eco3 was not kept, and engine-eco2 was not signed off.
+
+Outline of 114.75 um (runs engine-final9 to engine-final12)
+------------------------------------------------------------
+
+The engine was taken to the outline of 190.08 x 114.75 um, four rows lower
+than engine-final8 (specification, "Engine outline"), on the RTL with the
+registered stop rule. At a placement density of 0.60 the port registers by the
+bus pins filled the south-east 20 um bin to 60.3% of its rows (run
+engine-final10); at 0.58 the fullest bin holds 59.1% at (160, 0) um and the
+rows 55.4% (runs engine-final11 and engine-final12). The tree is built without
+the builder's obstruction-aware moves (``runs/engine_cts_trial.rst``).
+
+Run engine-final12 (``make ldpc_engine-final FLOW_CORES=8`` from synthesis,
+commit cd74a4c) had no global-route overflow and no setup violation after the
+global route's repair, which fixed 244 hold endpoints. The detailed route ran
+all 40 passes of its time guard (2 h 22 min on eight threads):
+
+    24260 9832 9430 3309 2193 1636 1233 932 747 645 503 370 280 230 180 102
+    80 80 40 33 32 31 31 30 30 30 30 14 14 11 11 11 10 10 10 10 10 10 8 8
+
+The 8 markers that remain lie at x 107.9 to 113.9 um, y 15.6 to 19.7 um, where
+the wiring of ``rotate_in[1]`` leaves the east corridor into the strip: two M3
+spacings and an M4 short to VSS, an M3 short to VDD, three M2 shorts between
+signal nets and one V4 cut spacing. The supply shapes among them are the via
+stacks from the rails to the M5 straps at x = 108.3 and 113.7 um (the straps
+stand at 0.3 + 5.4k um), which give M3 and M4 a landing pad on every rail along
+each strap. The 30 markers left after pass 20 lay in the same place. A cure
+(an M5 offset that keeps strap columns off the corridor's mouth, or rows kept
+free of logic there) needs the flow again from the floorplan and was not run.
+
+On extracted parasitics the route stage read setup +8.6 ps at SS, hold +1.9 ps
+at FF and 110 slew pins over the limit. The ECO stage, which now repairs only
+misses, found no timing to repair and swapped 35 slew drivers to SLVT, which
+took the slew pins to 47 and kept every route (commit e17e551; until then the
+stage dropped swaps when no net changed). Upsizing the 12 drivers still over
+the limit to the next drive strength as well routed 38 nets again and left 89
+router markers and 38 slew pins, and was taken out again.

@@ -268,3 +268,46 @@ clock port skew     25.6 ps at SS, mean 238.8 ps
 DRC, LVS, routing   clean
 power               32.37 mW at TT on the workload
 =================== =====================
+
+Low outline (runs frontend-low1 to frontend-final8)
+---------------------------------------------------
+
+The front end was reshaped to 184.086 x 84.78 um, with its three RAMs at full
+height and the side pins on M6 over the outer RAMs, so that the band, and with
+it the top, is no taller than the RAMs need (specification, "Front-end
+outline"). Without the partial blockages of ``place_density.tcl`` the fullest
+20 um bin held 61.6% of its rows (run frontend-low1); with them it holds 59.8%
+at (140, 40) um, and the rows 55.9% overall (runs frontend-low12 and
+frontend-final7, and the floorplan check of the CI run of commit cd74a4c).
+
+Run frontend-final7 (``make ldpc_frontend-final FLOW_CORES=5`` from synthesis,
+commit cd74a4c) routed with no global-route overflow and a detailed route that
+ended with 0 markers after its seventh pass. The route stage left hold 1.5 ps
+short at FF (4 endpoints). The ECO stage, then at margins of 10 ps for setup
+and 6 ps for hold, added 69 hold buffers, and sign-off read::
+
+    SIGNOFF FAIL ldpc_frontend (not signed off): 25 passed; failed: routing, drc, lvs, record
+        fail shorts: 4 shorts: u_syndrome/net4882 to u_syndrome/net9179, ...
+        fail rules/Corner_Spacing/M3: 14 in .../routing/violations.txt: ...
+
+Each of the 4 shorts joins a new hold buffer's net (``hold9167``, ``hold9174``,
+``hold9182``, ``hold9193``) to a held net whose wire crosses the buffer on M2
+or M3, and the 20 corner spacings lie between new wires and held ones. The
+stage's own check read only the 4 shorts. Two changes to the stage were tried
+on a copy of that database and not kept: routing again, with the changed nets,
+every net with a shape on M1 to M3 beside a changed cell (980 nets) left 13
+router markers after six passes against 4; and a second round that routed each
+marker's nets again from their global-route guides stopped on DRT-0218.
+
+The margin was therefore moved ahead of the route: the global route's repair
+takes a hold margin of 12 ps (``global_route_stage.tcl``) and inserted 607
+hold buffers, and the ECO stage repairs only misses. In run frontend-final8
+(from the global route) the detailed route again ended with 0 markers after
+seven passes. On extracted parasitics the route stage read setup -0.5 ps at SS
+(2 endpoints), hold +1.3 ps at FF and 39 slew pins over the limit, all on one
+INVx5 that drives 86 loads of the tied second matrix table. The ECO stage
+swapped two cells to SLVT, which keeps their routes. Until commit e17e551 the
+stage dropped such swaps when no net changed. Upsizing the slew driver as well
+(one resized cell, four nets routed again) left the route clean but 26 slew
+pins over the limit after the route, against 14 without it, and was taken out
+again.
