@@ -708,6 +708,54 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - --
      - `Integration notes`_
 
+   * - engine-final12
+     - ldpc_engine
+     - committed flow from synthesis at commit cd74a4c (114.75 um outline, density 0.58), 40 detailed-route passes, ECO stage of SLVT swaps, sign-off (SIGNOFF OPEN)
+     - +8.6 (extracted)
+     - 0
+     - +2.8 at FF
+     - 0
+     - 8
+     - 190.1 x 114.8
+     - 55.4 (59.1 in the fullest bin)
+     - `Engine to GDS`_
+
+   * - frontend-final7
+     - ldpc_frontend
+     - low outline from synthesis at commit cd74a4c, ECO stage with 6 ps hold margin (69 buffers), sign-off
+     - +10.8 (extracted)
+     - 0
+     - +6.0 at FF
+     - 0
+     - 24 (after the ECO stage)
+     - 184.1 x 84.8
+     - 55.9 (59.8 in the fullest bin)
+     - `Front end to GDS`_
+
+   * - frontend-final8
+     - ldpc_frontend
+     - frontend-final7 from the global route with a 12 ps hold margin there, ECO stage repairing only misses (2 SLVT swaps), sign-off (SIGNOFF OPEN, slew)
+     - +6.0 (extracted)
+     - 0
+     - +1.2 at FF
+     - 0
+     - 0
+     - 184.1 x 84.8
+     - 55.9 (59.8 in the fullest bin)
+     - `Front end to GDS`_
+
+   * - top-final7
+     - ldpc_top
+     - committed top flow from synthesis on engine-final12 and frontend-final8 routed views, ECO stage (3 SLVT swaps), sign-off; flat timing (flat-top7), tap report (taps-top7) and cell mix
+     - +65.1 (extracted)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0 (1 deck marker, the engine's)
+     - 389.9 x 333.7
+     - --
+     - --
+
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
 .. _First placement of every level: first_placement.rst

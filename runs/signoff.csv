@@ -3,48 +3,47 @@ ldpc_engine,bench_cycles,28381
 ldpc_engine,bench_data_bits_per_cycle,113.78
 ldpc_engine,bench_window_end_ns,21766.3
 ldpc_engine,bench_window_start_ns,2348.1
-ldpc_engine,cell_area_um2,3818.52
-ldpc_engine,core_area_um2,22017
-ldpc_engine,die_area_um2,22017
+ldpc_engine,cell_area_um2,3832.88
+ldpc_engine,core_area_um2,21811.7
+ldpc_engine,die_area_um2,21811.7
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,1
-ldpc_engine,hold_slack_ns,-0.012179
+ldpc_engine,hold_slack_ns,0.002834
 ldpc_engine,period_ns,0.943
-ldpc_engine,power_mw,111.172
-ldpc_engine,setup_slack_ns,-0.020425
-ldpc_engine,synth_cells,31777
-ldpc_engine,timed_endpoints,16195
-ldpc_engine,wire_length_um,436166
+ldpc_engine,power_mw,110.532
+ldpc_engine,setup_slack_ns,0.008613
+ldpc_engine,synth_cells,31509
+ldpc_engine,timed_endpoints,16255
+ldpc_engine,wire_length_um,435208
 ldpc_frontend,bench_cycles,28381
 ldpc_frontend,bench_data_bits_per_cycle,113.78
 ldpc_frontend,bench_window_end_ns,21766.3
 ldpc_frontend,bench_window_start_ns,2348.1
-ldpc_frontend,cell_area_um2,6596.72
-ldpc_frontend,core_area_um2,15606.1
-ldpc_frontend,die_area_um2,15606.1
+ldpc_frontend,cell_area_um2,6598.62
+ldpc_frontend,core_area_um2,15606.8
+ldpc_frontend,die_area_um2,15606.8
 ldpc_frontend,excepted_endpoints,0
 ldpc_frontend,exceptions,1
-ldpc_frontend,hold_slack_ns,0.002033
+ldpc_frontend,hold_slack_ns,0.001245
 ldpc_frontend,period_ns,0.943
-ldpc_frontend,power_mw,32.3739
-ldpc_frontend,setup_slack_ns,0.007933
+ldpc_frontend,power_mw,31.7959
+ldpc_frontend,setup_slack_ns,0.006
 ldpc_frontend,synth_cells,36848
 ldpc_frontend,timed_endpoints,38733
-ldpc_frontend,wire_length_um,371359
+ldpc_frontend,wire_length_um,359188
 ldpc_top,bench_cycles,28381
 ldpc_top,bench_data_bits_per_cycle,113.78
 ldpc_top,bench_window_end_ns,21766.3
 ldpc_top,bench_window_start_ns,2348.1
-ldpc_top,cell_area_um2,1675.42
-ldpc_top,core_area_um2,141269
-ldpc_top,die_area_um2,141269
-ldpc_top,excepted_endpoints,220
-ldpc_top,exceptions,11
-ldpc_top,hold_slack_ns,-0.005787
+ldpc_top,cell_area_um2,1678.81
+ldpc_top,core_area_um2,130111
+ldpc_top,die_area_um2,130111
+ldpc_top,excepted_endpoints,232
+ldpc_top,exceptions,12
+ldpc_top,hold_slack_ns,0.002732
 ldpc_top,max_delays_ns,10.943
 ldpc_top,period_ns,0.943
-ldpc_top,power_mw,485.988
-ldpc_top,setup_slack_ns,0.019748
+ldpc_top,setup_slack_ns,0.065142
 ldpc_top,synth_cells,7438
-ldpc_top,timed_endpoints,9658
-ldpc_top,wire_length_um,262853
+ldpc_top,timed_endpoints,9646
+ldpc_top,wire_length_um,224095
