@@ -22,7 +22,8 @@ flow_orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_orfs_before_tree = $(call flow_orfs,$(1),$(2)) CORNERS= LAYER_PARASITICS_FILE=
 
 FLOORPLAN_LIBRARY := flow/lib/partition_pdn.tcl flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/scan_swap.tcl flow/lib/tapcell.tcl
-PLACE_LIBRARY := flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_checks.tcl flow/lib/repair_slew.tcl
+PLACE_LIBRARY := flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/place_checks.tcl flow/lib/repair_slew.tcl \
+	flow/lib/place_density_release.tcl flow/lib/macros.tcl
 CLOCK_TREE_LIBRARY := flow/lib/wire_rc.tcl flow/lib/clock_arrival.tcl flow/lib/clock_tree_pre.tcl flow/lib/clock_tree_post.tcl \
 	flow/lib/clock_macros.tcl
 ROUTE_LIBRARY := flow/lib/route_incremental.tcl
@@ -83,7 +84,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_RTL) constraints/$(1).sdc build/$(1)/synth
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) $$(FLOORPLAN_LIBRARY) build/$(1)/floorplan.settings
 	$$(call flow_orfs_before_tree,$(1)) do-floorplan
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$(PLACE_LIBRARY) $$(wildcard flow/$(1)/global_route.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/word_select*.tcl) build/$(1)/placement.settings
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$(PLACE_LIBRARY) $$(wildcard flow/$(1)/global_route.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/word_select*.tcl flow/$(1)/place_density.tcl) build/$(1)/placement.settings
 	$$(call flow_orfs_before_tree,$(1)) do-place
 
 build/$(1)/place_report.txt: $$($(1)_RESULTS)/3_place.odb flow/lib/place_report.tcl $$(wildcard flow/$(1)/global_route.tcl)

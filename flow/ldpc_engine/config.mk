@@ -45,6 +45,8 @@ export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
 export PDN_TCL = $(LIBRARY_DIR)/partition_pdn.tcl
 # The M5 pairs keep the platform's offset, which the south edge's M5 pins are placed clear of.
 export PDN_M5_OFFSET = 0.3
+# Each register file gets an M5 pair of its own between the core pairs (partition_pdn.tcl).
+export PDN_STRAPPED_MACROS = fakeregfile_64x64
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
@@ -53,6 +55,10 @@ export MACRO_ROWS_HALO_Y = 1
 # on the 114.75 um outline (run engine-final10); at 0.58 the fullest bin holds 59.1%.
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
+# A partial blockage thins the rows below the east corridor's end for the global placer, and comes
+# off before the detailed placement (place_density.tcl in this folder).
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_density.tcl
+export PRE_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/place_density_release.tcl
 # Routability-driven placement diverged (GPL-0305) once the RTL added its fan-out copies. On the
 # split RAM row it ran, but the trial global route overflowed 44,957 times against 13,506 without it.
 export GPL_ROUTABILITY_DRIVEN = 0

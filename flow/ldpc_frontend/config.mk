@@ -57,7 +57,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Partial blockages around the rotators' region even out the global placement, and come off before
 # the detailed placement (place_density.tcl in this folder).
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_density.tcl
-export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_density_release.tcl
+export PRE_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/place_density_release.tcl
 export SKIP_REPORT_METRICS = 1
 # The chains keep each clock gate's flops together (scan_stitch.tcl in this folder).
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_stitch.tcl

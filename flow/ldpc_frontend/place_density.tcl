@@ -7,20 +7,12 @@ source [file join [file dirname [info script]] .. lib macros.tcl]
 # accumulators' east ends beside the sector buffer. Partial blockages take a share of the rows
 # around the rotators for the global placer only, so that it moves cells into them. The detailed
 # placer would treat them as full blockages, so they are removed before it runs
-# (place_density_release.tcl).
+# (flow/lib/place_density_release.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set staging_east [expr {double([[[lindex [macros_of_pattern fakeram_256x128 *u_staging*] end] getBBox] xMax]) / $dbu}]
 set sector_west [expr {double([[[lindex [macros_of_pattern fakeram_256x128 *u_sector*] 0] getBBox] xMin]) / $dbu}]
-
-proc partial_blockage {x1 y1 x2 y2 density} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-    $blockage setMaxDensity $density
-}
 
 # The rotators' region, from 36 to 62 um high and from the staging buffers to 100 um east, stays
 # open, and every other part of the rows loses a tenth of its capacity.

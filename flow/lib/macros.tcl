@@ -62,6 +62,17 @@ proc block_placement {x1 y1 x2 y2} {
         [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
 
+# A partial blockage, in um, that holds the global placer to the given density (percent) there.
+# The detailed placer would treat it as a full blockage, so place_density_release.tcl removes it
+# before that runs.
+proc partial_blockage {x1 y1 x2 y2 density} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    $blockage setMaxDensity $density
+}
+
 # MACRO CHECKS
 # Every macro lies inside the core and overlaps no other.
 proc check_macros {} {

@@ -22,12 +22,52 @@ add_pdn_connect -grid top -layers {M5 M6}
 # only from their east ends, 40 um away, which gave its worst drop, and with the engine's 3 um
 # RAM channels the top row of its strip had no strap at all under either RAM half (PDN-0179). The
 # halo is cut to the 0.5 um inside the 1 um that the rows leave.
+#
+# The masters named in PDN_STRAPPED_MACROS get a second M5 pair of their own over each instance,
+# midway between the core grid's pairs, joined to the M6 straps above. In run engine-final12 the
+# engine's register files, fed through the one core pair that crosses each, were its only cells
+# over 1.0% of drop (1.047%), and the largest currents of the net ran through the V5 cuts of
+# those pairs (1.0 to 1.13 mA each).
+set strapped_masters {}
+if {[info exists ::env(PDN_STRAPPED_MACROS)]} {
+    set strapped_masters $::env(PDN_STRAPPED_MACROS)
+}
 set macro_masters {}
+set strapped_insts {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ni $macro_masters} {
+    if {![$master isBlock]} {
+        continue
+    }
+    if {[$master getName] in $strapped_masters} {
+        lappend strapped_insts $inst
+    } elseif {[$master getName] ni $macro_masters} {
         lappend macro_masters [$master getName]
     }
 }
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid macros -layers {M4 M5}
+if {[llength $macro_masters]} {
+    define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
+    add_pdn_connect -grid macros -layers {M4 M5}
+}
+
+# An instance grid's offset counts from the instance's edge, so each instance gets a grid whose
+# offset puts its pair half a pitch from the core pairs.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set strap_pitch 5.4
+set between [expr {$::env(PDN_M5_OFFSET) + $strap_pitch / 2}]
+set index 0
+foreach inst $strapped_insts {
+    set x [expr {double([[$inst getBBox] xMin]) / $dbu}]
+    set offset [expr {fmod($between - $x, $strap_pitch)}]
+    if {$offset < 0} {
+        set offset [expr {$offset + $strap_pitch}]
+    }
+    # The grid matches names by regular expression, and the name holds escaped brackets.
+    regsub -all {[][{}()*+?.\\^$|]} [$inst getName] {\\&} pattern
+    set pattern "^$pattern\$"
+    set grid "strapped_[incr index]"
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list $pattern] -halo {0.5 0.5 0.5 0.5}
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $offset
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+}
