@@ -45,7 +45,7 @@ export TAPCELL_TCL = $(LIBRARY_DIR)/tapcell.tcl
 export PDN_TCL = $(LIBRARY_DIR)/partition_pdn.tcl
 # The M5 pairs keep the platform's offset, which the south edge's M5 pins are placed clear of.
 export PDN_M5_OFFSET = 0.3
-# Each register file gets an M5 pair of its own between the core pairs (partition_pdn.tcl).
+# The register files get M5 pairs at half the core pitch over them (partition_pdn.tcl).
 export PDN_STRAPPED_MACROS = fakeregfile_64x64
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

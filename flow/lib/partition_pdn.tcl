@@ -23,11 +23,13 @@ add_pdn_connect -grid top -layers {M5 M6}
 # RAM channels the top row of its strip had no strap at all under either RAM half (PDN-0179). The
 # halo is cut to the 0.5 um inside the 1 um that the rows leave.
 #
-# The masters named in PDN_STRAPPED_MACROS get a second M5 pair of their own over each instance,
-# midway between the core grid's pairs, joined to the M6 straps above. In run engine-final12 the
-# engine's register files, fed through the one core pair that crosses each, were its only cells
-# over 1.0% of drop (1.047%), and the largest currents of the net ran through the V5 cuts of
-# those pairs (1.0 to 1.13 mA each).
+# The masters named in PDN_STRAPPED_MACROS get grids of their own with M5 pairs at half the core
+# pitch, on the core pairs and midway between them, joined to the macro's M4 rails and to the M6
+# straps above. In run engine-final12 the engine's register files, fed through the core pairs that
+# cross them, were its only cells over 1.0% of drop (1.047%), and the largest currents of the net
+# ran through those pairs' V5 cuts (1.0 to 1.13 mA each). An instance grid joins the rails only to
+# its own pairs, so with the midway pairs alone the files lost the core pairs' cuts and the drop
+# rose to 1.45% (run engine-final13).
 set strapped_masters {}
 if {[info exists ::env(PDN_STRAPPED_MACROS)]} {
     set strapped_masters $::env(PDN_STRAPPED_MACROS)
@@ -51,14 +53,13 @@ if {[llength $macro_masters]} {
 }
 
 # An instance grid's offset counts from the instance's edge, so each instance gets a grid whose
-# offset puts its pair half a pitch from the core pairs.
+# offset puts its pairs on the core's grid of pairs.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set strap_pitch 5.4
-set between [expr {$::env(PDN_M5_OFFSET) + $strap_pitch / 2}]
+set strap_pitch 2.7
 set index 0
 foreach inst $strapped_insts {
     set x [expr {double([[$inst getBBox] xMin]) / $dbu}]
-    set offset [expr {fmod($between - $x, $strap_pitch)}]
+    set offset [expr {fmod($::env(PDN_M5_OFFSET) - $x, $strap_pitch)}]
     if {$offset < 0} {
         set offset [expr {$offset + $strap_pitch}]
     }
