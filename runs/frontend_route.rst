@@ -311,3 +311,73 @@ stage dropped such swaps when no net changed. Upsizing the slew driver as well
 (one resized cell, four nets routed again) left the route clean but 26 slew
 pins over the limit after the route, against 14 without it, and was taken out
 again.
+
+Constant nets at the global route (run frontend-final9)
+-------------------------------------------------------
+
+The 14 slew pins left in run frontend-final8 are loads of one inverter,
+``u_staging/u_second_matrix/_1226_``, whose input comes from a low tie cell,
+so its output net ``_1123_`` carries a constant 1 to 86 loads of the tied
+second matrix table. The net is not dont_touch, and its fanout is one that
+the resizer splits. It is skipped because repair_design passes over every net
+whose driver carries a logic constant, at placement and after the global
+route alike. The only repair such nets get is the one after detailed
+placement (``flow/lib/repair_slew.tcl``), on placement parasitics with a 40%
+margin. The net read 191 ps there, just under the 192 ps that the margin
+aims at, so it was left. On frontend-final8's global-route database the same
+net read 305 ps, and a repair_design at the stage's 30% margin left it as it
+was, with 66 of its 86 pins over the 224 ps aim. Routed, it read 338 ps. Its
+wire capacitance hardly moved between the three (20.8, 23.7 and 22.7 fF), so
+the growth is in the resistance of the routed wire rather than in its load.
+
+The global-route hook (``flow/ldpc_frontend/global_route_stage.tcl``) now
+wraps the flow's repair_design_helper so that, after repair_design, every
+constant net is repaired with ``rsz::repair_net_cmd`` at the stage's slew
+margin of 30%. This runs ahead of the stage's detailed placement and
+incremental route, so the new buffers are legalized and routed there. In
+run frontend-final9 the stage read::
+
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0055] Inserted 1 buffers in 1 nets.
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0055] Inserted 2 buffers in 1 nets.
+    [INFO FLW-0931] Constant nets: 3960 checked, 3 buffers inserted.
+
+Two BUFx16f split ``_1123_`` into nets of 4, 38 and 46 loads, and the third
+buffer went on a net of the first matrix table. ``make ldpc_frontend-final
+FLOW_CORES=4`` ran from the floorplan. The clock tree's database matched
+frontend-final8's exactly. The global route had no overflow, the detailed
+route went 15,011, 2,529, 2,051, 62, 7, 7 and 0 markers in seven passes, and
+the ECO stage found no setup, hold or slew miss and changed nothing. The full
+sign-off (``signoff run signoff/ldpc_frontend.toml -j 4``) read::
+
+    FAIL  electrical   13 of 14 items passed, 321 s
+            fail pending/slew/*: nothing fails under the pending row ldpc_frontend:electrical:slew/*: remove the row
+    SIGNOFF FAIL ldpc_frontend (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=================================== ===================== =====================
+check                               frontend-final8       frontend-final9
+=================================== ===================== =====================
+``_1123_`` worst slew, global route 304.9 ps              67.7 ps
+``_1123_`` worst slew, SS extracted 338.2 ps (321.9 SLVT) 72.6 ps
+slew pins over 320 ps, SS / TT / FF 14 / 0 / 0            0 / 0 / 0
+worst slew at SS                    321.9 ps              270.7 ps (``u_staging/_1798_/A``)
+setup at SS                         +6.0 ps               +1.9 ps
+hold at FF                          +1.2 ps               +1.0 ps
+clock latency, skew, port skew      237.0, 40.8, 29.9 ps  237.3, 41.0, 30.1 ps
+IR drop                             0.59%                 0.59%
+router markers, DRC, LVS            0, clean, clean       0, clean, clean
+placed cells                        41,594                41,597
+=================================== ===================== =====================
+
+Failed or not checked:
+
+- Sign-off fails only on the front end's pending slew row, which now has
+  nothing under it. The row was not removed.
+- Setup at SS fell by 4.1 ps on the same path as before (``scan_en`` into the
+  clock gate of ``u_syndrome/u_accumulator1`` row 6). It was not traced. The
+  three buffers and the legalization around them are the only change ahead
+  of the route.
+- The hand-off views, the top and flat timing were not rebuilt on this
+  database, and the scan shift and four-state simulations were not run on its
+  netlist.
