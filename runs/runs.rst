@@ -744,6 +744,18 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 55.9 (59.8 in the fullest bin)
      - `Front end to GDS`_
 
+   * - frontend-final9
+     - ldpc_frontend
+     - frontend-final8's flow from the floorplan with constant nets repaired at the global route (3 buffers), ECO stage with nothing to repair, sign-off (SIGNOFF FAIL only on the front end's pending slew row, 0 slew pins)
+     - +1.9 (extracted)
+     - 0
+     - +1.0 at FF
+     - 0
+     - 0
+     - 184.1 x 84.8
+     - 55.9 (59.8 in the fullest bin)
+     - `Front end to GDS`_
+
    * - top-final7
      - ldpc_top
      - committed top flow from synthesis on engine-final12 and frontend-final8 routed views, ECO stage (3 SLVT swaps), sign-off; flat timing (flat-top7), tap report (taps-top7) and cell mix
