@@ -54,6 +54,13 @@ from = ["u_ring_bridge.reset_notice", "u_ring_bridge.settings_ack", "u_ring_brid
 reason = "handshake toggles, acknowledges and the core reset notice, one bit each into a two-stage synchronizer of the far domain"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_engine*.scan_in", "u_frontend.scan_in"]
+modes = ["func"]
+reason = "scan inputs, whose setup check the functional constraints drop; with scan_en held at 0 every scan flop of the partitions' chains takes D, so no scan input reaches a register in functional mode"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.u_sync.stage1"]

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 # REAL CLOCKS
 # The constraints come back without the tree first, so that the taps and groups are measured
 # before the port budgets are tied to the mean arrival.
-delete_clock [get_clocks {clock_io_root clock_core_root}]
+delete_clock [get_clocks [clock_top_roots $block]]
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 clock_update
@@ -48,9 +48,16 @@ foreach net [$block getNets] {
     }
 }
 
+# ROOT WIRES
+foreach root [clock_top_roots $block] {
+    clock_repeat_root_wire $block $root $::env(HTREE_BUFFER) $::env(CLOCK_REPEATER_DISTANCE) \
+        [string map {_root _repeater} $root]
+}
+clock_update
+
 # TOP TREES
 # A tree whose flops spread over more than twice the tolerance is levelled at its leaves.
-foreach root {clock_core_root clock_io_root} {
+foreach root [clock_top_roots $block] {
     set net [clock_root_net $block $root]
     lassign [clock_spread [clock_sinks $net]] low mean high
     if {$high - $low > 2 * $::env(CLOCK_LEAF_TOLERANCE)} {
@@ -59,21 +66,36 @@ foreach root {clock_core_root clock_io_root} {
     }
 }
 
+# FAR SINKS
+foreach root [clock_top_roots $block] {
+    clock_split_far_sinks $block [clock_root_net $block $root] $::env(HTREE_BUFFER) $::env(CLOCK_SINK_DISTANCE) \
+        [string map {_root _far} $root]
+}
+clock_update
+
 # TOP FLOPS
-# Both roots are matched to one insertion, the later of the two trees' mean arrivals once levelled,
-# so that the port flops lie at the mean of the top's flops, which the port budgets count from.
+# The port flops' root is matched to the partitions' registers, at the H's taps plus the insertion
+# that their views give, so that they face the partitions and the chip at the arrival that the
+# flat design's port budgets count from. In run top-final7 it was matched to the other flops' mean,
+# which put the port flops 74 ps after the mean of all flops at FF in flat timing (hold -20.1 ps
+# at the codeword inputs). The other roots are matched to each other, and to the partitions'
+# registers where their trees come earlier.
 if {![string is double -strict $::env(CLOCK_PARTITION_INSERTION)]} {
     error "clock_balance: no clock insertion read from the partitions' views ('$::env(CLOCK_PARTITION_INSERTION)')"
 }
-set core_sinks [clock_sinks [clock_root_net $block clock_core_root]]
-set io_sinks [clock_sinks [clock_root_net $block clock_io_root]]
-set target [expr {max([clock_mean $core_sinks], [clock_mean $io_sinks])}]
-if {$htree_arrival >= $target} {
-    error [format "clock_balance: the H-tree reaches its taps at %.1f ps, after the top's flops at %.1f ps, %s" \
-        $htree_arrival $target "which a partition view with an ideal clock gives by its pin load"]
+set target [expr {$htree_arrival + $::env(CLOCK_PARTITION_INSERTION)}]
+set core_target $target
+foreach root [clock_top_roots $block] {
+    set sinks($root) [clock_sinks [clock_root_net $block $root]]
+    if {$root ne "clock_io_root"} {
+        set core_target [expr {max($core_target, [clock_mean $sinks($root)])}]
+    }
 }
-clock_match $block [$block findInst clock_core_root] $target [list clock_mean $core_sinks] $trim_cells clock_core_delay
-clock_match $block [$block findInst clock_io_root] $target [list clock_mean $io_sinks] $trim_cells clock_io_delay
+puts [format "clock_balance: partition registers at %.1f ps, other flops at %.1f ps" $target $core_target]
+foreach root [clock_top_roots $block] {
+    clock_match $block [$block findInst $root] [expr {$root eq "clock_io_root" ? $target : $core_target}] \
+        [list clock_mean $sinks($root)] $trim_cells [string map {_root _delay} $root]
+}
 
 # The H-tree and the delay chains are final, so repair keeps off them.
 foreach net [$block getNets] {

@@ -240,7 +240,7 @@ proc clock_report {block file stage} {
     set highs [list [expr {$last + $insertion}]]
     puts $out [format "%-18s %5s %7.1f %7.1f %7.1f" partition_flops [llength $taps] [expr {$first + $insertion}] \
         [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $insertion}] [expr {$last + $insertion}]]
-    foreach root {clock_io_root clock_core_root} {
+    foreach root [clock_top_roots $block] {
         set sinks [clock_sinks [clock_root_net $block $root]]
         lassign [clock_spread $sinks] low mean high
         lappend lows $low
@@ -272,6 +272,20 @@ proc clock_report {block file stage} {
     return $spread
 }
 
+# The roots of the top's own trees, in name order.
+proc clock_top_roots {block} {
+    set roots {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_(io|core_[a-z]+)_root$} [$inst getName]]} {
+            lappend roots [$inst getName]
+        }
+    }
+    if {"clock_io_root" ni $roots || [llength $roots] < 2} {
+        error "clock tree: no port flop root or no core root among '$roots'"
+    }
+    return [lsort $roots]
+}
+
 proc clock_root_net {block name} {
     return [[[$block findInst $name] findITerm [clock_output_name $block $name]] getNet]
 }
@@ -283,6 +297,95 @@ proc clock_output_name {block inst_name} {
         }
     }
     error "clock tree: $inst_name has no output"
+}
+
+# ROOT WIRES
+# The tree builder puts a tree's first buffer at the middle of its sinks, and the root stays at the
+# mouth. In trial top-8c the east root reached that buffer over one 140 um wire (3.8 kohm), which
+# read 63 ps and 211 ps of slew at the global route against 52 ps for the whole stage at the tree.
+# Repeaters go in along the wire, along the channel first, at most the given distance apart.
+proc clock_repeat_root_wire {block root cell distance prefix} {
+    set net [clock_root_net $block $root]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        puts "clock_balance: $root drives [llength $loads] loads and gets no repeater"
+        return 0
+    }
+    set load [lindex $loads 0]
+    lassign [[$block findInst $root] getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(0, int(ceil($length / ($distance * double([$block getDbUnitsPerMicron])))) - 1)}]
+    set input $net
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {$length * $index / ($count + 1.0)}]
+        if {$along <= abs($x1 - $x0)} {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+        }
+        set output [odb::dbNet_create $block ${prefix}_${index}_net]
+        clock_buffer $block $cell ${prefix}_$index $x $y $input $output
+        set input $output
+    }
+    if {$count > 0} {
+        set inst [$load getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $load disconnect
+        $load connect $input
+        $inst setDoNotTouch $kept
+    }
+    puts [format "clock_balance: %d repeaters on the %.1f um wire from %s" $count \
+        [expr {$length / double([$block getDbUnitsPerMicron])}] $root]
+    return $count
+}
+
+# FAR SINKS
+# A flop that the tree builder hung on a leaf net far from the net's driver gets a buffer of its own
+# beside it, fed from the driver's input net, so that it keeps its level of the tree. In run
+# top-final7 one bus station flop, 121 um from its leaf buffer, had 90.3 ps of clock slew at TT
+# against 60 ps. The long wire then hangs on the driver's own driver, and a delay cell there was
+# too weak for it (60 ps and 106 ps of slew in trial top-8a), so such a cell takes the tree's
+# buffer. Fed from the driver's output, the new buffer came 25 to 30 ps after its group (trial
+# top-8b). Behind a clock gate the flop keeps its driver.
+proc clock_split_far_sinks {block root_net cell distance prefix} {
+    set limit [expr {round($distance * [$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach sink [clock_sinks $root_net] {
+        set inst [$block findInst [file dirname $sink]]
+        set iterm [$inst findITerm [file tail $sink]]
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        lassign [$driver getLocation] driver_x driver_y
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+            continue
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            puts "clock_balance: $sink lies far from [$driver getName], which is no buffer, and keeps its driver"
+            continue
+        }
+        set input_net [[$driver findITerm A] getNet]
+        set feeder [[$input_net getFirstOutput] getInst]
+        if {[[$feeder getMaster] getName] eq $::env(HTREE_DELAY_BUFFER)} {
+            $feeder setDoNotTouch 0
+            $feeder swapMaster [[ord::get_db] findMaster $cell]
+            $feeder setDoNotTouch 1
+        }
+        set leaf_net [odb::dbNet_create $block ${prefix}_[incr count]_net]
+        clock_buffer $block $cell ${prefix}_$count $x $y $input_net $leaf_net
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    puts "clock_balance: $count sinks below [$root_net getName] more than $distance um from their driver given one of their own"
+    return $count
 }
 
 # LEAF LEVELLING

@@ -161,7 +161,10 @@ foreach iterm $branch_taps {
 
 # PORT FLOPS
 # The flops on the streaming ports' paths hang on a root of their own, so that their tree is
-# levelled apart from the rest. Both roots get one insertion once the trees stand.
+# levelled apart from the rest. The other sinks hang on a root for each side of the pin. With one
+# root for them all, the tree builder put its first buffer 93 um east of the mouth, at the sinks'
+# centroid, and the west half's clock ran there and back, which made that tree's first stages 65 ps
+# slower at the global route than at the tree (trial top-8b).
 set io_inputs {}
 set io_outputs {}
 foreach pattern $::env(CLOCK_IO_PORTS) {
@@ -185,7 +188,8 @@ foreach pin [concat [get_fanout -from $io_inputs -endpoints_only -flat] \
 }
 
 set io_net [odb::dbNet_create $block clock_io]
-set core_net [odb::dbNet_create $block clock_core]
+set west_net [odb::dbNet_create $block clock_core_west]
+set east_net [odb::dbNet_create $block clock_core_east]
 set io_count 0
 set core_count 0
 foreach iterm [$clock_net getITerms] {
@@ -198,7 +202,8 @@ foreach iterm [$clock_net getITerms] {
         $iterm connect $io_net
         incr io_count
     } else {
-        $iterm connect $core_net
+        lassign [$inst getLocation] x y
+        $iterm connect [expr {$x < $port_x ? $west_net : $east_net}]
         incr core_count
     }
 }
@@ -206,7 +211,8 @@ if {$io_count == 0} {
     error "clock_tree: no port flop found on $htree_clock"
 }
 clock_buffer $block $buffer clock_io_root $port_x $mouth_y $clock_net $io_net
-clock_buffer $block $buffer clock_core_root $port_x $mouth_y $clock_net $core_net
+clock_buffer $block $buffer clock_core_west_root $port_x $mouth_y $clock_net $west_net
+clock_buffer $block $buffer clock_core_east_root $port_x $mouth_y $clock_net $east_net
 puts "clock_tree: $io_count port flops and $core_count other sinks of $htree_clock"
 
 # The new buffers are legalized and fixed before the tree is built, because the tree builder moves
@@ -249,7 +255,7 @@ puts "clock_tree: $fast_cells cells behind $::env(CLOCK_FAST_PORTS) in LVT"
 # The tree builder rebuilds every net below a clock's source, the H-tree included. For the build
 # the H-tree clock is replaced by one clock on each root, and the real one is restored afterwards.
 delete_clock [get_clocks $htree_clock]
-foreach root {clock_io_root clock_core_root} {
+foreach root [clock_top_roots $block] {
     create_clock -name $root -period $period [get_pins -of_objects [get_cells $root] -filter "direction == output"]
 }
 

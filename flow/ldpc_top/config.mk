@@ -122,8 +122,13 @@ export TOP_SDC_FILE = $(SDC_FILE)
 # also delayed the register tree to match its clock-gate tree, which put the top's flops 23 ps after
 # the partitions' registers on the placement of run top-final4 (core skew 74.3 ps at the tree).
 # Without that insertion the flops came 11 ps after them, with a skew of 48.9 ps.
+# The top's trees span the die from the mouth, and in run top-final7 sign-off read single stages of
+# them 15 to 55 ps later than the tree step did (one net of 46 fF at 114 ps against 59 ps), so
+# their flops came 53 to 101 ps after the tree step's figures. With a buffer distance of 60 um the
+# builder made both trees one level shallower, and the top's flops came 5 to 44 ps earlier at the
+# global route than in top-final7 (trial top-8a).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list BUFx24_ASAP7_75t_SL \
-                  -no_insertion_delay
+                  -no_insertion_delay -distance_between_buffers 60
 
 # The H-tree and the top's trees are built in SLVT. With LVT the taps came at 196 ps against the
 # 190 ps budget, and the top's trees put their flops 30 ps after the partitions' registers before
@@ -140,14 +145,18 @@ export CLOCK_WIRE_RESISTANCE = 0.0141
 export CLOCK_WIRE_CAPACITANCE = 0.122
 # The front-end branch is mostly delay cells, and the estimates part on it. Matched to the H at
 # the tree (run top-h2), it read 16 ps after the engines at the global route and 20 ps after them
-# with M6 and M7 at the extracted RC, while sign-off read it 1 ps after the tree in run top-final6.
-# The branch is therefore matched 10 ps ahead of the H, in the middle of those readings.
-export CLOCK_BRANCH_LEAD = 10
+# with M6 and M7 at the extracted RC. Sign-off read it 1 ps after the tree in run top-final6, and
+# 25.3 ps after it in run top-final7, where the engines' taps came 0.1 ps after the tree on average
+# and spread over 12.7 ps. A lead of 16 ps puts the branch inside the 20 ps window around the
+# engines' taps for any error from 1 to 25 ps.
+export CLOCK_BRANCH_LEAD = 16
 export CLOCK_IO_PORTS = cw_in_* sec_out_* sts_out_*
 export CLOCK_LEAF_TOLERANCE = 15
+export CLOCK_SINK_DISTANCE = 40
+export CLOCK_REPEATER_DISTANCE = 50
 
-# The tap report counts the partitions' registers at the middle of the clock insertion that their
-# slow views give.
+# The top's flops are matched to the partitions' registers, and the tap report counts these at
+# the middle of the clock insertion that their slow views give.
 CLOCK_PARTITION_INSERTION = $(shell awk '/timing_type : (min|max)_clock_tree_path/ {tree = 1} \
     tree && /cell_rise/ {rise = 1} \
     rise && /values/ {gsub(/[^0-9.]/, ""); total += $$0; count++; tree = 0; rise = 0} \
