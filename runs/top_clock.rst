@@ -590,3 +590,91 @@ Not run or not checked:
   at about 410 ps instead of 370 ps, ``cw_in_ready`` no longer fits in 488 ps
   counted from the pin, so the chip must bring its clock to the port flops
   for the outputs as well as for hold (specification, section "Clocking").
+
+Top trees against the partitions (trials top-8a to top-8f)
+-----------------------------------------------------------
+
+Run top-final7 put the top's own flops at 422 to 518 ps from the clock pin at
+SS on sign-off's parasitics, while the partitions' registers lay at 345.6 to
+447.3 ps (run flat-top7). The skew across the hierarchy was 172.8 ps, the
+port flops came 74 ps after the mean of all flops at FF, which failed flat
+hold at the codeword inputs by 20.1 ps, and hold buffers took 12.03% of the
+top's cell area. At the tree step the same flops read 368.8 to 417.5 ps, so
+most of the lateness came from the route. The clock paths of the latest flops,
+read on top-final7's database, showed why:
+
+- Both roots were matched to the later tree's mean after levelling, so the
+  port flops followed the other flops instead of the partitions.
+- The other flops' tree had its first buffer at the sinks' centroid, 93 um east
+  of the mouth and 140 um of wire away, and its west half ran back from there.
+  In trial top-8b that stage read 109 ps at the global route against 44 ps at
+  the tree, and on the east root of top-8d the wire read 3.8 kohm, 63 ps and
+  211 ps of slew, against 52 ps for the whole stage at the tree.
+- The flop with 90.3 ps of clock slew, ``u_bus_station/ld_valid[2]``, sat 121
+  um from its leaf buffer.
+
+Each trial ran the committed tree and global-route steps on top-final7's
+placement (six threads), and was judged by the tap report at the global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - taps (ps)
+     - port flops (ps)
+     - other flops (ps)
+     - hold buffers
+   * - top-final7
+     - --
+     - 175.4 to 189.5
+     - 415.6 to 443.5
+     - 414.7 to 525.9
+     - 2,770
+   * - top-8a
+     - front-end lead 16 ps, tree buffers at most 60 um apart, far flops fed from their driver's input
+     - 176.3 to 178.8
+     - --
+     - 409.9 to 481.9
+     - --
+   * - top-8b
+     - far flops fed from their driver's output, port root matched to the partitions
+     - 175.1 to 179.8
+     - 384.3 to 405.2
+     - 407.2 to 481.8
+     - 1,918
+   * - top-8c
+     - far flops fed from their driver's input, whose delay cell takes the tree's buffer
+     - 175.1 to 179.8
+     - 384.3 to 405.6
+     - 428.4 to 482.9
+     - --
+   * - top-8d
+     - the other flops on a west and an east root
+     - 174.6 to 179.8
+     - 387.1 to 407.7
+     - 359.8 to 474.5
+     - 2,418
+   * - top-8e
+     - one repeater on the east root's wire (a rounding fault left out the rest)
+     - 175.1 to 181.4
+     - 386.9 to 408.0
+     - 359.0 to 426.2
+     - 2,194
+   * - top-8f
+     - repeaters at most 50 um apart on every root wire
+     - 176.1 to 181.4
+     - 393.0 to 414.1
+     - 362.3 to 428.0
+     - 2,079
+
+In top-8a the far flops' new buffers loaded the last delay cell of their
+levelled group with the long wire (60 ps, 106 ps of slew), which put 34 flops
+about 55 ps late. Fed from the driver's output (top-8b), they came 25 to 30 ps
+after their group. Fed from the driver's input with the tree's buffer in place
+of a delay cell there (top-8c), they keep their group's level. Top-final8 takes
+every change of top-8f.
+
+Not checked: these are global-route estimates. The tree step still reads the
+trees 30 to 40 ps earlier than the global route does, and the partitions'
+registers are counted at their tap plus the insertion that their views give.

@@ -301,7 +301,7 @@ proc clock_output_name {block inst_name} {
 
 # ROOT WIRES
 # The tree builder puts a tree's first buffer at the middle of its sinks, and the root stays at the
-# mouth. In trial top-8c the east root reached that buffer over one 140 um wire (3.8 kohm), which
+# mouth. In trial top-8d the east root reached that buffer over one 140 um wire (3.8 kohm), which
 # read 63 ps and 211 ps of slew at the global route against 52 ps for the whole stage at the tree.
 # Repeaters go in along the wire, along the channel first, at most the given distance apart.
 proc clock_repeat_root_wire {block root cell distance prefix} {
