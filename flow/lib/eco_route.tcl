@@ -187,6 +187,79 @@ foreach cell [dict keys $slew_drivers] {
 }
 note "eco slew_drivers [dict size $slew_drivers] swapped_to_slvt $slew_swaps"
 
+# THRESHOLD SWAPS
+# Setup and hold misses are first taken by threshold flavours of the same footprint, cell by cell
+# along the failing paths from the endpoint back, so that no net changes. The swaps come before
+# the global router follows netlist changes, which takes the wires off every net of a swapped
+# cell. In run engine-final14 the hold repair's 7 buffers (hold -2.8 ps at FF) were routed against
+# held wires and left 6 router markers after six passes, still 6 to 10 after twenty, and 12
+# routing faults and 2 shorts at sign-off. With the hold swaps alone (engine-final15), the setup
+# repair's one threshold swap under the global router sent its 2 nets to the route, which left
+# 4 markers. A swap is kept only while the other side stays above its margin, or above its worst
+# slack where that is lower. Only what this leaves goes to the repairs below.
+proc flavour {master_name side} {
+    if {$side eq "min"} {
+        set steps {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+    } else {
+        set steps {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+    }
+    foreach {from to} $steps {
+        if {[regsub "${from}\$" $master_name $to other]} {
+            set master [[ord::get_db] findMaster $other]
+            if {$master ne "NULL" && [footprint $other] eq [footprint $master_name]} {
+                return $master
+            }
+        }
+    }
+    return ""
+}
+
+proc swap_thresholds {side margin} {
+    set other [expr {$side eq "min" ? "max" : "min"}]
+    set floor [expr {min([worst_slack $other], $margin)}]
+    set swaps 0
+    for {set round 1} {$round <= 10 && [worst_slack $side] < 0} {incr round} {
+        # The paths are read out before any swap, since a swap makes the timer drop them.
+        set paths {}
+        foreach path [find_timing_paths -path_delay $side -group_path_count 100 -slack_max 0] {
+            set cells {}
+            foreach pin [lreverse [lrange [[$path path] pins] 0 end-1]] {
+                if {[get_property $pin direction] eq "output"} {
+                    lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                }
+            }
+            lappend paths $cells
+        }
+        set swapped 0
+        foreach cells $paths {
+            foreach inst $cells {
+                set old [$inst getMaster]
+                set master [flavour [$old getName] $side]
+                if {$master eq "" || [$inst isDoNotTouch]} {
+                    continue
+                }
+                $inst swapMaster $master
+                if {[worst_slack $other] < $floor} {
+                    $inst swapMaster $old
+                    continue
+                }
+                incr swapped
+                break
+            }
+        }
+        incr swaps $swapped
+        if {$swapped == 0} {
+            break
+        }
+    }
+    return $swaps
+}
+
+set setup_swaps [swap_thresholds max $::env(ECO_HOLD_SLACK_MARGIN)]
+set hold_swaps [swap_thresholds min $::env(ECO_SETUP_SLACK_MARGIN)]
+note [format "eco setup_swaps %d hold_swaps %d setup_after_swaps_ps %.1f hold_after_swaps_ps %.1f" \
+    $setup_swaps $hold_swaps [worst_slack max] [worst_slack min]]
+
 # REPAIR
 # The global router takes the routing stage's layers and adjustments, and must follow every
 # netlist change from here on. Resized without it, the router's callbacks crashed.
