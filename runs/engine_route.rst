@@ -497,3 +497,89 @@ took the slew pins to 47 and kept every route (commit e17e551; until then the
 stage dropped swaps when no net changed). Upsizing the 12 drivers still over
 the limit to the next drive strength as well routed 38 nets again and left 89
 router markers and 38 slew pins, and was taken out again.
+
+Corridor mouth, register-file grid and threshold ECO (runs engine-final13 to engine-final16)
+----------------------------------------------------------------------------------------------
+
+Three changes went into run engine-final13 (commit 2ad8de6), each at a cause
+read from engine-final12:
+
+- A partial blockage holds the global placer to 40% of the rows below the east
+  corridor's end, where every marker, short and deck marker of engine-final12
+  lay. The rows there held 53 to 55% at placement, as much as the rest of the
+  strip, so the fault was the pins competing for the fan-out's tracks.
+- The last repair before the detailed route takes a 30% slew margin, as the
+  front end's does (110 pins over at SS after engine-final12's route stage).
+- The register files, the only cells over 1.0% of drop, get M5 pairs of their
+  own. The largest currents of the net ran through the V5 cuts of the core
+  pairs that cross them (1.0 to 1.13 mA each).
+
+Engine-final13 routed to 0 markers in 20 passes (22,855 after the first) and
+sign-off read routing, DRC, LVS and slew clean, with setup +32.7 ps and hold
++1.7 ps. The drop rose to 1.45% on VDD and 1.63% on VSS: an instance grid
+joins the macro's rails only to its own pairs, so the files had lost the core
+pairs' cuts (18 V4 cuts on one file against 36 before). Run engine-final14
+(commit e1157f5) gives the files' grids pairs at half the core pitch,
+on the core pairs and between them (54 V4 and 15 V5 cuts on the same file),
+with the same M5 shapes as engine-final13. It routed to 0 markers in 15 passes
+and read 0.68% on VDD and 0.74% on VSS.
+
+The route stage of engine-final14 left hold 2.8 ps short at FF on 7 endpoints.
+The ECO stage's 7 hold buffers were routed against held wires and ended at 6
+markers after six passes, which sign-off read as 12 routing faults, 2 shorts
+and 3 deck markers. A trial of thirty passes on the same database stayed at 6 to
+10 markers through its twentieth pass, and was stopped. The stage now takes setup and
+hold misses by threshold swaps of the same footprint first, before the global
+router follows netlist changes. With hold swaps alone (engine-final15) the
+setup repair's one swap under the router sent 2 nets to the route and left 4
+markers. With both (engine-final16) the stage made 1 setup and 133 hold swaps,
+left hold 1.3 ps short for one buffer, routed 2 nets and ended at 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine-final12
+     - engine-final13
+     - engine-final14
+     - engine-final16
+   * - setup at SS (ps)
+     - +8.6
+     - +32.7
+     - +17.4
+     - +3.7
+   * - hold at FF (ps)
+     - +2.8
+     - +1.7
+     - +0.2
+     - +0.4
+   * - router markers, shorts, deck markers
+     - 8, 5, 1
+     - 0, 0, 0
+     - 12, 2, 3
+     - 0, 0, 0
+   * - slew pins over 320 ps at SS
+     - 44
+     - 0
+     - 0
+     - 0
+   * - IR drop VDD / VSS (%)
+     - 1.047 / 1.011
+     - 1.45 / 1.63
+     - 0.68 / 0.74
+     - 0.68 / 0.74
+   * - clock insertion, skew, port skew (ps)
+     - 226.4, 50.8, 25.5
+     - --
+     - 231.4, 65.9, 37.9
+     - 281.7, 60.3, 34.7
+
+Sign-off passes every check of engine-final16; the pending rows of the engine
+were removed with it.
+
+The hold swaps are not limited to data cells. The launching clock path lies on
+each failing path too, and 56 of the tree's 219 SLVT buffers took the LVT or
+RVT flavour, which raised the insertion from 231.4 to 281.7 ps. Sign-off's
+clock checks pass, and the top of run top-final9 is balanced on the views of
+this database, but the stage should keep to data cells. That change was not
+run.

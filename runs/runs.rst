@@ -767,6 +767,72 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 389.9 x 333.7
      - --
      - --
+   * - engine-final13
+     - ldpc_engine
+     - committed flow from the floorplan at commit 2ad8de6 (partial blockage at the east corridor's mouth, 30% slew margin before the route, register files' own M5 pairs), 20 detailed-route passes, sign-off
+     - +32.7 (extracted)
+     - 0
+     - +1.7 at FF
+     - 0
+     - 0 (IR 1.45% VDD, 1.63% VSS)
+     - 190.1 x 114.8
+     - --
+     - `Engine to GDS`_
+   * - engine-final14
+     - ldpc_engine
+     - committed flow from the floorplan at commit e1157f5 (files' M5 pairs at half the core pitch), 15 passes, ECO stage with 7 hold buffers, sign-off
+     - +17.4 (extracted)
+     - 0
+     - +0.2 at FF
+     - 0
+     - 12 routing faults, 2 shorts, 3 deck markers (ECO stage); IR 0.74%
+     - 190.1 x 114.8
+     - --
+     - `Engine to GDS`_
+   * - engine-final15
+     - ldpc_engine
+     - ECO stage again on engine-final14's route with hold threshold swaps (7 swaps, no buffer); the setup repair's swap under the router rerouted 2 nets
+     - --
+     - --
+     - +0.1 at FF (stage's timing)
+     - --
+     - 4 markers after the stage's route; not signed off
+     - 190.1 x 114.8
+     - --
+     - `Engine to GDS`_
+   * - engine-final16
+     - ldpc_engine
+     - ECO stage again at commit cc90741 (setup and hold threshold swaps first: 1 and 133, one hold buffer, 2 nets routed to 0 markers), sign-off: every check passes
+     - +3.7 (extracted)
+     - 0
+     - +0.4 at FF
+     - 0
+     - 0
+     - 190.1 x 114.8
+     - --
+     - `Engine to GDS`_
+   * - top-8a to top-8f
+     - ldpc_top
+     - trials of the clock tree and global route steps on top-final7's placement (port root matched to the partitions, west and east roots, root repeaters, far flops, front-end lead 16 ps)
+     - --
+     - --
+     - --
+     - 0 (top-8f)
+     - --
+     - 389.9 x 333.7
+     - --
+     - `Top clock tree and global route`_
+   * - top-final8
+     - ldpc_top
+     - committed top flow from synthesis at commit 4cc9f65 on engine-final14 and frontend-final9 routed views, 7 detailed-route passes to 0 markers, ECO stage (1 hold buffer); superseded by top-final9 before sign-off
+     - --
+     - --
+     - --
+     - 0
+     - 0 router markers
+     - 389.9 x 333.7
+     - --
+     - `Top clock tree and global route`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst

@@ -3,34 +3,34 @@ ldpc_engine,bench_cycles,28381
 ldpc_engine,bench_data_bits_per_cycle,113.78
 ldpc_engine,bench_window_end_ns,21766.3
 ldpc_engine,bench_window_start_ns,2348.1
-ldpc_engine,cell_area_um2,3832.88
+ldpc_engine,cell_area_um2,3843.99
 ldpc_engine,core_area_um2,21811.7
 ldpc_engine,die_area_um2,21811.7
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,1
-ldpc_engine,hold_slack_ns,0.002834
+ldpc_engine,hold_slack_ns,0.000399
 ldpc_engine,period_ns,0.943
-ldpc_engine,power_mw,110.532
-ldpc_engine,setup_slack_ns,0.008613
+ldpc_engine,power_mw,110.404
+ldpc_engine,setup_slack_ns,0.003684
 ldpc_engine,synth_cells,31509
 ldpc_engine,timed_endpoints,16255
-ldpc_engine,wire_length_um,435208
+ldpc_engine,wire_length_um,427828
 ldpc_frontend,bench_cycles,28381
 ldpc_frontend,bench_data_bits_per_cycle,113.78
 ldpc_frontend,bench_window_end_ns,21766.3
 ldpc_frontend,bench_window_start_ns,2348.1
-ldpc_frontend,cell_area_um2,6598.62
+ldpc_frontend,cell_area_um2,6599.58
 ldpc_frontend,core_area_um2,15606.8
 ldpc_frontend,die_area_um2,15606.8
 ldpc_frontend,excepted_endpoints,0
 ldpc_frontend,exceptions,1
-ldpc_frontend,hold_slack_ns,0.001245
+ldpc_frontend,hold_slack_ns,0.001009
 ldpc_frontend,period_ns,0.943
-ldpc_frontend,power_mw,31.7959
-ldpc_frontend,setup_slack_ns,0.006
+ldpc_frontend,power_mw,31.7938
+ldpc_frontend,setup_slack_ns,0.001939
 ldpc_frontend,synth_cells,36848
 ldpc_frontend,timed_endpoints,38733
-ldpc_frontend,wire_length_um,359188
+ldpc_frontend,wire_length_um,359148
 ldpc_top,bench_cycles,28381
 ldpc_top,bench_data_bits_per_cycle,113.78
 ldpc_top,bench_window_end_ns,21766.3
