@@ -10,14 +10,15 @@ reset behaviour are specified in "Interfaces and registers", and the design in
 "Lisburn-LDPC decoder specification".
 
 The block is not signed off (``signoff/pending``). The figures below are those of
-run top-final6 and were not yet updated to run top-final7, whose outline is
-389.88 x 333.72 um with the low front end; the current figures of every level
-stand in the README's targets table. Every figure below names the run that made
-it. The layout is that of run top-final6, which was built on the
-views of runs engine-final7 and frontend-final5. Runs flat-top6 (flat timing)
-and taps-top6 (tap report) timed that layout on its sign-off parasitics. Timing
-figures rest on the kit's SRAM views, which exist at the typical corner only,
-so they are estimates.
+run top-final6 and were not updated to run top-final9, the latest top, whose
+outline is 389.88 x 333.72 um with the low front end; the figures of every
+level of run top-final9 and of its flat timing (run flat-top9) and tap report
+(run taps-top9) stand in the README's targets table. Every figure below names
+the run that made it. The layout described here is that of run top-final6,
+which was built on the views of runs engine-final7 and frontend-final5. Runs
+flat-top6 (flat timing) and taps-top6 (tap report) timed that layout on its
+sign-off parasitics. Timing figures rest on the kit's SRAM views, which exist
+at the typical corner only, so they are estimates.
 
 Outline and pins
 ----------------

@@ -833,6 +833,28 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 389.9 x 333.7
      - --
      - `Top clock tree and global route`_
+   * - top-final9
+     - ldpc_top
+     - committed top flow from synthesis at commit eb014e1 on engine-final16 and frontend-final9 routed views, 7 passes to 0 markers, ECO stage (35 hold swaps, 10 hold buffers, 20 nets routed, 1 marker left), sign-off (SIGNOFF FAIL: routing, LVS, IR); flat timing (flat-top9), tap report (taps-top9) and cell mix
+     - +49.9 (extracted)
+     - 0
+     - +0.2 at FF
+     - 0
+     - 1 short; IR 2.05%
+     - 389.9 x 333.7
+     - --
+     - `Top clock tree and global route`_
+   * - engine-place17a to engine-place17d
+     - ldpc_engine
+     - placement only at four threads from engine-final16's floorplan: the corridor blockage at 45% (61.5% in the fullest bin), with the strip east of the column at 56% (66.5%), with the strip's lower rows at 57% (69.9%), and without any blockage (59.1%, committed at a93fd91)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 190.1 x 114.8
+     - 55.4
+     - `Engine to GDS`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst

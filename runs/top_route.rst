@@ -387,3 +387,53 @@ LVS is clean at the top (the partitions traced to their pins), IR drop is
 1.10% on VDD and 1.37% on VSS within the top's 1.5%, no pin is over the slew or
 capacitance limit, and power at the workload is 486.0 mW. The other checks
 passed. The pending rows for the top's slew, IR, power and LVS were removed.
+
+Top on the signed-off partitions (run top-final9)
+--------------------------------------------------
+
+Run top-final9 is the committed top flow from synthesis (commit eb014e1) on the
+views of engine-final16 and frontend-final9, with the clock trees of trial
+top-8f (``runs/top_clock.rst``). The detailed route ended with 0 markers after
+7 passes (3,980 after the first). On extracted parasitics the route stage left
+hold 8.4 ps short at FF on 28 endpoints. The ECO stage's 35 threshold swaps
+took that to -4.0 ps, and its 10 hold buffers met hold, but the route of their
+20 nets against held wires left one marker, which sign-off reads as an M2 short
+(``net3116`` to ``net983`` at 192.37, 211.19 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-final7
+     - top-final9
+   * - setup at SS, hold at FF (ps)
+     - +65.1, +2.7
+     - +49.9, +0.2
+   * - clock slew at TT (ps)
+     - 90.3 at one pin
+     - within the limit
+   * - routing, LVS
+     - clean
+     - 1 short
+   * - IR drop VDD / VSS (%)
+     - not run
+     - 1.68 / 2.05
+   * - tap spread at SS (ps)
+     - 24.4
+     - 8.3
+   * - skew across the hierarchy, SS / FF (ps)
+     - 172.8 / 132.6
+     - 86.5 / 97.5
+   * - hold buffers (% of cell area)
+     - 12.03
+     - 9.16
+   * - flat setup at SS, hold at FF (ps)
+     - -0.1, -20.1
+     - -16.8, -9.1
+
+The drop peaks at ``clock_core_west_far_11`` and ``_51``, two of the 66 buffers
+that the tree step gave the west tree's flops that lay over 40 um from their
+leaf buffer. They stand together in the station rows of the band channel. The
+flat misses lie at the front end's boundary, where its timing view reads the
+arcs better than flat timing does (``runs/flat-top9.txt``). Neither was traced
+further, and no run followed.
