@@ -47,8 +47,8 @@ item stands in `signoff/pending` with its figure.
 | testbench | every run passes at every level | passes on RTL and on the synthesized and final netlists | runs engine-final16, frontend-final9, top-final9 |
 | coverage | 90% of lines and branches | passes at every level | same runs |
 | mutants | 26 of 30 overall, 14 of 20 in control | passes at every level; the top's draw keeps two survivors (listed below) | same runs |
-| four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` (not run on this revision) |
-| scan shift | every chain shifts | engine 2, front end 2, top 12 (31 items) on top-final6's netlists | `make scan-shift` (not run on this revision) |
+| four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` at commit c467a86 |
+| scan shift | every chain shifts | engine 2 chains (7 items), front end 2 (7 items), top 12 (31 items) on the netlists of engine-final16, frontend-final9 and top-final9 | `make scan-shift` at commit c467a86 |
 | engine outline | 1.6 to 1.7:1, 56% | 190.08 x 114.75 um, 1.656:1, 55.4% of the rows at placement, 21,812 um2 | run engine-final16 |
 | front-end outline | no taller than its RAMs and rows need, 15,610 um2 | 184.09 x 84.78 um, 55.9% at placement, 15,607 um2 | run frontend-final9 |
 | top outline | at least 1.16:1, channels at most 10 um | 389.88 x 333.72 um, 1.168:1, channels 9.73 um at most | run top-final9, floorplan check |
@@ -89,9 +89,8 @@ Every miss stands in `signoff/pending` with its figure.
   stand together in the band's station rows, where the drop reaches 2.05%.
 - Flat timing misses at the front end's boundary, where its timing view reads
   the arcs 9.7 ps (hold) and 66.7 ps (setup) better than flat timing does.
-- The hand-off views, the integration notes, the scan-shift and the
-  four-state scripts were not rerun on these databases. The integration
-  notes still give run top-final6's figures.
+- The hand-off views (`make views`) were not written from these databases,
+  and the integration notes still give run top-final6's figures.
 - Two mutants of the top survive in top-final9's draw: one in the front end's
   accumulator and one on the dispatcher's queue reset into the ring bridge's
   settings gate. No better test was written this session.
