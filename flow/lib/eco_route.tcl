@@ -214,6 +214,18 @@ proc flavour {master_name side} {
     return ""
 }
 
+# A path's pins run back through its launch clock's tree. A slower tree buffer mends one hold path
+# but moves every register behind it: engine-final16's hold swaps slowed 56 of them and took the
+# insertion from 231.4 to 281.7 ps. The clock step's nets carry the CLOCK type.
+proc drives_clock {inst} {
+    set iterm [$inst getFirstOutput]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        return 0
+    }
+    set net [$iterm getNet]
+    return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+
 proc swap_thresholds {side margin} {
     set other [expr {$side eq "min" ? "max" : "min"}]
     set floor [expr {min([worst_slack $other], $margin)}]
@@ -235,7 +247,7 @@ proc swap_thresholds {side margin} {
             foreach inst $cells {
                 set old [$inst getMaster]
                 set master [flavour [$old getName] $side]
-                if {$master eq "" || [$inst isDoNotTouch]} {
+                if {$master eq "" || [$inst isDoNotTouch] || [drives_clock $inst]} {
                     continue
                 }
                 $inst swapMaster $master
