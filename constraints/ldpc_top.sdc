@@ -40,6 +40,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# A partition's view has one arc from the clock to each output, at its earliest arrival, so the
+# early derate above serves hold. The latest arrival is up to 7.5% longer, so the views' data arcs
+# are timed late by 1.15 (flow/lib/view_arcs.py fails a view that needs more). Flat, the
+# partitions are their own cells and take the derates above.
+set partition_views [get_lib_cells -quiet {*/ldpc_engine */ldpc_frontend}]
+if {[llength $partition_views]} {
+    set_timing_derate -late -data -cell_delay 1.15 $partition_views
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

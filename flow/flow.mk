@@ -131,6 +131,20 @@ $(foreach block,ldpc_engine ldpc_frontend ldpc_top,$(eval $(call flow_block,$(bl
 # write_timing_model would count into every arc, and the view script takes the output load off for
 # the same reason.
 VIEW_SCRIPT := flow/lib/abstract.tcl
+VIEW_ARCS_SCRIPT := flow/lib/view_arcs.py
+
+# Each view's input checks are tabled over these slews, and its inputs carry the cells' own
+# Liberty limit, so that the level above repairs and checks the slew at them.
+VIEW_SLEWS := 0 10 20 40 80 160 320 640
+VIEW_MAX_TRANSITION := 320
+
+# Hold at a view's inputs is timed with this slew at its clock pin, above the 16 to 24 ps that the
+# top's branch buffers give the partitions (run top-final9).
+VIEW_CLOCK_SLEW := 30
+
+# A view's output arcs give the earliest arrival, and the level above times them late by this
+# derate, which constraints/ldpc_top.sdc sets on the partitions' views.
+VIEW_LATE_DERATE := 1.15
 VIEW_CORNERS := slow:WC typical:TC fast:BC
 view_corners = $(foreach view,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(view))))
 view_orfs_corner = $(word 2,$(subst :, ,$(filter $(1):%,$(VIEW_CORNERS))))
@@ -142,15 +156,20 @@ view_libraries = $(if $(filter ldpc_top,$(1)),$(foreach block,ldpc_engine ldpc_f
 # $(1) level, $(2) corner, $(3) folder, $(4) database, $(5) SPEF to write or nothing, $(6) session name,
 # $(7) command run on the written view or nothing
 define flow_timing_view
-$(3)/$(1)_$(2).lib: $(4) $(3)/$(1)_model.sdc $(VIEW_SCRIPT) $(call view_libraries,$(1),$(2))
+$(3)/$(1)_$(2).lib: $(4) $(3)/$(1)_model.sdc $(VIEW_SCRIPT) $(VIEW_ARCS_SCRIPT) $(call view_libraries,$(1),$(2))
 	@mkdir -p build/$(1)/$(6)_$(2)
 	$$(call flow_orfs,$(1)) WORK_HOME=$(CURDIR)/build/$(1)/$(6)_$(2) CORNER=$$(call view_orfs_corner,$(2)) \
 		RUN_SCRIPT=$(CURDIR)/$(VIEW_SCRIPT) ABSTRACT_DESIGN=$(CURDIR)/$(4) \
-		ABSTRACT_SDC=$(CURDIR)/$(3)/$(1)_model.sdc ABSTRACT_NAME=$(1)_$(2) ABSTRACT_LIB=$(CURDIR)/$$@ \
+		ABSTRACT_SDC=$(CURDIR)/$(3)/$(1)_model.sdc ABSTRACT_NAME=$(1)_$(2) ABSTRACT_LIB=$(CURDIR)/$$@.model \
+		ABSTRACT_ARCS=$(CURDIR)/$$@.arcs ABSTRACT_SLEWS='$(VIEW_SLEWS)' ABSTRACT_CLOCK_SLEW=$(VIEW_CLOCK_SLEW) \
 		$(if $(5),ABSTRACT_SPEF=$(CURDIR)/$(5)) \
 		$(if $(filter slow,$(2)),ABSTRACT_LEF=$(CURDIR)/$(3)/$(1).lef) \
 		$(if $(call view_libraries,$(1),$(2)),ADDITIONAL_LIBS='$(abspath $(call view_libraries,$(1),$(2)))') \
 		run > build/$(1)/$(6)_$(2).log 2>&1 || { tail -20 build/$(1)/$(6)_$(2).log; exit 1; }
+	@grep -q -- '-late -data -cell_delay $(VIEW_LATE_DERATE) $$$$partition_views' constraints/ldpc_top.sdc || \
+		{ echo "constraints/ldpc_top.sdc: no late derate of $(VIEW_LATE_DERATE) on the partition views"; exit 1; }
+	$(PYTHON) $(VIEW_ARCS_SCRIPT) $$@.model $$@.arcs $$@ --max-transition $(VIEW_MAX_TRANSITION) \
+		--late-derate $(VIEW_LATE_DERATE)
 	$(7)
 
 $(if $(5),$(5): $(3)/$(1)_$(2).lib

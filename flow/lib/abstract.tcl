@@ -34,6 +34,76 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 }
 write_timing_model -library_name $::env(ABSTRACT_NAME) $::env(ABSTRACT_LIB)
 
+# BOUNDARY ARCS
+# write_timing_model times with nominal delays and no slew at the inputs, and gives each output its
+# latest path only. On frontend-final9 that read sec_out_ready's setup 67 ps short and ld_data's
+# hold 10 ps long at FF. The input checks are therefore timed again with the derates at a range of
+# input slews, and each output's earliest and latest arrivals without them, since the level above
+# derates the view's delays itself. flow/lib/view_arcs.py writes them into the view.
+set arcs [open $::env(ABSTRACT_ARCS) w]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+foreach clock [all_clocks] {
+    set source [get_property $clock sources]
+    if {[llength $source] != 1 || [get_ports -quiet [get_full_name $source]] eq ""} {
+        continue
+    }
+    set clock_port [get_full_name $source]
+    set period [get_property $clock period]
+    set_input_delay 0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+
+    # Setup is timed with a sharp clock at the pin and hold with the level above's slowest, since
+    # a slower clock edge reaches the registers later.
+    set rows [dict create]
+    foreach {clock_slew properties} [list 0 {slack_max_rise slack_max_fall} \
+            $::env(ABSTRACT_CLOCK_SLEW) {slack_min_rise slack_min_fall}] {
+        set_input_transition $clock_slew [get_ports $clock_port]
+        foreach slew $::env(ABSTRACT_SLEWS) {
+            set_input_transition $slew $inputs
+            foreach port $inputs {
+                foreach property $properties {
+                    dict lappend rows [list [get_full_name $port] $slew] [get_property $port $property]
+                }
+            }
+        }
+    }
+    dict for {key slacks} $rows {
+        lassign $key port slew
+        puts $arcs [join [list input $port $clock_port $period $slew {*}$slacks] \t]
+    }
+    set_input_transition 0 $inputs
+    set_input_transition 0 [get_ports $clock_port]
+}
+
+# The outputs' arrivals are nominal, as the model's are.
+set_timing_derate -early -cell_delay 1.0
+set_timing_derate -late -cell_delay 1.0
+set_timing_derate -early -net_delay 1.0
+set_timing_derate -late -net_delay 1.0
+set macro_views [get_lib_cells -quiet {*/fakeram_* */fakeregfile_*}]
+if {[llength $macro_views]} {
+    set_timing_derate -early -cell_delay 1.0 $macro_views
+    set_timing_derate -late -cell_delay 1.0 $macro_views
+}
+foreach clock [all_clocks] {
+    set source [get_property $clock sources]
+    if {[llength $source] != 1 || [get_ports -quiet [get_full_name $source]] eq ""} {
+        continue
+    }
+    set_output_delay 0 -clock $clock $outputs
+    foreach port $outputs {
+        set row [list output [get_full_name $port] [get_full_name $source] [get_property $clock period] 0]
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            lappend row [get_property $port $property]
+        }
+        puts $arcs [join $row \t]
+    }
+}
+close $arcs
+
 if {[info exists ::env(ABSTRACT_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
 }
