@@ -55,6 +55,13 @@ foreach root [clock_top_roots $block] {
 }
 clock_update
 
+# FAR SINKS
+foreach root [clock_top_roots $block] {
+    clock_split_far_sinks $block [clock_root_net $block $root] $::env(HTREE_BUFFER) $::env(CLOCK_FAR_BUFFER) \
+        $::env(CLOCK_FAR_BUFFER_LOADS) $::env(CLOCK_SINK_DISTANCE) $::env(CLOCK_SINK_SPAN) [string map {_root _far} $root]
+}
+clock_update
+
 # TOP TREES
 # A tree whose flops spread over more than twice the tolerance is levelled at its leaves.
 foreach root [clock_top_roots $block] {
@@ -65,13 +72,6 @@ foreach root [clock_top_roots $block] {
             $::env(CLOCK_LEAF_TOLERANCE) [string map {_root _level} $root]
     }
 }
-
-# FAR SINKS
-foreach root [clock_top_roots $block] {
-    clock_split_far_sinks $block [clock_root_net $block $root] $::env(HTREE_BUFFER) $::env(CLOCK_SINK_DISTANCE) \
-        [string map {_root _far} $root]
-}
-clock_update
 
 # TOP FLOPS
 # The port flops' root is matched to the partitions' registers, at the H's taps plus the insertion

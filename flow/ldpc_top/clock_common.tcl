@@ -349,16 +349,22 @@ proc clock_repeat_root_wire {block root cell distance prefix} {
 }
 
 # FAR SINKS
-# A flop that the tree builder hung on a leaf net far from the net's driver gets a buffer of its own
-# beside it, fed from the driver's input net, so that it keeps its level of the tree. In run
-# top-final7 one bus station flop, 121 um from its leaf buffer, had 90.3 ps of clock slew at TT
-# against 60 ps. The long wire then hangs on the driver's own driver, and a delay cell there was
-# too weak for it (60 ps and 106 ps of slew in trial top-8a), so such a cell takes the tree's
-# buffer. Fed from the driver's output, the new buffer came 25 to 30 ps after its group (trial
-# top-8b). Behind a clock gate the flop keeps its driver.
-proc clock_split_far_sinks {block root_net cell distance prefix} {
-    set limit [expr {round($distance * [$block getDbUnitsPerMicron])}]
-    set count 0
+# A flop that the tree builder hung on a leaf net far from the net's driver gets a buffer beside it,
+# fed from the driver's input net, so that it keeps its level of the tree. In run top-final7 one bus
+# station flop, 121 um from its leaf buffer, had 90.3 ps of clock slew at TT against 60 ps. The long
+# wire then hangs on the driver's own driver, and a delay cell there was too weak for it (60 ps and
+# 106 ps of slew in trial top-8a), so such a cell takes the tree's buffer. Fed from the driver's
+# output, the new buffer came 25 to 30 ps after its group (trial top-8b). Behind a clock gate the
+# flop keeps its driver.
+# Far flops on one feeding net that lie within the cluster span of each other share one buffer, and
+# a buffer for a few flops is the small cell. In run top-final9 every far flop had a BUFx12f of its
+# own, 66 of them side by side in the band channel's station rows, each drawing 22 to 31 uW at the
+# end of a slow feeding wire, and the rows dropped 2.05% on VSS against 1.5%.
+proc clock_split_far_sinks {block root_net cell small_cell small_loads distance span prefix} {
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {round($distance * $dbu)}]
+    set groups [dict create]
+    set far 0
     foreach sink [clock_sinks $root_net] {
         set inst [$block findInst [file dirname $sink]]
         set iterm [$inst findITerm [file tail $sink]]
@@ -379,12 +385,47 @@ proc clock_split_far_sinks {block root_net cell distance prefix} {
             $feeder swapMaster [[ord::get_db] findMaster $cell]
             $feeder setDoNotTouch 1
         }
-        set leaf_net [odb::dbNet_create $block ${prefix}_[incr count]_net]
-        clock_buffer $block $cell ${prefix}_$count $x $y $input_net $leaf_net
-        $iterm disconnect
-        $iterm connect $leaf_net
+        dict lappend groups [$input_net getName] [list $x $y $iterm]
+        incr far
     }
-    puts "clock_balance: $count sinks below [$root_net getName] more than $distance um from their driver given one of their own"
+
+    # Clusters are taken in order of x, each growing while its bounding box stays within the span.
+    set reach [expr {round($span * $dbu)}]
+    set count 0
+    dict for {net_name members} $groups {
+        set input_net [$block findNet $net_name]
+        set clusters {}
+        set cluster {}
+        foreach member [lsort -integer -index 0 $members] {
+            set trial [concat $cluster [list $member]]
+            set xs [lmap item $trial {lindex $item 0}]
+            set ys [lmap item $trial {lindex $item 1}]
+            set size [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {[llength $cluster] && $size > $reach} {
+                lappend clusters $cluster
+                set trial [list $member]
+            }
+            set cluster $trial
+        }
+        lappend clusters $cluster
+
+        foreach cluster $clusters {
+            set xs [lmap item $cluster {lindex $item 0}]
+            set ys [lmap item $cluster {lindex $item 1}]
+            set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $cluster])}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $cluster])}]
+            set buffer_cell [expr {[llength $cluster] <= $small_loads ? $small_cell : $cell}]
+            set leaf_net [odb::dbNet_create $block ${prefix}_[incr count]_net]
+            clock_buffer $block $buffer_cell ${prefix}_$count $x $y $input_net $leaf_net
+            foreach item $cluster {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+        }
+    }
+    puts "clock_balance: $far sinks below [$root_net getName] more than $distance um from their driver given $count buffers"
     return $count
 }
 

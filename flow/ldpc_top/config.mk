@@ -153,6 +153,10 @@ export CLOCK_BRANCH_LEAD = 16
 export CLOCK_IO_PORTS = cw_in_* sec_out_* sts_out_*
 export CLOCK_LEAF_TOLERANCE = 15
 export CLOCK_SINK_DISTANCE = 40
+# Far flops within 20 um of each other share a buffer, and up to four of them take a BUFx4f.
+export CLOCK_SINK_SPAN = 20
+export CLOCK_FAR_BUFFER = BUFx4f_ASAP7_75t_SL
+export CLOCK_FAR_BUFFER_LOADS = 4
 export CLOCK_REPEATER_DISTANCE = 50
 
 # The top's flops are matched to the partitions' registers, and the tap report counts these at
