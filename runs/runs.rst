@@ -844,6 +844,17 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 389.9 x 333.7
      - --
      - `Top clock tree and global route`_
+   * - top-10a, top-10b
+     - ldpc_top
+     - committed top flow from the clock tree on top-final9's placement and partition views: far flops sharing buffers (10a split after the leaf levelling, 10b before it), 7 passes to 0 markers, ECO stage (4 slew swaps, no cell), sign-off of routing, LVS, IR, clocks, slack and electrical; the new ECO rounds tried on top-final9's routed database
+     - +76.5 (extracted)
+     - 0
+     - +1.6 at FF
+     - 0
+     - 0 router markers
+     - 389.9 x 333.7
+     - --
+     - `Top clock tree and global route`_
    * - engine-place17a to engine-place17d
      - ldpc_engine
      - placement only at four threads from engine-final16's floorplan: the corridor blockage at 45% (61.5% in the fullest bin), with the strip east of the column at 56% (66.5%), with the strip's lower rows at 57% (69.9%), and without any blockage (59.1%, committed at a93fd91)

@@ -437,3 +437,83 @@ leaf buffer. They stand together in the station rows of the band channel. The
 flat misses lie at the front end's boundary, where its timing view reads the
 arcs better than flat timing does (``runs/flat-top9.txt``). Neither was traced
 further, and no run followed.
+
+Far-flop clock buffers and the ECO route (trials top-10a and top-10b)
+---------------------------------------------------------------------
+
+The drop of top-final9 sat in the upper band channel's station rows, at x =
+164 to 194 um, where the clock step had given each of the west tree's 66 far
+flops a BUFx12f of its own. Sign-off's power listing put 9 to 31 uW on each
+of them, against 7 uW on the BUFx12f that fed them, because up to 14 such
+inputs hung on one 90 um feeding wire and took a slow edge. Together they drew
+1.45 mW, half of all clock-cell power of the top, in about 50 x 4 um::
+
+    clock_core_west_far_51   BUFx12f_ASAP7_75t_SL   internal 22.6 uW
+    clock_core_west_far_1    BUFx12f_ASAP7_75t_SL   internal 30.6 uW
+    clock_core_west_level_16 BUFx12f_ASAP7_75t_SL   internal  6.9 uW
+
+Far flops on one feeding net that lie within 20 um of each other
+(``CLOCK_SINK_SPAN``) now share one buffer, and a group of up to four takes a
+BUFx4f (``CLOCK_FAR_BUFFER``). In trial top-10a the split still followed the
+leaf levelling, and the far flops, with a lighter feeding wire, came 15 to
+20 ps earlier than their groups (core skew 73.3 ps at the tree). The split now
+comes before the levelling, which delays the new groups like any other. Trial
+top-10b is the committed flow from the clock tree on top-final9's placement
+and partitions: 6 buffers for the 66 far flops, and 7 detailed-route passes
+(3,879 markers after the first) to none.
+
+The route stage met hold on extracted parasitics (+1.6 ps at FF), so the ECO
+stage added no cell. Its whole-block check, which the stage had only logged,
+then read 26 markers (spacing and end-of-line on M2, M3 and M5) on nets that
+nothing had touched, and sign-off's routing check reads none on the same
+database. The first version of the new rounds routed those nets again and was
+left with 6 after three rounds. Only markers on nets that a round routed now
+count. For top-final9's database (trial top-10a), round 1 left the short of
+``net3116`` (``hold3117`` to ``u_bus_station/ld_data[42]``, with the hold
+buffer placed over the flop) against the scan enable ``net983``. Round 2
+released ``net983`` and stopped in the router::
+
+    [WARNING DRT-0215] Pin u_bus_station/ld_data\[42\]$_DFF_P_/SE not covered by guide.
+    [ERROR DRT-0218] Guide is not connected to design for net net983
+
+This happened with the route stage's guides and again with new guides from a
+whole global route, so the stage now fails on such a marker where it used to
+pass it on. No round has yet cleared a marker on a held net.
+
+The sign-off of top-10b below ran on the database that the previous ECO script
+wrote (no cell added, the same 4 threshold swaps for slew), since the new
+one stopped on the 26 markers before its last change.
+
+=============================== ================== ==================
+figure                          top-final9         top-10b
+=============================== ================== ==================
+far-flop buffers                66 BUFx12f         6
+core skew at the tree (ps)      46.3               41.5
+core skew at global route (ps)  73.5               74.9
+hold buffers at the tree        1,846              1,739
+hold buffers, final (% area)    2,062 (9.16)       1,979 (8.90)
+ECO stage                       10 buffers, 35     4 slew swaps
+                                swaps
+final report setup, hold (ps)   +49.0, +0.2        +49.4, +1.6
+router markers, sign-off        1 short            0
+LVS shorts                      1                  0
+port skew SS / FF (ps)          16.0 / 17.7        18.0 / 11.6
+clock slew at TT (ps)           30.3               33.7
+sign-off setup, hold (ps)       +49.9, +0.2        +76.5, +1.6
+IR drop VDD / VSS (%)           1.68 / 2.05        1.23 / 1.19
+=============================== ================== ==================
+
+The drop in the west station rows fell to 0.70% on VDD and 0.85% on VSS, and
+the worst of each rail is now the east end of the band, where top-final9 read
+about 1.2% as well::
+
+    drop/VDD 1.2317 % (at most 1.5), 8.62 mV at clkbuf_1_0__f_u_dispatcher/slot[3].tag_clk (288.954, 166.05)
+    drop/VSS 1.1906 % (at most 1.5), 8.33 mV at clkbuf_0_clock_core_east (288.954, 166.32)
+
+Sign-off ran ``--only ir,routing,lvs,clocks,slack,electrical`` (IR again on
+its own, once the partitions' reports were in place). Not run on top-10b:
+DRC, the flat timing and skew across the hierarchy (``make flat-timing``),
+the tap report on sign-off parasitics, and every check of the design's
+function. The new ECO rounds have not yet been run to the end of a block with
+a marker on a routed net, and the database signed off here was written by the
+previous ECO script.

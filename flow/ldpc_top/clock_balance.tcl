@@ -56,6 +56,9 @@ foreach root [clock_top_roots $block] {
 clock_update
 
 # FAR SINKS
+# The far flops are split off ahead of the leaf levelling, which then delays their new groups like
+# any other. Split after it, with less load on the feeding wires, they came 15 to 20 ps before their
+# groups (trial top-10a).
 foreach root [clock_top_roots $block] {
     clock_split_far_sinks $block [clock_root_net $block $root] $::env(HTREE_BUFFER) $::env(CLOCK_FAR_BUFFER) \
         $::env(CLOCK_FAR_BUFFER_LOADS) $::env(CLOCK_SINK_DISTANCE) $::env(CLOCK_SINK_SPAN) [string map {_root _far} $root]

@@ -358,7 +358,7 @@ proc clock_repeat_root_wire {block root cell distance prefix} {
 # flop keeps its driver.
 # Far flops on one feeding net that lie within the cluster span of each other share one buffer, and
 # a buffer for a few flops is the small cell. In run top-final9 every far flop had a BUFx12f of its
-# own, 66 of them side by side in the band channel's station rows, each drawing 22 to 31 uW at the
+# own, 66 of them side by side in the band channel's station rows, each drawing up to 31 uW at the
 # end of a slow feeding wire, and the rows dropped 2.05% on VSS against 1.5%.
 proc clock_split_far_sinks {block root_net cell small_cell small_loads distance span prefix} {
     set dbu [$block getDbUnitsPerMicron]
