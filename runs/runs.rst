@@ -846,7 +846,7 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - `Top clock tree and global route`_
    * - top-10a, top-10b
      - ldpc_top
-     - committed top flow from the clock tree on top-final9's placement and partition views: far flops sharing buffers (10a split after the leaf levelling, 10b before it), 7 passes to 0 markers, ECO stage (4 slew swaps, no cell), sign-off of routing, LVS, IR, clocks, slack and electrical; the new ECO rounds tried on top-final9's routed database
+     - committed top flow from the clock tree on top-final9's placement and partition views: far flops sharing buffers (10a split after the leaf levelling, 10b before it), 7 passes to 0 markers, ECO stage (4 slew swaps, no cell), sign-off of routing, LVS, IR, clocks, slack and electrical; ECO rounds of marker nets tried on top-final9's routed database and not taken into the flow
      - +76.5 (extracted)
      - 0
      - +1.6 at FF

@@ -477,8 +477,9 @@ released ``net983`` and stopped in the router::
     [ERROR DRT-0218] Guide is not connected to design for net net983
 
 This happened with the route stage's guides and again with new guides from a
-whole global route, so the stage now fails on such a marker where it used to
-pass it on. No round has yet cleared a marker on a held net.
+whole global route. No round has cleared a marker on a held net, so the rounds
+were not taken into the flow, and the ECO stage still passes such a marker on
+to sign-off.
 
 The sign-off of top-10b below ran on the database that the previous ECO script
 wrote (no cell added, the same 4 threshold swaps for slew), since the new
@@ -514,6 +515,5 @@ Sign-off ran ``--only ir,routing,lvs,clocks,slack,electrical`` (IR again on
 its own, once the partitions' reports were in place). Not run on top-10b:
 DRC, the flat timing and skew across the hierarchy (``make flat-timing``),
 the tap report on sign-off parasitics, and every check of the design's
-function. The new ECO rounds have not yet been run to the end of a block with
-a marker on a routed net, and the database signed off here was written by the
-previous ECO script.
+function. The database signed off here was written by the flow's ECO stage,
+which has no rounds.
