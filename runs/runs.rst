@@ -855,6 +855,17 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 190.1 x 114.8
      - 55.4
      - `Engine to GDS`_
+   * - views-1
+     - all
+     - partition views by the method of commit c999065 (input checks derated and tabled over input slew, outputs at their earliest arrival, late derate of 1.15 at the top) against flat timing on engine-final16, frontend-final9 and top-final9, outside make; largest view errors on pins under 50 ps of flat slack 16.1 ps (setup, SS), 6.4 ps (hold, FF) and 4.3 ps (hold, SS)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Integration notes`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst

@@ -89,8 +89,7 @@ Every miss stands in `signoff/pending` with its figure.
   stand together in the band's station rows, where the drop reaches 2.05%.
 - Flat timing misses at the front end's boundary, where its timing view reads
   the arcs 9.7 ps (hold) and 66.7 ps (setup) better than flat timing does.
-- The hand-off views (`make views`) were not written from these databases,
-  and the integration notes still give run top-final6's figures.
+- The hand-off views (`make views`) were not written from these databases.
 - Two mutants of the top survive in top-final9's draw: one in the front end's
   accumulator and one on the dispatcher's queue reset into the ring bridge's
   settings gate. No better test was written this session.
