@@ -803,7 +803,12 @@ always 0 there. This one rests on the matrix: a matrix whose column 0 touched
 row 2 would make the mutant visible in the sector data. A trace of every
 output port at every edge of both clocks, over all eleven runs of the bench,
 was the same with and without each of these mutants on the frozen RTL (a
-scratch probe, not kept in the repository). The top's draw catches 28 of 30,
+scratch probe, not kept in the repository). Both were also proved by
+k-induction (SymbiYosys), with the mutated register placed beside the design's:
+the staging and syndrome units never update an accumulator on a column 0 beat
+with block row 2 selected, and the ring bridge's settings registers agree in
+both from the first arrival of settings after a core reset on. Those proofs are
+not kept either. The top's draw catches 28 of 30,
 two above its limit. On the frozen RTL it stood at 26 of 30. Its other two
 survivors were in the load-built row flags, which are gone, and in the
 ``decoding`` flop of slot 1, which was read only in its own turn cycles, so

@@ -91,9 +91,10 @@ Every miss stands in `signoff/pending` with its figure.
   the arcs 9.7 ps (hold) and 66.7 ps (setup) better than flat timing does.
 - The hand-off views (`make views`) were not written from these databases,
   and the integration notes still give run top-final6's figures.
-- Two mutants of the top survive in top-final9's draw: one in the front end's
-  accumulator and one on the dispatcher's queue reset into the ring bridge's
-  settings gate. No better test was written this session.
+- Two mutants of the top survive in top-final9's draw, one in the front end's
+  accumulator and one on the core reset into the ring bridge's settings gate.
+  Neither changes anything at the ports (specification, section
+  "Verification"), so no test can catch them.
 
 ## Running it
 
