@@ -55,12 +55,12 @@ export MACRO_ROWS_HALO_Y = 1
 # on the 114.75 um outline (run engine-final10); at 0.58 the fullest bin holds 59.1%.
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
-# A partial blockage at 40% below the east corridor's end, where engine-final12's router markers
-# lay, routed clean in runs engine-final13 to engine-final16, but the cells that it moved out put
-# the strip's bin at (140, 0) um at 61.3% of its rows, over the specification's local limit. Held
-# east of the column at 56% or along the strip at 57% as well, they went to other bins (66.5% and
-# 69.9%), and at 45% alone the bin at (160, 0) um held 61.5%. The placement therefore runs without
-# a blockage, as in engine-final12 (59.1%).
+# A partial blockage thins the rows below the east corridor's end for the global placer, and comes
+# off before the detailed placement (place_density.tcl in this folder). It puts the strip's bin at
+# (140, 0) um at 61.3% of its rows against the specification's 60%, which stands in signoff/pending.
+# Without it the route keeps markers at the corridor's mouth (engine-final12 and engine-final17).
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_density.tcl
+export PRE_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/place_density_release.tcl
 # Routability-driven placement diverged (GPL-0305) once the RTL added its fan-out copies. On the
 # split RAM row it ran, but the trial global route overflowed 44,957 times against 13,506 without it.
 export GPL_ROUTABILITY_DRIVEN = 0
