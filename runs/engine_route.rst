@@ -583,3 +583,51 @@ RVT flavour, which raised the insertion from 231.4 to 281.7 ps. Sign-off's
 clock checks pass, and the top of run top-final9 is balanced on the views of
 this database, but the stage should keep to data cells. That change was not
 run.
+
+Clock cells out of the ECO swaps, and the blockage kept (runs engine-final17 and engine-final18)
+------------------------------------------------------------------------------------------------
+
+The ECO stage's threshold swaps now skip every cell that drives a net of the
+clock type, so a hold miss is taken on its data path only.
+
+Run engine-final17 was the flow without the corridor blockage, as committed at
+a93fd91 (``make ldpc_engine-final FLOW_CORES=8`` from placement). Its detailed
+route followed engine-final12's passes and was stopped after the twentieth::
+
+    25802 10626 10518 3915 2548 1947 1486 1275 1112 1006 694 496 417 325 215
+    211 185 185 147
+
+Trial engine-stacks1 kept the placement without the blockage and took the rail
+stacks (V2 to V4 and their M3 and M4 pads, 496 shapes) out from under the two
+M5 strap pairs at x 108.3 and 113.7 um, between y 8.0 um and the corridor's
+end, where engine-final12's last markers lay among those pads. The bin stayed
+at 59.1%. Its route read 24617, 9916, 9581 and 2871 markers in its first four
+passes, against 24260, 9832, 9430 and 3309 for engine-final12, and was stopped
+there to free the cores for the top, so it was not judged. Two placement
+trials with the blockage and placement densities of 0.56 and 0.55 gave the
+same placement as engine-final16, because the placer raised both to 0.61
+(GPL-0302).
+
+The flow therefore takes the blockage again, and the bin at (140, 0) um at
+61.3% stands in ``signoff/pending``. Run engine-final18 is that flow. Its
+synthesis, floorplan, placement, tree and route are engine-final14's, with
+the same settings and scripts, and only the ECO stage was run again
+(``make ldpc_engine-final FLOW_CORES=8``). The stage made 1 setup and 7 hold
+swaps and 2 slew swaps, added no cell and routed no net.
+
+============================== =============== ===============
+figure                         engine-final16  engine-final18
+============================== =============== ===============
+ECO hold swaps                 133             7
+setup at SS (ps)               +3.7            +17.0
+hold at FF (ps)                +0.4            +0.2
+clock insertion at SS (ps)     281.7           231.4
+clock skew, port skew (ps)     60.3, 34.7      65.9, 37.9
+router markers, DRC, shorts    0, 0, 0         0, 0, 0
+IR drop VDD / VSS (%)          0.68 / 0.74     0.68 / 0.74
+power (mW)                     110.4           110.5
+sign-off                       PASS, 28        PASS, 28
+============================== =============== ===============
+
+The hold margin of 0.2 ps at FF is thin. Flat timing reads a block's own hold
+paths again with the top's clock at its pin.

@@ -877,6 +877,39 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - --
      - --
      - `Integration notes`_
+   * - engine-final17
+     - ldpc_engine
+     - committed flow of a93fd91 (no corridor blockage) from placement, ECO swaps without clock cells; detailed route stopped after 20 passes at 147 markers
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 190.1 x 114.8
+     - 55.4
+     - `Engine to GDS`_
+   * - engine-stacks1 and two placement trials
+     - ldpc_engine
+     - no blockage and the rail stacks under the two M5 pairs at the corridor's mouth removed (59.1% bin), route stopped after 4 passes at 2,871 markers; blockage with densities 0.56 and 0.55, raised by the placer to 0.61 (61.3% bin)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 190.1 x 114.8
+     - 55.4
+     - `Engine to GDS`_
+   * - engine-final18
+     - ldpc_engine
+     - flow with the corridor blockage on engine-final14's route, ECO stage again (1 setup, 7 hold and 2 slew swaps, no cell), sign-off: every check passes
+     - +17.0 (extracted)
+     - 0
+     - +0.2 at FF
+     - 0
+     - 0
+     - 190.1 x 114.8
+     - 55.4
+     - `Engine to GDS`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst

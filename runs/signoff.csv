@@ -3,15 +3,15 @@ ldpc_engine,bench_cycles,28381
 ldpc_engine,bench_data_bits_per_cycle,113.78
 ldpc_engine,bench_window_end_ns,21766.3
 ldpc_engine,bench_window_start_ns,2348.1
-ldpc_engine,cell_area_um2,3843.99
+ldpc_engine,cell_area_um2,3843.91
 ldpc_engine,core_area_um2,21811.7
 ldpc_engine,die_area_um2,21811.7
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,1
-ldpc_engine,hold_slack_ns,0.000399
+ldpc_engine,hold_slack_ns,0.000172
 ldpc_engine,period_ns,0.943
-ldpc_engine,power_mw,110.404
-ldpc_engine,setup_slack_ns,0.003684
+ldpc_engine,power_mw,110.451
+ldpc_engine,setup_slack_ns,0.016973
 ldpc_engine,synth_cells,31509
 ldpc_engine,timed_endpoints,16255
 ldpc_engine,wire_length_um,427828
