@@ -223,7 +223,7 @@ view_partitions = $(if $(filter ldpc_top,$(1)),$(foreach block,ldpc_engine ldpc_
 # The Liberty comment says what the model leaves out.
 VIEW_NOTE := Timing model of the routed block with its extracted parasitics, one corner a session. \
 	Each output arc (rising_edge) gives the earliest nominal arrival, so the level above must time the \
-	data arcs late by $(VIEW_LATE_DERATE). Setup and hold checks carry the block's 5% derates and are \
+	data arcs late by $(VIEW_LATE_DERATE). Setup and hold checks carry the 5% derates of the block and are \
 	tabled over the input slew, hold with a $(VIEW_CLOCK_SLEW) ps clock edge. Paths through the SRAMs \
 	rest on their typical-only views with a 10% derate, so their figures are estimates.
 view_note = sed -i 's|^  comment  *: "";$$|  comment : "$(strip $(VIEW_NOTE))";|' $(1) && \
