@@ -12,7 +12,10 @@ the design in "Lisburn-LDPC decoder specification".
 The figures below come from runs engine-final16 (SIGNOFF PASS), frontend-final9
 (SIGNOFF PASS) and top-final9 (SIGNOFF FAIL, 23 checks pass), from the flat
 timing of run flat-top9 and from the tap report of run taps-top9. Every figure
-names the run that made it. The block is not signed off, and each miss stands
+names the run that made it. The later runs engine-final18, frontend-final10,
+top-final10, flat-top10 and taps-top10 are not yet carried into these notes.
+Their figures stand in the README's targets table and in
+``runs/top_route.rst``. The outline, pins and supply hookup did not change. The block is not signed off, and each miss stands
 in ``signoff/pending``. Timing rests on the kit's SRAM views, which exist at the
 typical corner only, so every timing figure is an estimate.
 

@@ -910,6 +910,28 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 190.1 x 114.8
      - 55.4
      - `Engine to GDS`_
+   * - frontend-final10
+     - ldpc_frontend
+     - ECO stage again with the swaps that skip clock cells (no swap, no cell; the same netlist as frontend-final9), sign-off: every check passes
+     - +1.9 (extracted)
+     - 0
+     - +1.0 at FF
+     - 0
+     - 0
+     - 184.1 x 84.8
+     - --
+     - `Front end to GDS`_
+   * - top-final10
+     - ldpc_top
+     - committed top flow from synthesis on the new views of engine-final18 and frontend-final10, far flops sharing buffers, ECO stage (nothing to repair), sign-off twice (the first failed only on three stale pending rows); flat timing (flat-top10), tap report (taps-top10), cell mix, scan shift and four-state
+     - +22.4 (extracted)
+     - 0
+     - +2.3 at FF
+     - 0
+     - 0
+     - 389.9 x 333.7
+     - --
+     - `Top to GDS`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst

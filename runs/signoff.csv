@@ -35,16 +35,16 @@ ldpc_top,bench_cycles,28381
 ldpc_top,bench_data_bits_per_cycle,113.78
 ldpc_top,bench_window_end_ns,21766.3
 ldpc_top,bench_window_start_ns,2348.1
-ldpc_top,cell_area_um2,1641.58
+ldpc_top,cell_area_um2,1780.51
 ldpc_top,core_area_um2,130111
 ldpc_top,die_area_um2,130111
 ldpc_top,excepted_endpoints,232
 ldpc_top,exceptions,12
-ldpc_top,hold_slack_ns,0.000201
+ldpc_top,hold_slack_ns,0.002272
 ldpc_top,max_delays_ns,10.943
 ldpc_top,period_ns,0.943
-ldpc_top,power_mw,482.917
-ldpc_top,setup_slack_ns,0.049899
+ldpc_top,power_mw,482.346
+ldpc_top,setup_slack_ns,0.022355
 ldpc_top,synth_cells,7438
 ldpc_top,timed_endpoints,9646
-ldpc_top,wire_length_um,223728
+ldpc_top,wire_length_um,224009

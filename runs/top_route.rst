@@ -517,3 +517,43 @@ DRC, the flat timing and skew across the hierarchy (``make flat-timing``),
 the tap report on sign-off parasitics, and every check of the design's
 function. The database signed off here was written by the flow's ECO stage,
 which has no rounds.
+
+Top on the new views (runs top-final10, flat-top10 and taps-top10)
+------------------------------------------------------------------
+
+Run top-final10 is the committed flow from synthesis (``make ldpc_top-final
+FLOW_CORES=8``) on the views of engine-final18 and frontend-final10, written
+by the new view script (``runs/partition_views.rst``), with the far flops
+sharing their buffers. The global route's repair left ``scan_out[2]`` 1.7 ps
+short of its 20 ps setup margin, the detailed route ended at 0 markers, and
+the ECO stage found nothing to repair (setup +22.4 ps at SS, hold +2.3 ps at
+FF on its own extraction).
+
+Its first sign-off run passed every check but routing, LVS and IR, and each of
+those failed only on its pending row, which no longer covered anything. The
+rows were removed and the run repeated.
+
+==================================== =============== ===============
+figure                               top-final9      top-final10
+==================================== =============== ===============
+setup at SS, hold at FF (ps)         +49.9, +0.2     +22.4, +2.3
+router markers, LVS shorts           1, 1            0, 0
+IR drop VDD / VSS (%)                1.68 / 2.05     1.24 / 1.27
+insertion, skew, port skew (ps)      411.3, 75.4,    359.8, 54.4,
+                                     17.7            19.8
+hold buffers (% of cell area)        9.16            8.95
+power (mW)                           482.9           482.3
+flat setup at SS (ps)                -16.8           +17.0
+flat hold at SS, FF (ps)             +5.3, -9.1      +20.3, -0.3
+worst flat hold at a boundary, FF    -9.1            +3.6
+skew across the hierarchy SS, FF     86.5, 97.5      86.1, 78.7
+root to flop (ps)                    472.5           422.2
+tap spread at SS (ps)                8.3             9.7
+==================================== =============== ===============
+
+The flat misses of flat-top9 at the front end's boundary are gone, and through
+the views the top reads every boundary pin whose flat slack is under 50 ps
+within 2.0 ps of flat timing (``u_engine2/ld_valid`` at FF). The one flat miss
+left is hold inside two engines, 0.3 ps on 5 paths from
+``u_load/chunk[2].chunk_word[10]`` to ``p3_syndrome[42]``, which engine-final18
+reads at +0.2 ps on its own.

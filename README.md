@@ -8,35 +8,38 @@ slots each, and returns each sector with a pass/fail status word. The target is
 ASAP7 at 1.06 GHz (943 ps): four engine partitions (`ldpc_engine`), a front-end
 partition (`ldpc_frontend`) and the top (`ldpc_top`), with 67 SRAMs.
 
-![The routed top level (run top-final9): four engines above and below the band, the front end at its centre, and the station logic at the band's ends](runs/ldpc_top_final.png)
+![The routed top level (run top-final10): four engines above and below the band, the front end at its centre, and the station logic at the band's ends](runs/ldpc_top_final.png)
 
 The design is **not signed off**, and this revision is not release 1.0. The
 RTL, the reference model and the testbench are complete at full size and pass
 at every level. The RTL was frozen at commit 139d5e1; the changes after the
-freeze are listed in the specification, section "RTL freeze". Every failing
-item stands in `signoff/pending` with its figure.
+freeze are listed in the specification, section "RTL freeze". Every open item
+stands in `signoff/pending` with its figure.
 
 - The engine (190.08 x 114.75 um, 21,812 um2) signs off: SIGNOFF PASS, 28
-  checks (run engine-final16, commit cc90741). Setup +3.7 ps at SS, hold
-  +0.4 ps at FF, IR drop 0.68% on VDD and 0.74% on VSS, routing, DRC, LVS and
-  slew clean. That run placed the strip with a partial blockage at the east
-  corridor's mouth, which put one bin of the strip at 61.3% of its rows, over
-  the local limit, so the committed flow places without it (commit a93fd91,
-  59.1% as in engine-final12). The engine of the committed flow has been
-  placed and checked, but not routed or signed off.
+  checks (run engine-final18, commit 224fcd7). Setup +17.0 ps at SS, hold
+  +0.2 ps at FF, IR drop 0.68% on VDD and 0.74% on VSS, routing, DRC, LVS and
+  slew clean. Its placement takes a partial blockage at the east corridor's
+  mouth, without which the route keeps markers there, and the strip's bin at
+  (140, 0) um then holds 61.3% of its rows against the local limit of 60%
+  (open, `signoff/pending`).
 - The front end (184.09 x 84.78 um) signs off: SIGNOFF PASS, 28 checks (run
-  frontend-final9). Setup +1.9 ps at SS, hold +1.0 ps at FF, IR drop 0.59%.
-- The top (389.88 x 333.72 um, 1.168:1) on those two partitions ends in SIGNOFF
-  FAIL, with 23 checks passing (run top-final9). Setup is +49.9 ps at SS, hold
-  +0.2 ps at FF, port skew 17.7 ps, and clock slew, crossings, DRC and the
-  levels below pass. It fails on one M2 short that the ECO stage's route left
-  (routing and LVS), and on an IR drop of 1.68% on VDD and 2.05% on VSS
-  against 1.5%, at the clock buffers that the tree step gives far flops.
-- Flat timing (run flat-top9) meets root to flop (472.5 ps) and the skew
-  across the hierarchy (86.5 ps at SS, 97.5 ps at FF), and the tap spread is
-  8.3 ps. It misses setup by 16.8 ps at SS at `sec_out_ready` and hold by
-  9.1 ps at FF on the front end's load outputs into the bus station, where the
-  front end's timing view reads +49.9 ps and +0.6 ps.
+  frontend-final10, the same netlist as frontend-final9). Setup +1.9 ps at SS,
+  hold +1.0 ps at FF, IR drop 0.59%.
+- The top (389.88 x 333.72 um, 1.168:1) on those two partitions (run
+  top-final10) has setup +22.4 ps at SS, hold +2.3 ps at FF, IR drop 1.24% on
+  VDD and 1.27% on VSS, port skew 19.8 ps, and clean routing, DRC and LVS. Its
+  sign-off run ended in SIGNOFF FAIL, 26 checks passing, only on three pending
+  rows (routing, LVS and IR) that no longer covered anything. The rows are
+  removed, and a repeat of the run passed every check up to DRC, which had not
+  ended at this commit.
+- Flat timing (run flat-top10) meets setup (+17.0 ps at SS), hold at SS
+  (+20.3 ps), every partition boundary, root to flop (422.2 ps) and the skew
+  across the hierarchy (86.1 ps at SS, 78.7 ps at FF), and the tap spread is
+  9.7 ps (run taps-top10). It misses hold by 0.3 ps at FF on 5 paths inside
+  `u_engine2` and `u_engine3`, which the engine alone reads at +0.2 ps (open).
+  Through the partitions' views the top reads every boundary pin within
+  2.0 ps of flat timing where the flat slack is under 50 ps.
 
 ## Targets and results
 
@@ -44,26 +47,26 @@ item stands in `signoff/pending` with its figure.
 |---|---|---|---|
 | sustained input rate | at least 113 data bits a cycle | 113.78 | `test=workload`, in every level's sign-off |
 | slot-pool rate at 3 iterations (model) | at least 113 | 113.50 (2.98 iterations at a raw error rate of 2.93e-3) | `python3 model/throughput.py` |
-| testbench | every run passes at every level | passes on RTL and on the synthesized and final netlists | runs engine-final16, frontend-final9, top-final9 |
+| testbench | every run passes at every level | passes on RTL and on the synthesized and final netlists | runs engine-final18, frontend-final10, top-final10 |
 | coverage | 90% of lines and branches | passes at every level | same runs |
-| mutants | 26 of 30 overall, 14 of 20 in control | passes at every level; the top's draw keeps two survivors (listed below) | same runs |
-| four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` at commit c467a86 |
-| scan shift | every chain shifts | engine 2 chains (7 items), front end 2 (7 items), top 12 (31 items) on the netlists of engine-final16, frontend-final9 and top-final9 | `make scan-shift` at commit c467a86 |
-| engine outline | 1.6 to 1.7:1, 56% | 190.08 x 114.75 um, 1.656:1, 55.4% of the rows at placement, 21,812 um2 | run engine-final16 |
-| front-end outline | no taller than its RAMs and rows need, 15,610 um2 | 184.09 x 84.78 um, 55.9% at placement, 15,607 um2 | run frontend-final9 |
-| top outline | at least 1.16:1, channels at most 10 um | 389.88 x 333.72 um, 1.168:1, channels 9.73 um at most | run top-final9, floorplan check |
-| local utilization | about 60% at most | engine 59.1% (committed flow; 61.3% in engine-final16), front end 59.8% | `scripts/check_floorplan.py` on commit a93fd91 |
-| clock insertion and skew (sign-off) | port skew within `signoff`'s bar | engine 281.7 ps, skew 60.3 ps, port skew 34.7 ps; front end 237.3 ps, 41.0 ps, 30.1 ps; top 411.3 ps, 75.4 ps, 17.7 ps | runs engine-final16, frontend-final9, top-final9 |
-| tap spread at SS | at most 20 ps | 8.3 ps, engines 175.3 to 183.6 ps, front end 177.9 ps | run taps-top9, `make tap-spread` |
-| skew across the hierarchy | at most 100 ps | 86.5 ps at SS, 97.5 ps at FF | run flat-top9 |
-| root to any flop | at most 600 ps | 472.5 ps at SS | run flat-top9 |
-| setup at SS, sign-off | 0 ps or better | engine +3.7, front end +1.9, top +49.9 ps | runs engine-final16, frontend-final9, top-final9 |
-| hold at FF, sign-off | 0 ps or better | engine +0.4, front end +1.0, top +0.2 ps | same runs |
-| hold buffers, SLVT | at most 10% of cell area, 35% of cells per level | hold buffers 4.12%, 2.04% and 9.16%; SLVT 0.8%, 3.8% and 3.7% | same runs, `make cell-mix` |
-| DRC, LVS, routing | clean | engine and front end clean; top 1 M2 short (open), DRC clean | same runs |
-| IR drop | 1% in a partition, 1.5% at the top | engine 0.68% VDD, 0.74% VSS; front end 0.59%; top 1.68% VDD, 2.05% VSS (open) | same runs |
-| power at the workload | as the specification | engine 110.4 mW, front end 31.8 mW, top 482.9 mW in all | same runs |
-| flat timing | setup and hold met across the hierarchy | setup -16.8 ps at SS, hold +5.3 ps at SS and -9.1 ps at FF, all at the front end's boundary (open); engine boundaries met (worst +23.3 ps at FF) | run flat-top9, `make flat-timing` |
+| mutants | 26 of 30 overall, 14 of 20 in control | passes at every level; the top's draw keeps two survivors that change nothing at the ports | same runs |
+| four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` on top-final10 |
+| scan shift | every chain shifts | engine 7 items, front end 7, top 31, all pass | `make scan-shift` on engine-final18, frontend-final10, top-final10 |
+| engine outline | 1.6 to 1.7:1, 56% | 190.08 x 114.75 um, 1.656:1, 55.4% of the rows at placement, 21,812 um2 | run engine-final18 |
+| front-end outline | no taller than its RAMs and rows need, 15,610 um2 | 184.09 x 84.78 um, 55.9% at placement, 15,607 um2 | run frontend-final10 |
+| top outline | at least 1.16:1, channels at most 10 um | 389.88 x 333.72 um, 1.168:1, channels 9.73 um at most | run top-final10, floorplan check |
+| local utilization | about 60% at most | engine 61.3% in one bin (open), front end 59.8% | `scripts/check_floorplan.py` on engine-final18 and frontend-final10 |
+| clock insertion and skew (sign-off) | port skew within `signoff`'s bar | engine 231.4 ps, skew 65.9 ps, port skew 37.9 ps; front end 237.3 ps, 41.0 ps, 30.1 ps; top 359.8 ps, 54.4 ps, 19.8 ps | runs engine-final18, frontend-final10, top-final10 |
+| tap spread at SS | at most 20 ps | 9.7 ps, 160.3 to 169.9 ps | run taps-top10, `make tap-spread` |
+| skew across the hierarchy | at most 100 ps | 86.1 ps at SS, 78.7 ps at FF | run flat-top10 |
+| root to any flop | at most 600 ps | 422.2 ps at SS | run flat-top10 |
+| setup at SS, sign-off | 0 ps or better | engine +17.0, front end +1.9, top +22.4 ps | runs engine-final18, frontend-final10, top-final10 |
+| hold at FF, sign-off | 0 ps or better | engine +0.2, front end +1.0, top +2.3 ps | same runs |
+| hold buffers, SLVT | at most 10% of cell area, 35% of cells per level | hold buffers 4.11%, 2.04% and 8.95%; SLVT 1.0%, 3.8% and 3.0% | same runs, `make cell-mix` |
+| DRC, LVS, routing | clean | clean at every level | same runs |
+| IR drop | 1% in a partition, 1.5% at the top | engine 0.68% VDD, 0.74% VSS; front end 0.59%; top 1.24% VDD, 1.27% VSS | same runs |
+| power at the workload | as the specification | engine 110.5 mW, front end 31.8 mW, top 482.3 mW in all | same runs |
+| flat timing | setup and hold met across the hierarchy | setup +17.0 ps at SS, hold +20.3 ps at SS and -0.3 ps at FF inside two engines (open); every boundary met | run flat-top10, `make flat-timing` |
 
 Each figure names its run, recorded in `runs/runs.rst`. Timing rests on the
 kit's abstract SRAM views, which exist at the typical corner only, so every
@@ -73,24 +76,21 @@ timing figure is an estimate.
 
 Every miss stands in `signoff/pending` with its figure.
 
-- The signed-off engine (engine-final16) is not what the committed flow
-  builds. Its partial blockage broke the local utilization limit, three
-  variants of it did too, and the committed flow drops it. Whether the
-  engine then routes clean, as engine-final12 did not (8 markers at the
-  corridor's mouth), was not run.
-- Top routing: the ECO stage's route of 10 hold buffers against held wires
-  left one M2 short. The stage now takes threshold swaps first (35 on the
-  top, 134 on the engine), which cleared the engine's route.
-- The ECO stage's hold swaps also take clock buffers on the launching side:
-  56 of the engine's tree buffers took slower flavours, which raised its
-  insertion from 231.4 to 281.7 ps (`runs/engine_route.rst`). Sign-off's
-  clock checks pass, but the stage should keep to data cells.
-- Top IR drop: 66 buffers that the clock step gives the west tree's far flops
-  stand together in the band's station rows, where the drop reaches 2.05%.
-- Flat timing misses at the front end's boundary, where its timing view reads
-  the arcs 9.7 ps (hold) and 66.7 ps (setup) better than flat timing does.
-- The hand-off views (`make views`) were not written from these databases.
-- Two mutants of the top survive in top-final9's draw, one in the front end's
+- Engine local utilization: the partial blockage at the east corridor's mouth
+  puts one bin at 61.3% of its rows. Without it the route keeps markers there
+  (engine-final12, engine-final17), and five placement variants did not bring
+  the bin under 60% (`runs/engine_route.rst`). Removing the rail stacks under
+  the mouth instead (trial engine-stacks1) was stopped before its route ended.
+- Flat hold at FF: 5 paths inside `u_engine2` and `u_engine3` miss by 0.3 ps.
+  The engine's ECO stage repairs hold to a margin of 0, and the top's clock at
+  the engine's pin takes about 0.5 ps more, so the stage needs a hold margin
+  of a few ps (`ECO_HOLD_SLACK_MARGIN`). That was not run.
+- The ECO stage passes router markers on to sign-off. Rounds that route the
+  nets of each marker again stopped on a held net's guides (DRT-0218) and were
+  not taken into the flow (`runs/top_route.rst`).
+- The top's hand-off views (`make ldpc_top-views`) were not written; the
+  partitions' views were (`make ldpc_engine-views ldpc_frontend-views`).
+- Two mutants of the top survive in its draw, one in the front end's
   accumulator and one on the core reset into the ring bridge's settings gate.
   Neither changes anything at the ports (specification, section
   "Verification"), so no test can catch them.
