@@ -531,7 +531,7 @@ FF on its own extraction).
 
 Its first sign-off run passed every check but routing, LVS and IR, and each of
 those failed only on its pending row, which no longer covered anything. The
-rows were removed and the run repeated.
+rows were removed and the repeated run read SIGNOFF PASS, 29 checks.
 
 ==================================== =============== ===============
 figure                               top-final9      top-final10
