@@ -115,4 +115,7 @@ export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
 # (global_route_stage.tcl).
 export ECO_SETUP_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN = 0
+# Hold swaps of the same footprint aim 5 ps higher, which costs no cell and no route: flat
+# timing reads hold inside a partition a little worse than the partition alone (run flat-top10).
+export ECO_HOLD_SWAP_MARGIN = 5
 export ECO_DETAILED_ROUTE_END_ITERATION = 6

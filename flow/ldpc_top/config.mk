@@ -207,6 +207,9 @@ export POST_FINAL_REPORT_TCL = $(LIBRARY_DIR)/final_report.tcl
 # then 4 shorts and 20 corner spacings at sign-off), so the margins stay with the earlier repairs.
 export ECO_SETUP_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN = 0
+# Hold swaps of the same footprint aim 5 ps higher, which costs no cell and no route, as in the
+# partitions, whose hold flat timing reads a little worse than alone (run flat-top10).
+export ECO_HOLD_SWAP_MARGIN = 5
 export ECO_DETAILED_ROUTE_END_ITERATION = 6
 
 # The partitions' GDS are merged in from their routed databases. A top on placed partitions has

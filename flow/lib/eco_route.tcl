@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 foreach name {SDC_FILE RCX_RULES FILL_CELLS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN
-    ECO_DETAILED_ROUTE_END_ITERATION} {
+    ECO_HOLD_SWAP_MARGIN ECO_DETAILED_ROUTE_END_ITERATION} {
     if {![env_var_exists_and_non_empty $name]} {
         utl::error FLW 940 "eco_route: $name is not set"
     }
@@ -197,6 +197,10 @@ note "eco slew_drivers [dict size $slew_drivers] swapped_to_slvt $slew_swaps"
 # repair's one threshold swap under the global router sent its 2 nets to the route, which left
 # 4 markers. A swap is kept only while the other side stays above its margin, or above its worst
 # slack where that is lower. Only what this leaves goes to the repairs below.
+# Hold swaps aim at ECO_HOLD_SWAP_MARGIN, which costs no cell and no route, and keep setup above
+# the same margin or above its worst slack. Flat timing read hold inside two engines 0.3 ps worse
+# than the engine alone (run flat-top10, engine +0.2 ps), since the top's clock reaches each
+# engine's pin with a spread of its own.
 proc flavour {master_name side} {
     if {$side eq "min"} {
         set steps {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
@@ -226,14 +230,15 @@ proc drives_clock {inst} {
     return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
 }
 
-proc swap_thresholds {side margin} {
+proc swap_thresholds {side target margin} {
     set other [expr {$side eq "min" ? "max" : "min"}]
     set floor [expr {min([worst_slack $other], $margin)}]
     set swaps 0
-    for {set round 1} {$round <= 10 && [worst_slack $side] < 0} {incr round} {
+    for {set round 1} {$round <= 10 && [worst_slack $side] < $target} {incr round} {
         # The paths are read out before any swap, since a swap makes the timer drop them.
         set paths {}
-        foreach path [find_timing_paths -path_delay $side -group_path_count 100 -slack_max 0] {
+        foreach path [find_timing_paths -path_delay $side -group_path_count 100 \
+            -slack_max $target] {
             set cells {}
             foreach pin [lreverse [lrange [[$path path] pins] 0 end-1]] {
                 if {[get_property $pin direction] eq "output"} {
@@ -267,8 +272,9 @@ proc swap_thresholds {side margin} {
     return $swaps
 }
 
-set setup_swaps [swap_thresholds max $::env(ECO_HOLD_SLACK_MARGIN)]
-set hold_swaps [swap_thresholds min $::env(ECO_SETUP_SLACK_MARGIN)]
+set setup_swaps [swap_thresholds max 0 $::env(ECO_HOLD_SWAP_MARGIN)]
+set hold_swaps [swap_thresholds min $::env(ECO_HOLD_SWAP_MARGIN) \
+    [expr {max($::env(ECO_SETUP_SLACK_MARGIN), $::env(ECO_HOLD_SWAP_MARGIN))}]]
 note [format "eco setup_swaps %d hold_swaps %d setup_after_swaps_ps %.1f hold_after_swaps_ps %.1f" \
     $setup_swaps $hold_swaps [worst_slack max] [worst_slack min]]
 
