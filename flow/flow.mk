@@ -145,6 +145,11 @@ VIEW_CLOCK_SLEW := 30
 # A view's output arcs give the earliest arrival, and the level above times them late by this
 # derate, which constraints/ldpc_top.sdc sets on the partitions' views.
 VIEW_LATE_DERATE := 1.15
+# The top's own view is timed by the chip, which must take a late derate of its own on it. The top's
+# outputs spread further, with the latest arrival up to 1.113 times the earliest (run views-top11),
+# which with the 5% margin of view_arcs.py needs 1.17.
+TOP_VIEW_LATE_DERATE := 1.20
+view_late_derate = $(if $(filter ldpc_top,$(1)),$(TOP_VIEW_LATE_DERATE),$(VIEW_LATE_DERATE))
 VIEW_CORNERS := slow:WC typical:TC fast:BC
 view_corners = $(foreach view,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(view))))
 view_orfs_corner = $(word 2,$(subst :, ,$(filter $(1):%,$(VIEW_CORNERS))))
@@ -166,10 +171,10 @@ $(3)/$(1)_$(2).lib: $(4) $(3)/$(1)_model.sdc $(VIEW_SCRIPT) $(VIEW_ARCS_SCRIPT) 
 		$(if $(filter slow,$(2)),ABSTRACT_LEF=$(CURDIR)/$(3)/$(1).lef) \
 		$(if $(call view_libraries,$(1),$(2)),ADDITIONAL_LIBS='$(abspath $(call view_libraries,$(1),$(2)))') \
 		run > build/$(1)/$(6)_$(2).log 2>&1 || { tail -20 build/$(1)/$(6)_$(2).log; exit 1; }
-	@grep -q -- '-late -data -cell_delay $(VIEW_LATE_DERATE) $$$$partition_views' constraints/ldpc_top.sdc || \
-		{ echo "constraints/ldpc_top.sdc: no late derate of $(VIEW_LATE_DERATE) on the partition views"; exit 1; }
+	$(if $(filter ldpc_top,$(1)),,@grep -q -- '-late -data -cell_delay $(VIEW_LATE_DERATE) $$$$partition_views' constraints/ldpc_top.sdc || \
+		{ echo "constraints/ldpc_top.sdc: no late derate of $(VIEW_LATE_DERATE) on the partition views"; exit 1; })
 	$(PYTHON) $(VIEW_ARCS_SCRIPT) $$@.model $$@.arcs $$@ --max-transition $(VIEW_MAX_TRANSITION) \
-		--late-derate $(VIEW_LATE_DERATE)
+		--late-derate $(call view_late_derate,$(1))
 	$(7)
 
 $(if $(5),$(5): $(3)/$(1)_$(2).lib
@@ -223,10 +228,10 @@ view_partitions = $(if $(filter ldpc_top,$(1)),$(foreach block,ldpc_engine ldpc_
 # The Liberty comment says what the model leaves out.
 VIEW_NOTE := Timing model of the routed block with its extracted parasitics, one corner a session. \
 	Each output arc (rising_edge) gives the earliest nominal arrival, so the level above must time the \
-	data arcs late by $(VIEW_LATE_DERATE). Setup and hold checks carry the 5% derates of the block and are \
+	data arcs late by LATE_DERATE. Setup and hold checks carry the 5% derates of the block and are \
 	tabled over the input slew, hold with a $(VIEW_CLOCK_SLEW) ps clock edge. Paths through the SRAMs \
 	rest on their typical-only views with a 10% derate, so their figures are estimates.
-view_note = sed -i 's|^  comment  *: "";$$|  comment : "$(strip $(VIEW_NOTE))";|' $(1) && \
+view_note = sed -i 's|^  comment  *: "";$$|  comment : "$(subst LATE_DERATE,$(call view_late_derate,$(2)),$(strip $(VIEW_NOTE)))";|' $(1) && \
 	test $$(grep -c '^  comment : "Timing model' $(1)) -eq 1 || { echo "$(1): no empty comment to fill"; exit 1; }
 
 # A netlist holds its level alone, and the top's names the four engines and the front end.
@@ -248,7 +253,7 @@ endef
 
 define flow_views
 $(eval $(call flow_model_sdc,$(VIEW_DIR)/$(1),$(1)))
-$(foreach corner,$(view_corners),$(eval $(call flow_timing_view,$(1),$(corner),$(VIEW_DIR)/$(1),$$($(1)_RESULTS)/6_final.odb,$(VIEW_DIR)/$(1)/$(1)_$(corner).spef,view,$$(call view_note,$$@))))
+$(foreach corner,$(view_corners),$(eval $(call flow_timing_view,$(1),$(corner),$(VIEW_DIR)/$(1),$$($(1)_RESULTS)/6_final.odb,$(VIEW_DIR)/$(1)/$(1)_$(corner).spef,view,$$(call view_note,$$@,$(1)))))
 $(foreach mode,$(VIEW_MODES),$(eval $(call flow_view_sdc,$(1),$(mode))))
 
 $(VIEW_DIR)/$(1)/$(1).gds: $$($(1)_RESULTS)/6_final.gds $(VIEW_GDS_SCRIPT) $(call view_partitions,$(1))

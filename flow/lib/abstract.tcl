@@ -43,6 +43,49 @@ write_timing_model -library_name $::env(ABSTRACT_NAME) $::env(ABSTRACT_LIB)
 set arcs [open $::env(ABSTRACT_ARCS) w]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
+
+# With more than one clock at the ports, as at the top, each port is timed against the clock of its
+# own budget only. That is the clock of its timed paths, taken before the budgets are replaced
+# below. An input delay with a reference pin can't be replaced by one of another clock (run
+# views-top11 stopped on ring_in_data[0]), and a port of the other clock has no arc to time.
+set port_clocks {}
+foreach clock [all_clocks] {
+    set source [get_property $clock sources]
+    if {[llength $source] == 1 && [get_ports -quiet [get_full_name $source]] ne ""} {
+        lappend port_clocks [get_name $clock]
+    }
+}
+proc ports_of_clock {ports clock direction} {
+    if {[llength $::port_clocks] < 2} {
+        return $ports
+    }
+    set found {}
+    foreach port $ports {
+        foreach side {max min} {
+            if {$direction eq "input"} {
+                set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+            } else {
+                set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+            }
+            set names [lmap end $ends {
+                set target [$end target_clk]
+                if {$target eq "NULL" || $target eq ""} continue
+                get_name $target
+            }]
+            if {[get_name $clock] in $names} {
+                lappend found $port
+                break
+            }
+        }
+    }
+    return $found
+}
+set clock_inputs [dict create]
+set clock_outputs [dict create]
+foreach clock [all_clocks] {
+    dict set clock_inputs [get_name $clock] [ports_of_clock $inputs $clock input]
+    dict set clock_outputs [get_name $clock] [ports_of_clock $outputs $clock output]
+}
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 foreach clock [all_clocks] {
@@ -52,8 +95,15 @@ foreach clock [all_clocks] {
     }
     set clock_port [get_full_name $source]
     set period [get_property $clock period]
+    set inputs [dict get $clock_inputs [get_name $clock]]
+    set outputs [dict get $clock_outputs [get_name $clock]]
+    if {![llength $inputs]} {
+        continue
+    }
     set_input_delay 0 -clock $clock $inputs
-    set_output_delay 0 -clock $clock $outputs
+    if {[llength $outputs]} {
+        set_output_delay 0 -clock $clock $outputs
+    }
 
     # Setup is timed with a sharp clock at the pin and hold with the level above's slowest, since
     # a slower clock edge reaches the registers later.
@@ -91,6 +141,10 @@ if {[llength $macro_views]} {
 foreach clock [all_clocks] {
     set source [get_property $clock sources]
     if {[llength $source] != 1 || [get_ports -quiet [get_full_name $source]] eq ""} {
+        continue
+    }
+    set outputs [dict get $clock_outputs [get_name $clock]]
+    if {![llength $outputs]} {
         continue
     }
     set_output_delay 0 -clock $clock $outputs
