@@ -631,3 +631,58 @@ sign-off                       PASS, 28        PASS, 28
 
 The hold margin of 0.2 ps at FF is thin. Flat timing reads a block's own hold
 paths again with the top's clock at its pin.
+
+Hold margin in the ECO stage, and the rail stacks again (runs engine-final19 and engine-stacks2)
+------------------------------------------------------------------------------------------------
+
+Flat timing of top-final10 read hold 0.3 ps short at FF inside two engines, on
+paths that engine-final18 met by 0.2 ps alone. The ECO stage's threshold swaps
+now aim at ``ECO_HOLD_SWAP_MARGIN`` (5 ps) for hold, and keep setup above the
+same margin, while the buffering repair still works to 0. A swap keeps its
+footprint, so the margin costs no cell and no route.
+
+Run engine-final19 is the committed flow from synthesis in the release run
+(``make signoff FLOW_CORES=7`` from a clean clone of commit 0d3c22b). Its
+detailed route reached 0 markers in 15 passes, as engine-final14's did::
+
+    22155 7583 7469 1494 684 439 250 195 149 64 41 29 25 25 0
+
+The stage's report::
+
+    before fast hold wns_ps -2.8 tns_ps -9.3
+    eco setup_swaps 1 hold_swaps 88 setup_after_swaps_ps 17.0 hold_after_swaps_ps 4.4
+    eco added_cells 0 resized_cells 0 swapped_cells 91 removed_cells 0
+    eco rerouted_nets 0
+
+The stage's closing ``drt::check_drc`` over the whole block reads 203 markers,
+against 0 at the router's last pass. The same check on the route stage's own
+database reads them too (312 on the front end's), and sign-off's routing check,
+which leaves out the check's markers at its tile edges, reads 0.
+
+============================== =============== ===============
+figure                         engine-final18  engine-final19
+============================== =============== ===============
+ECO hold swaps                 7               88
+setup at SS (ps)               +17.0           +17.0
+hold at FF (ps)                +0.2            +4.4
+clock insertion at SS (ps)     231.4           231.4
+clock skew, port skew (ps)     65.9, 37.9      65.9, 38.0
+router markers, DRC, shorts    0, 0, 0         0, 0, 0
+IR drop VDD / VSS (%)          0.68 / 0.74     0.68 / 0.74
+power (mW)                     110.5           110.4
+sign-off                       PASS, 28        PASS, 28
+============================== =============== ===============
+
+Trial engine-stacks2 took engine-stacks1 to its end on four threads, beside
+the release run: no placement blockage, and the 496 rail-stack shapes under
+the two M5 pairs at the corridor's mouth removed after the power grid
+(x 107.9 to 114.3 um, y 8.0 to 24.65 um). The route followed engine-final12
+and then levelled off::
+
+    24617 9916 9581 2871 1660 1134 885 790 678 570 275 166 153 125 115 107
+    107 107 106
+
+It was stopped after the nineteenth pass. The 106 markers of pass 15 lie at
+x 92 to 114 um and y 11 to 34 um, in the fan-out below the corridor, 35 of
+them shorts and 45 end-of-line keep-outs. The stacks were not the cause, and
+the flow keeps the blockage.

@@ -932,6 +932,61 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 389.9 x 333.7
      - --
      - `Top to GDS`_
+   * - engine-stacks2
+     - ldpc_engine
+     - engine-stacks1 to its end on four threads: no placement blockage, the rail stacks under the two M5 pairs at the corridor's mouth removed; 106 markers after 19 passes, flat from pass 15, in the fan-out below the corridor; stopped
+     - --
+     - --
+     - --
+     - --
+     - 106 markers
+     - 190.1 x 114.8
+     - 55.4
+     - `Engine to GDS`_
+   * - engine-final19
+     - ldpc_engine
+     - release run from synthesis at commit 0d3c22b, ECO hold swaps to a 5 ps margin (88 swaps, no cell), sign-off: every check passes
+     - +17.0 (extracted)
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0
+     - 190.1 x 114.8
+     - 55.4
+     - `Release run`_
+   * - frontend-final11
+     - ldpc_frontend
+     - release run from synthesis at commit 0d3c22b, ECO hold swaps to a 5 ps margin (16 swaps, no cell), sign-off: every check passes
+     - +1.9 (extracted)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - 184.1 x 84.8
+     - 55.9
+     - `Release run`_
+   * - top-final11
+     - ldpc_top
+     - release run from synthesis at commit 0d3c22b on the views of engine-final19 and frontend-final11, ECO hold swaps (18, no cell), sign-off: every check passes
+     - +24.5 (extracted)
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0
+     - 389.9 x 333.7
+     - --
+     - `Release run`_
+   * - flat-top11, taps-top11, views-top11
+     - all
+     - flat timing, tap report, cell mix, scan shift, four-state and floorplan check of the release run; hand-off views of every level (the top's after two fixes of the view script, commit f83295f)
+     - +17.0 (flat, SS)
+     - 0
+     - +3.9 at FF (flat)
+     - --
+     - --
+     - --
+     - --
+     - `Release run`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
@@ -947,3 +1002,4 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
 .. _Front end to GDS: frontend_route.rst
 .. _Top to GDS: top_route.rst
 .. _Integration notes: ../doc/integration.rst
+.. _Release run: release.rst

@@ -1,0 +1,118 @@
+Release run (release 1.0)
+=========================
+
+We made the release run from a clean clone of commit 0d3c22b, in a folder of
+its own with an empty ``build/``::
+
+    make signoff FLOW_CORES=7 SIGNOFF_CORES=10
+
+It rebuilt every level from RTL to GDS with the ECO stage, ran ``signoff`` on
+each level and then the project's own scripts. It took 2 h 16 min on the 15
+cores, with a placement trial of the engine on four threads beside it
+(engine-stacks2, ``runs/engine_route.rst``):
+
+============================== ================ ===============================
+step                           ended            runs
+============================== ================ ===============================
+engine and front end to GDS    01:45 and 01:33  engine-final19, frontend-final11
+partition views for the top    01:51            (``make abstracts``)
+top to GDS                     02:14            top-final11
+sign-off of the three levels   02:56            engine, front end, top
+project scripts                03:12            flat-top11, taps-top11
+============================== ================ ===============================
+
+Sign-off
+--------
+
+Every level reads SIGNOFF PASS, at 28, 28 and 29 checks::
+
+    SIGNOFF PASS ldpc_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_frontend: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check is not applicable in a clone outside the project's workspace,
+which has no locked limits beside it. The limits themselves are the
+configurations' included copies.
+
+================================ ================ ================ ================
+figure                           engine-final19   frontend-final11 top-final11
+================================ ================ ================ ================
+setup at SS (ps)                 +17.0            +1.9             +24.5
+hold at FF (ps)                  +4.4             +5.0             +5.1
+router markers, DRC, LVS         0, 0, 0          0, 0, 0          0, 0, 0
+IR drop VDD / VSS (%)            0.68 / 0.74      0.59 / 0.52      1.24 / 1.27
+insertion at SS (ps)             231.4            237.3            359.2
+clock skew, port skew (ps)       65.9, 38.0       41.0, 30.1       54.4, 19.8
+die (um)                         190.08 x 114.75  184.09 x 84.78   389.88 x 333.72
+utilization at sign-off (%)      77.9             69.5             80.5
+power at the workload (mW)       110.4            31.8             482.3
+================================ ================ ================ ================
+
+Utilization at sign-off counts cells, taps and macros over the core, as
+``signoff`` reports it.
+
+Each level's ECO stage made threshold swaps only, added no cell and routed no
+net. The hold swaps now aim at 5 ps (``ECO_HOLD_SWAP_MARGIN``), which took the
+engine from -2.8 ps after the route to +4.4 ps with 88 swaps, the front end
+from +1.0 to +5.0 ps with 16 and the top from +2.7 to +5.1 ps with 18.
+
+The stage's closing ``drt::check_drc`` over the whole block read 203, 312 and
+59 markers. The same check on each route stage's database, before the ECO
+stage, reads them as well (312 on the front end), and sign-off's routing
+check, which leaves out that check's markers at its tile edges, reads 0 at
+every level.
+
+Project scripts
+---------------
+
+======================= ================================================================
+script                  result
+======================= ================================================================
+flat timing             46 items pass in ``func`` and ``shift`` at SS and FF (flat-top11)
+tap spread              10.4 ps at SS, 160.2 to 170.6 ps (taps-top11)
+cell mix                6 items pass; hold buffers 4.11%, 2.04% and 8.94% of cell area
+scan shift              engine 7, front end 7 and top 31 items pass
+four-state              9 items pass
+floorplan check         56 pass, 1 open (the engine's local utilization, listed)
+======================= ================================================================
+
+Flat timing reads setup +17.0 ps at SS, hold +26.5 ps at SS and +3.9 ps at FF,
+root to flop 421.5 ps and skew across the hierarchy 85.6 ps at SS and 78.7 ps
+at FF. The worst boundary is ``u_frontend/ld_data[36]``, +5.7 ps at FF, which
+the top reads as +5.2 ps through the partitions' views. Excerpts are in
+``runs/flat-top11.txt`` and ``runs/taps-top11.txt``.
+
+The floorplan check is the last target of ``make signoff``. While it ran, the
+clone was brought to commit f83295f for the top's views, whose new view
+script is a prerequisite of the partitions' views for the top, so make began
+to write those views again and would have placed the top again. We stopped
+the run there (exit 2) and ran ``python3 scripts/check_floorplan.py`` alone on
+the same databases. The two views that had been written again equal the
+release run's own (same arcs, model and LEF), and their dates were set back.
+
+Views (run views-top11)
+-----------------------
+
+``make views`` wrote the hand-off views of every level from the release
+databases. The top's first view session stopped on its input budgets::
+
+    Error: abstract.tcl, 79 ring_in_data[0] already has an input delay with a reference pin,
+    which OpenSTA can't replace or unset: leave the port out of the earlier set_input_delay
+
+The top has two port clocks, and the view script set a ``core_clk`` delay on
+every input. Each port is now timed against the clock of its own budget,
+taken from its timed paths before the budgets are replaced. The next session
+stopped in ``view_arcs.py``::
+
+    view_arcs: an output's latest arrival is 1.1133 times its earliest, beyond the level above's late derate of 1.15
+
+The partitions' views are timed late by 1.15 at the top. The top's outputs
+spread further, so its own view asks the chip for 1.20. Both changes are in
+commit f83295f, and neither changes a partition's view.
+
+What was not run
+----------------
+
+- ``signoff run --release`` was not part of ``make signoff``. Its runs after
+  the release run are recorded below once they end.
+- The partition budgets' minimum delays were not derived again.

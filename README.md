@@ -8,39 +8,38 @@ slots each, and returns each sector with a pass/fail status word. The target is
 ASAP7 at 1.06 GHz (943 ps): four engine partitions (`ldpc_engine`), a front-end
 partition (`ldpc_frontend`) and the top (`ldpc_top`), with 67 SRAMs.
 
-![The routed top level (run top-final10): four engines above and below the band, the front end at its centre, and the station logic at the band's ends](runs/ldpc_top_final.png)
+![The routed top level (run top-final11): four engines above and below the band, the front end at its centre, and the station logic at the band's ends](runs/ldpc_top_final.png)
 
-The design is **not signed off**, and this revision is not release 1.0. The
-RTL, the reference model and the testbench are complete at full size and pass
-at every level. The RTL was frozen at commit 139d5e1; the changes after the
-freeze are listed in the specification, section "RTL freeze". Every open item
-stands in `signoff/pending` with its figure.
+This is release 1.0 of the decoder, built from commit 0d3c22b. Its figures
+come from one release run, `make signoff FLOW_CORES=7 SIGNOFF_CORES=10` from a
+clean checkout of that commit, which rebuilt every level from RTL to GDS with
+the ECO stage and ran `signoff` on each and the project's own scripts
+(`runs/release.rst`). The commits after 0d3c22b change the top's view script,
+the records and the documents, not the flow of any level. The RTL was frozen at
+commit 139d5e1, and the changes after the freeze are listed in the
+specification, section "RTL freeze".
+
+Every level reads SIGNOFF PASS, and every project script passes but one. The
+design is therefore **not signed off**: the engine's local utilization stays
+1.3 points over its limit in one bin after five placement variants and one
+power-grid variant, and it stands in `signoff/pending` with its figure.
 
 - The engine (190.08 x 114.75 um, 21,812 um2) signs off: SIGNOFF PASS, 28
-  checks (run engine-final18, commit 224fcd7). Setup +17.0 ps at SS, hold
-  +0.2 ps at FF, IR drop 0.68% on VDD and 0.74% on VSS, routing, DRC, LVS and
-  slew clean. Its placement takes a partial blockage at the east corridor's
-  mouth, without which the route keeps markers there, and the strip's bin at
-  (140, 0) um then holds 61.3% of its rows against the local limit of 60%
-  (open, `signoff/pending`).
-- The front end (184.09 x 84.78 um) signs off: SIGNOFF PASS, 28 checks (run
-  frontend-final10, the same netlist as frontend-final9). Setup +1.9 ps at SS,
-  hold +1.0 ps at FF, IR drop 0.59%.
-- The top (389.88 x 333.72 um, 1.168:1) on those two partitions signs off:
-  SIGNOFF PASS, 29 checks (run top-final10). Setup +22.4 ps at SS, hold
-  +2.3 ps at FF, IR drop 1.24% on VDD and 1.27% on VSS, port skew 19.8 ps,
-  routing, DRC and LVS clean. Its first sign-off run failed only on three
-  pending rows that no longer covered anything, and passed once they were
-  removed.
-- Every level therefore passes `signoff`, but the design is not signed off:
-  flat timing and the engine's local utilization below are open.
-- Flat timing (run flat-top10) meets setup (+17.0 ps at SS), hold at SS
-  (+20.3 ps), every partition boundary, root to flop (422.2 ps) and the skew
-  across the hierarchy (86.1 ps at SS, 78.7 ps at FF), and the tap spread is
-  9.7 ps (run taps-top10). It misses hold by 0.3 ps at FF on 5 paths inside
-  `u_engine2` and `u_engine3`, which the engine alone reads at +0.2 ps (open).
-  Through the partitions' views the top reads every boundary pin within
-  2.0 ps of flat timing where the flat slack is under 50 ps.
+  checks (run engine-final19). Setup +17.0 ps at SS, hold +4.4 ps at FF, IR
+  drop 0.68% on VDD and 0.74% on VSS, routing, DRC, LVS and slew clean.
+- The front end (184.09 x 84.78 um, 15,607 um2) signs off: SIGNOFF PASS, 28
+  checks (run frontend-final11). Setup +1.9 ps at SS, hold +5.0 ps at FF, IR
+  drop 0.59% on VDD and 0.52% on VSS.
+- The top (389.88 x 333.72 um, 1.168:1) signs off: SIGNOFF PASS, 29 checks
+  (run top-final11). Setup +24.5 ps at SS, hold +5.1 ps at FF, IR drop 1.24%
+  on VDD and 1.27% on VSS, port skew 19.8 ps, routing, DRC and LVS clean.
+- Flat timing of the whole hierarchy (run flat-top11) meets setup (+17.0 ps at
+  SS) and hold (+26.5 ps at SS, +3.9 ps at FF) in both modes, and every
+  partition boundary (worst +5.7 ps at FF, `u_frontend/ld_data[36]`). Through
+  the partitions' views the top reads every boundary pin whose flat slack is
+  under 50 ps within 2.0 ps of flat timing.
+- The hand-off views of every level (`make views`, run views-top11) are
+  written from the release databases. The integration notes describe them.
 
 ## Targets and results
 
@@ -48,26 +47,26 @@ stands in `signoff/pending` with its figure.
 |---|---|---|---|
 | sustained input rate | at least 113 data bits a cycle | 113.78 | `test=workload`, in every level's sign-off |
 | slot-pool rate at 3 iterations (model) | at least 113 | 113.50 (2.98 iterations at a raw error rate of 2.93e-3) | `python3 model/throughput.py` |
-| testbench | every run passes at every level | passes on RTL and on the synthesized and final netlists | runs engine-final18, frontend-final10, top-final10 |
+| testbench | every run passes at every level | passes on RTL and on the synthesized and final netlists | runs engine-final19, frontend-final11, top-final11 |
 | coverage | 90% of lines and branches | passes at every level | same runs |
 | mutants | 26 of 30 overall, 14 of 20 in control | passes at every level; the top's draw keeps two survivors that change nothing at the ports | same runs |
-| four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` on top-final10 |
-| scan shift | every chain shifts | engine 7 items, front end 7, top 31, all pass | `make scan-shift` on engine-final18, frontend-final10, top-final10 |
-| engine outline | 1.6 to 1.7:1, 56% | 190.08 x 114.75 um, 1.656:1, 55.4% of the rows at placement, 21,812 um2 | run engine-final18 |
-| front-end outline | no taller than its RAMs and rows need, 15,610 um2 | 184.09 x 84.78 um, 55.9% at placement, 15,607 um2 | run frontend-final10 |
-| top outline | at least 1.16:1, channels at most 10 um | 389.88 x 333.72 um, 1.168:1, channels 9.73 um at most | run top-final10, floorplan check |
-| local utilization | about 60% at most | engine 61.3% in one bin (open), front end 59.8% | `scripts/check_floorplan.py` on engine-final18 and frontend-final10 |
-| clock insertion and skew (sign-off) | port skew within `signoff`'s bar | engine 231.4 ps, skew 65.9 ps, port skew 37.9 ps; front end 237.3 ps, 41.0 ps, 30.1 ps; top 359.8 ps, 54.4 ps, 19.8 ps | runs engine-final18, frontend-final10, top-final10 |
-| tap spread at SS | at most 20 ps | 9.7 ps, 160.3 to 169.9 ps | run taps-top10, `make tap-spread` |
-| skew across the hierarchy | at most 100 ps | 86.1 ps at SS, 78.7 ps at FF | run flat-top10 |
-| root to any flop | at most 600 ps | 422.2 ps at SS | run flat-top10 |
-| setup at SS, sign-off | 0 ps or better | engine +17.0, front end +1.9, top +22.4 ps | runs engine-final18, frontend-final10, top-final10 |
-| hold at FF, sign-off | 0 ps or better | engine +0.2, front end +1.0, top +2.3 ps | same runs |
-| hold buffers, SLVT | at most 10% of cell area, 35% of cells per level | hold buffers 4.11%, 2.04% and 8.95%; SLVT 1.0%, 3.8% and 3.0% | same runs, `make cell-mix` |
+| four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` in the release run |
+| scan shift | every chain shifts | engine 7 items, front end 7, top 31, all pass | `make scan-shift` in the release run |
+| engine outline | 1.6 to 1.7:1, 56% | 190.08 x 114.75 um, 1.656:1, 55.4% of the rows at placement, 21,812 um2 | run engine-final19 |
+| front-end outline | no taller than its RAMs and rows need, 15,610 um2 | 184.09 x 84.78 um, 55.9% at placement, 15,607 um2 | run frontend-final11 |
+| top outline | at least 1.16:1, channels at most 10 um | 389.88 x 333.72 um, 1.168:1, channels 9.73 um at most | run top-final11, floorplan check |
+| local utilization | about 60% at most | engine 61.3% in one bin (open), front end 59.8% | `scripts/check_floorplan.py` in the release run (56 pass, 1 open) |
+| clock insertion and skew (sign-off) | port skew within `signoff`'s bar | engine 231.4 ps, skew 65.9 ps, port skew 38.0 ps; front end 237.3 ps, 41.0 ps, 30.1 ps; top 359.2 ps, 54.4 ps, 19.8 ps | runs engine-final19, frontend-final11, top-final11 |
+| tap spread at SS | at most 20 ps | 10.4 ps, 160.2 to 170.6 ps | run taps-top11, `make tap-spread` |
+| skew across the hierarchy | at most 100 ps | 85.6 ps at SS, 78.7 ps at FF | run flat-top11 |
+| root to any flop | at most 600 ps | 421.5 ps at SS | run flat-top11 |
+| setup at SS, sign-off | 0 ps or better | engine +17.0, front end +1.9, top +24.5 ps | runs engine-final19, frontend-final11, top-final11 |
+| hold at FF, sign-off | 0 ps or better | engine +4.4, front end +5.0, top +5.1 ps | same runs |
+| hold buffers, SLVT | at most 10% of cell area, 35% of cells per level | hold buffers 4.11%, 2.04% and 8.94%; SLVT 1.0%, 3.8% and 3.0% | same runs, `make cell-mix` |
 | DRC, LVS, routing | clean | clean at every level | same runs |
-| IR drop | 1% in a partition, 1.5% at the top | engine 0.68% VDD, 0.74% VSS; front end 0.59%; top 1.24% VDD, 1.27% VSS | same runs |
-| power at the workload | as the specification | engine 110.5 mW, front end 31.8 mW, top 482.3 mW in all | same runs |
-| flat timing | setup and hold met across the hierarchy | setup +17.0 ps at SS, hold +20.3 ps at SS and -0.3 ps at FF inside two engines (open); every boundary met | run flat-top10, `make flat-timing` |
+| IR drop | 1% in a partition, 1.5% at the top | engine 0.68% VDD, 0.74% VSS; front end 0.59%, 0.52%; top 1.24%, 1.27% | same runs |
+| power at the workload | as the specification | engine 110.4 mW, front end 31.8 mW, top 482.3 mW in all | same runs |
+| flat timing | setup and hold met across the hierarchy | setup +17.0 ps at SS; hold +26.5 ps at SS and +3.9 ps at FF; every boundary met | run flat-top11, `make flat-timing` |
 
 Each figure names its run, recorded in `runs/runs.rst`. Timing rests on the
 kit's abstract SRAM views, which exist at the typical corner only, so every
@@ -78,19 +77,18 @@ timing figure is an estimate.
 Every miss stands in `signoff/pending` with its figure.
 
 - Engine local utilization: the partial blockage at the east corridor's mouth
-  puts one bin at 61.3% of its rows. Without it the route keeps markers there
-  (engine-final12, engine-final17), and five placement variants did not bring
-  the bin under 60% (`runs/engine_route.rst`). Removing the rail stacks under
-  the mouth instead (trial engine-stacks1) was stopped before its route ended.
-- Flat hold at FF: 5 paths inside `u_engine2` and `u_engine3` miss by 0.3 ps.
-  The engine's ECO stage repairs hold to a margin of 0, and the top's clock at
-  the engine's pin takes about 0.5 ps more, so the stage needs a hold margin
-  of a few ps (`ECO_HOLD_SLACK_MARGIN`). That was not run.
+  puts the bin at (140, 0) um at 61.3% of its rows against 60%. Without it
+  the route keeps markers in the fan-out below the corridor (8 after 40 passes
+  in engine-final12, 147 after 20 in engine-final17, 106 after 19 in
+  engine-stacks2 with the rail stacks there removed). Five placement variants
+  did not bring the bin under 60% (`runs/engine_route.rst`).
 - The ECO stage passes router markers on to sign-off. Rounds that route the
-  nets of each marker again stopped on a held net's guides (DRT-0218) and were
-  not taken into the flow (`runs/top_route.rst`).
-- The top's hand-off views (`make ldpc_top-views`) were not written; the
-  partitions' views were (`make ldpc_engine-views ldpc_frontend-views`).
+  nets of each marker again stopped on a held net's guides (DRT-0218) and are
+  not in the flow (`runs/top_route.rst`). The release run's stages added no
+  cell and routed no net, so this did not arise there.
+- The partition budgets' minimum delays were derived on top-final6 (runs
+  h-budget-flat1 and h-budget-part1) and not derived again on the release
+  databases. Flat timing of the release run meets hold at every boundary.
 - Two mutants of the top survive in its draw, one in the front end's
   accumulator and one on the core reset into the ring bridge's settings gate.
   Neither changes anything at the ports (specification, section
@@ -110,6 +108,7 @@ writes each level's report and picture under `build/`.
 | `make LEVEL-final` | the level's routed database and GDS (`LEVEL` is `ldpc_engine`, `ldpc_frontend` or `ldpc_top`) |
 | `make abstracts` | the partitions' LEF and Liberty for the top, from their routed databases |
 | `make LEVEL-views` | the hand-off views of a level in `build/views/LEVEL/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
+| `make views` | the hand-off views of every level |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own scripts (several hours) |
 | `make project-checks` | the own scripts alone: flat timing (`scripts/flat_timing.tcl`), tap spread, hold-buffer area and SLVT share, scan shift, four-state simulation, floorplan check |
 
