@@ -9,21 +9,19 @@ and a register ring node on ``ring_clk`` on the south edge. The ports,
 registers and reset behaviour are specified in "Interfaces and registers", and
 the design in "Lisburn-LDPC decoder specification".
 
-The figures below come from runs engine-final16 (SIGNOFF PASS), frontend-final9
-(SIGNOFF PASS) and top-final9 (SIGNOFF FAIL, 23 checks pass), from the flat
-timing of run flat-top9 and from the tap report of run taps-top9. Every figure
-names the run that made it. The later runs engine-final18, frontend-final10,
-top-final10, flat-top10 and taps-top10 are not yet carried into these notes.
-Their figures stand in the README's targets table and in
-``runs/top_route.rst``. The outline, pins and supply hookup did not change. The block is not signed off, and each miss stands
-in ``signoff/pending``. Timing rests on the kit's SRAM views, which exist at the
-typical corner only, so every timing figure is an estimate.
+The figures below come from the release run, which built every level with
+``make signoff`` from a clean checkout of commit 0d3c22b. Its sign-off runs are
+engine-final19, frontend-final11 and top-final11, its flat timing is run
+flat-top11 and its tap report is run taps-top11. The hand-off views of run
+views-top11 were written from the same databases. Every figure names the run
+that made it. Timing rests on the kit's SRAM views, which exist at the typical
+corner only, so every timing figure is an estimate.
 
 Outline and pins
 ----------------
 
 The engines stand above and below a middle band that holds the front end and
-the top's station logic (run top-final9):
+the top's station logic (run top-final11):
 
 ============== =========== ==================== ==================== ============
 instance       orientation lower left (um)      upper right (um)     place
@@ -38,7 +36,7 @@ instance       orientation lower left (um)      upper right (um)     place
 The centre channel is 9.72 um wide, and the band channels are 9.73 um (below
 the band) and 9.71 um (above it). Signal pins are on three edges, and the side
 pins lie at the heights of the front end's own side pins (pin centres, run
-top-final9):
+top-final11):
 
 ======================================= ===== ===== ========================
 pins                                    edge  layer position (um)
@@ -59,7 +57,7 @@ Supply
 ------
 
 The block takes its supply from the chip on M9. Its mesh, from the top down
-(run top-final9):
+(run top-final11):
 
 - M9: VDD and VSS straps, 0.8 um wide over the full height, each net every
   4 um in x (VDD centred at x = 3.6 + 4k um, VSS at x = 2.0 + 4k um), 97 of
@@ -72,9 +70,10 @@ The block takes its supply from the chip on M9. Its mesh, from the top down
 - The top's own rows have M1 and M2 rails and M5 pairs every 5.4 um from
   x = 1.5 um, joined to M8 by stacks at most four cuts across.
 - Each partition has its supply pins on M6, straps of 0.288 um every 5.4 um in
-  y across its full width (66 per net on the engine, 48 on the front end). The
-  top joins every M9 strap to each M6 pin that it crosses by a via stack at
-  most four cuts across.
+  y across its full width, 22 per net on the engine and 16 on the front end.
+  With a short pin shape at either end of each strap, sign-off counts 66 and
+  48 pin shapes a net. The top joins every M9 strap to each M6 pin that it
+  crosses by a via stack at most four cuts across.
 
 The static IR limit of 2.5% per rail is shared between the levels, because
 their drops add. Sign-off feeds each level at its own pins with ideal supplies
@@ -84,20 +83,20 @@ chip's own drop up to the M9 straps is outside these figures.
 =================== ====== ================ ==================================
 level               share  VDD / VSS        run
 =================== ====== ================ ==================================
-top                 1.5%   1.68% / 2.05%    top-final9 (open)
-engine              1.0%   0.68% / 0.74%    engine-final16
-front end           1.0%   0.59% / 0.52%    frontend-final9
+top                 1.5%   1.24% / 1.27%    top-final11
+engine              1.0%   0.68% / 0.74%    engine-final19
+front end           1.0%   0.59% / 0.52%    frontend-final11
 =================== ====== ================ ==================================
 
-The top's drop peaks at ``clock_core_west_far_51`` (VDD) and
-``clock_core_west_far_11`` (VSS), two of the 66 buffers that the clock step
-gives the west tree's far flops. They stand together in the station rows of the
-upper band channel (run top-final9).
+The top's drop peaks at two buffers of the east core tree in the station rows
+east of the front end, ``clkbuf_0_clock_core_east`` at (288.95, 166.05) um on
+VDD and ``clock_core_east_level_159`` at (288.44, 125.28) um on VSS (run
+top-final11).
 
-At the sustained workload (``test=workload``, TT) the block draws 482.9 mW (run
-top-final9). Of this, 473.4 mW is in the five partitions, 110.4 mW for each
-engine (run engine-final16) and 31.8 mW for the front end (run
-frontend-final9), and 9.5 mW in the top's own cells. The activity comes from a
+At the sustained workload (``test=workload``, TT) the block draws 482.3 mW (run
+top-final11). Of this, 473.6 mW is in the five partitions, 110.4 mW for each
+engine (run engine-final19) and 31.8 mW for the front end (run
+frontend-final11), and 8.7 mW in the top's own cells. The activity comes from a
 simulation without cell delays, so glitch power is left out. For IR analysis
 each RAM 256x128 draws 2.0 mW and each register file 64x64 0.8 mW, 95.6 mW in
 all. The SRAMs' power is only what their Liberty views and these figures give,
@@ -121,79 +120,80 @@ Behind ``core_clk`` an H-tree runs to one tap per partition:
   drives its two taps over equal M7 wires that drop onto the engines' M5 clock
   pins. The H's buffers are ``BUFx12f_ASAP7_75t_SL``.
 - The front-end branch starts at the mouth. Delay buffers are added until its
-  tap leads the mean of the engine taps by 16 ps on the tree's own estimate.
+  tap leads the mean of the engine taps by 16 ps on the tree's own estimate
+  (three buffers in run top-final11).
 - The top's own flops hang on three roots at the mouth. The 433 flops on the
   streaming ports' paths have a root that is matched to the partitions'
   registers, and the others hang on a west and an east root with repeaters at
-  most 50 um apart. A flop more than 40 um from its leaf buffer gets a buffer
-  of its own.
+  most 50 um apart.
+- A flop more than 40 um from its leaf buffer is moved to a buffer beside it.
+  Such flops on one feeding net within 20 um of each other share that buffer,
+  which is a ``BUFx4f_ASAP7_75t_SL`` for up to four flops and a
+  ``BUFx12f_ASAP7_75t_SL`` for more. In run top-final11 the west tree has 68
+  such flops on 6 buffers, and the other trees have none.
 
-Routed lengths by layer on the sign-off parasitics (run taps-top9):
+Routed lengths by layer on the sign-off parasitics (run taps-top11):
 
 ============================ =================== =================================
 net                          taps                routed length (um)
 ============================ =================== =================================
-``core_clk`` (pin to trunk)  all five            M7 6.5, M2 to M6 1.4
-``clock_htree_trunk_net``    all five            M7 111.9, M2 to M6 4.8
-``clock_htree_west_arm``     engines 0 and 2     M6 100.4, M7 46.4, M2 to M5 0.6
-``clock_htree_east_arm``     engines 1 and 3     M6 99.0, M7 47.9, M2 to M5 0.4
+``core_clk`` (pin to trunk)  all five            M7 6.3, M3 to M6 1.2
+``clock_htree_trunk_net``    all five            M7 111.8, M2 to M6 3.5
+``clock_htree_west_arm``     engines 0 and 2     M6 100.4, M7 46.4, M2 to M5 0.7
+``clock_htree_east_arm``     engines 1 and 3     M6 99.1, M7 48.0, M2 to M5 0.6
 ``clock_htree_west_tap``     engines 0 and 2     M7 103.4, M5 and M6 1.6
 ``clock_htree_east_tap``     engines 1 and 3     M7 103.4, M5 and M6 1.8
-front-end branch (3 nets)    front end           M7 4.0, M2 to M6 3.6
+front-end branch (4 nets)    front end           M7 4.0, M2 to M6 5.7
 ============================ =================== =================================
 
-Arrivals at the taps, with the 5% derate (run taps-top9). The spread is judged
+Arrivals at the taps, with the 5% derate (run taps-top11). The spread is judged
 at SS:
 
 ============== =============== ================ =============== ================
 tap            SS late (ps)    SS early (ps)    FF late (ps)    FF early (ps)
 ============== =============== ================ =============== ================
-``u_engine0``  175.3           153.6            133.8           117.7
-``u_engine1``  182.4           160.2            139.9           123.3
-``u_engine2``  176.1           154.4            134.6           118.5
-``u_engine3``  183.6           161.3            141.1           124.4
-``u_frontend`` 177.9           153.1            115.1           100.1
-spread         8.3                              26.0
+``u_engine0``  160.2           139.1            122.3           106.6
+``u_engine1``  165.6           144.0            126.9           110.9
+``u_engine2``  161.1           139.8            123.1           107.3
+``u_engine3``  166.8           145.1            128.1           111.9
+``u_frontend`` 170.6           145.7            108.4           93.3
+spread         10.4                             19.7
 ============== =============== ================ =============== ================
 
 Behind the taps the registers come at these times (late arrivals):
 
-================================ ================== ================== ====================
-registers                        SS (ps)            FF (ps)            run
-================================ ================== ================== ====================
-engine, behind its tap           240.7 to 288.9     132.3 to 195.5     flat-top9
-front end, behind its tap        208.1 to 243.8     135.4 to 179.8     flat-top9
-top's 1,673 core-clock flops,    396.7 to 468.6     239.0 to 320.2     taps-top9
-from the pin
-every core-clock flop, from the  386.0 to 472.5     239.0 to 336.5     flat-top9
-pin
-================================ ================== ================== ====================
+=================================== ================== ================== ====================
+core-clock registers                SS (ps)            FF (ps)            run
+=================================== ================== ================== ====================
+engine, behind its tap              175.7 to 240.6     108.1 to 177.8     flat-top11
+front end, behind its tap           208.2 to 243.9     135.4 to 179.8     flat-top11
+the top's 1,673 flops, from the pin 365.5 to 421.5     227.2 to 285.1     taps-top11
+all 19,129 flops, from the pin      336.0 to 421.5     227.2 to 305.9     flat-top11
+=================================== ================== ================== ====================
 
-Root to the latest flop is 472.5 ps at SS and 336.5 ps at FF, within 600 ps,
-and the skew across the hierarchy is 86.5 ps at SS and 97.5 ps at FF, within
-100 ps (run flat-top9). On its own the engine has 60.3 ps of clock skew at SS
-(run engine-final16) and the front end 41.0 ps (run frontend-final9). Their
-mean register arrivals are given under "Partition budgets". The engine's
-insertion is about 50 ps above that of engine-final14, because the ECO stage's
-hold swaps of engine-final16 took 56 of its tree buffers to slower flavours.
-Since commit 9eb96d0 the stage leaves cells that drive a clock net alone, and
-no completed run has used it yet.
+Root to the latest flop is 421.5 ps at SS and 305.9 ps at FF, within 600 ps,
+and the skew across the hierarchy is 85.6 ps at SS and 78.7 ps at FF, within
+100 ps (run flat-top11). On its own the engine has 65.9 ps of clock skew (run
+engine-final19) and the front end 41.0 ps (run frontend-final11). Their mean
+register arrivals are given under "Partition budgets".
 
 What the chip's clock must do at ``core_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's port budgets count from a reference register, the core-clock
-register whose arrival lies nearest the mean of the top's flops. The hand-off
-SDC names it:
+register whose arrival lies nearest the mean of the top's flops, each flop
+taken midway between its early and late arrival. The hand-off SDC is written at
+the slow corner and names the SS register in ``func`` and
+``u_dispatcher/load_tag[5]`` in ``shift`` (run views-top11):
 
 ============================== ============================ ============================
-item (run taps-top9)           SS                           FF
+item (run taps-top11)          SS                           FF
 ============================== ============================ ============================
-reference register             ``u_sec_station/``           ``u_sts_station/``
-                               ``out_data[20]``             ``out_data[2]``
-its arrival, early and late    380.2 and 442.3 ps           252.1 and 290.3 ps
-mean of the top's flops        411.3 ps                     271.2 ps
-433 port flops                 426.1 to 448.7 ps            289.7 to 310.4 ps
+reference register             ``u_bus_station/``           ``u_dispatcher/``
+                               ``ld_syn[0]``                ``slot[10].record[6]``
+its arrival, early and late    331.9 and 386.5 ps           225.2 and 263.7 ps
+mean of the top's flops        359.2 ps (run top-final11)   244.5 ps (run top-final11)
+433 port flops, late           379.7 to 403.1 ps            263.6 to 284.6 ps
 ============================== ============================ ============================
 
 The chip must therefore bring ``core_clk`` to the pin early by about that
@@ -201,14 +201,14 @@ insertion, or count it in its own balancing, so that the reference register is
 clocked together with the chip's flops that face the block's ports. Counted
 from the pin neither direction meets its budget. For ``cw_in_ready``
 943 - 30 - 425 = 488 ps must cover the insertion, the clock-to-output and the
-path to the pin, and the port flops alone sit up to 448.7 ps behind the pin at
+path to the pin, and the port flops alone sit up to 403.1 ps behind the pin at
 SS. Every core-clock input has a minimum input delay of 0 against the
 reference register, so counted from the pin each would need about the
 insertion in hold delay.
 
 ``ring_clk`` is handled in the same way. Its budgets count from the mean of
-the ring flops, 142.8 ps behind the pin at SS and 98.3 ps at FF (run
-top-final9).
+the ring flops, 156.8 ps behind the pin at SS and 101.9 ps at FF (run
+top-final11).
 
 The period is 943 ps in ``func`` and 10 ns in ``shift`` for both clocks. The
 constraints carry 30 ps of setup and 8 ps of hold uncertainty on each clock, in
@@ -284,9 +284,9 @@ Partition budgets
 
 Each partition is timed against one set of port budgets, which the four
 engine copies share. Every delay counts from the partition's own mean register
-arrival (``at_mean_arrival core_clk``), which lies 281.7 ps (SS), 207.9 ps (TT)
-and 167.8 ps (FF) behind the engine's clock pin (run engine-final16) and
-237.3, 178.4 and 148.8 ps behind the front end's (run frontend-final9). Every
+arrival (``at_mean_arrival core_clk``), which lies 231.4 ps (SS), 178.7 ps (TT)
+and 151.8 ps (FF) behind the engine's clock pin (run engine-final19) and
+237.3, 178.4 and 148.8 ps behind the front end's (run frontend-final11). Every
 port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, the driver and
 load of the top's pins. In the top a partition port meets a station flop
 across the channel instead, and why the same driver and load stand for that
@@ -307,8 +307,10 @@ engine-final8 and frontend-final5 (run h-budget-flat1) and each partition
 alone (run h-budget-part1), pin by pin, with the station flop's clock moved to
 the worst place that the top's clock plan allowed (specification, section
 "Partition port budgets"). Each group takes the lowest pin over the four
-engines, rounded down to 5 ps. The flat hold slack of each group on the
-current layout is given beside it (run flat-top9, worst pin).
+engines, rounded down to 5 ps. The minima were not derived again on the
+release databases. Beside each group stands its worst flat hold slack on the
+release layout (run flat-top11), taken over the group's pins in both modes and,
+for the engine, over the four instances. The two modes give the same figures.
 
 Engine (``ldpc_engine``):
 
@@ -330,20 +332,20 @@ Engine (``ldpc_engine``):
      - Derived at +49.7 (SS) and +15.7 (FF). An input keeps 0, because the
        station flop's clock-to-output exceeds the insertion difference and
        the partitions' limits allow no positive minimum.
-     - +121.5, +30.9
+     - +160.5, +44.4
    * - commands: ``cmd_thresh``, ``cmd_limit``, ``cmd_ul_valid``,
        ``cmd_ul_slot``
      - input, max 200 or 6,000, min 0
      - dispatcher and ring bridge flops
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at +104.2 and +50.4, kept at 0 as for the load bus.
-     - +181.5, +45.4
+     - +189.8, +43.2
    * - credit: ``ul_credit``
      - input, max 200 or 6,000, min 0
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at +49.6 and +14.2, kept at 0.
-     - +180.1, +55.7
+     - +188.1, +67.0
    * - unload bus: ``ul_valid``, ``ul_data``
      - output, max 200 or 6,000, min -75 (SS), -55 (FF)
      - bus station flop behind the OR of the four engines
@@ -351,27 +353,27 @@ Engine (``ldpc_engine``):
      - Derived at -70.7 and -52.3. An output holds its data past the mean
        arrival for as long as the station flop may clock after it, with the
        OCV window and the flop's hold time.
-     - +112.5, +61.5
+     - +94.4, +57.0
    * - events: ``ev_done_valid``, ``ev_done_slot``, ``ev_done_pass``,
        ``ev_done_iters``
      - output, max 200 or 6,000, min -105 (SS), -75 (FF)
      - dispatcher flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at -102.8 and -72.5, as for the unload bus.
-     - +83.0, +23.3
+     - +62.1, +29.2
    * - reset: ``core_rst_n``
      - input, max 200 or 6,000, min 0
      - core reset synchronizer
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at +117.6 and +63.9, kept at 0.
-     - +237.3, +61.7
+     - +248.9, +63.0
    * - test: ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - both, max 200 or 6,000, min 0
      - the top's pins
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Not derived pin by pin. These ports meet the top's own pins, whose
        minimum is 0 from the top's mean arrival.
-     - +173.9, +73.2 (``scan_in``) and +294.6, +185.4 (``scan_out``)
+     - +160.5, +65.8 (``scan_in``) and +282.7, +184.0 (``scan_out``)
 
 Front end (``ldpc_frontend``):
 
@@ -391,33 +393,33 @@ Front end (``ldpc_frontend``):
      - codeword station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at +74.3 (SS) and +31.1 (FF), kept at 0 like every input.
-     - +210.7, +99.2
+     - +179.6, +84.1
    * - codeword ready: ``cw_in_ready``
      - output, max 200 or 6,000, min 0
      - codeword station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at +68.7 and +48.3. A positive minimum is beyond the limits,
        so 0.
-     - +199.9, +103.1
+     - +234.3, +118.3
    * - sector ready: ``sec_out_ready``
      - input, max 200 or 6,000, min 0
      - sector station ready flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at +170.8 and +81.5, kept at 0.
-     - +314.9, +161.4
+     - +271.0, +141.4
    * - sector output: ``sec_out_valid``, ``sec_out_first``,
        ``sec_out_last``, ``sec_out_data``, ``sec_out_tag``
      - output, max 200 or 6,000, min -35 (SS), -30 (FF)
      - sector station skid flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at -32.6 and -28.0, rounded down to 5 ps.
-     - +10.2, -1.6
+     - +87.6, +17.4
    * - status ready: ``sts_out_ready``
      - input, max 200 or 6,000, min 0
      - status station ready flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at +214.0 and +113.4, kept at 0.
-     - +276.3, +138.1
+     - +246.2, +124.3
    * - status output: ``sts_out_valid``, ``sts_out_tag``, ``sts_out_pass``,
        ``sts_out_iters``
      - output, max 200 or 6,000, min 0 (SS), -10 (FF)
@@ -425,62 +427,65 @@ Front end (``ldpc_frontend``):
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at +1.9 and -5.1. The positive SS figure gives 0, and the FF
        figure is rounded down to -10.
-     - +45.1, +22.0
+     - +105.8, +42.2
    * - load bus: ``ld_valid``, ``ld_slot``, ``ld_first``, ``ld_data``,
        ``ld_syn``
      - output, max 200 or 6,000, min -110 (SS), -75 (FF)
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at -107.5 and -71.1, rounded down to 5 ps.
-     - +32.8, -9.1
+     - +66.7, +5.7
    * - unload bus: ``ul_valid``, ``ul_data``
      - input, max 200 or 6,000, min 0
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at +25.7 and +5.8, kept at 0.
-     - +178.3, +39.2
+     - +144.3, +35.0
    * - credits: ``ul_credit``
      - output, max 200 or 6,000, min -85 (SS), -60 (FF)
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at -82.5 and -57.0, rounded down to 5 ps.
-     - +38.0, +9.9
+     - +77.1, +40.8
    * - commands: ``cmd_ld_*``, ``cmd_ul_*``
      - input, max 200 or 6,000, min 0
      - dispatcher flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at +100.5 and +38.8, kept at 0.
-     - +266.2, +91.9
+     - +221.7, +81.9
    * - events: ``ev_ld_start``, ``ev_ld_tag``, ``ev_ul_credit``
      - output, max 200 or 6,000, min -70 (SS), -60 (FF)
      - dispatcher flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at -69.8 and -57.4, rounded down to 5 ps.
-     - +60.9, -2.5
+     - +120.4, +35.2
    * - reset: ``core_rst_n``
      - input, max 200 or 6,000, min 0
      - core reset synchronizer
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Derived at +55.6 and +19.3, kept at 0.
-     - +215.3, +66.4
+     - +169.9, +45.1
    * - test: ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - both, max 200 or 6,000, min 0
      - the top's pins
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Not derived pin by pin, as for the engine.
-     - +172.7, +91.7 (``scan_in``) and +223.1, +120.4 (``scan_out``)
+     - +124.2, +58.7 (``scan_in``) and +251.5, +124.9 (``scan_out``)
 
 The top holds ``scan_en`` and ``scan_mode`` constant in both modes, so flat
 timing times no path through those partition pins. Each partition alone times
 ``scan_en`` in ``func`` against its 200 ps budget, and the front end's worst
-setup path (+1.9 ps, run frontend-final9) starts there.
+setup path (+1.9 ps, run frontend-final11) starts there.
 
 The derivation assumed the clock plan of the specification, in which the
 codeword station and the ready flops of the output stations hang on an early
-branch at 370 ps. In run top-final9 their root is matched to the partitions'
-registers instead, and the minima were not derived again on that tree. Flat
-timing is therefore the check of these budgets, and in run flat-top9 it misses
-hold at FF on three of the front end's output groups (above).
+branch at 370 ps. In the release top (run top-final11) their root is matched
+to the partitions' registers instead. The minima were not derived again on
+that tree or on the release databases, so flat timing is the check of these
+budgets. In run flat-top11 every group meets hold at SS and FF. The
+closest are the front end's load bus (+5.7 ps at ``u_frontend/ld_data[36]``,
+FF) and sector output (+17.4 ps at ``u_frontend/sec_out_data[30]``, FF) and
+the engines' events (+29.2 ps at ``u_engine0/ev_done_pass``, FF).
 
 Scan
 ----
@@ -492,10 +497,10 @@ The block has twelve chains, which shift at 100 MHz with both clocks at 10 ns,
 reset synchronizers are on no chain, and the scan-shift simulation holds both
 reset pins high.
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below were
-traced from the netlists of runs engine-final16, frontend-final9 and
-top-final9, on which ``make scan-shift`` passed at commit c467a86. The output
-is the input either as it is or inverted:
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are
+those that ``make scan-shift`` traced and shifted through on the netlists of
+runs engine-final19, frontend-final11 and top-final11 in the release run, where
+its 45 items passed. The output is the input either as it is or inverted:
 
 ========== ================================= ========== ==========
 chain      content                           flops      output
@@ -518,9 +523,9 @@ chain walks its flops in bands of rows from the south edge up, in alternating
 directions. The top's two chains are split by clock and walked in the same
 way. The front end keeps the flops of each clock gate together.
 
-At the top, shift setup is met by 541.2 ps at SS and hold by 0.2 ps at FF (run
-top-final9), and flat by 541.2 ps at SS and -9.1 ps at FF, the same hold miss
-as in ``func`` (run flat-top9).
+At the top, shift setup is met by 551.8 ps at SS and hold by 5.1 ps at FF (run
+top-final11). Flat, shift setup is met by 551.8 ps at SS and hold by 3.9 ps at
+FF, on the same paths inside the engines as in ``func`` (run flat-top11).
 
 Hand-off views
 --------------
@@ -544,8 +549,13 @@ file                              content
 ``LEVEL_shift.sdc``
 ================================= ==================================================
 
-``make views`` has not been run on engine-final16, frontend-final9 and
-top-final9, so no hand-off view of these runs exists yet.
+The files beside these (``.lib.model``, ``.lib.arcs`` and ``LEVEL_model.sdc``)
+are steps on the way to the Liberty views.
+
+Run views-top11 wrote the views of every level with ``make views`` from the
+release databases, those of the partitions at commit 0d3c22b and those of the
+top at commit f83295f. That commit changes only how the top's own Liberty view
+is timed (below), so the partitions' views are the same at both.
 
 - Each Liberty corner is written in a session of its own, because with several
   corners loaded every view takes the slow clock-to-output.
@@ -557,66 +567,82 @@ top-final9, so no hand-off view of these runs exists yet.
   the reference register that it chose (``flow/lib/view_sdc.tcl``). The
   reasons for its exceptions are in the constraints that it was written from.
   On the top of run top-final6 the plain SDC gave the same hold as those
-  constraints and setup within 0.7 ps (run views-top6).
+  constraints and setup within 0.7 ps (run views-top6). That comparison has
+  not been repeated on the views of run views-top11.
 - The netlist is checked to hold its level alone, and the top's to name its
   five partitions. The engine's one netlist serves all four engine instances.
 
 Timing views
 ~~~~~~~~~~~~
 
-A partition's Liberty view starts from ``write_timing_model`` on the routed
+Each level's Liberty view starts from ``write_timing_model`` on the routed
 block. Since commit c999065 the view script times every port again in the same
-session, and ``flow/lib/view_arcs.py`` writes the result into the view:
+session, and ``flow/lib/view_arcs.py`` writes the result into the view. The
+comment line of each Liberty file says how the view was made, which late
+derate it needs and that paths through the SRAMs are estimates.
 
 - Inputs. Each setup and hold check is timed with the level's own derates (5%
   on cells and nets, 10% on the SRAM views) and no uncertainty, and is tabled
   over the input slew at 0, 10, 20, 40, 80, 160, 320 and 640 ps. Setup is timed
-  with a sharp edge at the clock pin and hold with a 30 ps clock slew, which is
-  above the 16 to 24 ps that the top's branch buffers give the partitions (run
-  top-final9).
+  with a sharp edge at the clock pin and hold with a 30 ps clock slew. At the
+  top, each port is timed against the clock of its own budget only.
 - Input slew. Every input carries a ``max_transition`` of 320 ps, the cells'
   own limit, so that the level above repairs and checks the slew there.
 - Outputs. Each output keeps one arc from the clock, moved to its earliest
-  nominal arrival. The level above must time the views' data arcs late by
-  1.15, as the top's constraints do (``set_timing_derate -late -data
-  -cell_delay 1.15`` on the partitions' views), and its early derate of 0.95
-  then serves hold. The view script fails a view whose latest output arrival
-  is more than that derate covers over the nominal 5%, and make fails if the
-  top's constraints lack the derate. The output slew tables are the model's
-  own.
+  nominal arrival, and the level above must time the data arcs late. The
+  partitions' views need a late derate of 1.15, which the top's constraints
+  set (``set_timing_derate -late -data -cell_delay 1.15`` on the partitions'
+  views), and make fails if they lack it. The top's own view needs 1.20
+  (``TOP_VIEW_LATE_DERATE``), which the chip's constraints must set on it. An
+  early derate of 0.95, as the top uses, then serves hold. The view script
+  fails a view whose latest output arrival is more than its derate covers over
+  the nominal 5%. The output slew tables are the model's own.
 - SRAMs. Paths through the SRAMs rest on the kit's typical-only views with a
-  10% derate, so every figure that involves them is an estimate.
+  10% derate, so every figure that involves them is an estimate. The top's
+  view is written with the partitions' views of the same corner and rests on
+  them too.
 - Clock. The arcs carry the built tree's insertion, so the level above sees
-  each port against the partition's clock pin.
+  each port against the level's clock pin.
 
-Trial views-1 compared views of this method with flat timing on the
-databases of engine-final16, frontend-final9 and top-final9. It ran outside
-``make``. The figure below is the largest amount by which the views read a
-pin's slack better than flat timing does, among the pins whose flat slack is
-under 50 ps:
+The latest output arrival over the earliest, as the view script read it in run
+views-top11, and the derate that each view asks for:
 
-========================== ============================== ==================
-check and corner           views of top-final9            trial views-1
-                           (run flat-top9)
-========================== ============================== ==================
-setup at SS                66.7 ps (``u_frontend/``       16.1 ps
-                           ``sec_out_ready``)
-hold at FF                 15.4 ps (``u_engine2/``        6.4 ps
-                           ``ld_valid``)
-hold at SS                 22.6 ps (``u_frontend/``       4.3 ps
-                           ``sec_out_tag[0]``)
-========================== ============================== ==================
+============== ============ ============ ============ ===============
+level          slow         typical      fast         late derate
+============== ============ ============ ============ ===============
+engine         1.052        1.047        1.043        1.15
+front end      1.069        1.065        1.059        1.15
+top            1.113        1.109        1.108        1.20
+============== ============ ============ ============ ===============
 
-The largest setup difference left is at ``u_engine1/scan_out[0]``. It comes
-from the top's output budget on ``scan_out[2]``, which counts from the mean
-register arrival and so from different registers in flat timing and through
-the views.
+With the 5% margin the top's 1.113 needs 1.17, so 1.15 would not cover it.
 
-No view of the new method has been written through ``make``. The top of run
-top-final9, its sign-off and the views session of run flat-top9 used views of
-the earlier method, whose input checks are nominal at a sharp input edge and
-whose outputs carry their latest arrival only. The comment that ``make`` writes
-into each Liberty file still describes that earlier output arc.
+The views of the release partitions (written by ``make abstracts`` in the
+release run) were compared with flat timing in the views sessions of run
+flat-top11. The figure below is the largest amount by which the views read a
+pin's slack better than flat timing does. Both modes give the same figures:
+
+================ ========================================== ======================================
+check and corner pins whose flat slack is under 50 ps       every partition pin
+================ ========================================== ======================================
+setup at SS      none                                       none
+setup at FF      none                                       1.3 ps (``u_frontend/sec_out_valid``)
+hold at SS       none                                       9.9 ps (``u_frontend/ld_syn[5]``)
+hold at FF       2.0 ps (``u_frontend/sec_out_data[91]``)   6.3 ps (``u_frontend/ld_syn[5]``)
+================ ========================================== ======================================
+
+Elsewhere the views read worse than flat timing, by up to 39.0 ps for setup at
+SS (``u_frontend/ld_syn[5]``) and 16.0 ps for hold at FF
+(``u_frontend/ev_ld_start``). In these views sessions the top reads setup at
++23.7 ps (SS) and hold at +26.5 ps (SS) and +4.9 ps (FF) in ``func``.
+
+The top gives the front end's clock pin a slew of 24.4 ps at SS and 16.2 ps at
+FF, but the engines' pins 86.9 to 89.6 ps at SS and 69.4 to 72.0 ps at FF, so
+the engines' hold tables assume a sharper clock edge than they get. These
+slews were read outside ``make`` on the database and sign-off parasitics of
+run top-final11 with the partitions' views. Flat timing, which times the edge
+as built, meets hold through every engine pin by at least 29.2 ps at FF (run
+flat-top11).
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -624,12 +650,13 @@ What the views leave out
 - Liberty. An output has one arc, so the level above derates its earliest
   arrival rather than timing both ends of its range. Input setup is timed
   with a sharp clock edge and input hold with a 30 ps clock slew, so a slower
-  clock edge at the partition pin is not modelled. The clock tree path arcs
-  are no insertion figure. The top's own slow view gave 144 to 180 ps there,
-  about its taps, against 371.5 to 509.6 ps at its flops (run views-top6), and
-  the insertion is given by the tap report. Trial views-1 still leaves errors
-  of up to 16.1 ps, so flat timing, not the top's own sign-off, is the check
-  of every path that crosses a boundary.
+  clock edge at the partition pin is not modelled (see the engines' pins
+  above). The clock tree path arcs are no insertion figure. The top's slow
+  view gives 136.2 to 389.8 ps at ``core_clk`` (rising edge, run views-top11),
+  from about its taps' early arrival to inside the range of its flops
+  (365.5 to 421.5 ps late, run taps-top11), and the insertion is given by the
+  tap report. Flat timing, not the top's own sign-off, is therefore the
+  check of every path that crosses a boundary.
 - LEF. The obstructions cover each used layer whole, so nothing routes over a
   level on those layers. There are no antenna figures, because the kit has no
   antenna rules.
@@ -670,35 +697,41 @@ table of every partition pin with the views' slack beside the flat one is
 written to ``build/flat_timing/MODE_CORNER/boundary.txt``. A missing file, an
 unread SPEF or an unparsed line fails the run. ``make tap-spread`` quotes the
 flat runs' clock arrivals, so it follows ``make flat-timing``. Flat timing from
-the hand-off views has not been run on the current databases.
+the hand-off views has not been run on the release databases.
 
-Run flat-top9 (engine-final16, frontend-final9 and top-final9, sign-off
-netlists and parasitics):
+Run flat-top11 (engine-final19, frontend-final11 and top-final11, sign-off
+netlists and parasitics) passes at SS and FF in both modes:
 
 ======================================= ================= =================
 item                                    SS                FF
 ======================================= ================= =================
-setup, ``func``                         -16.8 ps          +146.1 ps
+setup, ``func``                         +17.0 ps          +162.1 ps
                                                           (not judged)
-setup, ``shift``                        +541.2 ps         +734.0 ps
+setup, ``shift``                        +551.8 ps         +739.9 ps
                                                           (not judged)
-hold, both modes                        +5.3 ps           -9.1 ps
-                                                          (TNS -289.7 ps)
-worst hold through an engine's pins     +83.0 ps          +23.3 ps
-                                        (``u_engine1``)   (``u_engine1``)
-worst hold through the front end's pins +10.2 ps          -9.1 ps
-root to flop                            472.5 ps          336.5 ps
-skew across the hierarchy               86.5 ps           97.5 ps
+hold, both modes                        +26.5 ps          +3.9 ps
+worst hold through an engine's pins     +62.1 ps          +29.2 ps
+                                        (``u_engine0``)   (``u_engine0``)
+worst hold through the front end's pins +66.7 ps          +5.7 ps
+root to flop                            421.5 ps          305.9 ps
+skew across the hierarchy               85.6 ps           78.7 ps
 ======================================= ================= =================
 
-- The setup miss is the path from ``u_sec_station/in_ready`` through
-  ``u_frontend/sec_out_ready`` into ``u_frontend/u_grant/sector_pointer[2]``,
-  which the front end's view read at +49.9 ps.
-- At FF 71 of the front end's output pins fail hold flat and none through the
-  views: 63 ``ld_data``, 2 ``ld_slot`` and 1 ``ld_syn`` into the bus station
-  (worst -9.1 ps at ``ld_data[105]``, +0.6 ps through the view), 4
-  ``sec_out_data`` (worst -1.6 ps) and ``ev_ld_tag[1]`` (-2.5 ps).
-- Every engine boundary is met, with at least 23.3 ps at FF.
+- The worst setup path lies inside every engine, from ``p3_shift_low[7]`` into
+  the write data of ``syndrome_macro[2].u_rows/u_macro``. It reads +17.0 ps
+  flat, as in the engine alone, and it ends at a register file, so it is an
+  estimate.
+- The worst hold path lies inside ``u_engine0``, ``u_engine2`` and
+  ``u_engine3`` (+3.9 ps) and ``u_engine1`` (+4.0 ps), from
+  ``u_load/chunk[6].chunk_word[12]`` into ``p3_syndrome[252]``. The engine
+  alone reads it at +4.4 ps (run engine-final19). The ECO stage's threshold
+  swaps of the same footprint aim hold at 5 ps (``ECO_HOLD_SWAP_MARGIN``), and
+  in engine-final19 they swapped 88 cells and stopped at +4.4 ps. Flat timing
+  reads these paths 0.5 ps lower than the engine alone, which the margin
+  covers.
+- The closest boundary is the front end's load bus at FF (+5.7 ps at
+  ``u_frontend/ld_data[36]``, +5.2 ps through the view). Every engine boundary
+  is met with at least 29.2 ps at FF.
 
 Sign-off state
 --------------
@@ -706,28 +739,38 @@ Sign-off state
 ============== ================================================================
 level          state
 ============== ================================================================
-engine         SIGNOFF PASS, 28 checks (run engine-final16): setup +3.7 ps at
-               SS, hold +0.4 ps at FF, routing, DRC, LVS and slew clean
-front end      SIGNOFF PASS, 28 checks (run frontend-final9): setup +1.9 ps at
-               SS, hold +1.0 ps at FF, routing, DRC, LVS and slew clean
-top            SIGNOFF FAIL, 23 checks pass (run top-final9): setup +49.9 ps at
-               SS and hold +0.2 ps at FF through the partition views, port skew
-               17.7 ps
+engine         SIGNOFF PASS, 28 checks (run engine-final19): setup +17.0 ps at
+               SS, hold +4.4 ps at FF, routing, DRC, LVS and slew clean
+front end      SIGNOFF PASS, 28 checks (run frontend-final11): setup +1.9 ps at
+               SS, hold +5.0 ps at FF, routing, DRC, LVS and slew clean
+top            SIGNOFF PASS, 29 checks (run top-final11): setup +24.5 ps at SS
+               and hold +5.1 ps at FF through the partition views, port skew
+               19.8 ps at FF, routing, DRC, LVS and slew clean
 ============== ================================================================
 
-The top fails on one M2 short (``net3116`` to ``net983`` at 192.37, 211.19 um),
-which the ECO stage's route of its 10 hold buffers left and which both routing
-and LVS read, and on its IR drop. In that run its clock, DRC and levels checks
-also failed, but only on pending rows with nothing left under them, which have
-since been removed. The DRC deck of each level runs on a sample of windows
-(266 of 1,326 at the top, 48 of 240 in the engine and 36 of 171 in the front
-end). LVS traces the metal to the cells' pins, because the kit has no LVS
-deck.
+The DRC deck of each level runs on a sample of windows (266 of 1,326 at the
+top, 48 of 240 in the engine and 36 of 171 in the front end). LVS traces the
+metal to the cells' pins, because the kit has no LVS deck.
+
+In the release run the project's own scripts passed after the three sign-off
+runs: flat timing (run flat-top11), the tap report (run taps-top11), scan
+shift (45 items), the four-state simulation (9 items) and the cell mix. On
+runs engine-final19, frontend-final11 and top-final11 the cell mix reads hold
+buffers at 4.11% (engine), 2.04% (front end) and 8.94% (top) of cell area
+against 10%, and SLVT cells at 1.0%, 3.8% and 3.0% against 35%.
+
+The ``make signoff`` target itself did not finish. It was stopped while it
+rebuilt the partitions' abstracts, which the floorplan check's placement
+targets depend on, and the floorplan check was then run on its own on the
+release's placed databases. It passes 56 items and leaves one open, the
+engine's local utilization of 61.3% in the 20 um bin at (140, 0) um against
+60%, which stands in ``signoff/pending``.
 
 Known limits
 ------------
 
-- The block is not signed off, and the misses above stand in
+- Every level passes ``signoff`` and flat timing passes, but the block is not
+  signed off while the engine's local utilization stays open in
   ``signoff/pending``.
 - The sustained rate of 113 data bits a cycle holds up to about 3.75
   iterations on average at 128 lanes, and bursts of slow codewords cost rate
