@@ -89,6 +89,11 @@ Every miss stands in `signoff/pending` with its figure.
 - The partition budgets' minimum delays were derived on top-final6 (runs
   h-budget-flat1 and h-budget-part1) and not derived again on the release
   databases. Flat timing of the release run meets hold at every boundary.
+- The top's H-tree gives each engine's clock pin an edge of 87 to 90 ps at SS
+  (70 to 72 ps at FF), read on top-final11 with the partitions' views, while
+  the views time input hold with a 30 ps clock edge. Flat timing, which times
+  the edge as built, meets hold through every engine pin by at least 29.2 ps
+  at FF (flat-top11). No check judges the slew at a partition's clock pin.
 - Two mutants of the top survive in its draw, one in the front end's
   accumulator and one on the core reset into the ring bridge's settings gate.
   Neither changes anything at the ports (specification, section
