@@ -110,9 +110,22 @@ The partitions' views are timed late by 1.15 at the top. The top's outputs
 spread further, so its own view asks the chip for 1.20. Both changes are in
 commit f83295f, and neither changes a partition's view.
 
+Release bars
+------------
+
+``signoff run --release`` was not part of ``make signoff``. After the release
+run, ``signoff run --record`` on each level wrote ``runs/signoff.csv`` from the
+release databases, and ``signoff run --release`` on each level, which compares
+its figures with that record and fails on any open item, then read::
+
+    SIGNOFF PASS ldpc_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_frontend: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
 What was not run
 ----------------
 
-- ``signoff run --release`` was not part of ``make signoff``. Its runs after
-  the release run are recorded below once they end.
-- The partition budgets' minimum delays were not derived again.
+- The partition budgets' minimum delays were not derived again on the release
+  databases.
+- The plain-SDC comparison of the hand-off views (run views-top6) was not
+  repeated on views-top11.

@@ -19,7 +19,8 @@ the records and the documents, not the flow of any level. The RTL was frozen at
 commit 139d5e1, and the changes after the freeze are listed in the
 specification, section "RTL freeze".
 
-Every level reads SIGNOFF PASS, and every project script passes but one. The
+Every level reads SIGNOFF PASS, also under `signoff run --release`, and every
+project script passes but one. The
 design is therefore **not signed off**: the engine's local utilization stays
 1.3 points over its limit in one bin after five placement variants and one
 power-grid variant, and it stands in `signoff/pending` with its figure.
