@@ -20,10 +20,10 @@ commit 139d5e1, and the changes after the freeze are listed in the
 specification, section "RTL freeze".
 
 Every level reads SIGNOFF PASS, also under `signoff run --release`, and every
-project script passes but one. The
-design is therefore **not signed off**: the engine's local utilization stays
-1.3 points over its limit in one bin after five placement variants and one
-power-grid variant, and it stands in `signoff/pending` with its figure.
+project script passes but one. The design is therefore **not signed off**: the
+engine's local utilization stays 1.3 points over its limit in one bin after
+five placement variants and one power-grid variant, and it stands in
+`signoff/pending` with its figure.
 
 - The engine (190.08 x 114.75 um, 21,812 um2) signs off: SIGNOFF PASS, 28
   checks (run engine-final19). Setup +17.0 ps at SS, hold +4.4 ps at FF, IR
