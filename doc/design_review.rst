@@ -200,10 +200,9 @@ signoff/ldpc_top.toml --only lock,design,bench``).
        was dropped: with the other flops at about 420 ps it put the port flops
        63.8 ps from the mean (run top-final6).
      - the top's clock tree run and sign-off timing
-     - fixed at the global route, not yet signed off: port flops within 9.3
-       to 12.5 ps of the mean at SS and 17.9 to 20.6 ps at FF, hold met at SS
-       and FF, setup -9.0 and -32.4 ps at ``u_engine0/scan_in[0]`` (runs
-       top-h2 and top-h3, estimates)
+     - fixed: the 433 port flops arrive at 379.7 to 403.1 ps at SS, port
+       skew 19.8 ps, and the top signs off with setup +24.5 ps and hold
+       +5.1 ps (runs top-final11 and taps-top11, release run)
    * - S5
      - After a core reset in mid-sector, the receiver cannot find the next
        sector boundary.
@@ -256,9 +255,9 @@ flops at 330 to 350 ps, front-end insertion 273 to 314 ps, skew 161 ps).
        are I/O flops at 340 to 350 ps, partition registers at tap + 215 to
        245 ps and the latest tap by 190 ps (95 ps, root to flop 435 ps).
      - ``scripts/flat_timing.tcl`` (skew, root to flop), ``scripts/tap_spread.tcl``
-     - open: on the first routed top (run top-final1) the taps spread 7.8 ps
-       and root to flop is 431.6 ps, but the skew is 132.0 ps, since the
-       port flops arrive at 299.6 ps, about 40 ps before the plan
+     - fixed: skew across the hierarchy 85.6 ps at SS and 78.7 ps at FF,
+       root to flop 421.5 ps, tap spread 10.4 ps (runs flat-top11 and
+       taps-top11, release run)
    * - T2
      - ``cw_in_ready`` from a flop at 350 ps. With 5% OCV on the insertion,
        488 - 1.05 x 350 = 120.5 ps remain for clock-to-output, the reset gate
@@ -267,7 +266,8 @@ flops at 330 to 350 ps, front-end insertion 273 to 314 ps, skew 161 ps).
      - The ready flop and its gate are LVT, or the flop stays at 330 ps or
        earlier.
      - sign-off timing of the top, output ``cw_in_ready``
-     - open
+     - fixed: every output of the top meets setup at sign-off, the worst
+       path by +24.5 ps (run top-final11)
    * - T3
      - The engine's slot words meet in the middle column, whose south edge
        (36.3 um) is crossed only by M3 between the register-file columns and
@@ -282,11 +282,11 @@ flops at 330 to 350 ps, front-end insertion 273 to 314 ps, skew 161 ps).
        RAMs, and pin nets leave each channel upward, held by route guides or
        blockages on the channel mouths and the slot.
      - the engine's global route (overflow per layer)
-     - open: with 3 um pin channels and a 25.6 um slot that keeps 4 um
-       corridors without rows at the register-file pin edges, continued 6 um
-       into the strip, the global route has no overflow and the detailed
-       route leaves 168 markers, 132 of them at the slot's south end (run
-       engine-final8, fourth review)
+     - fixed: with the corridors and a partial placement blockage at the
+       east corridor's mouth, the global route has no overflow and the
+       detailed route ends at 0 markers after 15 passes (run engine-final19).
+       The blockage leaves the strip's bin at (140, 0) um at 61.3%, which is
+       open (fourth review, E2)
 
 Checked in the third review with no fault shown: the engine outline (1.64:1,
 2 um to spare in width) and the group 3 register files in the 31.83 um strip;
@@ -339,8 +339,9 @@ strap for the strip's top row with narrower channels (PDN-0179).
        pending row from it.
      - floorplan check (local utilization), placement log
      - fixed for convergence: run engine-final7 converged at 0.099 with
-       its densest bin at 59.5%. Run engine-final8, whose corridors reach
-       into the strip, has its densest bin at 60.5% (open, pending row)
+       its densest bin at 59.5%. With the corridors into the strip and the
+       blockage at the corridor's mouth (E3), the densest bin holds 61.3%
+       (run engine-final19, open, pending row)
    * - E3
      - T3 stays open. 57 of the 63 overflowing gcells and 1,143 of the 1,270
        detailed-route markers lie at the slot's south end, where 1,182 nets
@@ -349,10 +350,11 @@ strap for the strip's top row with narrower channels (PDN-0179).
      - high
      - The corridors of E1 give the crossing tracks without cell pins.
      - the engine's global and detailed route
-     - open: no overflow and 817 markers, 574 of them at x = 100 to 110 um,
-       y = 25 to 30 um, just below the east corridor (run engine-final7).
-       With the corridors continued 6 um into the strip, 168 markers, 132 of
-       them at x = 95 to 110 um, y = 25 to 35 um (run engine-final8)
+     - fixed: 0 markers from run engine-final13 on, with a partial
+       placement blockage below the east corridor's end, and 0 after 15
+       passes in the release run (run engine-final19). Without the blockage
+       the route keeps 106 to 147 markers there (runs engine-final17 and
+       engine-stacks2)
    * - E4
      - The specification and the settings still give 5 um channels, a 17.6 um
        slot and about 55%, and say that the RAM channels hold the interface
