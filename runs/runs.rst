@@ -987,6 +987,17 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - --
      - --
      - `Release run`_
+   * - top-taps1
+     - ldpc_top
+     - tree and global route again from top-final11's placement with a node buffer for each engine's clock pin; the engines' pin slew at the global route 68.5 to 69.7 ps against 95.2 to 98.4 ps; not taken into the flow
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 389.9 x 333.7
+     - --
+     - `Top to GDS`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst

@@ -557,3 +557,34 @@ within 2.0 ps of flat timing (``u_engine2/ld_valid`` at FF). The one flat miss
 left is hold inside two engines, 0.3 ps on 5 paths from
 ``u_load/chunk[2].chunk_word[10]`` to ``p3_syndrome[42]``, which engine-final18
 reads at +0.2 ps on its own.
+
+Clock edge at the engines' pins (trial top-taps1)
+-------------------------------------------------
+
+On top-final11 the engines' clock pins see an edge of 87 to 90 ps at SS on the
+sign-off parasitics, and the front end's 24.4 ps, while the partitions' views
+time input hold with a 30 ps clock edge. Each H-tree node is one
+``BUFx12f_ASAP7_75t_SL`` between two engines, which drives both engines' pins
+over about 103 um of M7 each, the last part over the engine's outline.
+
+Trial top-taps1 gave each engine pin a node buffer of its own, at the same
+place, and ran the top's tree and global route again from top-final11's
+placement (eight threads, outside ``make signoff``). The slew at each pin, read
+by ``estimate_parasitics -global_routing`` on both global-route databases:
+
+=============== =============== ===============
+pin             top-final11     top-taps1
+=============== =============== ===============
+``u_engine0``   98.4 ps         69.7 ps
+``u_engine1``   95.2 ps         68.5 ps
+``u_engine2``   98.2 ps         69.7 ps
+``u_engine3``   95.7 ps         69.3 ps
+``u_frontend``  24.8 ps         24.8 ps
+=============== =============== ===============
+
+The front-end branch then needed two delay buffers against three, and the
+global route's repair added 171 hold buffers against 170. Half the load takes
+about 28 ps off the edge, and the M7 wire to a pin inside the engine's outline
+keeps it near 70 ps. The change was not taken into the flow, since it changes
+the released top. Views whose hold tables count a clock edge of about 100 ps
+(``VIEW_CLOCK_SLEW``) are the other cure, and were not run either.

@@ -95,10 +95,12 @@ Every miss stands in `signoff/pending` with its figure.
   the views time input hold with a 30 ps clock edge. Flat timing, which times
   the edge as built, meets hold through every engine pin by at least 29.2 ps
   at FF (flat-top11). No check judges the slew at a partition's clock pin.
-  Each H-tree tap is one `BUFx12f_ASAP7_75t_SL` in the band that drives two
-  engines' pins over about 103 um of M7 each (`flow/ldpc_top/clock_tree.tcl`),
-  and a buffer of its own at each engine's pin is the likely cure. It was not
-  run, since it changes the released top.
+  Each H-tree node is one `BUFx12f_ASAP7_75t_SL` in the band that drives two
+  engines' pins over about 103 um of M7 each (`flow/ldpc_top/clock_tree.tcl`).
+  A node buffer for each engine took the edge at the global route from 95 to
+  98 ps down to 69 to 70 ps (trial top-taps1, `runs/top_route.rst`), so the
+  wire over the engine's outline keeps most of it. Neither that change nor
+  views that table hold over a slower clock edge went into the released top.
 - Two mutants of the top survive in its draw, one in the front end's
   accumulator and one on the core reset into the ring bridge's settings gate.
   Neither changes anything at the ports (specification, section
