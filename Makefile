@@ -98,14 +98,15 @@ flat-timing:
 	exit $$status
 
 # The tap report quotes the flat runs' clock arrivals, so it follows them.
-TAP_CORNERS := SS FF
+TAP_CORNERS := SS TT FF
 
 tap-spread:
 	@mkdir -p build/flat_timing
 	status=0; \
-	for corner in $(TAP_CORNERS); do \
-		set -o pipefail; TAP_CORNER=$$corner openroad -no_splash -threads 2 -exit scripts/tap_spread.tcl \
-			| tee build/flat_timing/tap_spread_$$corner.log || status=1; \
+	for corner in $(foreach corner,$(TAP_CORNERS),$(corner):$(CLOCK_EDGE_$(corner))); do \
+		set -o pipefail; TAP_CORNER=$${corner%:*} TAP_EDGE_BUDGET=$${corner#*:} \
+			openroad -no_splash -threads 2 -exit scripts/tap_spread.tcl \
+			| tee build/flat_timing/tap_spread_$${corner%:*}.log || status=1; \
 	done; \
 	exit $$status
 

@@ -21,8 +21,14 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+# CLOCK EDGE
+# The top's tap buffer gives the clock pin at most 45 ps at SS and at least the 30 ps of FF, so
+# late paths take the one and early paths the other at both corners.
+set_input_transition -max 45 [get_ports core_clk]
+set_input_transition -min 30 [get_ports core_clk]
+
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # DERATES

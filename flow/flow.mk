@@ -138,9 +138,14 @@ VIEW_ARCS_SCRIPT := flow/lib/view_arcs.py
 VIEW_SLEWS := 0 10 20 40 80 160 320 640
 VIEW_MAX_TRANSITION := 320
 
-# Hold at a view's inputs is timed with this slew at its clock pin, above the 16 to 24 ps that the
-# top's branch buffers give the partitions (run top-final9).
-VIEW_CLOCK_SLEW := 30
+# CLOCK-PIN EDGE BUDGET
+# The slowest edge in ps that the top may give a partition's clock pin at each corner. The
+# partitions' constraints give their clock port the SS figure on late paths and the FF figure on
+# early ones, each view times hold at its own corner's figure, and the tap report holds the top to
+# all three.
+CLOCK_EDGE_SS := 45
+CLOCK_EDGE_TT := 35
+CLOCK_EDGE_FF := 30
 
 # A view's output arcs give the earliest arrival, and the level above times them late by this
 # derate, which constraints/ldpc_top.sdc sets on the partitions' views.
@@ -150,9 +155,12 @@ VIEW_LATE_DERATE := 1.15
 # which with the 5% margin of view_arcs.py needs 1.17.
 TOP_VIEW_LATE_DERATE := 1.20
 view_late_derate = $(if $(filter ldpc_top,$(1)),$(TOP_VIEW_LATE_DERATE),$(VIEW_LATE_DERATE))
-VIEW_CORNERS := slow:WC typical:TC fast:BC
+VIEW_CORNERS := slow:WC:SS typical:TC:TT fast:BC:FF
 view_corners = $(foreach view,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(view))))
 view_orfs_corner = $(word 2,$(subst :, ,$(filter $(1):%,$(VIEW_CORNERS))))
+# The top's own views time hold with the edge that the chip's clock brings to its pin.
+TOP_VIEW_CLOCK_SLEW := 30
+view_clock_slew = $(if $(filter ldpc_top,$(2)),$(TOP_VIEW_CLOCK_SLEW),$(CLOCK_EDGE_$(word 3,$(subst :, ,$(filter $(1):%,$(VIEW_CORNERS))))))
 
 # The top's flow reads its partitions' slow views at every corner, so its own view of a corner is
 # given that corner's partition views instead.
@@ -166,7 +174,7 @@ $(3)/$(1)_$(2).lib: $(4) $(3)/$(1)_model.sdc $(VIEW_SCRIPT) $(VIEW_ARCS_SCRIPT) 
 	$$(call flow_orfs,$(1)) WORK_HOME=$(CURDIR)/build/$(1)/$(6)_$(2) CORNER=$$(call view_orfs_corner,$(2)) \
 		RUN_SCRIPT=$(CURDIR)/$(VIEW_SCRIPT) ABSTRACT_DESIGN=$(CURDIR)/$(4) \
 		ABSTRACT_SDC=$(CURDIR)/$(3)/$(1)_model.sdc ABSTRACT_NAME=$(1)_$(2) ABSTRACT_LIB=$(CURDIR)/$$@.model \
-		ABSTRACT_ARCS=$(CURDIR)/$$@.arcs ABSTRACT_SLEWS='$(VIEW_SLEWS)' ABSTRACT_CLOCK_SLEW=$(VIEW_CLOCK_SLEW) \
+		ABSTRACT_ARCS=$(CURDIR)/$$@.arcs ABSTRACT_SLEWS='$(VIEW_SLEWS)' ABSTRACT_CLOCK_SLEW=$$(call view_clock_slew,$(2),$(1)) \
 		$(if $(5),ABSTRACT_SPEF=$(CURDIR)/$(5)) \
 		$(if $(filter slow,$(2)),ABSTRACT_LEF=$(CURDIR)/$(3)/$(1).lef) \
 		$(if $(call view_libraries,$(1),$(2)),ADDITIONAL_LIBS='$(abspath $(call view_libraries,$(1),$(2)))') \
@@ -185,8 +193,11 @@ endef
 define flow_model_sdc
 $(1)/$(2)_model.sdc: constraints/$(2).sdc
 	@mkdir -p $$(@D)
-	grep -v '^set_driving_cell ' $$< > $$@
-	@test $$$$(diff $$< $$@ | grep -c '^<') -eq 1 || { echo "$$<: expected one set_driving_cell line"; rm -f $$@; exit 1; }
+	grep -v '^set_driving_cell \|^set_input_transition ' $$< > $$@
+	@test $$$$(diff $$< $$@ | grep -c '^< set_driving_cell ') -eq 1 || { echo "$$<: expected one set_driving_cell line"; rm -f $$@; exit 1; }
+	$(if $(filter ldpc_top,$(2)),,@grep -q -- '^set_input_transition -max $(CLOCK_EDGE_SS) \[get_ports core_clk\]$$$$' $$< && \
+		grep -q -- '^set_input_transition -min $(CLOCK_EDGE_FF) \[get_ports core_clk\]$$$$' $$< || \
+		{ echo "$$<: the clock edge is not the budget's $(CLOCK_EDGE_SS) and $(CLOCK_EDGE_FF) ps"; rm -f $$@; exit 1; })
 
 $(1)/$(2).lef: $(1)/$(2)_slow.lib
 	@grep -q '^END LIBRARY' $$@
@@ -229,9 +240,9 @@ view_partitions = $(if $(filter ldpc_top,$(1)),$(foreach block,ldpc_engine ldpc_
 VIEW_NOTE := Timing model of the routed block with its extracted parasitics, one corner a session. \
 	Each output arc (rising_edge) gives the earliest nominal arrival, so the level above must time the \
 	data arcs late by LATE_DERATE. Setup and hold checks carry the 5% derates of the block and are \
-	tabled over the input slew, hold with a $(VIEW_CLOCK_SLEW) ps clock edge. Paths through the SRAMs \
+	tabled over the input slew, hold with a CLOCK_EDGE ps clock edge. Paths through the SRAMs \
 	rest on their typical-only views with a 10% derate, so their figures are estimates.
-view_note = sed -i 's|^  comment  *: "";$$|  comment : "$(subst LATE_DERATE,$(call view_late_derate,$(2)),$(strip $(VIEW_NOTE)))";|' $(1) && \
+view_note = sed -i 's|^  comment  *: "";$$|  comment : "$(subst CLOCK_EDGE,$(call view_clock_slew,$(3),$(2)),$(subst LATE_DERATE,$(call view_late_derate,$(2)),$(strip $(VIEW_NOTE))))";|' $(1) && \
 	test $$(grep -c '^  comment : "Timing model' $(1)) -eq 1 || { echo "$(1): no empty comment to fill"; exit 1; }
 
 # A netlist holds its level alone, and the top's names the four engines and the front end.
@@ -253,7 +264,7 @@ endef
 
 define flow_views
 $(eval $(call flow_model_sdc,$(VIEW_DIR)/$(1),$(1)))
-$(foreach corner,$(view_corners),$(eval $(call flow_timing_view,$(1),$(corner),$(VIEW_DIR)/$(1),$$($(1)_RESULTS)/6_final.odb,$(VIEW_DIR)/$(1)/$(1)_$(corner).spef,view,$$(call view_note,$$@,$(1)))))
+$(foreach corner,$(view_corners),$(eval $(call flow_timing_view,$(1),$(corner),$(VIEW_DIR)/$(1),$$($(1)_RESULTS)/6_final.odb,$(VIEW_DIR)/$(1)/$(1)_$(corner).spef,view,$$(call view_note,$$@,$(1),$(corner)))))
 $(foreach mode,$(VIEW_MODES),$(eval $(call flow_view_sdc,$(1),$(mode))))
 
 $(VIEW_DIR)/$(1)/$(1).gds: $$($(1)_RESULTS)/6_final.gds $(VIEW_GDS_SCRIPT) $(call view_partitions,$(1))

@@ -54,10 +54,14 @@ set run "func $corner"
 if {[catch {
 
 # SETTINGS
-if {$corner ni {SS FF}} {
+if {$corner ni {SS TT FF}} {
     error "unknown corner '$corner'"
 }
-set view_corner [dict get {SS slow FF fast} $corner]
+set view_corner [dict get {SS slow TT typical FF fast} $corner]
+set edge_budget [setting TAP_EDGE_BUDGET ""]
+if {![string is double -strict $edge_budget]} {
+    error "no clock-pin edge budget for $corner (TAP_EDGE_BUDGET '$edge_budget')"
+}
 set database [setting TAP_DATABASE $project/build/ldpc_top/results/asap7/ldpc_top/base/6_final.odb]
 set spef [setting TAP_SPEF $project/build/signoff/full_ldpc_top/parasitics/$corner.spef]
 set abstracts [setting TAP_ABSTRACTS $project/build/ldpc_top/partitions]
@@ -150,6 +154,16 @@ foreach {instance module} $taps {
     dict set arrivals $instance $late
     puts "INFO tap $instance $run: [ps $late] ps late, [ps $early] ps early"
 }
+# CLOCK-PIN EDGES
+# The slower of the rising and falling edge at each partition pin, against the partitions' budget.
+foreach {instance module} $taps {
+    set edge [get_property [get_pins $instance/core_clk] slew_max]
+    if {![timed $edge] || $edge <= 0} {
+        error "no clock edge at $instance/core_clk"
+    }
+    judge [expr {$edge <= $edge_budget}] "clock edge $instance $run" "[ps $edge] ps" "$edge_budget ps"
+}
+
 set values [dict values $arrivals]
 set first [tcl::mathfunc::min {*}$values]
 set last [tcl::mathfunc::max {*}$values]
@@ -275,7 +289,11 @@ puts "INFO budget reference $run: $reference at [ps [get_property $pin arrival_m
 
 # ROOT TO FLOP AND SKEW ACROSS THE HIERARCHY
 # The partitions' flops are inside their views, so these figures come from the flat run on the
-# same parasitics of the top, which must be newer than them.
+# same parasitics of the top, which must be newer than them. Flat timing runs at SS and FF only.
+if {$corner eq "TT"} {
+    puts "INFO root to flop and skew across the hierarchy $run: not read, since flat timing runs at SS and FF only"
+    finish
+}
 if {![file exists $flat]} {
     error "no flat arrivals at $flat (make flat-timing-func-$corner first)"
 }

@@ -35,7 +35,7 @@ set trim_cells [concat $::env(HTREE_DELAY_BUFFER) [lsort -unique $trim_cells]]
 # PARTITION BRANCHES
 # Each branch is matched to the mean of the H's four taps, less CLOCK_BRANCH_LEAD (config.mk).
 set corner_taps {}
-foreach net {clock_htree_west_tap clock_htree_east_tap} {
+foreach net {clock_htree_west_node clock_htree_east_node} {
     lappend corner_taps {*}[clock_sinks [$block findNet $net]]
 }
 set htree_arrival [clock_mean $corner_taps]

@@ -16,6 +16,28 @@ proc clock_check_row {block x y what} {
     error "clock tree: no row at [expr {$x / $dbu}] [expr {$y / $dbu}] um for $what"
 }
 
+# NEAREST ROW
+# The row whose middle lies nearest to y among those that cross x.
+proc clock_nearest_row {block x y} {
+    set nearest ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $row
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        set dbu [$block getDbUnitsPerMicron]
+        error "clock tree: no row crosses x [expr {$x / double($dbu)}] um"
+    }
+    return $nearest
+}
+
 # BUFFER
 # A buffer from input_net to output_net at x y, which the next detailed placement legalizes. Repair
 # keeps off it. The output net is marked as a clock net, or the parasitics estimate would time it
@@ -623,9 +645,9 @@ proc clock_route_htree {block file} {
     }
     dict set designs [$net getName] $paths
 
-    # Arms: along the band channel, then up or down to the node.
-    foreach side {west east} {
-        set net [$block findNet clock_htree_${side}_arm]
+    # Arms and nodes: along the band channel, then up or down to the next buffer.
+    foreach name {west_arm east_arm west_node east_node} {
+        set net [$block findNet clock_htree_$name]
         lassign [clock_route_point $pins [$net getFirstOutput]] x0 y0 l0
         set paths {}
         foreach iterm [$net getITerms] {
@@ -641,7 +663,7 @@ proc clock_route_htree {block file} {
 
     # Taps: up or down to the channel beside each partition, and onto its pin there.
     foreach net [$block getNets] {
-        if {![regexp {^clock_(htree_(west|east)|branch_.+)_tap$} [$net getName]]} {
+        if {![regexp {^clock_(htree|branch)_.+_tap$} [$net getName]]} {
             continue
         }
         lassign [clock_route_point $pins [$net getFirstOutput]] x0 y0 l0

@@ -24,7 +24,7 @@ puts $out "# H-tree guides, run length per layer in um"
 set faults {}
 set nets [list [[[$block findInst clock_htree_trunk] findITerm Y] getNet]]
 foreach net [$block getNets] {
-    if {[regexp {^clock_htree_(west|east)_(arm|tap)$|^clock_branch_.+_tap$} [$net getName]]} {
+    if {[regexp {^clock_htree_(west|east)_(arm|node)$|^clock_(htree|branch)_.+_tap$} [$net getName]]} {
         lappend nets $net
     }
 }

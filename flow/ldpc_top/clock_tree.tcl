@@ -130,21 +130,32 @@ set clock_net $trunk
 # H-TREE
 # Two mouth buffers drive one arm each, along the band channel on M6 and up to the nodes on M7.
 # Driven by one buffer, the arms were one net whose branch point the router put over the front
-# end, where M6 is blocked. Each node sits halfway between its two taps, so the four tap wires are
-# equal.
+# end, where M6 is blocked. Each node sits halfway between its two engines, so the four node wires
+# are equal.
 set buffer $::env(HTREE_BUFFER)
 set west_arm [odb::dbNet_create $block clock_htree_west_arm]
 set east_arm [odb::dbNet_create $block clock_htree_east_arm]
-set west_tap [odb::dbNet_create $block clock_htree_west_tap]
-set east_tap [odb::dbNet_create $block clock_htree_east_tap]
+set west_node [odb::dbNet_create $block clock_htree_west_node]
+set east_node [odb::dbNet_create $block clock_htree_east_node]
 clock_buffer $block $buffer clock_htree_west_mouth $port_x $mouth_y $clock_net $west_arm
 clock_buffer $block $buffer clock_htree_east_mouth $port_x $mouth_y $clock_net $east_arm
-clock_buffer $block $buffer clock_htree_west $west_x $centre_y $west_arm $west_tap
-clock_buffer $block $buffer clock_htree_east $east_x $centre_y $east_arm $east_tap
+clock_buffer $block $buffer clock_htree_west $west_x $centre_y $west_arm $west_node
+clock_buffer $block $buffer clock_htree_east $east_x $centre_y $east_arm $east_node
+
+# TAP BUFFERS
+# Each engine pin gets a buffer of its own on the channel row nearest to it, so that only the
+# channel crossing lies between the last buffer and the pin. Driven from the node over about 52 um
+# of M7, the pins saw an 87 to 90 ps edge at SS (run top-final11), against the clock-pin edge
+# budget of the partitions.
 foreach iterm $corner_taps {
     lassign [clock_pin_centre $iterm] x y
+    set name [[$iterm getInst] getName]
+    set row [clock_nearest_row $block $x $y]
+    set tap [odb::dbNet_create $block clock_htree_${name}_tap]
+    clock_buffer $block $buffer clock_htree_$name $x [[$row getBBox] yMin] \
+        [expr {$x < $centre_x ? $west_node : $east_node}] $tap
     $iterm disconnect
-    $iterm connect [expr {$x < $centre_x ? $west_tap : $east_tap}]
+    $iterm connect $tap
 }
 
 # PARTITION BRANCHES

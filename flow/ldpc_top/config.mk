@@ -149,7 +149,11 @@ export CLOCK_WIRE_CAPACITANCE = 0.122
 # 25.3 ps after it in run top-final7, where the engines' taps came 0.1 ps after the tree on average
 # and spread over 12.7 ps. A lead of 16 ps puts the branch inside the 20 ps window around the
 # engines' taps for any error from 1 to 25 ps.
-export CLOCK_BRANCH_LEAD = 16
+# With a tap buffer beside each engine pin the engines' arms hold a cell as well. Against the tree,
+# their global route read them 15 ps later and the branch 6 ps later (trial top-tapbuf1), where
+# sign-off had read the old arms 13 ps earlier and the branch 4 ps later (run top-final11). A lead
+# of 8 ps keeps the branch within 9 ps of the arms anywhere in that range.
+export CLOCK_BRANCH_LEAD = 8
 export CLOCK_IO_PORTS = cw_in_* sec_out_* sts_out_*
 export CLOCK_LEAF_TOLERANCE = 15
 export CLOCK_SINK_DISTANCE = 40
