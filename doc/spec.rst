@@ -569,13 +569,55 @@ pins are taken from the register tree about 40 ps early, so that the macros'
 The H-tree's wires are laid by the flow, not left to the global router, whose
 congestion passes moved an arm onto M2 to M4 and whose tap wires took M5. The
 trunk runs up the centre channel on M7 and along the mouth's rows on M6. Each
-arm runs along the lower band channel on M6 and up to its node on M7, and each
-tap wire runs on M7 to the channel beside its partition, where it drops onto
-the partition's M5 pin. The front-end branch starts at the mouth and gets delay
-cells until its tap arrives 10 ps ahead of the engines' taps on the tree's
-estimate, because the global route reads this cell-driven branch later against
-the wire-driven H than the tree's estimate and the last sign-off did (run
-top-h3).
+arm runs along the lower band channel on M6 and up to its node on M7. Each node
+stands in the band's middle, halfway between its two engines, and drives a
+tap buffer on the channel row nearest to each engine's pin over about 50 um of
+M7. The tap buffer's output crosses only the channel, about 2 um, onto the
+partition's M5 pin. The front-end branch starts at the mouth, where its own
+tap buffer stands about 5 um from the front end's pin, and gets delay cells
+until its tap arrives 8 ps ahead of the engines' taps on the tree's estimate
+(``CLOCK_BRANCH_LEAD``), because the estimates part on this cell-driven branch.
+
+Clock-pin edge budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The edge at a partition's clock pin sets how late its registers clock behind
+the pin, so the partitions' hold at their ports and the views that the top
+reads are only as good as the edge that they assume. Every partition clock pin
+therefore has an edge budget, which the top must meet and each partition is
+closed against:
+
+====== ======== =========================================== ==================
+corner budget  partition's own timing                      top-tapbuf1 (est.)
+====== ======== =========================================== ==================
+SS     45 ps    late paths at SS and FF                     31.6 ps
+TT     35 ps    the typical view's hold checks              24.2 ps
+FF     30 ps    early paths at SS and FF, fast view's hold  20.5 ps
+====== ======== =========================================== ==================
+
+The last column is the worst engine pin on the global-route estimate of trial
+top-tapbuf1.
+
+- Sign-off holds a register's clock pin to 60 ps at TT, and a partition's pin
+  gets no looser an edge. The budget at TT is 35 ps, which leaves the tap
+  buffer room for wire and pin load that a later floorplan may add.
+- A BUFx12f driving an engine's 22.9 fF pin over 2 um gives about 30 ps at SS,
+  20 ps at FF. The SS and FF figures carry that and about 13 ps and 10 ps of
+  margin for the difference between the estimate and extraction.
+- Each partition's constraints give its clock port 45 ps on late paths and
+  30 ps on early paths at both corners (``set_input_transition -max`` and
+  ``-min``). The slower edge delays the capture of an input and the launch of
+  an output, so each check sees the edge that is worse for it.
+- Each Liberty view times hold at its inputs with its own corner's budget.
+  make fails a view when the partition's constraints do not carry the budget
+  of ``flow/flow.mk`` (``CLOCK_EDGE_SS``, ``_TT`` and ``_FF``).
+- The tap report gives each pin's edge at SS, TT and FF and fails any pin over
+  the budget.
+
+Driven straight from the node over 52 um of M7, with the front end's pin 24 ps,
+the engines' pins saw 87 to 90 ps at SS (run top-final11). A node buffer for
+each engine, with the same wire, still left 69 to 70 ps at the global route
+(trial top-taps1), so the wire after the last buffer was the cause.
 
 The top's own flops hang on two roots at the mouth, one for the 433 flops on
 the streaming ports' paths and one for the rest, and both roots get one
