@@ -587,13 +587,13 @@ reads are only as good as the edge that they assume. Every partition clock pin
 therefore has an edge budget, which the top must meet and each partition is
 closed against:
 
-====== ======== =========================================== ==================
+====== ====== =========================================== ==================
 corner budget  partition's own timing                      top-tapbuf1 (est.)
-====== ======== =========================================== ==================
-SS     45 ps    late paths at SS and FF                     31.6 ps
-TT     35 ps    the typical view's hold checks              24.2 ps
-FF     30 ps    early paths at SS and FF, fast view's hold  20.5 ps
-====== ======== =========================================== ==================
+====== ====== =========================================== ==================
+SS     45 ps  late paths at SS and FF                     31.6 ps
+TT     35 ps  the typical view's hold checks              24.2 ps
+FF     30 ps  early paths at SS and FF, fast view's hold  20.5 ps
+====== ====== =========================================== ==================
 
 The last column is the worst engine pin on the global-route estimate of trial
 top-tapbuf1.
