@@ -109,6 +109,23 @@ tap-spread:
 	done; \
 	exit $$status
 
+# The budgets join each partition alone with the flat runs' boundary report, so they follow them.
+# BUDGET_BUILD names another build to read the sign-off and flat results from.
+BUDGET_CORNERS := SS FF
+BUDGET_PARTITIONS := ldpc_engine ldpc_frontend
+
+port-budgets:
+	@mkdir -p build/port_budgets
+	status=0; \
+	for corner in $(BUDGET_CORNERS); do \
+		for partition in $(BUDGET_PARTITIONS); do \
+			set -o pipefail; BUDGET_CORNER=$$corner BUDGET_PARTITION=$$partition \
+				sta -no_splash -threads 2 -exit scripts/port_budgets.tcl \
+				| tee build/port_budgets/$${partition}_$$corner.log || status=1; \
+		done; \
+	done; \
+	exit $$status
+
 cell-mix:
 	set -o pipefail; openroad -no_splash -threads 1 -exit scripts/cell_mix.tcl | tee build/cell_mix.log
 
@@ -121,6 +138,6 @@ scan-shift:
 four-state:
 	$(PYTHON) scripts/four_state/four_state.py
 
-project-checks: $(FLAT_TARGETS) tap-spread cell-mix scan-shift four-state floorplan-check
+project-checks: $(FLAT_TARGETS) tap-spread port-budgets cell-mix scan-shift four-state floorplan-check
 
-.PHONY: signoff $(FLAT_TARGETS) flat-timing tap-spread cell-mix scan-shift four-state project-checks
+.PHONY: signoff $(FLAT_TARGETS) flat-timing tap-spread port-budgets cell-mix scan-shift four-state project-checks
