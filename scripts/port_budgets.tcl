@@ -27,7 +27,6 @@ proc port_delays {file} {
             error "$port has more than one $side delay in $file"
         }
         dict set delays $port $side [list $clock $reference $value]
-        dict set delays $port direction $direction
     }
     close $channel
     return $delays
@@ -173,9 +172,11 @@ set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $corner]
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-if {![info exists ::outside]} {
-    error "$constraints sets no \$outside for the port budgets"
+if {![info exists ::outside] || [set at [lsearch $::outside -reference_pin]] < 0} {
+    error "$constraints sets no \$outside with a reference register for the port budgets"
 }
+set reference_register [lindex $::outside [expr {$at + 1}]]
+puts "INFO reference $run: [get_full_name $reference_register], early [format %.1f [get_property $reference_register arrival_min_rise]] ps, late [format %.1f [get_property $reference_register arrival_max_rise]] ps"
 
 set ports {}
 foreach port [get_ports *] {
