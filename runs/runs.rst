@@ -998,6 +998,17 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - 389.9 x 333.7
      - --
      - `Top to GDS`_
+   * - budgets11
+     - ldpc_engine, ldpc_frontend
+     - port budget minima derived again on the release databases (flat-top11 against each partition alone at SS and FF); five output groups not covered by their SDC minimum, engine events at SS by 16.2 ps
+     - --
+     - --
+     - +4.4 (engine) and +5.4 (front end) at FF with the SDC minima
+     - --
+     - --
+     - --
+     - --
+     - `Port budgets on the release databases`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
@@ -1014,3 +1025,4 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
 .. _Top to GDS: top_route.rst
 .. _Integration notes: ../doc/integration.rst
 .. _Release run: release.rst
+.. _Port budgets on the release databases: port_budgets.rst
