@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 LEVELS := ldpc_engine ldpc_frontend ldpc_top
 
-.PHONY: all model-test vectors function mutants early floorplan-check ci ci-function ci-layout
+.PHONY: all model-test vectors function mutants mutant-proofs early floorplan-check ci ci-function ci-layout
 
 all: ldpc_engine-place-report ldpc_frontend-place-report ldpc_top-place-report
 
@@ -28,6 +28,29 @@ mutants-%:
 function: $(addprefix function-,$(LEVELS))
 
 mutants: $(addprefix mutants-,$(LEVELS))
+
+# MUTANT PROOFS
+# Each proof runs with its task "wrong", which must end in FAIL. Any other result of either task,
+# an undecided proof included, fails the target, and the other runs still go ahead.
+MUTANT_PROOFS := ring_bridge_settings accumulator_fresh
+
+mutant-proofs:
+	@mkdir -p build/formal
+	status=0; \
+	for proof in $(MUTANT_PROOFS); do \
+		for task in prove wrong; do \
+			if [ $$task = prove ]; then expected=PASS; else expected=FAIL; fi; \
+			log=build/formal/$${proof}_$$task.log; \
+			(cd formal && sby -f -d ../build/formal/$${proof}_$$task $$proof.sby $$task) > $$log 2>&1; \
+			code=$$?; \
+			grep -E "summary: |DONE" $$log; \
+			if [ $$code -ne 0 ] || ! grep -q "DONE ($$expected, rc=0)" $$log; then \
+				echo "mutant-proofs: $$proof $$task did not end in $$expected"; \
+				status=1; \
+			fi; \
+		done; \
+	done; \
+	exit $$status
 
 # EARLY CONSTRAINT CHECKS
 early-ldpc_engine: ldpc_engine-place
