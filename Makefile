@@ -97,6 +97,22 @@ flat-timing:
 	for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-timing-$$run || status=1; done; \
 	exit $$status
 
+# Each level's hand-off SDC of each mode against the constraints that it was written from, on the
+# same sign-off netlists and parasitics as flat timing. The views are taken from build/views, or
+# from VIEW_CHECK_VIEWS, and the databases from VIEW_CHECK_SIGNOFF_OUT and VIEW_CHECK_PARTITIONS.
+VIEW_SDC_RUNS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(VIEW_MODES)))
+VIEW_SDC_TARGETS := $(addprefix view-sdc-check-,$(VIEW_SDC_RUNS))
+
+$(VIEW_SDC_TARGETS): view-sdc-check-%:
+	@mkdir -p build/view_sdc_check
+	set -o pipefail; VIEW_CHECK_LEVEL=$(word 1,$(subst -, ,$*)) SIGNOFF_MODE=$(word 2,$(subst -, ,$*)) \
+		sta -no_splash -threads 2 -exit scripts/view_sdc_check.tcl | tee build/view_sdc_check/$*.log
+
+view-sdc-check:
+	status=0; \
+	for run in $(VIEW_SDC_RUNS); do $(MAKE) --no-print-directory view-sdc-check-$$run || status=1; done; \
+	exit $$status
+
 # The tap report quotes the flat runs' clock arrivals, so it follows them.
 TAP_CORNERS := SS FF
 
@@ -123,4 +139,4 @@ four-state:
 
 project-checks: $(FLAT_TARGETS) tap-spread cell-mix scan-shift four-state floorplan-check
 
-.PHONY: signoff $(FLAT_TARGETS) flat-timing tap-spread cell-mix scan-shift four-state project-checks
+.PHONY: signoff $(FLAT_TARGETS) flat-timing $(VIEW_SDC_TARGETS) view-sdc-check tap-spread cell-mix scan-shift four-state project-checks
