@@ -143,7 +143,7 @@ tap-spread:
 	@mkdir -p build/flat_timing
 	status=0; \
 	for corner in $(foreach corner,$(TAP_CORNERS),$(corner):$(CLOCK_EDGE_$(corner))); do \
-		set -o pipefail; TAP_CORNER=$${corner%:*} TAP_EDGE_BUDGET=$${corner#*:} \
+		set -o pipefail; TAP_CORNER=$${corner%:*} TAP_EDGE_BUDGET=$${corner#*:} TAP_EDGE_FLOOR=$(CLOCK_EDGE_FLOOR) \
 			openroad -no_splash -threads 2 -exit scripts/tap_spread.tcl \
 			| tee build/flat_timing/tap_spread_$${corner%:*}.log || status=1; \
 	done; \

@@ -22,10 +22,12 @@ if {$mode eq "shift"} {
 }
 
 # CLOCK EDGE
-# The top's tap buffer gives the clock pin at most 45 ps at SS and at least the 30 ps of FF, so
-# late paths take the one and early paths the other at both corners.
+# The top's tap buffer gives the clock pin at most 45 ps at SS, the slowest corner, and no edge
+# sharper than 10 ps at any corner (specification, "Clock-pin edge budget"). Late paths take the
+# one and early paths the other at both corners, so that a capture on a slow edge and a launch on
+# a sharp one are both closed.
 set_input_transition -max 45 [get_ports core_clk]
-set_input_transition -min 30 [get_ports core_clk]
+set_input_transition -min 10 [get_ports core_clk]
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
@@ -61,6 +63,9 @@ set slow [expr {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "sl
 # difference, so the derived minimum is positive, and the partition's limits allow at most 0.
 # An output must hold its data past the mean arrival for as long as its station flop may clock
 # after it, with the OCV window and the station flop's hold time added.
+# The output minima are derived from flat timing of the final databases (specification,
+# "Partition port budgets"): each group takes its lowest pin less 5 ps, rounded down to 5 ps, and
+# a group moves when its figure lies above that. make port-budgets holds them to the release.
 
 # LOAD BUS
 set load_bus [get_ports {ld_valid ld_slot[*] ld_first ld_data[*] ld_syn[*]}]
@@ -82,7 +87,7 @@ set_output_delay {*}$outside -min [expr {$slow ? -75 : -55}] $unload_bus
 # EVENTS
 set events [get_ports {ev_done_valid ev_done_slot[*] ev_done_pass ev_done_iters[*]}]
 set_output_delay {*}$outside -max $late $events
-set_output_delay {*}$outside -min [expr {$slow ? -105 : -75}] $events
+set_output_delay {*}$outside -min [expr {$slow ? -130 : -75}] $events
 
 # RESET AND TEST
 set controls [get_ports {core_rst_n scan_en scan_mode scan_in[*]}]

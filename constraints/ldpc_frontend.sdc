@@ -22,10 +22,12 @@ if {$mode eq "shift"} {
 }
 
 # CLOCK EDGE
-# The top's tap buffer gives the clock pin at most 45 ps at SS and at least the 30 ps of FF, so
-# late paths take the one and early paths the other at both corners.
+# The top's tap buffer gives the clock pin at most 45 ps at SS, the slowest corner, and no edge
+# sharper than 10 ps at any corner (specification, "Clock-pin edge budget"). Late paths take the
+# one and early paths the other at both corners, so that a capture on a slow edge and a launch on
+# a sharp one are both closed.
 set_input_transition -max 45 [get_ports core_clk]
-set_input_transition -min 30 [get_ports core_clk]
+set_input_transition -min 10 [get_ports core_clk]
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
@@ -61,32 +63,35 @@ set slow [expr {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "sl
 # difference, so the derived minimum is positive, and the partition's limits allow at most 0.
 # An output must hold its data past the mean arrival for as long as its station flop may clock
 # after it, with the OCV window and the station flop's hold time added.
+# The output minima are derived from flat timing of the final databases (specification,
+# "Partition port budgets"): each group takes its lowest pin less 5 ps, rounded down to 5 ps, and
+# a group moves when its figure lies above that. make port-budgets holds them to the release.
 
 # CODEWORD INPUT
 set codeword_input [get_ports {cw_in_valid cw_in_first cw_in_data[*] cw_in_tag[*]}]
 set_input_delay {*}$outside -max $late $codeword_input
 set_input_delay {*}$outside -min 0 $codeword_input
 set_output_delay {*}$outside -max $late [get_ports cw_in_ready]
-set_output_delay {*}$outside -min 0 [get_ports cw_in_ready]
+set_output_delay {*}$outside -min [expr {$slow ? 0 : -5}] [get_ports cw_in_ready]
 
 # SECTOR OUTPUT
 set_input_delay {*}$outside -max $late [get_ports sec_out_ready]
 set_input_delay {*}$outside -min 0 [get_ports sec_out_ready]
 set sector_output [get_ports {sec_out_valid sec_out_first sec_out_last sec_out_data[*] sec_out_tag[*]}]
 set_output_delay {*}$outside -max $late $sector_output
-set_output_delay {*}$outside -min [expr {$slow ? -35 : -30}] $sector_output
+set_output_delay {*}$outside -min [expr {$slow ? -35 : -40}] $sector_output
 
 # STATUS OUTPUT
 set_input_delay {*}$outside -max $late [get_ports sts_out_ready]
 set_input_delay {*}$outside -min 0 [get_ports sts_out_ready]
 set status_output [get_ports {sts_out_valid sts_out_tag[*] sts_out_pass sts_out_iters[*]}]
 set_output_delay {*}$outside -max $late $status_output
-set_output_delay {*}$outside -min [expr {$slow ? 0 : -10}] $status_output
+set_output_delay {*}$outside -min [expr {$slow ? -20 : -30}] $status_output
 
 # LOAD BUS
 set load_bus [get_ports {ld_valid[*] ld_slot[*] ld_first ld_data[*] ld_syn[*]}]
 set_output_delay {*}$outside -max $late $load_bus
-set_output_delay {*}$outside -min [expr {$slow ? -110 : -75}] $load_bus
+set_output_delay {*}$outside -min [expr {$slow ? -120 : -85}] $load_bus
 
 # UNLOAD BUS
 set unload_bus [get_ports {ul_valid ul_data[*]}]

@@ -139,13 +139,21 @@ VIEW_SLEWS := 0 10 20 40 80 160 320 640
 VIEW_MAX_TRANSITION := 320
 
 # CLOCK-PIN EDGE BUDGET
-# The slowest edge in ps that the top may give a partition's clock pin at each corner. The
-# partitions' constraints give their clock port the SS figure on late paths and the FF figure on
-# early ones, each view times hold at its own corner's figure, and the tap report holds the top to
-# all three.
+# The slowest edge in ps that the top may give a partition's clock pin at each corner, and the
+# sharpest at any corner. The partitions' constraints give their clock port the SS figure on late
+# paths and the floor on early ones, each view times its checks at its own corner's figure, and the
+# tap report holds the top to all of them.
 CLOCK_EDGE_SS := 45
 CLOCK_EDGE_TT := 35
 CLOCK_EDGE_FF := 30
+CLOCK_EDGE_FLOOR := 10
+# The model SDC and the views read these figures, so a file named after them is their input, and a
+# changed figure makes them again.
+CLOCK_EDGE_STAMP := build/clock_edge_$(CLOCK_EDGE_SS)_$(CLOCK_EDGE_TT)_$(CLOCK_EDGE_FF)_$(CLOCK_EDGE_FLOOR).stamp
+$(CLOCK_EDGE_STAMP):
+	@mkdir -p $(@D)
+	@rm -f build/clock_edge_*.stamp
+	@echo "$(CLOCK_EDGE_SS) $(CLOCK_EDGE_TT) $(CLOCK_EDGE_FF) $(CLOCK_EDGE_FLOOR)" > $@
 
 # A view's output arcs give the earliest arrival, and the level above times them late by this
 # derate, which constraints/ldpc_top.sdc sets on the partitions' views.
@@ -169,7 +177,7 @@ view_libraries = $(if $(filter ldpc_top,$(1)),$(foreach block,ldpc_engine ldpc_f
 # $(1) level, $(2) corner, $(3) folder, $(4) database, $(5) SPEF to write or nothing, $(6) session name,
 # $(7) command run on the written view or nothing
 define flow_timing_view
-$(3)/$(1)_$(2).lib: $(4) $(3)/$(1)_model.sdc $(VIEW_SCRIPT) $(VIEW_ARCS_SCRIPT) $(call view_libraries,$(1),$(2))
+$(3)/$(1)_$(2).lib: $(4) $(3)/$(1)_model.sdc $(CLOCK_EDGE_STAMP) $(VIEW_SCRIPT) $(VIEW_ARCS_SCRIPT) $(call view_libraries,$(1),$(2))
 	@mkdir -p build/$(1)/$(6)_$(2)
 	$$(call flow_orfs,$(1)) WORK_HOME=$(CURDIR)/build/$(1)/$(6)_$(2) CORNER=$$(call view_orfs_corner,$(2)) \
 		RUN_SCRIPT=$(CURDIR)/$(VIEW_SCRIPT) ABSTRACT_DESIGN=$(CURDIR)/$(4) \
@@ -191,13 +199,13 @@ $(if $(5),$(5): $(3)/$(1)_$(2).lib
 endef
 
 define flow_model_sdc
-$(1)/$(2)_model.sdc: constraints/$(2).sdc
+$(1)/$(2)_model.sdc: constraints/$(2).sdc $(CLOCK_EDGE_STAMP)
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell \|^set_input_transition ' $$< > $$@
 	@test $$$$(diff $$< $$@ | grep -c '^< set_driving_cell ') -eq 1 || { echo "$$<: expected one set_driving_cell line"; rm -f $$@; exit 1; }
 	$(if $(filter ldpc_top,$(2)),,@grep -q -- '^set_input_transition -max $(CLOCK_EDGE_SS) \[get_ports core_clk\]$$$$' $$< && \
-		grep -q -- '^set_input_transition -min $(CLOCK_EDGE_FF) \[get_ports core_clk\]$$$$' $$< || \
-		{ echo "$$<: the clock edge is not the budget's $(CLOCK_EDGE_SS) and $(CLOCK_EDGE_FF) ps"; rm -f $$@; exit 1; })
+		grep -q -- '^set_input_transition -min $(CLOCK_EDGE_FLOOR) \[get_ports core_clk\]$$$$' $$< || \
+		{ echo "$$<: the clock edge is not the budget's $(CLOCK_EDGE_SS) ps and the floor's $(CLOCK_EDGE_FLOOR) ps"; rm -f $$@; exit 1; })
 
 $(1)/$(2).lef: $(1)/$(2)_slow.lib
 	@grep -q '^END LIBRARY' $$@

@@ -62,6 +62,10 @@ set edge_budget [setting TAP_EDGE_BUDGET ""]
 if {![string is double -strict $edge_budget]} {
     error "no clock-pin edge budget for $corner (TAP_EDGE_BUDGET '$edge_budget')"
 }
+set edge_floor [setting TAP_EDGE_FLOOR ""]
+if {![string is double -strict $edge_floor] || $edge_floor >= $edge_budget} {
+    error "no clock-pin edge floor below the budget for $corner (TAP_EDGE_FLOOR '$edge_floor')"
+}
 set database [setting TAP_DATABASE $project/build/ldpc_top/results/asap7/ldpc_top/base/6_final.odb]
 set spef [setting TAP_SPEF $project/build/signoff/full_ldpc_top/parasitics/$corner.spef]
 set abstracts [setting TAP_ABSTRACTS $project/build/ldpc_top/partitions]
@@ -155,23 +159,33 @@ foreach {instance module} $taps {
     puts "INFO tap $instance $run: [ps $late] ps late, [ps $early] ps early"
 }
 # CLOCK-PIN EDGES
-# The slower of the rising and falling edge at each partition pin, against the partitions' budget.
+# The slower of the rising and falling edge at each partition pin, against the partitions' budget,
+# and the faster one against the floor that the partitions' early paths were closed at.
 foreach {instance module} $taps {
     set edge [get_property [get_pins $instance/core_clk] slew_max]
-    if {![timed $edge] || $edge <= 0} {
+    set sharp [get_property [get_pins $instance/core_clk] slew_min]
+    if {![timed $edge] || $edge <= 0 || ![timed $sharp] || $sharp <= 0} {
         error "no clock edge at $instance/core_clk"
     }
     judge [expr {$edge <= $edge_budget}] "clock edge $instance $run" "[ps $edge] ps" "$edge_budget ps"
+    judge [expr {$sharp >= $edge_floor}] "clock edge floor $instance $run" "[ps $sharp] ps" "at least $edge_floor ps"
 }
 
 set values [dict values $arrivals]
 set first [tcl::mathfunc::min {*}$values]
 set last [tcl::mathfunc::max {*}$values]
 set spread [expr {$last - $first}]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 if {$corner eq "SS"} {
     judge [expr {$spread <= 20}] "tap arrival spread $run" "[ps $spread] ps, [ps $first] to [ps $last] ps" "20 ps"
+    # A spread within 20 ps still lets one tap stand up to 16 ps from the others' mean, so each tap
+    # is held within 10 ps of the five taps' mean as well.
+    foreach {instance module} $taps {
+        set offset [expr {[dict get $arrivals $instance] - $mean}]
+        judge [expr {abs($offset) <= 10}] "tap offset $instance $run" "[ps $offset] ps from the mean of [ps $mean] ps" "10 ps"
+    }
 } else {
-    puts "INFO tap arrival spread $run: [ps $spread] ps, [ps $first] to [ps $last] ps (the spread is judged at SS)"
+    puts "INFO tap arrival spread $run: [ps $spread] ps, [ps $first] to [ps $last] ps, mean [ps $mean] ps (the spread is judged at SS)"
 }
 
 # H-TREE ARMS
