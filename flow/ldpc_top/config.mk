@@ -143,17 +143,13 @@ export HTREE_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 # earlier at sign-off than at the tree.
 export CLOCK_WIRE_RESISTANCE = 0.0141
 export CLOCK_WIRE_CAPACITANCE = 0.122
-# The front-end branch is mostly delay cells, and the estimates part on it. Matched to the H at
-# the tree (run top-h2), it read 16 ps after the engines at the global route and 20 ps after them
-# with M6 and M7 at the extracted RC. Sign-off read it 1 ps after the tree in run top-final6, and
-# 25.3 ps after it in run top-final7, where the engines' taps came 0.1 ps after the tree on average
-# and spread over 12.7 ps. A lead of 16 ps puts the branch inside the 20 ps window around the
-# engines' taps for any error from 1 to 25 ps.
-# With a tap buffer beside each engine pin the engines' arms hold a cell as well. Against the tree,
-# their global route read them 15 ps later and the branch 6 ps later (trial top-tapbuf1), where
-# sign-off had read the old arms 13 ps earlier and the branch 4 ps later (run top-final11). A lead
-# of 8 ps keeps the branch within 9 ps of the arms anywhere in that range.
-export CLOCK_BRANCH_LEAD = 8
+# The front-end branch is mostly delay cells, and the estimates part on it, so the branch is
+# matched to the mean of the H's taps less this lead. With a tap buffer beside each engine pin
+# and a lead of 16 ps (trial top-tapbuf1), the tree put the engines at 162.3 ps and the branch at
+# 146.3 ps, and sign-off's extraction read the engines 20.9 to 24.3 ps later (183.2 to 186.6 ps)
+# and the branch 16.1 ps later (162.4 ps), a spread of 24.2 ps. The branch thus gains about
+# 6.5 ps on the engines from the tree to sign-off, and a lead of -6 ps puts it at their mean.
+export CLOCK_BRANCH_LEAD = -6
 export CLOCK_IO_PORTS = cw_in_* sec_out_* sts_out_*
 export CLOCK_LEAF_TOLERANCE = 15
 export CLOCK_SINK_DISTANCE = 40
