@@ -372,3 +372,79 @@ connections, where the platform grid had one on the top ground rail under each
 RAM half); no row in any channel; the outline (1.641:1), the pin edge and the
 pins' distance from the straps; the standard cells' drop in a static estimate
 (0.63%, within the partition's 1.0%).
+
+Fifth review
+------------
+
+One later change was reviewed in the same way, by a reviewer given only the
+requirements, the specification and the change. Change H is the H-tree's last
+stage for release 1.1: a tap buffer on the band row nearest each engine's
+clock pin, driven from the node over about 50 um of M7, the clock-pin edge
+budget (45, 35 and 30 ps at SS, TT and FF) in the partitions' constraints, the
+views and the tap report, and the front-end branch's lead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - H1
+     - ``set_input_transition -min 30`` is no floor. The tap buffer gives the
+       engines' pins about 20 ps at FF, so the partitions' early paths are
+       closed on an edge slower than the real one, and an output's hold at FF
+       is 1.5 to 3 ps optimistic. The specification says that each check sees
+       the edge that is worse for it, which is then false for early paths.
+     - medium
+     - A floor for early paths, below any edge that a tap buffer gives, in
+       both partitions' constraints; make ties the constraints to it, the tap
+       report fails a pin below it, and the specification's sentence is
+       corrected.
+     - model SDC check, tap report (clock edge floor)
+     - fixed: a floor of 10 ps (``CLOCK_EDGE_FLOOR``); the views keep their
+       corner's ceiling, and their output arcs stay up to 3 ps late at FF,
+       written in the specification, section "Clock-pin edge budget"
+   * - H2
+     - The lead of 8 ps was worked out from readings of the old arms, which
+       held no cell. From the same readings the error of the new arms can lie
+       anywhere from -17 to +9 ps against the branch, so the lead does not
+       keep the branch inside the window.
+     - medium
+     - Set the lead from readings of the new tree, and confirm it on an
+       extracted run.
+     - tap report (spread and offset)
+     - fixed: a lead of -6 ps from trial top-tapbuf1's sign-off extraction
+       (the branch gained 6.5 ps on the engines' taps)
+   * - H3
+     - A spread within 20 ps lets one tap stand up to 16 ps from the other
+       taps' mean, while the port budgets assume a tap within 10 ps of it.
+     - medium
+     - The tap report holds each tap within 10 ps of the five taps' mean, and
+       the front end's output minima are derived again on the new tree.
+     - tap report (tap offset), port budgets
+     - fixed: the tap offset check; the minima derived again
+   * - H4
+     - The views and the model SDC do not depend on the edge figures in
+       ``flow/flow.mk``, so a changed figure leaves old views in place. The
+       specification says that make ties the TT figure to the constraints,
+       which carry only SS and FF.
+     - low
+     - A file named after the figures as an input of both; the specification
+       corrected.
+     - make
+     - fixed with the change
+
+Checked in the fifth review with no fault shown: the four arms' symmetry
+(52.11 um of M7 from each node up and down to the tap buffers); the edge
+budget's margins over the estimate; the effect of ``-max`` and ``-min`` on each
+other check; the views' hold at their ceilings; the make checks of the
+constraints' edge lines; root to flop (about 450 to 470 ps against 600 ps) and
+the skew across the hierarchy (about 80 ps against 100 ps); the clock scripts'
+net name patterns; the layers of the arms and taps; the tap buffers on one row
+with their pins; the tap buffers' share of the drop. Left open by the review,
+then read in the flow: that the typical corner has its own extracted SPEF (it
+has), and that the balancing script traces a tap through its buffer (it does).

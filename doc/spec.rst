@@ -561,6 +561,7 @@ given matching delay. The targets are:
 item                                   target
 ====================================== ======================
 arrival spread across the five taps    at most 20 ps at SS
+any tap from the five taps' mean       at most 10 ps at SS
 insertion behind a partition's tap     about 250 ps (planned)
 root to any flop                       at most 600 ps
 core-domain skew across the hierarchy  at most 100 ps
@@ -580,8 +581,12 @@ tap buffer on the channel row nearest to each engine's pin over about 50 um of
 M7. The tap buffer's output crosses only the channel, about 2 um, onto the
 partition's M5 pin. The front-end branch starts at the mouth, where its own
 tap buffer stands about 5 um from the front end's pin, and gets delay cells
-until its tap arrives 8 ps ahead of the engines' taps on the tree's estimate
-(``CLOCK_BRANCH_LEAD``), because the estimates part on this cell-driven branch.
+until its tap arrives 6 ps after the mean of the engines' taps on the tree's
+estimate (``CLOCK_BRANCH_LEAD`` of -6 ps), because the estimates part on this
+cell-driven branch. With a lead of 16 ps (trial top-tapbuf1), the tree put the
+engines' taps at 162.3 ps and the branch at 146.3 ps, and sign-off's extraction
+read the engines 20.9 to 24.3 ps later and the branch 16.1 ps later, so the
+branch gains about 6.5 ps on the engines from the tree to sign-off.
 
 Clock-pin edge budget
 ~~~~~~~~~~~~~~~~~~~~~
@@ -592,16 +597,19 @@ reads are only as good as the edge that they assume. Every partition clock pin
 therefore has an edge budget, which the top must meet and each partition is
 closed against:
 
-====== ====== =========================================== ==================
-corner budget  partition's own timing                      top-tapbuf1 (est.)
-====== ====== =========================================== ==================
-SS     45 ps  late paths at SS and FF                     31.6 ps
-TT     35 ps  the typical view's hold checks              24.2 ps
-FF     30 ps  early paths at SS and FF, fast view's hold  20.5 ps
-====== ====== =========================================== ==================
+=========== ====== =========================================== ==================
+corner      edge   partition's own timing                      top-tapbuf1 (est.)
+=========== ====== =========================================== ==================
+SS          45 ps  late paths at SS and FF, slow view          31.6 ps
+TT          35 ps  typical view                                24.2 ps
+FF          30 ps  fast view                                   20.5 ps
+every       10 ps  early paths at SS and FF (floor)            --
+=========== ====== =========================================== ==================
 
-The last column is the worst engine pin on the global-route estimate of trial
-top-tapbuf1.
+The first three rows are ceilings, the slowest edge that the top may give a
+partition's pin at that corner. The last row is a floor, the sharpest edge at
+any corner. The last column is the worst engine pin on the global-route
+estimate of trial top-tapbuf1.
 
 - Sign-off holds a register's clock pin to 60 ps at TT, and a partition's pin
   gets no looser an edge. The budget at TT is 35 ps, which leaves the tap
@@ -609,15 +617,29 @@ top-tapbuf1.
 - A BUFx12f driving an engine's 22.9 fF pin over 2 um gives about 30 ps at SS,
   20 ps at FF. The SS and FF figures carry that and about 13 ps and 10 ps of
   margin for the difference between the estimate and extraction.
-- Each partition's constraints give its clock port 45 ps on late paths and
-  30 ps on early paths at both corners (``set_input_transition -max`` and
-  ``-min``). The slower edge delays the capture of an input and the launch of
-  an output, so each check sees the edge that is worse for it.
-- Each Liberty view times hold at its inputs with its own corner's budget.
-  make fails a view when the partition's constraints do not carry the budget
-  of ``flow/flow.mk`` (``CLOCK_EDGE_SS``, ``_TT`` and ``_FF``).
-- The tap report gives each pin's edge at SS, TT and FF and fails any pin over
-  the budget.
+- A slower edge makes the partition's registers clock later behind its pin.
+  Late paths are therefore worst on the slowest edge and early paths on the
+  sharpest one. Each partition's constraints give its clock port the SS
+  ceiling, 45 ps, on late paths and the floor, 10 ps, on early paths at both
+  corners (``set_input_transition -max`` and ``-min``). The floor lies below
+  the sharpest edge that a tap buffer gives (about 16 ps at FF on the front
+  end's pin), so an output's hold is closed on an edge at least as sharp as
+  the real one, at the cost of a few ps of hold delay.
+- A Liberty view is written at one clock edge, its own corner's ceiling
+  (``CLOCK_EDGE_SS``, ``_TT`` and ``_FF`` in ``flow/flow.mk``). Its input
+  checks are then timed on the slowest edge allowed, and its output arcs on
+  an edge slower than the real one, which by the estimate of the H-tree
+  change's review ("Design reviews", item H1) makes them 1.5 to 3 ps late at
+  FF. The top's hold at a partition's outputs through the views is therefore
+  optimistic by that much. Flat timing, which reads the partitions' netlists,
+  is the check for it.
+- make fails a view and the model SDC when a partition's constraints do not
+  carry ``CLOCK_EDGE_SS`` and ``CLOCK_EDGE_FLOOR``, and makes them again when
+  any of the four figures changes. The TT and FF ceilings reach only the
+  views and the tap report.
+- The tap report gives each pin's slower edge at SS, TT and FF against the
+  ceiling and its sharper edge against the floor, and fails any pin outside
+  them.
 
 Driven straight from the node over 52 um of M7, with the front end's pin 24 ps,
 the engines' pins saw 87 to 90 ps at SS (run top-final11). A node buffer for
