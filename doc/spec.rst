@@ -696,60 +696,47 @@ partition's own mean register arrival:
   wiring in the top.
 
 The minimum delays come from hold. A boundary path's hold depends on how far
-the station flop's clock stands from the partition's mean register arrival
-(the insertion difference), so each minimum is derived from the difference
-that the top's clock plan allows:
+the station flop's clock stands from the partition's mean register arrival,
+and on every term between the two flops, so each minimum is derived from flat
+timing of the final databases, pin by pin (``scripts/port_budgets.tcl``, make
+target ``port-budgets``, run at SS and FF in ``func`` mode):
 
-- The bus stations, the dispatcher and the status and sector skid flops hang
-  on the top's core tree, whose mean is matched to the taps plus the
-  partitions' insertion. A station flop may stand 15 ps off that mean, the
-  tolerance to which the top's leaves are levelled, and a tap 10 ps off the
-  taps' mean, half the 20 ps spread. The difference is therefore within
-  25 ps at SS, and 18 ps at FF, where the clock paths are 0.7 times as long.
-- The codeword station and the ready flops of the output stations hang on
-  the early branch at 370 ps, against about 400 ps for the partitions' flops.
-  They stand 5 to 55 ps ahead of the mean at SS and 4 to 39 ps at FF.
+- The flat run gives each boundary pin's hold slack, with the 5% derate on
+  cells and wires (OCV) and the top's tree as built, tap buffers included.
+- The partition is timed alone from its sign-off netlist and SPEF with its
+  own constraints, on the same clock and reference register, with every
+  port's minimum set to 0. The port's hold slack there is its slack alone.
+- The pin's derived minimum is the flat slack less the slack alone, the
+  minimum at which the partition's own check equals the flat check. It holds
+  every term of the boundary: the station flop's clock-to-output or hold
+  time, the wire and any gate of the top after the pin (the OR of the four
+  unload buses), the output stage's lower delay into the real load than into
+  the 10 fF of the budget, the insertion difference and the derate on both
+  clock paths below the common trunk. The 8 ps hold uncertainty is in both
+  checks, so the partition's own check keeps it.
+- Each group takes its lowest pin over the four engines. Its SDC minimum
+  covers it when it is at or below that figure.
 
-An output's station flop captures, so the worst case has its clock late by
-that difference and the partition's launch early. An input's station flop
-launches, so the worst case has its clock early. The other terms are taken
-from flat timing of run top-final6 on the routed partitions of engine-final8
-and frontend-final5 (run h-budget-flat1), pin by pin:
-
-- The flat run gives each boundary pin's hold slack, and the partition alone
-  with a minimum of 0 gives the slack at the port (run h-budget-part1). Their
-  difference is the minimum delay at which the partition's own check equals
-  the flat check on the clock of top-final6.
-- That difference holds every term of the boundary: the station flop's
-  clock-to-output (39 to 56 ps at FF with its inverter) or hold time (-5 to
-  7 ps at FF), the wire and any gate of the top after the pin (the OR of the
-  four unload buses, 15 to 50 ps at FF), the output stage's lower delay into
-  the few fF of the real load than into the 10 fF of the budget, and the 5%
-  derate on both clock paths below the common trunk. The 8 ps hold
-  uncertainty is in both checks, so the partition's own check keeps it.
-- The derate shows as the spread between a register's early and late clock
-  arrival, 37 to 39 ps at FF and 55 to 62 ps at SS at the partitions' mean
-  register, less the common trunk's 2.6 ps (4.8 ps at SS). Sign-off times the
-  reference register early on both sides, so an output sees the whole spread
-  and an input only the part in front of the tap, because its capturing flop
-  is timed late inside the partition.
-- The station flop's clock is then moved from where top-final6 put it to the
-  worst place that the plan allows. Each group's minimum is the lowest pin's
-  figure over the four engines, rounded down to 5 ps.
-
-The tree of top-final6 does not meet the plan yet (a tap spread of 33.9 ps,
-and the dispatcher and bus stations up to 75 ps after a partition's mean at
-FF), so the budgets rest on the plan's figures rather than on that tree. On
-that tree the partitions would need up to -95 ps at FF on the engine's events
-and -122 ps on the front end's load bus.
+The minima are derived on the tree as built, not on the worst place of the
+clock plan, since the tap report holds the built tree to the plan's spread
+and offset. A group whose SDC minimum lay above its lowest pin less 5 ps on
+release 1.0's databases (run budgets11) moved to that figure rounded down to
+5 ps, so that the tap buffers' change of the tree has room: the engine's
+events at SS to -130 ps, and on the front end the status output to -20 ps at
+SS and -30 ps at FF, the sector output at FF to -40 ps, the load bus to
+-120 ps at SS and -85 ps at FF, and ``cw_in_ready`` at FF to -5 ps. The other
+groups cover their lowest pin by more than 5 ps. The release's project checks
+derive every group again on the release databases and fail a group that its
+SDC minimum does not cover.
 
 Every input's derived minimum is positive, because the station flop's
 clock-to-output exceeds the insertion difference, so the inputs keep a
 minimum of 0, the highest that the partitions' limits allow. The outputs get
 negative minima, one figure for SS and one for FF. A flow session that loads
 both corners takes the FF figures, because the partition's own paths are
-shortest there. The figures of each group are in "Integration notes",
-section "Partition budgets".
+shortest there; an SS figure is held by the partition's SS sign-off. The
+figures of each group are in "Integration notes", section "Partition
+budgets".
 
 Power and layers
 ----------------
@@ -872,12 +859,25 @@ always 0 there. This one rests on the matrix: a matrix whose column 0 touched
 row 2 would make the mutant visible in the sector data. A trace of every
 output port at every edge of both clocks, over all eleven runs of the bench,
 was the same with and without each of these mutants on the frozen RTL (a
-scratch probe, not kept in the repository). Both were also proved by
-k-induction (SymbiYosys), with the mutated register placed beside the design's:
-the staging and syndrome units never update an accumulator on a column 0 beat
-with block row 2 selected, and the ring bridge's settings registers agree in
-both from the first arrival of settings after a core reset on. Those proofs are
-not kept either. The top's draw catches 28 of 30,
+scratch probe, not kept in the repository). Both are also
+proved by k-induction (SymbiYosys) in ``formal/``, with the mutated register
+placed beside the design's, and ``make mutant-proofs`` runs the proofs (run
+mutant-proofs1, under 10 s, outside CI):
+
+- ``ring_bridge_settings``: the ring bridge's settings registers equal a copy
+  whose clock gate ignores the core reset, from the first arrival of settings
+  after a core reset on (depth 1). That the settings arrive before any load
+  starts is the bridge's protocol and is not part of the proof.
+- ``accumulator_fresh``: the ``fresh`` flag of block row 2 in staging buffer
+  1's accumulator equals a copy whose ``!row_hit`` is stuck at 1, from the
+  first column 0 beat after the first edge on (depth 2). Before that beat the
+  flags hold their power-up contents, and the proof says nothing of them.
+
+Each proof has a task ``wrong`` with a property that does not hold, which must
+fail: the bridge's copy compared through later core resets, and the flag of
+block row 0, which column 0 touches. In run mutant-proofs1 both proofs passed
+and both ``wrong`` tasks failed with a counterexample, and the target fails on
+any other result. The top's draw catches 28 of 30,
 two above its limit. On the frozen RTL it stood at 26 of 30. Its other two
 survivors were in the load-built row flags, which are gone, and in the
 ``decoding`` flop of slot 1, which was read only in its own turn cycles, so
