@@ -95,32 +95,9 @@ set views_table $reports/boundary_views.tsv
 # OpenSTA passes no clock edge through an ICG whose test input is held at 1, as it is in shift
 # mode, so every gated register would go unclocked. The sequential views are therefore read
 # from copies whose clock-gate arcs have no when condition.
-set library [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-file mkdir $reports/liberty
-suppress_msg 1212
+set library [read_cell_libraries $corner $reports/liberty ""]
 # The two clocks are asynchronous, and every search between them would say so again.
 suppress_msg 1010
-foreach threshold {LVT RVT SLVT} {
-    read_liberty $library/asap7sc7p5t_AO_${threshold}_${corner}_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_INVBUF_${threshold}_${corner}_nldm_220122.lib.gz
-    read_liberty $library/asap7sc7p5t_OA_${threshold}_${corner}_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_SIMPLE_${threshold}_${corner}_nldm_211120.lib.gz
-
-    set sequential asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
-    set channel [open $library/$sequential]
-    set text [read $channel]
-    close $channel
-    set removed [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-    if {$removed == 0} {
-        error "$sequential has no clock-gate arc with the expected when condition"
-    }
-    set channel [open $reports/liberty/$sequential w]
-    puts -nonewline $channel $text
-    close $channel
-    read_liberty $reports/liberty/$sequential
-}
-read_liberty $library/fakeram_256x128.lib
-read_liberty $library/fakeregfile_64x64.lib
 
 # NETLISTS
 if {$session eq "views"} {

@@ -114,29 +114,7 @@ set held [expr {$mode eq "func" ? {scan_en scan_mode} : {}}]
 # LIBERTY
 # The sign-off reads the sequential views without the clock gates' when condition, as the flat
 # run does, so the same copies are made here.
-set library [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-file mkdir $reports/liberty
-suppress_msg 1212
-foreach threshold {LVT RVT SLVT} {
-    read_liberty $library/asap7sc7p5t_AO_${threshold}_${corner}_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_INVBUF_${threshold}_${corner}_nldm_220122.lib.gz
-    read_liberty $library/asap7sc7p5t_OA_${threshold}_${corner}_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_SIMPLE_${threshold}_${corner}_nldm_211120.lib.gz
-
-    set sequential asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
-    set channel [open $library/$sequential]
-    set text [read $channel]
-    close $channel
-    if {[regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text] == 0} {
-        error "$sequential has no clock-gate arc with the expected when condition"
-    }
-    set channel [open $reports/liberty/$sequential.$partition w]
-    puts -nonewline $channel $text
-    close $channel
-    read_liberty $reports/liberty/$sequential.$partition
-}
-read_liberty $library/fakeram_256x128.lib
-read_liberty $library/fakeregfile_64x64.lib
+set library [read_cell_libraries $corner $reports/liberty .$partition]
 
 # NETLIST AND PARASITICS
 read_verilog $netlist

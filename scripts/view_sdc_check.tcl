@@ -48,30 +48,8 @@ if {$session ne ""} {
 # LIBERTY
 # As in flat timing, the sequential views are read without the clock-gate arcs' when condition,
 # so that shift mode, which holds the gates' test input at 1, still clocks the gated registers.
-set library [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-suppress_msg 1212
+set library [read_cell_libraries $corner $reports/liberty_$session ""]
 suppress_msg 1010
-foreach threshold {LVT RVT SLVT} {
-    read_liberty $library/asap7sc7p5t_AO_${threshold}_${corner}_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_INVBUF_${threshold}_${corner}_nldm_220122.lib.gz
-    read_liberty $library/asap7sc7p5t_OA_${threshold}_${corner}_nldm_211120.lib.gz
-    read_liberty $library/asap7sc7p5t_SIMPLE_${threshold}_${corner}_nldm_211120.lib.gz
-
-    set sequential asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
-    set channel [open $library/$sequential]
-    set text [read $channel]
-    close $channel
-    if {[regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text] == 0} {
-        error "$sequential has no clock-gate arc with the expected when condition"
-    }
-    set channel [open $reports/$sequential.$session w]
-    puts -nonewline $channel $text
-    close $channel
-    read_liberty $reports/$sequential.$session
-    file delete $reports/$sequential.$session
-}
-read_liberty $library/fakeram_256x128.lib
-read_liberty $library/fakeregfile_64x64.lib
 
 # The top is timed through the partitions' views of this corner, as its sign-off times it.
 set partitions {}
