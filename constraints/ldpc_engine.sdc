@@ -21,16 +21,11 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
-# CLOCK EDGE
-# The top's tap buffer gives the clock pin at most 45 ps at SS, the slowest corner, and no edge
-# sharper than 10 ps at any corner (specification, "Clock-pin edge budget"). Late paths take the
-# one and early paths the other at both corners, so that a capture on a slow edge and a launch on
-# a sharp one are both closed.
-set_input_transition -max 45 [get_ports core_clk]
-set_input_transition -min 10 [get_ports core_clk]
-
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The specification's driver stands on every input, the clock included. OpenSTA then ignores a
+# set_input_transition on the clock port, so the clock-pin edge budget is held by the top's tap
+# report and the views, not here (specification, "Clock-pin edge budget").
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # DERATES

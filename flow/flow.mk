@@ -140,15 +140,15 @@ VIEW_MAX_TRANSITION := 320
 
 # CLOCK-PIN EDGE BUDGET
 # The slowest edge in ps that the top may give a partition's clock pin at each corner, and the
-# sharpest at any corner. The partitions' constraints give their clock port the SS figure on late
-# paths and the floor on early ones, each view times its checks at its own corner's figure, and the
-# tap report holds the top to all of them.
+# sharpest at any corner. Each view times its checks at its own corner's figure, and the tap report
+# holds the top to all of them. The partitions' constraints carry the specification's driver on the
+# clock port, and OpenSTA then ignores a set_input_transition there.
 CLOCK_EDGE_SS := 45
 CLOCK_EDGE_TT := 35
 CLOCK_EDGE_FF := 30
 CLOCK_EDGE_FLOOR := 10
-# The model SDC and the views read these figures, so a file named after them is their input, and a
-# changed figure makes them again.
+# The views read these figures, so a file named after them is their input, and a changed figure
+# makes them again.
 CLOCK_EDGE_STAMP := build/clock_edge_$(CLOCK_EDGE_SS)_$(CLOCK_EDGE_TT)_$(CLOCK_EDGE_FF)_$(CLOCK_EDGE_FLOOR).stamp
 $(CLOCK_EDGE_STAMP):
 	@mkdir -p $(@D)
@@ -199,13 +199,10 @@ $(if $(5),$(5): $(3)/$(1)_$(2).lib
 endef
 
 define flow_model_sdc
-$(1)/$(2)_model.sdc: constraints/$(2).sdc $(CLOCK_EDGE_STAMP)
+$(1)/$(2)_model.sdc: constraints/$(2).sdc
 	@mkdir -p $$(@D)
-	grep -v '^set_driving_cell \|^set_input_transition ' $$< > $$@
+	grep -v '^set_driving_cell ' $$< > $$@
 	@test $$$$(diff $$< $$@ | grep -c '^< set_driving_cell ') -eq 1 || { echo "$$<: expected one set_driving_cell line"; rm -f $$@; exit 1; }
-	$(if $(filter ldpc_top,$(2)),,@grep -q -- '^set_input_transition -max $(CLOCK_EDGE_SS) \[get_ports core_clk\]$$$$' $$< && \
-		grep -q -- '^set_input_transition -min $(CLOCK_EDGE_FLOOR) \[get_ports core_clk\]$$$$' $$< || \
-		{ echo "$$<: the clock edge is not the budget's $(CLOCK_EDGE_SS) ps and the floor's $(CLOCK_EDGE_FLOOR) ps"; rm -f $$@; exit 1; })
 
 $(1)/$(2).lef: $(1)/$(2)_slow.lib
 	@grep -q '^END LIBRARY' $$@
