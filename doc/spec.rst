@@ -542,12 +542,7 @@ front end   east                  ``sec_out_*``, ``sts_out_*``
 =========== ===================== =============================================================
 
 The engine pins are given in the R0 frame on its south edge. The four
-orientations then bring every engine's pins to the band. All of them are on
-M5. The bus pins keep to the inner half in two spans, 95.29 to 103.36 um for
-the load controls, the syndrome sideband and the top data bits, and 117.18 to
-187.07 um for the rest, so that no bus pin lies below the east corridor and
-its register-file column. The clock pin is at 95.05 um, and the reset and
-test pins are at 87.08 to 93.04 um.
+orientations then bring every engine's pins to the band.
 
 Clocking
 --------

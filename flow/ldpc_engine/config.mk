@@ -55,9 +55,12 @@ export MACRO_ROWS_HALO_Y = 1
 # on the 114.75 um outline (run engine-final10); at 0.58 the fullest bin holds 59.1%.
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
-# The rows below the east corridor's end take no partial blockage. The bus-pin field leaves them
-# free of port registers instead (floorplan.tcl), since the blockage pushed the strip's bin at
-# (140, 0) um to 61.3% of its rows (run engine-final19).
+# A partial blockage thins the rows below the east corridor's end for the global placer, and comes
+# off before the detailed placement (place_density.tcl in this folder). It puts the strip's bin at
+# (140, 0) um at 61.3% of its rows against the specification's 60%, which stands in signoff/pending.
+# Without it the route keeps markers at the corridor's mouth (engine-final12 and engine-final17).
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_density.tcl
+export PRE_DETAIL_PLACE_TCL = $(LIBRARY_DIR)/place_density_release.tcl
 # Routability-driven placement diverged (GPL-0305) once the RTL added its fan-out copies. On the
 # split RAM row it ran, but the trial global route overflowed 44,957 times against 13,506 without it.
 export GPL_ROUTABILITY_DRIVEN = 0

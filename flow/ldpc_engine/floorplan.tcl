@@ -81,24 +81,13 @@ check_macros
 
 # BUS PINS
 # Bus pins fill the inner half of the south edge, load and unload data bit by bit side by side.
-# The field leaves a gap below the east corridor and its column, where group 1's input rotator
-# takes the corridor's fan-out. With port registers under it as well, the route kept its markers
-# there without a partial blockage (runs engine-final12 and engine-stacks2). The pins west of
-# the gap get the same pitch as the rest.
 set bus_pins [concat \
     [port_bits ev_done_valid] [port_bits ev_done_slot] [port_bits ev_done_pass] [port_bits ev_done_iters] \
     [port_bits cmd_ul_valid] [port_bits cmd_ul_slot] [port_bits cmd_limit] [port_bits cmd_thresh] \
     [port_bits ul_credit] [port_bits ul_valid] \
     [interleave [port_bits ld_data] [port_bits ul_data]] \
     [port_bits ld_syn] [port_bits ld_first] [port_bits ld_slot] [port_bits ld_valid]]
-set bus_pins [lreverse $bus_pins]
-set field_start [expr {$width / 2 + 0.25}]
-set gap_start [expr {$high_x - $corridor - 0.5}]
-set field_end [expr {$width - 3.0}]
-set west_share [expr {($gap_start - $field_start) / ($gap_start - $field_start + $field_end - $east_start)}]
-set west_count [expr {round($west_share * [llength $bus_pins])}]
-place_edge_pins [lrange $bus_pins 0 [expr {$west_count - 1}]] south $field_start $gap_start M5
-place_edge_pins [lrange $bus_pins $west_count end] south $east_start $field_end M5
+place_edge_pins [lreverse $bus_pins] south [expr {$width / 2 + 3.0}] [expr {$width - 3.0}] M5
 
 # CLOCK, RESET AND TEST PINS
 # The clock pin sits mid-edge, where the top's tap reaches it from the band.
