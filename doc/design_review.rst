@@ -405,9 +405,13 @@ views and the tap report, and the front-end branch's lead.
        report fails a pin below it, and the specification's sentence is
        corrected.
      - model SDC check, tap report (clock edge floor)
-     - fixed: a floor of 10 ps (``CLOCK_EDGE_FLOOR``); the views keep their
-       corner's ceiling, and their output arcs stay up to 3 ps late at FF,
-       written in the specification, section "Clock-pin edge budget"
+     - open: the tap report fails a pin below a floor of 10 ps
+       (``CLOCK_EDGE_FLOOR``), but the partitions' constraints carry neither
+       figure. Sign-off's constraint check wants the specification's driver
+       on the clock port, and OpenSTA ignores ``set_input_transition`` beside
+       it, so the partitions are closed on that driver's edge. The views keep
+       their corner's ceiling, and their output arcs stay up to 3 ps late at
+       FF (specification, section "Clock-pin edge budget")
    * - H2
      - The lead of 8 ps was worked out from readings of the old arms, which
        held no cell. From the same readings the error of the new arms can lie
@@ -436,7 +440,8 @@ views and the tap report, and the front-end branch's lead.
      - A file named after the figures as an input of both; the specification
        corrected.
      - make
-     - fixed with the change
+     - fixed: the views depend on a file named after the four figures; the
+       model SDC no longer carries them
 
 Checked in the fifth review with no fault shown: the four arms' symmetry
 (52.11 um of M7 from each node up and down to the tap buffers); the edge

@@ -593,12 +593,12 @@ therefore has an edge budget, which the top must meet and each partition is
 closed against:
 
 =========== ====== =========================================== ==================
-corner      edge   partition's own timing                      top-tapbuf1 (est.)
+corner      edge   where it is used                            top-tapbuf1 (est.)
 =========== ====== =========================================== ==================
-SS          45 ps  late paths at SS and FF, slow view          31.6 ps
-TT          35 ps  typical view                                24.2 ps
-FF          30 ps  fast view                                   20.5 ps
-every       10 ps  early paths at SS and FF (floor)            --
+SS          45 ps  slow view, tap report                       31.6 ps
+TT          35 ps  typical view, tap report                    24.2 ps
+FF          30 ps  fast view, tap report                       20.5 ps
+every       10 ps  tap report (floor)                          --
 =========== ====== =========================================== ==================
 
 The first three rows are ceilings, the slowest edge that the top may give a
@@ -612,26 +612,23 @@ estimate of trial top-tapbuf1.
 - A BUFx12f driving an engine's 22.9 fF pin over 2 um gives about 30 ps at SS,
   20 ps at FF. The SS and FF figures carry that and about 13 ps and 10 ps of
   margin for the difference between the estimate and extraction.
-- A slower edge makes the partition's registers clock later behind its pin.
-  Late paths are therefore worst on the slowest edge and early paths on the
-  sharpest one. Each partition's constraints give its clock port the SS
-  ceiling, 45 ps, on late paths and the floor, 10 ps, on early paths at both
-  corners (``set_input_transition -max`` and ``-min``). The floor lies below
-  the sharpest edge that a tap buffer gives (about 16 ps at FF on the front
-  end's pin), so an output's hold is closed on an edge at least as sharp as
-  the real one, at the cost of a few ps of hold delay.
 - A Liberty view is written at one clock edge, its own corner's ceiling
-  (``CLOCK_EDGE_SS``, ``_TT`` and ``_FF`` in ``flow/flow.mk``). Its input
-  checks are then timed on the slowest edge allowed, and its output arcs on
-  an edge slower than the real one, which by the estimate of the H-tree
-  change's review ("Design reviews", item H1) makes them 1.5 to 3 ps late at
-  FF. The top's hold at a partition's outputs through the views is therefore
-  optimistic by that much. Flat timing, which reads the partitions' netlists,
-  is the check for it.
-- make fails a view and the model SDC when a partition's constraints do not
-  carry ``CLOCK_EDGE_SS`` and ``CLOCK_EDGE_FLOOR``, and makes them again when
-  any of the four figures changes. The TT and FF ceilings reach only the
-  views and the tap report.
+  (``CLOCK_EDGE_SS``, ``_TT`` and ``_FF`` in ``flow/flow.mk``), and make
+  writes the views again when any figure changes. The input checks are then
+  timed on the slowest edge allowed. The output arcs are timed on an edge
+  slower than the real one, which by the estimate of the H-tree change's
+  review ("Design review", fifth review, item H1) makes them 1.5 to 3 ps late at FF, so
+  the top's hold at a partition's outputs through the views is optimistic by
+  that much. Flat timing, which reads the partitions' netlists, is the check
+  for it.
+- The partitions' own constraints do not carry the budget. The
+  specification's limits put the ``BUFx4_ASAP7_75t_R`` driver on every input,
+  the clock included, and with a driving cell on a port OpenSTA ignores a
+  ``set_input_transition`` there (read in ``sta`` on a one-buffer netlist:
+  the pin's edge stayed at the driver's 19.7 ps). Each partition is therefore
+  closed on the edge that this driver gives its clock port, and a trial that
+  gave the port 45 ps and 10 ps by ``set_input_transition`` in place of the
+  driver failed sign-off's constraint check on both partitions.
 - The tap report gives each pin's slower edge at SS, TT and FF against the
   ceiling and its sharper edge against the floor, and fails any pin outside
   them.
