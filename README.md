@@ -42,6 +42,18 @@ five placement variants and one power-grid variant, and it stands in
 - The hand-off views of every level (`make views`, run views-top11) are
   written from the release databases. The integration notes describe them.
 
+## Releases
+
+| release | commit | verdict | record |
+|---|---|---|---|
+| 1.0 | 0d3c22b | SIGNOFF PASS at every level, also under `signoff run --release`; not signed off, one project check open (engine local utilization) | `runs/release.rst` |
+
+Release 1.1 (the H-tree's tap buffers, the clock-pin edge budget and the
+port budgets derived again) has not been made. Its first candidate was stopped
+when a trial build of the same changes (runs engine-pins2, frontend-edge1 and
+top-tapbuf2) failed sign-off's constraint check on both partitions, and the
+engine also its slew check; see "Open items".
+
 ## Targets and results
 
 | target | specification | measured | run |
@@ -87,24 +99,33 @@ Every miss stands in `signoff/pending` with its figure.
   nets of each marker again stopped on a held net's guides (DRT-0218) and are
   not in the flow (`runs/top_route.rst`). The release run's stages added no
   cell and routed no net, so this did not arise there.
-- The partition budgets' minimum delays were derived on top-final6 (runs
-  h-budget-flat1 and h-budget-part1) and not derived again on the release
-  databases. Flat timing of the release run meets hold at every boundary.
-- The top's H-tree gives each engine's clock pin an edge of 87 to 90 ps at SS
-  (70 to 72 ps at FF), read on top-final11 with the partitions' views, while
-  the views time input hold with a 30 ps clock edge. Flat timing, which times
-  the edge as built, meets hold through every engine pin by at least 29.2 ps
-  at FF (flat-top11). No check judges the slew at a partition's clock pin.
-  Each H-tree node is one `BUFx12f_ASAP7_75t_SL` in the band that drives two
-  engines' pins over about 103 um of M7 each (`flow/ldpc_top/clock_tree.tcl`).
-  A node buffer for each engine took the edge at the global route from 95 to
-  98 ps down to 69 to 70 ps (trial top-taps1, `runs/top_route.rst`), so the
-  wire over the engine's outline keeps most of it. Neither that change nor
-  views that table hold over a slower clock edge went into the released top.
+- Port budgets (`make port-budgets`, run budgets11 on release 1.0): five
+  output groups were looser than flat timing on the release databases. Their
+  minima moved after the release (engine events at SS to -130 ps, front-end
+  status, sector output, load bus and `cw_in_ready`), with 5 ps of room for
+  the new tree; they are not yet derived on a build with the tap buffers.
+- Clock edge at the partitions' pins: release 1.0's top gives the engines'
+  pins 87 to 90 ps at SS, against the budget of 45 ps that the specification
+  now sets (section "Clock-pin edge budget"). The main branch puts a tap
+  buffer beside each engine pin (`flow/ldpc_top/clock_tree.tcl`), which gave
+  29.5 to 29.9 ps at SS on sign-off's extraction in trial top-tapbuf1, and the
+  tap report judges every pin at SS, TT and FF. That top is not released. The
+  partitions' own constraints cannot carry the budget: the specification's
+  driver must stand on the clock port, and OpenSTA ignores an input
+  transition beside it. The views time their checks at the budget.
+- Engine bus pins in two spans clear of the east corridor (run engine-pins1,
+  densest bin 59.6% at placement) routed without marker and without the
+  blockage in trial engine-pins2, but sign-off's slew check failed on a RAM
+  output net (402 ps at SS against 320 ps). The change was taken back out, and
+  the cause is not isolated.
+- The plain-SDC comparison of the hand-off views (`make view-sdc-check`) has
+  not been run on release views.
 - Two mutants of the top survive in its draw, one in the front end's
   accumulator and one on the core reset into the ring bridge's settings gate.
   Neither changes anything at the ports (specification, section
-  "Verification"), so no test can catch them.
+  "Verification"). Both are proved unobservable by k-induction with `make
+  mutant-proofs` (run mutant-proofs1), within the limits that the
+  specification states.
 
 ## Running it
 
@@ -122,7 +143,10 @@ writes each level's report and picture under `build/`.
 | `make LEVEL-views` | the hand-off views of a level in `build/views/LEVEL/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
 | `make views` | the hand-off views of every level |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own scripts (several hours) |
-| `make project-checks` | the own scripts alone: flat timing (`scripts/flat_timing.tcl`), tap spread, hold-buffer area and SLVT share, scan shift, four-state simulation, floorplan check |
+| `make mutant-proofs` | the k-induction proofs of the top's two surviving mutants, each with a wrong property that must fail (seconds, outside CI) |
+| `make port-budgets` | the partitions' port budget minima derived from flat timing and judged against their SDC (part of `project-checks`) |
+| `make view-sdc-check` | each level's hand-off SDC timed against its constraints on the sign-off netlists (after `make views`) |
+| `make project-checks` | the own scripts alone: flat timing (`scripts/flat_timing.tcl`), tap spread and clock-pin edges, port budgets, hold-buffer area and SLVT share, scan shift, four-state simulation, floorplan check |
 
 The own scripts cover the targets that `signoff` does not measure. Each prints
 one line per item and fails on a miss or on anything it cannot read.
