@@ -77,7 +77,7 @@ set_input_delay {*}$outside -max $late [get_ports ul_credit]
 set_input_delay {*}$outside -min 0 [get_ports ul_credit]
 set unload_bus [get_ports {ul_valid ul_data[*]}]
 set_output_delay {*}$outside -max $late $unload_bus
-set_output_delay {*}$outside -min [expr {$slow ? -75 : -55}] $unload_bus
+set_output_delay {*}$outside -min [expr {$slow ? -85 : -55}] $unload_bus
 
 # EVENTS
 set events [get_ports {ev_done_valid ev_done_slot[*] ev_done_pass ev_done_iters[*]}]

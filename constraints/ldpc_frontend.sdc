@@ -54,7 +54,8 @@ if {$mode eq "func"} {
 # one session and takes the FF figures, where this partition's own paths are shortest.
 set slow [expr {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"}]
 
-# Every input keeps a minimum of 0. The station flop's clock-to-output exceeds the insertion
+# Every input keeps a minimum of 0 but the unload bus at FF, whose lowest pin left less than 5 ps
+# over it (run budgets12). The station flop's clock-to-output exceeds the insertion
 # difference, so the derived minimum is positive, and the partition's limits allow at most 0.
 # An output must hold its data past the mean arrival for as long as its station flop may clock
 # after it, with the OCV window and the station flop's hold time added.
@@ -81,7 +82,7 @@ set_input_delay {*}$outside -max $late [get_ports sts_out_ready]
 set_input_delay {*}$outside -min 0 [get_ports sts_out_ready]
 set status_output [get_ports {sts_out_valid sts_out_tag[*] sts_out_pass sts_out_iters[*]}]
 set_output_delay {*}$outside -max $late $status_output
-set_output_delay {*}$outside -min [expr {$slow ? -20 : -30}] $status_output
+set_output_delay {*}$outside -min [expr {$slow ? -35 : -30}] $status_output
 
 # LOAD BUS
 set load_bus [get_ports {ld_valid[*] ld_slot[*] ld_first ld_data[*] ld_syn[*]}]
@@ -91,7 +92,7 @@ set_output_delay {*}$outside -min [expr {$slow ? -120 : -85}] $load_bus
 # UNLOAD BUS
 set unload_bus [get_ports {ul_valid ul_data[*]}]
 set_input_delay {*}$outside -max $late $unload_bus
-set_input_delay {*}$outside -min 0 $unload_bus
+set_input_delay {*}$outside -min [expr {$slow ? 0 : -5}] $unload_bus
 set_output_delay {*}$outside -max $late [get_ports {ul_credit[*]}]
 set_output_delay {*}$outside -min [expr {$slow ? -85 : -60}] [get_ports {ul_credit[*]}]
 
@@ -103,7 +104,7 @@ set_input_delay {*}$outside -min 0 $commands
 # EVENTS
 set events [get_ports {ev_ld_start ev_ld_tag[*] ev_ul_credit}]
 set_output_delay {*}$outside -max $late $events
-set_output_delay {*}$outside -min [expr {$slow ? -70 : -60}] $events
+set_output_delay {*}$outside -min [expr {$slow ? -80 : -60}] $events
 
 # RESET AND TEST
 set controls [get_ports {core_rst_n scan_en scan_mode scan_in[*]}]

@@ -711,19 +711,22 @@ target ``port-budgets``, run at SS and FF in ``func`` mode):
 
 The minima are derived on the tree as built, not on the worst place of the
 clock plan, since the tap report holds the built tree to the plan's spread
-and offset. A group whose SDC minimum lay above its lowest pin less 5 ps on
-release 1.0's databases (run budgets11) moved to that figure rounded down to
-5 ps, so that the tap buffers' change of the tree has room: the engine's
-events at SS to -130 ps, and on the front end the status output to -20 ps at
-SS and -30 ps at FF, the sector output at FF to -40 ps, the load bus to
--120 ps at SS and -85 ps at FF, and ``cw_in_ready`` at FF to -5 ps. The other
-groups cover their lowest pin by more than 5 ps. The release's project checks
-derive every group again on the release databases and fail a group that its
-SDC minimum does not cover.
+and offset. A group moves when its SDC minimum lies above its lowest pin less
+5 ps, to that figure rounded down to 5 ps, so that a later build has room.
+On release 1.0's databases (run budgets11) that moved the engine's events at
+SS to -130 ps, and on the front end the status output to -30 ps at FF, the
+sector output at FF to -40 ps, the load bus to -120 ps at SS and -85 ps at FF,
+and ``cw_in_ready`` at FF to -5 ps. On the tree with tap buffers (trial
+top-tapbuf2, run budgets12) it moved the engine's unload bus at SS to -85 ps,
+and on the front end the status output at SS to -35 ps, the events at SS to
+-80 ps and the unload bus input at FF to -5 ps. The project checks derive
+every group again and fail a group that its SDC minimum does not cover.
 
 Every input's derived minimum is positive, because the station flop's
 clock-to-output exceeds the insertion difference, so the inputs keep a
-minimum of 0, the highest that the partitions' limits allow. The outputs get
+minimum of 0, the highest that the partitions' limits allow, except the front
+end's unload bus at FF, whose lowest pin (+3.7 ps in run budgets12) leaves
+less than 5 ps. The outputs get
 negative minima, one figure for SS and one for FF. A flow session that loads
 both corners takes the FF figures, because the partition's own paths are
 shortest there; an SS figure is held by the partition's SS sign-off. The
