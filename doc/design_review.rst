@@ -422,7 +422,9 @@ views and the tap report, and the front-end branch's lead.
        extracted run.
      - tap report (spread and offset)
      - fixed: a lead of -6 ps from trial top-tapbuf1's sign-off extraction
-       (the branch gained 6.5 ps on the engines' taps)
+       (the branch gained 6.5 ps on the engines' taps); on the extraction of
+       trial top-tapbuf2 the spread is 6.5 ps at SS and the branch 2.4 ps
+       ahead of the taps' mean (``runs/release11_trial.rst``)
    * - H3
      - A spread within 20 ps lets one tap stand up to 16 ps from the other
        taps' mean, while the port budgets assume a tap within 10 ps of it.
@@ -430,7 +432,9 @@ views and the tap report, and the front-end branch's lead.
      - The tap report holds each tap within 10 ps of the five taps' mean, and
        the front end's output minima are derived again on the new tree.
      - tap report (tap offset), port budgets
-     - fixed: the tap offset check; the minima derived again
+     - fixed: the tap offset check, within 4.1 ps on top-tapbuf2; the
+       minima derived again on that tree (run budgets12), three groups at SS
+       moved
    * - H4
      - The views and the model SDC do not depend on the edge figures in
        ``flow/flow.mk``, so a changed figure leaves old views in place. The

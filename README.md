@@ -102,13 +102,18 @@ Every miss stands in `signoff/pending` with its figure.
 - Port budgets (`make port-budgets`, run budgets11 on release 1.0): five
   output groups were looser than flat timing on the release databases. Their
   minima moved after the release (engine events at SS to -130 ps, front-end
-  status, sector output, load bus and `cw_in_ready`), with 5 ps of room for
-  the new tree; they are not yet derived on a build with the tap buffers.
+  status, sector output, load bus and `cw_in_ready`), with 5 ps of room.
+  Derived again on the tree with tap buffers (run budgets12 on trial
+  top-tapbuf2), three more groups at SS and one input at FF moved. No build
+  has yet been made with the moved figures, and the integration notes' table
+  ("Partition budgets") still gives the earlier derivation.
 - Clock edge at the partitions' pins: release 1.0's top gives the engines'
   pins 87 to 90 ps at SS, against the budget of 45 ps that the specification
   now sets (section "Clock-pin edge budget"). The main branch puts a tap
   buffer beside each engine pin (`flow/ldpc_top/clock_tree.tcl`), which gave
-  29.5 to 29.9 ps at SS on sign-off's extraction in trial top-tapbuf1, and the
+  30.5 to 31.0 ps at SS, 23.3 to 24.8 ps at TT and 19.9 to 21.3 ps at FF on
+  sign-off's extraction in trial top-tapbuf2, within the budget of 45, 35 and
+  30 ps, with a tap spread of 6.5 ps at SS (`runs/release11_trial.rst`). The
   tap report judges every pin at SS, TT and FF. That top is not released. The
   partitions' own constraints cannot carry the budget: the specification's
   driver must stand on the clock port, and OpenSTA ignores an input
