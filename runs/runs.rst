@@ -1009,6 +1009,83 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - --
      - --
      - `Port budgets on the release databases`_
+   * - top-tapbuf1
+     - ldpc_top
+     - tree, global route, route, ECO and sign-off timing again from top-final11's placement with a tap buffer beside each engine pin (lead 16 ps); engines' pin edge 29.5 to 29.9 ps at SS on the extraction, tap spread 24.2 ps at SS (fails 20 ps)
+     - +15.9 (extracted)
+     - 0
+     - +5.5 at FF
+     - --
+     - --
+     - 389.9 x 333.7
+     - --
+     - `Trial build for release 1.1`_
+   * - engine-pins1
+     - ldpc_engine
+     - placement and global route with the bus pins in two spans clear of the east corridor and no partial blockage; densest 20 um bin 59.6% at (140, 0) um
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - 190.1 x 114.8
+     - --
+     - `Trial build for release 1.1`_
+   * - mutant-proofs1
+     - ldpc_top
+     - make mutant-proofs: both k-induction proofs pass, both wrong tasks fail with a counterexample, under 10 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - specification, "Verification"
+   * - engine-pins2
+     - ldpc_engine
+     - trial build from synthesis at commit ba70a73 with the two-span pin field and the clock edge in the constraints; route 0 markers after 17 passes; sign-off fails sdc (no driver on core_clk) and electrical (402.5 ps on a RAM output net)
+     - +12.3 (extracted)
+     - 0
+     - +11.0 at FF
+     - 0
+     - 0
+     - 190.1 x 114.8
+     - --
+     - `Trial build for release 1.1`_
+   * - frontend-edge1
+     - ldpc_frontend
+     - trial build from synthesis at commit ba70a73 with the clock edge in the constraints; sign-off fails sdc only (no driver on core_clk)
+     - +12.3 (extracted)
+     - 0
+     - +5.4 at FF
+     - 0
+     - 0
+     - 184.1 x 84.8
+     - --
+     - `Trial build for release 1.1`_
+   * - top-tapbuf2, flat-tapbuf2, taps-tapbuf2
+     - all
+     - trial top from synthesis at commit ba70a73 with tap buffers and a lead of -6 ps on engine-pins2 and frontend-edge1; every check passes but levels and record; tap spread 6.5 ps at SS, pin edges 30.5 to 31.0 ps at SS; flat hold +6.3 ps at FF, worst boundary +26.1 ps
+     - +29.7 (extracted), +12.7 (flat)
+     - 0
+     - +6.3 at FF
+     - 0
+     - 0
+     - 389.9 x 333.7
+     - --
+     - `Trial build for release 1.1`_
+   * - budgets12
+     - ldpc_engine, ldpc_frontend
+     - port budget minima derived on top-tapbuf2: three SS groups not covered (engine unload bus, front-end status output and events); moved with the front end's unload bus input at FF in commit 6c2d83c
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Trial build for release 1.1`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
@@ -1026,3 +1103,4 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
 .. _Integration notes: ../doc/integration.rst
 .. _Release run: release.rst
 .. _Port budgets on the release databases: port_budgets.rst
+.. _Trial build for release 1.1: release11_trial.rst
