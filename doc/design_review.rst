@@ -411,7 +411,11 @@ views and the tap report, and the front-end branch's lead.
        on the clock port, and OpenSTA ignores ``set_input_transition`` beside
        it, so the partitions are closed on that driver's edge. The views keep
        their corner's ceiling, and their output arcs stay up to 3 ps late at
-       FF (specification, section "Clock-pin edge budget")
+       FF (specification, section "Clock-pin edge budget"). In release 1.1
+       the sharpest pin edge is 15.0 ps and every pin meets its ceiling (run
+       taps-top12), and the driver gives the partitions' own clock ports
+       40.7 to 78.9 ps (run edge-final20); listed in ``signoff/pending`` as a
+       tool item
    * - H2
      - The lead of 8 ps was worked out from readings of the old arms, which
        held no cell. From the same readings the error of the new arms can lie
@@ -424,7 +428,8 @@ views and the tap report, and the front-end branch's lead.
      - fixed: a lead of -6 ps from trial top-tapbuf1's sign-off extraction
        (the branch gained 6.5 ps on the engines' taps); on the extraction of
        trial top-tapbuf2 the spread is 6.5 ps at SS and the branch 2.4 ps
-       ahead of the taps' mean (``runs/release11_trial.rst``)
+       ahead of the taps' mean (``runs/release11_trial.rst``); in release 1.1
+       4.5 ps, the front end 1.4 ps behind the mean (run taps-top12)
    * - H3
      - A spread within 20 ps lets one tap stand up to 16 ps from the other
        taps' mean, while the port budgets assume a tap within 10 ps of it.
@@ -432,9 +437,10 @@ views and the tap report, and the front-end branch's lead.
      - The tap report holds each tap within 10 ps of the five taps' mean, and
        the front end's output minima are derived again on the new tree.
      - tap report (tap offset), port budgets
-     - fixed: the tap offset check, within 4.1 ps on top-tapbuf2; the
-       minima derived again on that tree (run budgets12), three groups at SS
-       moved
+     - fixed: the tap offset check, within 4.1 ps on top-tapbuf2 and 3.1 ps
+       in release 1.1 (run taps-top12); the minima derived again on that tree
+       (run budgets12), three groups at SS moved, and on release 1.1 (run
+       budgets13) every front-end group covered
    * - H4
      - The views and the model SDC do not depend on the edge figures in
        ``flow/flow.mk``, so a changed figure leaves old views in place. The

@@ -285,8 +285,8 @@ Partition budgets
 Each partition is timed against one set of port budgets, which the four
 engine copies share. Every delay counts from the partition's own mean register
 arrival (``at_mean_arrival core_clk``), which lies 231.4 ps (SS), 178.7 ps (TT)
-and 151.8 ps (FF) behind the engine's clock pin (run engine-final19) and
-237.3, 178.4 and 148.8 ps behind the front end's (run frontend-final11). Every
+and 151.8 ps (FF) behind the engine's clock pin (run engine-final20) and
+237.2, 178.4 and 148.9 ps behind the front end's (run frontend-final12). Every
 port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, the driver and
 load of the top's pins. In the top a partition port meets a station flop
 across the channel instead, and why the same driver and load stand for that
@@ -302,15 +302,22 @@ the maximum is 6 ns, the top pins' 5 ns and up to 1 ns of wiring in the top.
 
 The minimum delay is the same in both modes, and the outputs have one figure
 for SS and one for FF. TT and any session that loads both corners take the FF
-figures. The minima were derived from flat timing of run top-final6 on
-engine-final8 and frontend-final5 (run h-budget-flat1) and each partition
-alone (run h-budget-part1), pin by pin, with the station flop's clock moved to
-the worst place that the top's clock plan allowed (specification, section
-"Partition port budgets"). Each group takes the lowest pin over the four
-engines, rounded down to 5 ps. The minima were not derived again on the
-release databases. Beside each group stands its worst flat hold slack on the
-release layout (run flat-top11), taken over the group's pins in both modes and,
-for the engine, over the four instances. The two modes give the same figures.
+figures. The minima were first derived from flat timing of run top-final6 on
+engine-final8 and frontend-final5 (runs h-budget-flat1 and h-budget-part1),
+with the station flop's clock moved to the worst place that the top's clock
+plan allowed. They were derived again, pin by pin, on the databases of release
+1.1 (run budgets13, ``make port-budgets`` in the release run, on flat-top12
+against each partition alone), by the method of the specification, section
+"Partition port budgets": a pin's derived minimum is its flat hold slack less
+its slack alone with a minimum of 0, and each group takes the lowest pin over
+the four engines, rounded down to 5 ps. The station flop's clock is not moved
+in that derivation, so the figures hold for the tree as built. Beside each
+group stands its worst flat hold slack (run flat-top12), over the group's pins
+and, for the engine, over the four instances. One group is not covered: the
+engine's load bus at FF derives -5 ps (-3.4 ps at ``u_engine3/ld_valid``)
+against the SDC's 0, so the engine was closed with a minimum 3.4 ps above what
+flat timing allows at that pin. Flat timing still meets its hold there
+(+30.6 ps).
 
 Engine (``ldpc_engine``):
 
@@ -329,51 +336,50 @@ Engine (``ldpc_engine``):
      - input, max 200 or 6,000, min 0
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +49.7 (SS) and +15.7 (FF). An input keeps 0, because the
-       station flop's clock-to-output exceeds the insertion difference and
-       the partitions' limits allow no positive minimum.
-     - +160.5, +44.4
+     - Derived at +57.1 (SS) and -3.4 (FF). The SDC keeps 0, which the FF
+       figure does not cover (listed above).
+     - +129.8, +30.6
    * - commands: ``cmd_thresh``, ``cmd_limit``, ``cmd_ul_valid``,
        ``cmd_ul_slot``
      - input, max 200 or 6,000, min 0
      - dispatcher and ring bridge flops
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +104.2 and +50.4, kept at 0 as for the load bus.
-     - +189.8, +43.2
+     - Derived at +94.8 and +7.9, kept at 0.
+     - +171.8, +28.7
    * - credit: ``ul_credit``
      - input, max 200 or 6,000, min 0
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +49.6 and +14.2, kept at 0.
-     - +188.1, +67.0
+     - Derived at +111.0 and +40.7, kept at 0.
+     - +184.8, +65.4
    * - unload bus: ``ul_valid``, ``ul_data``
-     - output, max 200 or 6,000, min -75 (SS), -55 (FF)
+     - output, max 200 or 6,000, min -85 (SS), -55 (FF)
      - bus station flop behind the OR of the four engines
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at -70.7 and -52.3. An output holds its data past the mean
+     - Derived at -48.8 and -11.4. An output holds its data past the mean
        arrival for as long as the station flop may clock after it, with the
        OCV window and the flop's hold time.
-     - +94.4, +57.0
+     - +96.0, +57.1
    * - events: ``ev_done_valid``, ``ev_done_slot``, ``ev_done_pass``,
        ``ev_done_iters``
-     - output, max 200 or 6,000, min -105 (SS), -75 (FF)
+     - output, max 200 or 6,000, min -130 (SS), -75 (FF)
      - dispatcher flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at -102.8 and -72.5, as for the unload bus.
-     - +62.1, +29.2
+     - Derived at -110.3 and -53.7, as for the unload bus.
+     - +72.2, +35.3
    * - reset: ``core_rst_n``
      - input, max 200 or 6,000, min 0
      - core reset synchronizer
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +117.6 and +63.9, kept at 0.
-     - +248.9, +63.0
+     - Derived at +151.1 and +40.7, kept at 0.
+     - +236.0, +56.8
    * - test: ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - both, max 200 or 6,000, min 0
      - the top's pins
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Not derived pin by pin. These ports meet the top's own pins, whose
        minimum is 0 from the top's mean arrival.
-     - +160.5, +65.8 (``scan_in``) and +282.7, +184.0 (``scan_out``)
+     - +175.9, +77.7 (``scan_in``) and +277.8, +172.9 (``scan_out``)
 
 Front end (``ldpc_frontend``):
 
@@ -392,85 +398,84 @@ Front end (``ldpc_frontend``):
      - input, max 200 or 6,000, min 0
      - codeword station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +74.3 (SS) and +31.1 (FF), kept at 0 like every input.
-     - +179.6, +84.1
+     - Derived at +82.4 (SS) and +56.8 (FF), kept at 0 like every input.
+     - +159.7, +74.8
    * - codeword ready: ``cw_in_ready``
-     - output, max 200 or 6,000, min 0
+     - output, max 200 or 6,000, min 0 (SS), -5 (FF)
      - codeword station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +68.7 and +48.3. A positive minimum is beyond the limits,
-       so 0.
-     - +234.3, +118.3
+     - Derived at +60.9 and +7.4. A positive minimum is beyond the limits;
+       the SDC gives 0 at SS and -5 at FF.
+     - +241.0, +118.8
    * - sector ready: ``sec_out_ready``
      - input, max 200 or 6,000, min 0
      - sector station ready flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +170.8 and +81.5, kept at 0.
-     - +271.0, +141.4
+     - Derived at +176.7 and +111.7, kept at 0.
+     - +256.8, +135.7
    * - sector output: ``sec_out_valid``, ``sec_out_first``,
        ``sec_out_last``, ``sec_out_data``, ``sec_out_tag``
-     - output, max 200 or 6,000, min -35 (SS), -30 (FF)
+     - output, max 200 or 6,000, min -35 (SS), -40 (FF)
      - sector station skid flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at -32.6 and -28.0, rounded down to 5 ps.
-     - +87.6, +17.4
+     - Derived at -19.3 and -27.1, covered with 5 ps of room or more.
+     - +87.1, +22.5
    * - status ready: ``sts_out_ready``
      - input, max 200 or 6,000, min 0
      - status station ready flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +214.0 and +113.4, kept at 0.
-     - +246.2, +124.3
+     - Derived at +153.8 and +96.2, kept at 0.
+     - +238.9, +119.7
    * - status output: ``sts_out_valid``, ``sts_out_tag``, ``sts_out_pass``,
        ``sts_out_iters``
-     - output, max 200 or 6,000, min 0 (SS), -10 (FF)
+     - output, max 200 or 6,000, min -35 (SS), -30 (FF)
      - status station skid flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +1.9 and -5.1. The positive SS figure gives 0, and the FF
-       figure is rounded down to -10.
-     - +105.8, +42.2
+     - Derived at -19.1 and -21.3, covered with 5 ps of room or more.
+     - +96.5, +39.9
    * - load bus: ``ld_valid``, ``ld_slot``, ``ld_first``, ``ld_data``,
        ``ld_syn``
-     - output, max 200 or 6,000, min -110 (SS), -75 (FF)
+     - output, max 200 or 6,000, min -120 (SS), -85 (FF)
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at -107.5 and -71.1, rounded down to 5 ps.
-     - +66.7, +5.7
+     - Derived at -109.1 and -79.6, covered.
+     - +99.4, +21.1
    * - unload bus: ``ul_valid``, ``ul_data``
-     - input, max 200 or 6,000, min 0
+     - input, max 200 or 6,000, min 0 (SS), -5 (FF)
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +25.7 and +5.8, kept at 0.
-     - +144.3, +35.0
+     - Derived at +32.4 and +8.0; the SDC gives 0 at SS and -5 at FF.
+     - +137.7, +29.3
    * - credits: ``ul_credit``
      - output, max 200 or 6,000, min -85 (SS), -60 (FF)
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at -82.5 and -57.0, rounded down to 5 ps.
-     - +77.1, +40.8
+     - Derived at -45.7 and -37.6, covered.
+     - +80.1, +40.1
    * - commands: ``cmd_ld_*``, ``cmd_ul_*``
      - input, max 200 or 6,000, min 0
      - dispatcher flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +100.5 and +38.8, kept at 0.
-     - +221.7, +81.9
+     - Derived at +89.1 and +45.4, kept at 0.
+     - +196.6, +65.0
    * - events: ``ev_ld_start``, ``ev_ld_tag``, ``ev_ul_credit``
-     - output, max 200 or 6,000, min -70 (SS), -60 (FF)
+     - output, max 200 or 6,000, min -80 (SS), -60 (FF)
      - dispatcher flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at -69.8 and -57.4, rounded down to 5 ps.
-     - +120.4, +35.2
+     - Derived at -51.6 and -51.9, covered.
+     - +140.8, +45.5
    * - reset: ``core_rst_n``
      - input, max 200 or 6,000, min 0
      - core reset synchronizer
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +55.6 and +19.3, kept at 0.
-     - +169.9, +45.1
+     - Derived at +77.7 and +22.5, kept at 0.
+     - +155.4, +36.6
    * - test: ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - both, max 200 or 6,000, min 0
      - the top's pins
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Not derived pin by pin, as for the engine.
-     - +124.2, +58.7 (``scan_in``) and +251.5, +124.9 (``scan_out``)
+     - +115.5, +54.6 (``scan_in``) and +258.5, +133.3 (``scan_out``)
 
 The top holds ``scan_en`` and ``scan_mode`` constant in both modes, so flat
 timing times no path through those partition pins. Each partition alone times

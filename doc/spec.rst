@@ -592,19 +592,21 @@ reads are only as good as the edge that they assume. Every partition clock pin
 therefore has an edge budget, which the top must meet and each partition is
 closed against:
 
-=========== ====== =========================================== ==================
-corner      edge   where it is used                            top-tapbuf1 (est.)
-=========== ====== =========================================== ==================
-SS          45 ps  slow view, tap report                       31.6 ps
-TT          35 ps  typical view, tap report                    24.2 ps
-FF          30 ps  fast view, tap report                       20.5 ps
-every       10 ps  tap report (floor)                          --
-=========== ====== =========================================== ==================
+=========== ====== ================================== ================== ==================
+corner      edge   where it is used                   top-tapbuf1 (est.) top-final12
+=========== ====== ================================== ================== ==================
+SS          45 ps  slow view, tap report              31.6 ps            29.9 ps
+TT          35 ps  typical view, tap report           24.2 ps            22.8 ps
+FF          30 ps  fast view, tap report              20.5 ps            20.6 ps
+every       10 ps  tap report (floor)                 --                 15.0 ps
+=========== ====== ================================== ================== ==================
 
 The first three rows are ceilings, the slowest edge that the top may give a
 partition's pin at that corner. The last row is a floor, the sharpest edge at
-any corner. The last column is the worst engine pin on the global-route
-estimate of trial top-tapbuf1.
+any corner. The fourth column is the worst engine pin on the global-route
+estimate of trial top-tapbuf1. The last is release 1.1 on sign-off's
+extraction (run taps-top12): the worst engine pin at each corner, and for the
+floor the sharpest edge of any pin, the front end's at FF.
 
 - Sign-off holds a register's clock pin to 60 ps at TT, and a partition's pin
   gets no looser an edge. The budget at TT is 35 ps, which leaves the tap
@@ -628,7 +630,17 @@ estimate of trial top-tapbuf1.
   the pin's edge stayed at the driver's 19.7 ps). Each partition is therefore
   closed on the edge that this driver gives its clock port, and a trial that
   gave the port 45 ps and 10 ps by ``set_input_transition`` in place of the
-  driver failed sign-off's constraint check on both partitions.
+  driver failed sign-off's constraint check on both partitions. On the
+  release 1.1 databases the driver gives the engine's clock port 78.9, 54.2
+  and 40.7 ps at SS, TT and FF, and the front end's 59.6, 40.8 and 30.9 ps,
+  each slower than the corner's ceiling, since the port drives the wire to
+  the tree's first buffers (run edge-final20, ``scripts/clock_port_edge.tcl``
+  on the sign-off netlists and parasitics). The slower edge delays every
+  register of the partition, and the port budgets count from the partition's
+  mean register arrival under the same driver. How much of the difference
+  reaches a port's slack has not been measured. The views, timed at the
+  ceilings, and flat timing, which reads the top's own edge, are the checks
+  for it. The item is open in ``signoff/pending``.
 - The tap report gives each pin's slower edge at SS, TT and FF against the
   ceiling and its sharper edge against the floor, and fails any pin outside
   them.

@@ -1086,6 +1086,61 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - --
      - --
      - `Trial build for release 1.1`_
+   * - engine-final20
+     - ldpc_engine
+     - release 1.1 run from synthesis at commit a9bcd4c, ECO hold swaps (88, no cell), sign-off: every check passes, also under ``--release``
+     - +17.0 (extracted)
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0
+     - 190.1 x 114.8
+     - 55.4
+     - `Release run`_
+   * - frontend-final12
+     - ldpc_frontend
+     - release 1.1 run from synthesis at commit a9bcd4c, ECO hold swaps (7, no cell), sign-off: every check passes, also under ``--release``
+     - +4.5 (extracted)
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 184.1 x 84.8
+     - 55.9
+     - `Release run`_
+   * - top-final12
+     - ldpc_top
+     - release 1.1 run from synthesis at commit a9bcd4c on the views of engine-final20 and frontend-final12, tap buffers at the engine pins, ECO hold swaps (46, no cell), sign-off: every check passes
+     - +10.8 (extracted)
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0
+     - 389.9 x 333.7
+     - --
+     - `Release run`_
+   * - flat-top12, taps-top12, budgets13
+     - all
+     - project scripts of the release 1.1 run: flat timing, tap report (spread 4.5 ps at SS, pin edges 29.5 to 29.9 ps at SS), cell mix, scan shift, four-state, floorplan check (one open) and port budgets (engine load bus at FF not covered, 3.4 ps)
+     - +17.0 (flat, SS)
+     - 0
+     - +5.1 at FF (flat)
+     - --
+     - --
+     - --
+     - --
+     - `Release run`_
+   * - edge-final20
+     - ldpc_engine, ldpc_frontend
+     - ``scripts/clock_port_edge.tcl`` on the sign-off netlists and parasitics of engine-final20 and frontend-final12: the driver gives the clock port 78.9, 54.2, 40.7 ps (engine) and 59.6, 40.8, 30.9 ps (front end) at SS, TT, FF
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Release run`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst
