@@ -115,18 +115,46 @@ After the release run, ``signoff run --record`` and then ``signoff run
 --release`` ran on each level from a second clone at the same commit, whose
 ``build/`` is the release run's, each with its own ``--out``. They read::
 
-    record:  engine and front end written; top running at this commit
+    record:  SIGNOFF PASS ldpc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    record:  SIGNOFF PASS ldpc_frontend: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     release: SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     release: SIGNOFF PASS ldpc_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's record and release runs had not ended when this was written.
+The record run writes the figures and compares none, so the record check is
+not applicable there. The top's record and release runs had not ended when
+this was written; its release run was started beside its record run, since
+the record check of the full run had already passed against the earlier
+record.
 
 Views
 ~~~~~
 
-``make views`` in the release clone, after the release run, and ``make
-view-sdc-check`` after it (run views-top12) had not ended when this was
-written.
+``make views`` in the release clone, after the release run, wrote the
+hand-off views of every level from the release databases (run views-top12,
+22:25, no error). ``make view-sdc-check`` then timed each level's hand-off SDC
+of each mode against the constraints that it was written from, on the
+sign-off netlists and parasitics. It failed (exit 2):
+
+================== =========== ==============================================================
+level              mode        result
+================== =========== ==============================================================
+engine             func        5 items pass
+engine             shift       3 fail: 330 port endpoints differ by up to 3.7 ps (limit 2.6 to 3.1 ps)
+front end          func        5 items pass
+front end          shift       3 fail: up to 753 endpoints differ, up to 11.5 ps; hold at FF reads -6.5 ps through the view SDC against +5.0 ps
+top                func        4 pass, 1 fails: hold at FF, 457 endpoints differ by up to 6.6 ps (``scan_out[10]``)
+top                shift       4 pass, 1 fails: hold at FF, 457 endpoints differ by up to 7.3 ps
+================== =========== ==============================================================
+
+The view SDC names one reference register per mode in place of the mean
+arrival, and in the engine's shift SDC that register (``p2_channel[75]``) is
+not the one of its func SDC (``p2_syndrome[81]``). Where the comparison
+fails, the view SDC's port budgets stand a few ps off the constraints' at
+that register's arrival; the cause is read from the references that the
+reports give and has not been traced further. Every failure but one makes the
+view SDC stricter or looser by under 12 ps at a port; the front end's shift
+hold at FF through its view SDC misses by 6.5 ps, so integration must not
+take that file as it is. The failures stay listed in the README.
 
 Release 1.0
 -----------

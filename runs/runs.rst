@@ -1130,6 +1130,17 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - --
      - --
      - `Release run`_
+   * - views-top12
+     - all
+     - ``make views`` and ``make view-sdc-check`` in the release 1.1 clone after the release run: views written; the comparison passes both partitions' func SDCs and fails 8 of 30 items (the partitions' shift SDCs, the top's hold at FF), by up to 11.5 ps at port endpoints
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Release run`_
    * - edge-final20
      - ldpc_engine, ldpc_frontend
      - ``scripts/clock_port_edge.tcl`` on the sign-off netlists and parasitics of engine-final20 and frontend-final12: the driver gives the clock port 78.9, 54.2, 40.7 ps (engine) and 59.6, 40.8, 30.9 ps (front end) at SS, TT, FF

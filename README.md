@@ -23,11 +23,11 @@ each engine's clock pin, the clock-pin edge budget, port budgets derived again
 on the final databases and the kept mutant proofs.
 
 Every level reads SIGNOFF PASS, the lock check included, and the project
-scripts pass but two. The design is therefore **not signed off**: the engine's
+scripts pass but three. The design is therefore **not signed off**: the engine's
 local utilization stays 1.3 points over its limit in one bin, and one port
 budget group (the engine's load bus at FF) is 3.4 ps short of what flat timing
-derives. Both stand in `signoff/pending` or under "Open items" with their
-figures.
+derives, and the plain-SDC comparison of the hand-off views fails in shift
+mode and at the top. Each is listed under "Open items" with its figures.
 
 - The engine (190.08 x 114.75 um, 21,812 um2) signs off: SIGNOFF PASS, 29
   checks (run engine-final20). Setup +17.0 ps at SS, hold +4.4 ps at FF, IR
@@ -49,14 +49,16 @@ figures.
   ceilings of 45, 35 and 30 ps and a floor of 10 ps. The taps spread by
   4.5 ps at SS.
 - The hand-off views of every level (`make views`, run views-top12) are
-  written from the release databases. The integration notes describe them.
+  written from the release databases. The integration notes describe them;
+  their plain-SDC comparison fails in shift mode and at the top ("Open
+  items").
 
 ## Releases
 
 | release | commit | verdict | record |
 |---|---|---|---|
 | 1.0 | 0d3c22b | SIGNOFF PASS at every level, also under `signoff run --release`; not signed off, one project check open (engine local utilization) | `runs/release.rst`, section "Release 1.0" |
-| 1.1 | a9bcd4c | SIGNOFF PASS at every level, lock check included; `signoff run --release` passes on the engine and front end, the top's not yet run to its end; not signed off, two project checks open (engine local utilization, engine load-bus budget at FF) | `runs/release.rst`, section "Release 1.1" |
+| 1.1 | a9bcd4c | SIGNOFF PASS at every level, lock check included; `signoff run --release` passes on the engine and front end, the top's not yet run to its end; not signed off, three project checks open (engine local utilization, engine load-bus budget at FF, plain-SDC comparison of the views) | `runs/release.rst`, section "Release 1.1" |
 
 ## Targets and results
 
@@ -129,8 +131,12 @@ the clock edge at the partitions' clock ports also stand in `signoff/pending`.
   blockage in trial engine-pins2, but sign-off's slew check failed on a RAM
   output net (402 ps at SS against 320 ps). The change was taken back out, and
   the cause is not isolated.
-- The views of release 1.1 (run views-top12) and their plain-SDC comparison
-  (`make view-sdc-check`) had not ended when this was written.
+- Plain-SDC comparison of the release 1.1 views (`make view-sdc-check`, run
+  views-top12) fails 8 of its 30 items: both partitions' func SDCs pass, their
+  shift SDCs and the top's hold at FF in both modes differ from the
+  constraints by up to 11.5 ps at port endpoints. Through the front end's
+  shift SDC, hold at FF reads -6.5 ps against +5.0 ps with its constraints, so
+  that file must not be taken as it is (`runs/release.rst`, section "Views").
 - Two mutants of the top survive in its draw, one in the front end's
   accumulator and one on the core reset into the ring bridge's settings gate.
   Neither changes anything at the ports (specification, section
