@@ -572,8 +572,14 @@ is timed (below), so the partitions' views are the same at both.
   the reference register that it chose (``flow/lib/view_sdc.tcl``). The
   reasons for its exceptions are in the constraints that it was written from.
   On the top of run top-final6 the plain SDC gave the same hold as those
-  constraints and setup within 0.7 ps (run views-top6). That comparison has
-  not been repeated on the views of run views-top11.
+  constraints and setup within 0.7 ps (run views-top6). Repeated on the
+  views of release 1.1 (``make view-sdc-check``, run views-top12), both
+  partitions' ``func`` SDCs give their constraints' figures, but the
+  partitions' ``shift`` SDCs and the top's hold at FF in both modes differ at
+  port endpoints by up to 11.5 ps. Through the front end's ``shift`` SDC,
+  hold at FF reads -6.5 ps where its constraints read +5.0 ps. Until that is
+  mended, time the partitions' ``shift`` mode and the top's hold with the
+  constraints in ``constraints/`` rather than with those SDCs.
 - The netlist is checked to hold its level alone, and the top's to name its
   five partitions. The engine's one netlist serves all four engine instances.
 
