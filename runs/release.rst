@@ -117,14 +117,15 @@ After the release run, ``signoff run --record`` and then ``signoff run
 
     record:  SIGNOFF PASS ldpc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     record:  SIGNOFF PASS ldpc_frontend: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    record:  SIGNOFF PASS ldpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     release: SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     release: SIGNOFF PASS ldpc_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The record run writes the figures and compares none, so the record check is
-not applicable there. The top's record and release runs had not ended when
-this was written; its release run was started beside its record run, since
-the record check of the full run had already passed against the earlier
-record.
+not applicable there. ``runs/signoff.csv`` is the record that these runs
+wrote. The top's release run was started beside its record run, since the
+record check of the full run had already passed against release 1.0's record,
+and it had not ended when this was written.
 
 Views
 ~~~~~
