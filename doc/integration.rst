@@ -9,19 +9,21 @@ and a register ring node on ``ring_clk`` on the south edge. The ports,
 registers and reset behaviour are specified in "Interfaces and registers", and
 the design in "Lisburn-LDPC decoder specification".
 
-The figures below come from the release run, which built every level with
-``make signoff`` from a clean checkout of commit 0d3c22b. Its sign-off runs are
-engine-final19, frontend-final11 and top-final11, its flat timing is run
-flat-top11 and its tap report is run taps-top11. The hand-off views of run
-views-top11 were written from the same databases. Every figure names the run
-that made it. Timing rests on the kit's SRAM views, which exist at the typical
-corner only, so every timing figure is an estimate.
+These notes describe release 1.1, which built every level with ``make
+signoff`` from a clean checkout of commit a9bcd4c. Its sign-off runs are
+engine-final20, frontend-final12 and top-final12. Flat timing is run
+flat-top12, the tap report run taps-top12 and the port budgets run budgets13,
+all from the same run. The hand-off views of run views-top12 were written from
+the same databases, and run edge-final20 read the edge at the partitions' own
+clock ports on them. Every figure names the run that made it. Timing rests on
+the kit's SRAM views, which exist at the typical corner only, so every timing
+figure is an estimate.
 
 Outline and pins
 ----------------
 
-The engines stand above and below a middle band that holds the front end and
-the top's station logic (run top-final11):
+The floorplan places the engines above and below a middle band that holds the
+front end and the top's station logic:
 
 ============== =========== ==================== ==================== ============
 instance       orientation lower left (um)      upper right (um)     place
@@ -35,8 +37,7 @@ instance       orientation lower left (um)      upper right (um)     place
 
 The centre channel is 9.72 um wide, and the band channels are 9.73 um (below
 the band) and 9.71 um (above it). Signal pins are on three edges, and the side
-pins lie at the heights of the front end's own side pins (pin centres, run
-top-final11):
+pins lie at the heights of the front end's own side pins (pin centres):
 
 ======================================= ===== ===== ========================
 pins                                    edge  layer position (um)
@@ -56,8 +57,7 @@ The exact pin shapes are in the LEF view.
 Supply
 ------
 
-The block takes its supply from the chip on M9. Its mesh, from the top down
-(run top-final11):
+The block takes its supply from the chip on M9. Its mesh, from the top down:
 
 - M9: VDD and VSS straps, 0.8 um wide over the full height, each net every
   4 um in x (VDD centred at x = 3.6 + 4k um, VSS at x = 2.0 + 4k um), 97 of
@@ -71,8 +71,8 @@ The block takes its supply from the chip on M9. Its mesh, from the top down
   x = 1.5 um, joined to M8 by stacks at most four cuts across.
 - Each partition has its supply pins on M6, straps of 0.288 um every 5.4 um in
   y across its full width, 22 per net on the engine and 16 on the front end.
-  With a short pin shape at either end of each strap, sign-off counts 66 and
-  48 pin shapes a net. The top joins every M9 strap to each M6 pin that it
+  With a short pin shape at either end of each strap, a net has 66 pin shapes
+  on the engine and 48 on the front end. The top joins every M9 strap to each M6 pin that it
   crosses by a via stack at most four cuts across.
 
 The static IR limit of 2.5% per rail is shared between the levels, because
@@ -83,20 +83,15 @@ chip's own drop up to the M9 straps is outside these figures.
 =================== ====== ================ ==================================
 level               share  VDD / VSS        run
 =================== ====== ================ ==================================
-top                 1.5%   1.24% / 1.27%    top-final11
-engine              1.0%   0.68% / 0.74%    engine-final19
-front end           1.0%   0.59% / 0.52%    frontend-final11
+top                 1.5%   1.24% / 1.24%    top-final12
+engine              1.0%   0.68% / 0.74%    engine-final20
+front end           1.0%   0.61% / 0.55%    frontend-final12
 =================== ====== ================ ==================================
 
-The top's drop peaks at two buffers of the east core tree in the station rows
-east of the front end, ``clkbuf_0_clock_core_east`` at (288.95, 166.05) um on
-VDD and ``clock_core_east_level_159`` at (288.44, 125.28) um on VSS (run
-top-final11).
-
-At the sustained workload (``test=workload``, TT) the block draws 482.3 mW (run
-top-final11). Of this, 473.6 mW is in the five partitions, 110.4 mW for each
-engine (run engine-final19) and 31.8 mW for the front end (run
-frontend-final11), and 8.7 mW in the top's own cells. The activity comes from a
+At the sustained workload (``test=workload``, TT) the block draws 482.4 mW (run
+top-final12). Of this, 473.6 mW is in the five partitions, 110.4 mW for each
+engine (run engine-final20) and 31.8 mW for the front end (run
+frontend-final12), and 8.7 mW in the top's own cells. The activity comes from a
 simulation without cell delays, so glitch power is left out. For IR analysis
 each RAM 256x128 draws 2.0 mW and each register file 64x64 0.8 mW, 95.6 mW in
 all. The SRAMs' power is only what their Liberty views and these figures give,
@@ -110,18 +105,23 @@ channel, and ``ring_clk`` on M5 at x = 190.86 um. The constraints model each
 pin as driven by ``BUFx4_ASAP7_75t_R``. ``ring_clk`` has its own small tree in
 the top.
 
-Behind ``core_clk`` an H-tree runs to one tap per partition:
+Behind ``core_clk`` an H-tree runs to one tap buffer per partition:
 
 - A ``BUFx24_ASAP7_75t_SL`` on a short row at the foot of the centre channel
   takes the pin's load and drives the trunk up the channel on M7 to the mouth,
   the middle of the lower band channel.
 - Two mouth buffers drive the west and east arms along the band channel on M6
-  and up on M7 to a node halfway between each pair of engine taps. Each node
-  drives its two taps over equal M7 wires that drop onto the engines' M5 clock
-  pins. The H's buffers are ``BUFx12f_ASAP7_75t_SL``.
-- The front-end branch starts at the mouth. Delay buffers are added until its
-  tap leads the mean of the engine taps by 16 ps on the tree's own estimate
-  (three buffers in run top-final11).
+  and up on M7 to a node in the band's middle, halfway between each pair of
+  engines. Each node drives two tap buffers over equal M7 wires of about
+  50 um. A tap buffer stands on the channel row nearest to its engine's clock
+  pin, so that its output crosses only the channel, about 2 um, onto the
+  engine's M5 pin. The H's buffers, tap buffers included, are
+  ``BUFx12f_ASAP7_75t_SL``.
+- The front-end branch starts at the mouth, where its own tap buffer stands
+  about 5 um from the front end's pin. Delay cells are added until its tap
+  arrives 6 ps after the mean of the engine taps on the tree's own estimate
+  (a lead of -6 ps), because the branch gains about 6.5 ps on the engines
+  from the tree to sign-off.
 - The top's own flops hang on three roots at the mouth. The 433 flops on the
   streaming ports' paths have a root that is matched to the partitions'
   registers, and the others hang on a west and an east root with repeaters at
@@ -129,86 +129,67 @@ Behind ``core_clk`` an H-tree runs to one tap per partition:
 - A flop more than 40 um from its leaf buffer is moved to a buffer beside it.
   Such flops on one feeding net within 20 um of each other share that buffer,
   which is a ``BUFx4f_ASAP7_75t_SL`` for up to four flops and a
-  ``BUFx12f_ASAP7_75t_SL`` for more. In run top-final11 the west tree has 68
-  such flops on 6 buffers, and the other trees have none.
+  ``BUFx12f_ASAP7_75t_SL`` for more.
 
-Routed lengths by layer on the sign-off parasitics (run taps-top11):
-
-============================ =================== =================================
-net                          taps                routed length (um)
-============================ =================== =================================
-``core_clk`` (pin to trunk)  all five            M7 6.3, M3 to M6 1.2
-``clock_htree_trunk_net``    all five            M7 111.8, M2 to M6 3.5
-``clock_htree_west_arm``     engines 0 and 2     M6 100.4, M7 46.4, M2 to M5 0.7
-``clock_htree_east_arm``     engines 1 and 3     M6 99.1, M7 48.0, M2 to M5 0.6
-``clock_htree_west_tap``     engines 0 and 2     M7 103.4, M5 and M6 1.6
-``clock_htree_east_tap``     engines 1 and 3     M7 103.4, M5 and M6 1.8
-front-end branch (4 nets)    front end           M7 4.0, M2 to M6 5.7
-============================ =================== =================================
-
-Arrivals at the taps, with the 5% derate (run taps-top11). The spread is judged
+Arrivals at the taps, with the 5% derate (run taps-top12). The spread is judged
 at SS:
 
 ============== =============== ================ =============== ================
 tap            SS late (ps)    SS early (ps)    FF late (ps)    FF early (ps)
 ============== =============== ================ =============== ================
-``u_engine0``  160.2           139.1            122.3           106.6
-``u_engine1``  165.6           144.0            126.9           110.9
-``u_engine2``  161.1           139.8            123.1           107.3
-``u_engine3``  166.8           145.1            128.1           111.9
-``u_frontend`` 170.6           145.7            108.4           93.3
-spread         10.4                             19.7
+``u_engine0``  190.5           166.0            143.0           125.0
+``u_engine1``  193.7           168.8            147.5           129.1
+``u_engine2``  193.8           169.0            145.8           127.6
+``u_engine3``  194.8           169.9            147.5           129.1
+``u_frontend`` 195.0           167.6            125.3           108.6
+spread         4.5                              22.3
 ============== =============== ================ =============== ================
 
-Behind the taps the registers come at these times (late arrivals):
+At SS each tap lies within 3.1 ps of the five taps' mean of 193.5 ps. At TT
+the taps spread by 13.0 ps.
 
-=================================== ================== ================== ====================
-core-clock registers                SS (ps)            FF (ps)            run
-=================================== ================== ================== ====================
-engine, behind its tap              175.7 to 240.6     108.1 to 177.8     flat-top11
-front end, behind its tap           208.2 to 243.9     135.4 to 179.8     flat-top11
-the top's 1,673 flops, from the pin 365.5 to 421.5     227.2 to 285.1     taps-top11
-all 19,129 flops, from the pin      336.0 to 421.5     227.2 to 305.9     flat-top11
-=================================== ================== ================== ====================
+Every partition clock pin meets the clock-pin edge budget of the
+specification, section "Clock-pin edge budget" (run taps-top12):
 
-Root to the latest flop is 421.5 ps at SS and 305.9 ps at FF, within 600 ps,
-and the skew across the hierarchy is 85.6 ps at SS and 78.7 ps at FF, within
-100 ps (run flat-top11). On its own the engine has 65.9 ps of clock skew (run
-engine-final19) and the front end 41.0 ps (run frontend-final11). Their mean
-register arrivals are given under "Partition budgets".
+=================== ================ ================ ================
+pins                SS (ps)          TT (ps)          FF (ps)
+=================== ================ ================ ================
+engines             29.5 to 29.9     22.4 to 22.8     19.2 to 20.6
+front end           23.8             18.3             15.8
+ceiling             45               35               30
+=================== ================ ================ ================
+
+The sharper edge of any pin is 15.0 ps at the least (the front end at FF),
+above the floor of 10 ps.
+
+Over all 19,129 core-clock flops, the late arrivals from the pin run from
+359.6 to 438.9 ps at SS and from 238.7 to 321.7 ps at FF (run flat-top12).
+Root to flop and the skew across the hierarchy follow from these ranges and
+are judged under "Flat timing". On its own the engine has 65.9 ps of clock
+skew (run engine-final20), the front end 43.1 ps (run frontend-final12) and the
+top 56.1 ps (run top-final12). The partitions' mean register arrivals are
+given under "Partition budgets".
 
 What the chip's clock must do at ``core_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's port budgets count from a reference register, the core-clock
 register whose arrival lies nearest the mean of the top's flops, each flop
-taken midway between its early and late arrival. The hand-off SDC is written at
-the slow corner and names the SS register in ``func`` and
-``u_dispatcher/load_tag[5]`` in ``shift`` (run views-top11):
-
-============================== ============================ ============================
-item (run taps-top11)          SS                           FF
-============================== ============================ ============================
-reference register             ``u_bus_station/``           ``u_dispatcher/``
-                               ``ld_syn[0]``                ``slot[10].record[6]``
-its arrival, early and late    331.9 and 386.5 ps           225.2 and 263.7 ps
-mean of the top's flops        359.2 ps (run top-final11)   244.5 ps (run top-final11)
-433 port flops, late           379.7 to 403.1 ps            263.6 to 284.6 ps
-============================== ============================ ============================
+taken midway between its early and late arrival. That mean, the top's
+insertion, is 372.8 ps at SS (run top-final12). The hand-off SDC is written at
+the slow corner and names the register that it chose in each mode.
 
 The chip must therefore bring ``core_clk`` to the pin early by about that
 insertion, or count it in its own balancing, so that the reference register is
 clocked together with the chip's flops that face the block's ports. Counted
 from the pin neither direction meets its budget. For ``cw_in_ready``
 943 - 30 - 425 = 488 ps must cover the insertion, the clock-to-output and the
-path to the pin, and the port flops alone sit up to 403.1 ps behind the pin at
-SS. Every core-clock input has a minimum input delay of 0 against the
-reference register, so counted from the pin each would need about the
-insertion in hold delay.
+path to the pin, and the insertion alone takes most of it. Every core-clock
+input has a minimum input delay of 0 against the reference register, so
+counted from the pin each would need about the insertion in hold delay.
 
 ``ring_clk`` is handled in the same way. Its budgets count from the mean of
-the ring flops, 156.8 ps behind the pin at SS and 101.9 ps at FF (run
-top-final11).
+the ring flops.
 
 The period is 943 ps in ``func`` and 10 ns in ``shift`` for both clocks. The
 constraints carry 30 ps of setup and 8 ps of hold uncertainty on each clock, in
@@ -242,9 +223,11 @@ bound each pin to one period of its clock and check no hold on it. Let edge
 
 Both clocks should run while either reset is low, because each reset reaches
 the handshake flops of the other domain through a synchronizer on that
-domain's clock. The ring reset must be held low for at least four
-``ring_clk`` cycles while ``core_clk`` runs. The edge rules are given in full
-in "Interfaces and registers", section "Clocks, resets and test".
+domain's clock. Either clock may stop while both resets are high. A transfer
+between the domains completes once it runs again. The ring reset must be held
+low for at least four ``ring_clk`` cycles while ``core_clk`` runs. The edge
+rules are given in full in "Interfaces and registers", section "Clocks,
+resets and test".
 
 Register ring
 -------------
@@ -271,13 +254,22 @@ ports                                      edge    clock         ``func``     ``
 ``ring_in_*``, ``ring_out_*``              south   ``ring_clk``  0 to 5 ns    0 to 5 ns
 ``scan_in[10:0]``, ``scan_out[10:0]``      south   ``core_clk``  0 to 425 ps  0 to 5 ns
 ``scan_in[11]``, ``scan_out[11]``          south   ``ring_clk``  0 to 425 ps  0 to 5 ns
-``scan_en``, ``scan_mode``                 south   both          held at 0    held at 1
+``scan_en``                                south   ``core_clk``  held at 0    0 to 5 ns
+``scan_mode``                              south   none          held at 0    held at 1
 ``core_rst_n``, ``ring_rst_n``             south   own clock     one period   one period
 ========================================== ======= ============= ============ ============
 
 In ``func`` the scan inputs carry no data to any register, because every scan
 flop takes D while ``scan_en`` is 0, so their setup is not checked. Their hold
 is checked.
+
+In ``shift`` the constraints hold ``scan_mode`` at 1 by case analysis and time
+``scan_en`` with its budget (input delay 0 to 5,000 ps from the mean register
+arrival, like every other ``core_clk`` input). Its paths are timed for setup
+and hold to the scan-enable pin of every scan flop and clock gate in the top
+and to every partition's ``scan_en`` pin. The runs of release 1.1
+(top-final12, flat-top12 and views-top12) were made with ``scan_en`` held at
+1 in ``shift``, so none of their figures covers these paths.
 
 Partition budgets
 -----------------
@@ -302,22 +294,20 @@ the maximum is 6 ns, the top pins' 5 ns and up to 1 ns of wiring in the top.
 
 The minimum delay is the same in both modes, and the outputs have one figure
 for SS and one for FF. TT and any session that loads both corners take the FF
-figures. The minima were first derived from flat timing of run top-final6 on
-engine-final8 and frontend-final5 (runs h-budget-flat1 and h-budget-part1),
-with the station flop's clock moved to the worst place that the top's clock
-plan allowed. They were derived again, pin by pin, on the databases of release
-1.1 (run budgets13, ``make port-budgets`` in the release run, on flat-top12
-against each partition alone), by the method of the specification, section
-"Partition port budgets": a pin's derived minimum is its flat hold slack less
-its slack alone with a minimum of 0, and each group takes the lowest pin over
-the four engines, rounded down to 5 ps. The station flop's clock is not moved
-in that derivation, so the figures hold for the tree as built. Beside each
-group stands its worst flat hold slack (run flat-top12), over the group's pins
-and, for the engine, over the four instances. One group is not covered: the
-engine's load bus at FF derives -5 ps (-3.4 ps at ``u_engine3/ld_valid``)
-against the SDC's 0, so the engine was closed with a minimum 3.4 ps above what
-flat timing allows at that pin. Flat timing still meets its hold there
-(+30.6 ps).
+figures. The minima are set by the method of the specification, section
+"Partition port budgets", and were derived again, pin by pin, on the
+databases of release 1.1 (run budgets13, ``make port-budgets`` in the release
+run, on flat-top12 against each partition alone). A pin's derived minimum is
+its flat hold slack less its slack alone with a minimum of 0, and each group
+takes the lowest pin over the four engines, rounded down to 5 ps. The station
+flop's clock is not moved in that derivation, so the figures hold for the tree
+as built. Beside each group stands its worst flat hold slack (run flat-top12),
+over the group's pins and, for the engine, over the four instances. One group
+is not covered: the engine's load bus at FF derives -5 ps (-3.4 ps at
+``u_engine3/ld_valid``) against the 0 with which the engine of release 1.1 was
+closed, a minimum 3.4 ps above what flat timing allows at that pin. Flat
+timing still meets its hold there (+30.6 ps). The engine's constraints give
+that group -5 ps at FF, which a new engine build will be closed against.
 
 Engine (``ldpc_engine``):
 
@@ -333,11 +323,12 @@ Engine (``ldpc_engine``):
      - flat hold, SS and FF (ps)
    * - load bus: ``ld_valid``, ``ld_slot``, ``ld_first``, ``ld_data``,
        ``ld_syn``
-     - input, max 200 or 6,000, min 0
+     - input, max 200 or 6,000, min 0 (SS), -5 (FF)
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +57.1 (SS) and -3.4 (FF). The SDC keeps 0, which the FF
-       figure does not cover (listed above).
+     - Derived at +57.1 (SS) and -3.4 (FF). The engine of release 1.1 was
+       closed with 0 at FF, which the FF figure does not cover (listed
+       above).
      - +129.8, +30.6
    * - commands: ``cmd_thresh``, ``cmd_limit``, ``cmd_ul_valid``,
        ``cmd_ul_slot``
@@ -378,7 +369,8 @@ Engine (``ldpc_engine``):
      - the top's pins
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
      - Not derived pin by pin. These ports meet the top's own pins, whose
-       minimum is 0 from the top's mean arrival.
+       minimum is 0 from the top's mean arrival. In ``shift`` the partition
+       holds ``scan_en`` at 1, and the top times it up to this pin.
      - +175.9, +77.7 (``scan_in``) and +277.8, +172.9 (``scan_out``)
 
 Front end (``ldpc_frontend``):
@@ -477,20 +469,13 @@ Front end (``ldpc_frontend``):
      - Not derived pin by pin, as for the engine.
      - +115.5, +54.6 (``scan_in``) and +258.5, +133.3 (``scan_out``)
 
-The top holds ``scan_en`` and ``scan_mode`` constant in both modes, so flat
-timing times no path through those partition pins. Each partition alone times
-``scan_en`` in ``func`` against its 200 ps budget, and the front end's worst
-setup path (+1.9 ps, run frontend-final11) starts there.
+In ``func`` the top holds ``scan_en`` and ``scan_mode`` at 0, so flat timing
+times no path through those partition pins there. In ``shift`` the top times
+``scan_en`` up to every partition's ``scan_en`` pin, as given under "Ports and
+budgets", while each partition alone holds its own ``scan_en`` at 1 in
+``shift`` and times it in ``func`` against its 200 ps budget.
 
-The derivation assumed the clock plan of the specification, in which the
-codeword station and the ready flops of the output stations hang on an early
-branch at 370 ps. In the release top (run top-final11) their root is matched
-to the partitions' registers instead. The minima were not derived again on
-that tree or on the release databases, so flat timing is the check of these
-budgets. In run flat-top11 every group meets hold at SS and FF. The
-closest are the front end's load bus (+5.7 ps at ``u_frontend/ld_data[36]``,
-FF) and sector output (+17.4 ps at ``u_frontend/sec_out_data[30]``, FF) and
-the engines' events (+29.2 ps at ``u_engine0/ev_done_pass``, FF).
+In run flat-top12 every group meets hold at SS and FF.
 
 Scan
 ----
@@ -502,24 +487,23 @@ The block has twelve chains, which shift at 100 MHz with both clocks at 10 ns,
 reset synchronizers are on no chain, and the scan-shift simulation holds both
 reset pins high.
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are
-those that ``make scan-shift`` traced and shifted through on the netlists of
-runs engine-final19, frontend-final11 and top-final11 in the release run, where
-its 45 items passed. The output is the input either as it is or inverted:
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Its output is its
+input either as it is or inverted. ``make scan-shift`` traces the length and
+polarity of every chain on the layout netlists and shifts a random stream
+through it. In the release run its 45 items passed (engine 7, front end 7 and
+top 31):
 
-========== ================================= ========== ==========
-chain      content                           flops      output
-========== ================================= ========== ==========
-0, 1       ``u_engine0`` chains 0 and 1      1,254,     as input,
-                                             1,255      inverted
-2, 3       ``u_engine1``, likewise           same       same
-4, 5       ``u_engine2``, likewise           same       same
-6, 7       ``u_engine3``, likewise           same       same
-8, 9       ``u_frontend`` chains 0 and 1     3,751,     inverted,
-                                             3,669      inverted
-10         the top's ``core_clk`` flops      1,671      inverted
-11         the top's ``ring_clk`` flops      106        as input
-========== ================================= ========== ==========
+========== ===============================================
+chain      content
+========== ===============================================
+0, 1       ``u_engine0`` chains 0 and 1
+2, 3       ``u_engine1``, likewise
+4, 5       ``u_engine2``, likewise
+6, 7       ``u_engine3``, likewise
+8, 9       ``u_frontend`` chains 0 and 1
+10         the top's ``core_clk`` flops
+11         the top's ``ring_clk`` flops
+========== ===============================================
 
 The flops are stitched by location after global placement, so their order
 within a chain follows the placement and is given by the netlist. In the
@@ -527,10 +511,6 @@ engine the flops are split between the two chains by x position, and each
 chain walks its flops in bands of rows from the south edge up, in alternating
 directions. The top's two chains are split by clock and walked in the same
 way. The front end keeps the flops of each clock gate together.
-
-At the top, shift setup is met by 551.8 ps at SS and hold by 5.1 ps at FF (run
-top-final11). Flat, shift setup is met by 551.8 ps at SS and hold by 3.9 ps at
-FF, on the same paths inside the engines as in ``func`` (run flat-top11).
 
 Hand-off views
 --------------
@@ -557,10 +537,8 @@ file                              content
 The files beside these (``.lib.model``, ``.lib.arcs`` and ``LEVEL_model.sdc``)
 are steps on the way to the Liberty views.
 
-Run views-top11 wrote the views of every level with ``make views`` from the
-release databases, those of the partitions at commit 0d3c22b and those of the
-top at commit f83295f. That commit changes only how the top's own Liberty view
-is timed (below), so the partitions' views are the same at both.
+Run views-top12 wrote the views of every level with ``make views`` in the
+release clone of commit a9bcd4c, from the release databases.
 
 - Each Liberty corner is written in a session of its own, because with several
   corners loaded every view takes the slow clock-to-output.
@@ -571,10 +549,8 @@ is timed (below), so the partitions' views are the same at both.
   mode is read on the final database with its parasitics and written out with
   the reference register that it chose (``flow/lib/view_sdc.tcl``). The
   reasons for its exceptions are in the constraints that it was written from.
-  On the top of run top-final6 the plain SDC gave the same hold as those
-  constraints and setup within 0.7 ps (run views-top6). Repeated on the
-  views of release 1.1 (``make view-sdc-check``, run views-top12), both
-  partitions' ``func`` SDCs give their constraints' figures, but the
+  Timed against those constraints (``make view-sdc-check``, run views-top12),
+  both partitions' ``func`` SDCs give their constraints' figures, but the
   partitions' ``shift`` SDCs and the top's hold at FF in both modes differ at
   port endpoints by up to 11.5 ps. Through the front end's ``shift`` SDC,
   hold at FF reads -6.5 ps where its constraints read +5.0 ps. Until that is
@@ -587,15 +563,18 @@ Timing views
 ~~~~~~~~~~~~
 
 Each level's Liberty view starts from ``write_timing_model`` on the routed
-block. Since commit c999065 the view script times every port again in the same
-session, and ``flow/lib/view_arcs.py`` writes the result into the view. The
-comment line of each Liberty file says how the view was made, which late
-derate it needs and that paths through the SRAMs are estimates.
+block. The view script then times every port again in the same session, and
+``flow/lib/view_arcs.py`` writes the result into the view. The comment line of
+each Liberty file says how the view was made, which late derate it needs, the
+clock edge at which its hold checks were timed and that paths through the
+SRAMs are estimates.
 
 - Inputs. Each setup and hold check is timed with the level's own derates (5%
   on cells and nets, 10% on the SRAM views) and no uncertainty, and is tabled
   over the input slew at 0, 10, 20, 40, 80, 160, 320 and 640 ps. Setup is timed
-  with a sharp edge at the clock pin and hold with a 30 ps clock slew. At the
+  with a sharp edge at the clock pin. Hold is timed with the corner's ceiling
+  of the clock-pin edge budget in a partition's views (45, 35 and 30 ps in the
+  slow, typical and fast views) and with a 30 ps edge in the top's. At the
   top, each port is timed against the clock of its own budget only.
 - Input slew. Every input carries a ``max_transition`` of 320 ps, the cells'
   own limit, so that the level above repairs and checks the slew there.
@@ -615,59 +594,47 @@ derate it needs and that paths through the SRAMs are estimates.
 - Clock. The arcs carry the built tree's insertion, so the level above sees
   each port against the level's clock pin.
 
-The latest output arrival over the earliest, as the view script read it in run
-views-top11, and the derate that each view asks for:
-
-============== ============ ============ ============ ===============
-level          slow         typical      fast         late derate
-============== ============ ============ ============ ===============
-engine         1.052        1.047        1.043        1.15
-front end      1.069        1.065        1.059        1.15
-top            1.113        1.109        1.108        1.20
-============== ============ ============ ============ ===============
-
-With the 5% margin the top's 1.113 needs 1.17, so 1.15 would not cover it.
-
 The views of the release partitions (written by ``make abstracts`` in the
 release run) were compared with flat timing in the views sessions of run
-flat-top11. The figure below is the largest amount by which the views read a
-pin's slack better than flat timing does. Both modes give the same figures:
+flat-top12. The figure below is the largest amount by which the views read a
+pin's slack better than flat timing does, in ``func``:
 
 ================ ========================================== ======================================
 check and corner pins whose flat slack is under 50 ps       every partition pin
 ================ ========================================== ======================================
-setup at SS      none                                       none
-setup at FF      none                                       1.3 ps (``u_frontend/sec_out_valid``)
-hold at SS       none                                       9.9 ps (``u_frontend/ld_syn[5]``)
-hold at FF       2.0 ps (``u_frontend/sec_out_data[91]``)   6.3 ps (``u_frontend/ld_syn[5]``)
+setup at SS      none                                       0.4 ps (``u_engine1/ld_first``)
+setup at FF      none                                       1.6 ps (``u_engine1/ld_first``)
+hold at SS       none                                       9.3 ps (``u_frontend/ld_syn[12]``)
+hold at FF       1.8 ps (``u_frontend/sec_out_data[91]``)   9.9 ps (``u_engine1/scan_out[1]``)
 ================ ========================================== ======================================
 
-Elsewhere the views read worse than flat timing, by up to 39.0 ps for setup at
-SS (``u_frontend/ld_syn[5]``) and 16.0 ps for hold at FF
-(``u_frontend/ev_ld_start``). In these views sessions the top reads setup at
-+23.7 ps (SS) and hold at +26.5 ps (SS) and +4.9 ps (FF) in ``func``.
+``shift`` gives the same hold figures. Its setup reads better through the
+views by up to 3.1 ps at SS and 8.3 ps at FF, at ``u_engine1/scan_in[1]``,
+whose flat setup slack is over 4.5 ns. Elsewhere the views read worse than
+flat timing, by up to 43.5 ps for setup at SS (``u_frontend/ld_syn[12]``)
+and 16.2 ps for hold at FF (``u_frontend/ev_ld_start``).
 
-The top gives the front end's clock pin a slew of 24.4 ps at SS and 16.2 ps at
-FF, but the engines' pins 86.9 to 89.6 ps at SS and 69.4 to 72.0 ps at FF, so
-the engines' hold tables assume a sharper clock edge than they get. These
-slews were read outside ``make`` on the database and sign-off parasitics of
-run top-final11 with the partitions' views. Flat timing, which times the edge
-as built, meets hold through every engine pin by at least 29.2 ps at FF (run
-flat-top11).
+The top gives every partition clock pin an edge within its corner's ceiling
+(section "Clocks"), so the partitions' hold tables assume an edge no sharper
+than the pins get. Each partition itself is closed on the edge of the
+specification's driver at its clock port, which run edge-final20 reads at
+78.9, 54.2 and 40.7 ps on the engine and 59.6, 40.8 and 30.9 ps on the front
+end at SS, TT and FF, slower than the ceilings. Flat timing, which times the
+edge as built, is the check of both.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Liberty. An output has one arc, so the level above derates its earliest
-  arrival rather than timing both ends of its range. Input setup is timed
-  with a sharp clock edge and input hold with a 30 ps clock slew, so a slower
-  clock edge at the partition pin is not modelled (see the engines' pins
-  above). The clock tree path arcs are no insertion figure. The top's slow
-  view gives 136.2 to 389.8 ps at ``core_clk`` (rising edge, run views-top11),
-  from about its taps' early arrival to inside the range of its flops
-  (365.5 to 421.5 ps late, run taps-top11), and the insertion is given by the
-  tap report. Flat timing, not the top's own sign-off, is therefore the
-  check of every path that crosses a boundary.
+  arrival rather than timing both ends of its range. A partition's output arcs
+  are timed on the corner's ceiling, an edge slower than the one that the top
+  gives, so at FF they are up to 3 ps late and the top's hold at a partition's
+  outputs through the views is optimistic by that much (specification,
+  section "Clock-pin edge budget"). The clock tree path arcs are no insertion
+  figure.
+  The insertion is given by the tap report and the sign-off, and flat timing,
+  not the top's own sign-off, is therefore the check of every path that
+  crosses a boundary.
 - LEF. The obstructions cover each used layer whole, so nothing routes over a
   level on those layers. There are no antenna figures, because the kit has no
   antenna rules.
@@ -703,86 +670,102 @@ libraries are taken from ``FLOW_HOME`` (``/opt/orfs/flow`` by default). Each run
 first times the top through the partitions' views, as the top's own sign-off
 does, and writes the slack at every partition pin. The flat run, with one
 partition SPEF read for each instance, then reports setup, hold, root to flop,
-the skew across the hierarchy and the hold through each partition's pins. A
-table of every partition pin with the views' slack beside the flat one is
-written to ``build/flat_timing/MODE_CORNER/boundary.txt``. A missing file, an
-unread SPEF or an unparsed line fails the run. ``make tap-spread`` quotes the
+the skew across the hierarchy and the hold through each partition's pins. In
+``shift`` the top's constraints leave ``scan_en`` free, so the flat run times
+it for setup and hold through the partitions' ``scan_en`` pins to every scan
+flop and clock gate of the hierarchy. A table of every partition pin with the
+views' slack beside the flat one is written to
+``build/flat_timing/MODE_CORNER/boundary.txt``. A missing file, an unread SPEF
+or an unparsed line fails the run. ``make tap-spread`` quotes the
 flat runs' clock arrivals, so it follows ``make flat-timing``. Flat timing from
 the hand-off views has not been run on the release databases.
 
-Run flat-top11 (engine-final19, frontend-final11 and top-final11, sign-off
-netlists and parasitics) passes at SS and FF in both modes:
+Run flat-top12 (engine-final20, frontend-final12 and top-final12, sign-off
+netlists and parasitics) passes at SS and FF in both modes. Setup is judged at
+SS only:
 
-======================================= ================= =================
-item                                    SS                FF
-======================================= ================= =================
-setup, ``func``                         +17.0 ps          +162.1 ps
-                                                          (not judged)
-setup, ``shift``                        +551.8 ps         +739.9 ps
-                                                          (not judged)
-hold, both modes                        +26.5 ps          +3.9 ps
-worst hold through an engine's pins     +62.1 ps          +29.2 ps
-                                        (``u_engine0``)   (``u_engine0``)
-worst hold through the front end's pins +66.7 ps          +5.7 ps
-root to flop                            421.5 ps          305.9 ps
-skew across the hierarchy               85.6 ps           78.7 ps
-======================================= ================= =================
+======================================= ================================ ================================
+item                                    SS                               FF
+======================================= ================================ ================================
+setup, ``func``                         +17.0 ps                         not judged
+setup, ``shift``                        +541.2 ps                        not judged
+hold, both modes                        +15.1 ps                         +5.1 ps
+worst hold through an engine's pins     +72.2 ps                         +28.7 ps
+                                        (``u_engine0/ev_done_pass``)     (``u_engine2/cmd_thresh[18]``)
+worst hold through the front end's pins +80.1 ps                         +21.1 ps
+                                        (``u_frontend/ul_credit[3]``)    (``u_frontend/ld_data[72]``)
+root to flop                            438.9 ps                         321.7 ps
+skew across the hierarchy               79.3 ps                          83.0 ps
+======================================= ================================ ================================
 
-- The worst setup path lies inside every engine, from ``p3_shift_low[7]`` into
-  the write data of ``syndrome_macro[2].u_rows/u_macro``. It reads +17.0 ps
-  flat, as in the engine alone, and it ends at a register file, so it is an
-  estimate.
-- The worst hold path lies inside ``u_engine0``, ``u_engine2`` and
-  ``u_engine3`` (+3.9 ps) and ``u_engine1`` (+4.0 ps), from
-  ``u_load/chunk[6].chunk_word[12]`` into ``p3_syndrome[252]``. The engine
-  alone reads it at +4.4 ps (run engine-final19). The ECO stage's threshold
-  swaps of the same footprint aim hold at 5 ps (``ECO_HOLD_SWAP_MARGIN``), and
-  in engine-final19 they swapped 88 cells and stopped at +4.4 ps. Flat timing
-  reads these paths 0.5 ps lower than the engine alone, which the margin
-  covers.
-- The closest boundary is the front end's load bus at FF (+5.7 ps at
-  ``u_frontend/ld_data[36]``, +5.2 ps through the view). Every engine boundary
-  is met with at least 29.2 ps at FF.
+- Flat setup at SS equals the engine's own sign-off figure (run
+  engine-final20).
+- Flat hold at FF equals the top's own sign-off figure (run top-final12). The
+  ECO stage of each level aims hold at 5 ps (``ECO_HOLD_SWAP_MARGIN``) with
+  threshold swaps of the same footprint, 88 in the engine, 7 in the front end
+  and 46 in the top in the release run.
+- Through the partitions' views the top reads the closest boundary pin,
+  ``u_frontend/ld_data[72]`` at FF, at +20.9 ps.
 
 Sign-off state
 --------------
 
+Every level reads SIGNOFF PASS with the lock check:
+
 ============== ================================================================
 level          state
 ============== ================================================================
-engine         SIGNOFF PASS, 28 checks (run engine-final19): setup +17.0 ps at
-               SS, hold +4.4 ps at FF, routing, DRC, LVS and slew clean
-front end      SIGNOFF PASS, 28 checks (run frontend-final11): setup +1.9 ps at
-               SS, hold +5.0 ps at FF, routing, DRC, LVS and slew clean
-top            SIGNOFF PASS, 29 checks (run top-final11): setup +24.5 ps at SS
+engine         SIGNOFF PASS, 29 checks (run engine-final20): setup +17.0 ps at
+               SS, hold +4.4 ps at FF, routing, DRC and LVS clean
+front end      SIGNOFF PASS, 29 checks (run frontend-final12): setup +4.5 ps at
+               SS, hold +5.2 ps at FF, routing, DRC and LVS clean
+top            SIGNOFF PASS, 30 checks (run top-final12): setup +10.8 ps at SS
                and hold +5.1 ps at FF through the partition views, port skew
-               19.8 ps at FF, routing, DRC, LVS and slew clean
+               18.5 ps, routing, DRC and LVS clean
 ============== ================================================================
 
-The DRC deck of each level runs on a sample of windows (266 of 1,326 at the
-top, 48 of 240 in the engine and 36 of 171 in the front end). LVS traces the
-metal to the cells' pins, because the kit has no LVS deck.
+``signoff run --release``, which compares each level with the record of these
+runs, passes on the engine and the front end. The top's had not ended when the
+release was recorded. The DRC deck of each level runs on a sample of windows.
+LVS traces the metal to the cells' pins, because the kit has no LVS deck.
 
-In the release run the project's own scripts passed after the three sign-off
-runs: flat timing (run flat-top11), the tap report (run taps-top11), scan
-shift (45 items), the four-state simulation (9 items) and the cell mix. On
-runs engine-final19, frontend-final11 and top-final11 the cell mix reads hold
-buffers at 4.11% (engine), 2.04% (front end) and 8.94% (top) of cell area
-against 10%, and SLVT cells at 1.0%, 3.8% and 3.0% against 35%.
+The project's own scripts ran in the release run after the three sign-off
+runs:
 
-The ``make signoff`` target itself did not finish. It was stopped while it
-rebuilt the partitions' abstracts, which the floorplan check's placement
-targets depend on, and the floorplan check was then run on its own on the
-release's placed databases. It passes 56 items and leaves one open, the
-engine's local utilization of 61.3% in the 20 um bin at (140, 0) um against
-60%, which stands in ``signoff/pending``.
+======================= ================================================================
+script                  result
+======================= ================================================================
+flat timing             46 items pass (run flat-top12)
+tap report              every item passes (run taps-top12)
+cell mix                6 items pass. Hold buffers take 4.11% (engine), 2.22% (front
+                        end) and 7.59% (top) of cell area against 10%, and SLVT cells
+                        1.0%, 3.8% and 3.1% against 35%.
+scan shift              45 items pass
+four-state simulation   9 items pass
+floorplan check         56 items pass, 1 open: the engine's local utilization of
+                        61.3% in the 20 um bin at (140, 0) um against 60%, which
+                        stands in ``signoff/pending``
+port budgets            one group fails, the engine's load bus at FF (run budgets13,
+                        section "Partition budgets")
+======================= ================================================================
+
+``make signoff`` therefore ended with an error, from the port budgets alone.
+After the release run, ``make view-sdc-check`` on the views of run views-top12
+failed 8 of its 30 items (section "Hand-off views").
 
 Known limits
 ------------
 
 - Every level passes ``signoff`` and flat timing passes, but the block is not
-  signed off while the engine's local utilization stays open in
-  ``signoff/pending``.
+  signed off while these stay open:
+
+  - the engine's local utilization (section "Sign-off state")
+  - the engine's load-bus minimum at FF (section "Partition budgets")
+  - the plain-SDC comparison of the views (section "Hand-off views")
+  - the edge at the partitions' own clock ports, which the specification's
+    driver makes slower than the clock-pin edge budget (section "Timing
+    views"). It stands in ``signoff/pending`` as a tool item.
+
 - The sustained rate of 113 data bits a cycle holds up to about 3.75
   iterations on average at 128 lanes, and bursts of slow codewords cost rate
   that is not won back.

@@ -40,17 +40,19 @@ port                dir   width meaning
 =================== ===== ===== ==================================================
 
 A codeword is 144 accepted beats, block column 0 first. The first beat has
-``cw_in_first`` set and carries the tag. The channel words of columns 128 to 143
-are the parity. Rules for broken framing:
+``cw_in_first`` set and carries the tag. Tags may repeat, and the decoder only
+returns them. The channel words of columns 128 to 143 are the parity. Rules for
+broken framing:
 
 - A first beat that arrives before the 144th beat of the codeword in progress
   discards the partial codeword and starts a new one.
 - A beat without ``cw_in_first`` that does not belong to a codeword in progress
   (after a reset, or after a completed codeword) is accepted and dropped.
 
-``cw_in_ready`` may be low in any cycle. At the full input rate (valid always
-high) it is low for no cycle in steady state while a decoder slot is free when a
-staging buffer fills.
+``cw_in_valid`` may fall before its beat is taken, and a beat that is not
+taken has no effect. ``cw_in_ready`` may be low in any cycle. At the full input
+rate (valid always high) it is low for no cycle in steady state while a decoder
+slot is free when a staging buffer fills.
 
 Sector output (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,7 +91,8 @@ port                dir   width meaning
 
 Status words leave in the same order as the sectors, one for each codeword. A
 status word may leave before, during or after its sector, and the two streams
-stall independently. A valid status word is held until taken.
+stall independently. While one output is held, the other delivers at most seven
+codewords ahead of it. A valid status word is held until taken.
 
 Register ring (south edge, ``ring_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,36 +128,39 @@ unchanged.
 Registers
 ~~~~~~~~~
 
-=========== ============= ====== ====== ======================================
-address     name          access reset  content
-=========== ============= ====== ====== ======================================
-0x00-0x07   ``THRESH0-7`` RW     below  bits 2:0, flip threshold of iteration
-                                        0 to 7; iteration 7 and later use 7
-0x08        ``LIMIT``     RW     20     bits 5:0, iteration limit
-0x09        ``CTRL``      RW     0      write bit 0 = 1: request a counter
-                                        snapshot; read bit 0: snapshot
-                                        pending, bit 1: settings not yet in
-                                        the core
-0x0A, 0x0B  ``PASSED``    R      --     codewords passed, bits 15:0, 31:16
-0x0C, 0x0D  ``FAILED``    R      --     codewords failed, bits 15:0, 31:16
-0x0E, 0x0F  ``ITERS``     R      --     iterations of all codewords, bits
-                                        15:0, 31:16
-=========== ============= ====== ====== ======================================
+=========== ============= ====== ================ ======================================
+address     name          access reset            content
+=========== ============= ====== ================ ======================================
+0x00-0x07   ``THRESH0-7`` RW     below            bits 2:0, flip threshold of iteration
+                                                  0 to 7; iteration 7 and later use 7
+0x08        ``LIMIT``     RW     20               bits 5:0, iteration limit
+0x09        ``CTRL``      RW     0; bit 1 reads 1 write bit 0 = 1: request a counter
+                                 after a reset    snapshot; read bit 0: snapshot
+                                 until the        pending, bit 1: the latest settings
+                                 settings arrive  not yet in the core
+0x0A, 0x0B  ``PASSED``    R      --               codewords passed, bits 15:0, 31:16
+0x0C, 0x0D  ``FAILED``    R      --               codewords failed, bits 15:0, 31:16
+0x0E, 0x0F  ``ITERS``     R      --               iterations of all codewords, bits
+                                                  15:0, 31:16
+=========== ============= ====== ================ ======================================
 
 Reset values of ``THRESH0`` to ``THRESH7`` are 4, 3, 3, 3, 2, 3, 3, 3 (the
 model's choice, see the specification, section "Decoding"). Registers read back
-what was written. The core uses ``max(THRESHi, 2)`` and ``max(LIMIT, 1)``,
-because a threshold of 0 flips every bit (the all-ones word satisfies every
-check, so an inverted sector would pass) and a threshold of 1 undoes corrections
-through the channel mismatch alone.
+what was written to their fields. Bits outside a register's fields read 0 and
+ignore writes. A write to ``CTRL`` acts only through bit 0 = 1. The core uses
+``max(THRESHi, 2)`` and ``max(LIMIT, 1)``, because a threshold of 0 flips every
+bit (the all-ones word satisfies every check, so an inverted sector would pass)
+and a threshold of 1 undoes corrections through the channel mismatch alone.
 
 Settings. Every write to ``THRESHi`` or ``LIMIT`` marks the settings as changed,
 and the ring domain then sends the whole set to the core. A set that changes
 while one is in flight is sent again when the first has arrived. ``CTRL`` bit 1
 reads 1 from the write until the last set has arrived. A codeword is decoded
 with the settings that were in the core when its load began, so codewords
-already loaded keep theirs. After a reset of either domain the ring domain sends
-its settings again, and no codeword is loaded until they have arrived.
+already loaded keep theirs. After a reset of either domain the ring domain
+sends its settings again, and no codeword is loaded until they have arrived.
+While a changed set is in flight, loads go on with the set already in the core.
+Only after a reset do loads wait for the settings.
 
 Counters. The core counts each codeword when its unload is granted:
 ``PASSED`` or ``FAILED`` by one, and ``ITERS`` by its iteration count. The
@@ -163,9 +169,10 @@ core copies all three counters at once into the snapshot registers, which the
 ring then reads. ``CTRL`` bit 0 reads 1 from the write until the snapshot has
 been taken. Reads of the counter addresses return the snapshot registers, whose
 content is undefined before the first snapshot, and read 0 while ``CTRL`` bit 0
-is 1, because the core may be writing them then. A request that is pending
-when the core is reset is served after the reset ends, with the counters that
-the reset cleared, so it never hangs and never returns a stale snapshot as new.
+is 1, because the core may be writing them then. A reset of either domain
+leaves the snapshot registers as they are. A request that is pending when the
+core is reset is served after the reset ends, with the counters that the reset
+cleared, so it never hangs and never returns a stale snapshot as new.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +185,8 @@ port                dir   width meaning
 ``core_rst_n``      in    1     core reset, active low, asynchronous at the pin
 ``ring_rst_n``      in    1     ring reset, active low, asynchronous at the pin
 ``scan_en``         in    1     scan shift enable
-``scan_mode``       in    1     test mode, 1 in scan shift and capture
+``scan_mode``       in    1     test mode, 1 in scan shift and capture, read
+                                by no logic
 ``scan_in``         in    12    scan chain inputs
 ``scan_out``        out   12    scan chain outputs
 =================== ===== ===== ==================================================
@@ -200,7 +208,11 @@ and edge ``m`` the first that samples it high again.
   that arrives at ``k + 2`` is not acknowledged and its effect is cleared by the
   reset. The first word served is the one that arrives at ``m + 3``.
 - The ring reset must be held low for at least four ``ring_clk`` cycles while
-  ``core_clk`` runs, so the reset notice between the domains is defined.
+  ``core_clk`` runs, so the reset notice between the domains is defined. The
+  core reset has no minimum length, and one ``core_clk`` edge that samples it
+  low resets the core domain.
+- Either clock may stop while both resets are high. A transfer between the
+  domains completes once it runs again.
 
 A core reset alone discards every codeword in the decoder, including a partial
 input codeword and a sector in mid-transfer (whose ``sec_out_last`` then never
@@ -265,8 +277,11 @@ port                  dir   width meaning
 ``ld_first``          in    1     beat 0 of a load
 ``ld_data``           in    128   channel word
 ``ld_syn``            in    16    initial syndrome sideband
-``cmd_thresh``        in    24    thresholds, iteration ``i`` in bits 3i+2:3i
-``cmd_limit``         in    6     iteration limit
+``cmd_thresh``        in    24    threshold register values, iteration ``i`` in
+                                  bits 3i+2:3i. The engine applies
+                                  ``max(T, 2)``.
+``cmd_limit``         in    6     limit register value. The engine applies
+                                  ``max(L, 1)``.
 ``cmd_ul_valid``      in    1     pulse: unload of ``cmd_ul_slot`` granted
 ``cmd_ul_slot``       in    2     slot to unload
 ``ul_credit``         in    1     may send one more unload word
@@ -283,7 +298,9 @@ front end's ``ld_*`` (``ld_valid`` from bit ``e``), its ``ul_credit`` from bit
 ``e`` of the front end's ``ul_credit``, and the front end's ``ul_*`` from one
 station register that takes the OR of the four engines' ``ul_valid`` and
 ``ul_data``. An engine drives ``ul_valid`` and ``ul_data`` to zero when it sends
-nothing.
+nothing. The engine's outputs are low from the second edge that samples
+``core_rst_n`` low, and it takes a load beat at the edge after the one that
+samples ``core_rst_n`` high.
 
 Load
 ~~~~
@@ -292,8 +309,9 @@ The front end starts a load in the cycle after a staging buffer has received
 its 144th beat, provided a target is posted, and sends the 144 beats on 144
 consecutive cycles. It pulses ``ev_ld_start`` with the tag when beat 0 leaves.
 The dispatcher posts at most one target at a time (``cmd_ld_valid``) and posts
-the next only after ``ev_ld_start``. It posts a target only when settings are
-in the core and the slot is neither loading nor decoding.
+the next only after ``ev_ld_start``. It posts a target only for a slot that is
+neither loading nor decoding, and after a reset only once the settings have
+arrived. A changed set in flight does not hold it back.
 
 Beat ``k`` of a load carries the channel word of block column ``k``. For ``k``
 from 0 to 127, ``ld_syn`` carries bits ``16 * (k mod 8) + 15`` down to
@@ -335,8 +353,10 @@ the front end withholds credits in cycles in which it reads the buffer.
 
 In the engine, a credit sampled at edge ``k`` gives a word on ``ul_data`` after
 edge ``k + 2``, and a grant sampled at edge ``k`` gives its first read at edge
-``k + 2`` at the earliest. With the two stations this makes a credit round trip
-of 9 cycles from the front end's credit flop to its FIFO count.
+``k + 2`` at the earliest. The engine takes a grant in any cycle after the done
+event and the previous unload's last word. With the two stations this makes a
+credit round trip of 9 cycles from the front end's credit flop to its FIFO
+count.
 
 Meeting points
 ~~~~~~~~~~~~~~

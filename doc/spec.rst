@@ -278,8 +278,8 @@ Top
 - Dispatcher. It keeps the state and tag of all 16 slots, picks the next free
   slot (engines taken round-robin) and posts it to the front end before a
   staging buffer fills. Done events are queued in arrival order and unloads
-  are granted one at a time in that order. It posts no target until the
-  settings are in the core, and it counts each codeword when its unload is
+  are granted one at a time in that order. After a reset it posts no target until
+  the settings are in the core, and it counts each codeword when its unload is
   granted.
 - Stations. One flop stage per direction sits in the band beside the front
   end on the ``ld_``, ``ul_``, ``cmd_`` and ``ev_`` paths, so the front end
@@ -338,15 +338,16 @@ start of its drain holds ``cw_in_ready`` low for one cycle per codeword (a gap
 of two cycles gives 146 cycles a codeword and 112.2 bits a cycle). This is why
 the next target is posted before the buffer fills.
 
-The two staging buffers form no queue. One fills while the other drains, and
-when a buffer is full and no slot is free, ``cw_in_ready`` stays low. Because
-the input runs at its limit, those cycles are never won back, even if fast
-codewords leave slots idle later. The slot pool is therefore judged on the
-spread of iterations and not on the mean. The model simulates the slot pool
-with errors drawn independently per codeword, and the design holds only if it
-shows at least 113 bits a cycle at three iterations on average. With the reset
-thresholds a raw bit error rate of 2.93e-3 gives 2.98 iterations on average
-and a failure rate of about 6e-4 (model, 100,000 codewords). At that rate the
+One staging buffer fills while the other drains. A full buffer that waits for
+a slot does not stop the other from filling, and when both buffers are full and
+no slot is free, ``cw_in_ready`` stays low (18 codewords are taken with 16
+slots busy). Because the input runs at its limit, those cycles are never won
+back, even if fast codewords leave slots idle later. The slot pool is
+therefore judged on the spread of iterations and not on the mean. The model
+simulates the slot pool with errors drawn independently per codeword, and the
+design holds only if it shows at least 113 bits a cycle at three iterations on
+average. With the reset thresholds a raw bit error rate of 2.93e-3 gives 2.98
+iterations on average and a failure rate of about 6e-4 (model, 100,000 codewords). At that rate the
 slot pool gives 113.50 data bits a cycle with decode time counted in whole
 iterations (model, 19,499 codewords), against the input's 113.78. The sustained
 workload (``test=workload``) measures 113.78 on the RTL.

@@ -51,4 +51,4 @@ reason = "scan flops are swapped in after floorplan and stitched by location aft
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
-reason = "the partition keeps the common scan port set; its clock gates are opened by scan_en, and it has no reset bypass, which is the top's use of scan_mode"
+reason = "the partition keeps the common scan port set, its clock gates open with scan_en, and no level reads scan_mode in this revision"
