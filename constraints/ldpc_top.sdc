@@ -19,9 +19,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROLS
 if {$mode eq "shift"} {
-    # Shift holds the scan enable high, so every flop takes its scan input and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
-    # Test mode is high through shift and capture.
+    # Test mode is high through shift and capture. The scan enable is left free with its port
+    # budget below, so that its paths to every scan enable and clock gate of the top and to the
+    # partitions' scan_en pins are timed for setup and hold.
     set_case_analysis 1 [get_ports scan_mode]
 } else {
     # Both test controls are low in functional mode. Left free, the scan enable would have to
@@ -112,6 +112,16 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 # their hold check stays.
 if {$mode eq "func"} {
     set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+# In shift the scan enable also reaches the ring flops of chain 11, so it carries the same budget
+# on ring_clk.
+if {$mode eq "shift"} {
+    set_input_delay {*}$ring_outside -max $late -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+    # Each flop is timed against the scan enable's budget on its own clock. The pairs across the
+    # clocks time the same pin against the other clock, so they are dropped.
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
 set ring_controls [get_ports {ring_rst_n scan_in[11]}]
 set_input_delay {*}$ring_outside -max $late $ring_controls

@@ -97,7 +97,7 @@ build/$(1)/placement.png: build/$(1)/place_report.txt flow/lib/layout_image.py
 		IMAGE_LEFS='$$(IMAGE_LEFS) $$($(1)_MACRO_LEFS)' \
 		klayout -b -r flow/lib/layout_image.py > build/$(1)/placement_image.log 2>&1
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CLOCK_TREE_LIBRARY) $$(wildcard flow/$(1)/clock_tree_leaves.tcl) constraints/$(1).sdc build/$(1)/clock_tree.settings
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CLOCK_TREE_LIBRARY) $$(wildcard flow/$(1)/clock_tree_leaves.tcl flow/$(1)/clock_tree.tcl flow/$(1)/clock_balance.tcl flow/$(1)/clock_common.tcl flow/$(1)/scan_enable_hold.tcl) constraints/$(1).sdc build/$(1)/clock_tree.settings
 	$$(call flow_orfs,$(1)) do-cts
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(wildcard flow/$(1)/global_route.tcl flow/$(1)/global_route_stage.tcl flow/$(1)/route_layers.tcl) $$(ROUTE_LIBRARY) build/$(1)/routing.settings

@@ -36,8 +36,9 @@ HALO_UM = 0.5
 CHANNEL_MAX_UM = 10.0
 ENGINE_ASPECT = (1.6, 1.7)
 
-# The specification derives 1.16:1 for the top, and 1.12:1 with both band channels at 10 um.
-TOP_ASPECT = (1.12, 1.20)
+# The specification derives 1.16:1 for the top ("Top outline"). Both band channels at their
+# 10 um maximum give 389.88 x 334.28 um, still 1.166:1.
+TOP_ASPECT = (1.16, 1.20)
 ROUTING_LAYER = {"ldpc_engine": "M6", "ldpc_frontend": "M6", "ldpc_top": "M7"}
 TOP_SUPPLY_LAYERS = ("M8", "M9")
 NON_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")

@@ -310,6 +310,59 @@ foreach {instance module} $partitions {
 }
 puts "INFO boundary pins $session $run: [dict size $pin_slacks] pins, $searched_alone pin checks searched alone"
 
+# SCAN ENABLE
+# Shift times the scan enable with its port budget. Every scan flop's and clock gate's SE pin, and
+# through the views each partition's scan_en pin, must be the end of a timed path from it.
+if {$mode eq "shift"} {
+    set enable_pins [get_pins -quiet -hierarchical */SE]
+    if {$session eq "views"} {
+        foreach {instance module} $partitions {
+            lappend enable_pins {*}[get_pins $instance/scan_en]
+        }
+    }
+    if {![llength $enable_pins]} {
+        error "no scan-enable pin found"
+    }
+    set enables [dict create]
+    foreach pin $enable_pins {
+        dict set enables [get_full_name $pin] 1
+    }
+    foreach {check side} {setup max hold min} {
+        set ends [dict create]
+        foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $side -sort_by_slack \
+            -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set slack [get_property $path slack]
+            if {[timed $slack]} {
+                dict set ends [get_full_name [get_property $path endpoint]] $slack
+            }
+        }
+        set missed {}
+        set worst ""
+        dict for {name one} $enables {
+            if {![dict exists $ends $name]} {
+                lappend missed $name
+                continue
+            }
+            set slack [dict get $ends $name]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack $name]
+            }
+        }
+        judge [expr {![llength $missed]}] "scan enable $check reach $session $run" \
+            [string trim "[expr {[dict size $enables] - [llength $missed]}] of [dict size $enables] scan-enable pins timed from scan_en [lrange $missed 0 2]"] "every one"
+        if {$worst eq ""} {
+            continue
+        }
+        set figure "worst slack [ps [lindex $worst 0]] ps at [lindex $worst 1]"
+        if {$check eq "setup" && $corner eq "FF"} {
+            puts "INFO scan enable $check $session $run: $figure (setup is judged at SS)"
+        } else {
+            judge [expr {[lindex $worst 0] >= 0}] "scan enable $check $session $run" $figure "0 ps"
+        }
+    }
+    report_checks -from [get_ports scan_en] -path_delay min -fields {slew cap fanout} -digits 1 > $reports/scan_enable_$session.txt
+}
+
 if {$session eq "views"} {
     foreach {check side} {setup max hold min} {
         set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]

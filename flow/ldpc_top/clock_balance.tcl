@@ -112,6 +112,7 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 clock_update
 repair_timing_helper
+source [file join [file dirname [info script]] scan_enable_hold.tcl]
 detailed_placement
 check_placement -verbose
 clock_update

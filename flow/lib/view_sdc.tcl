@@ -20,8 +20,9 @@ close $channel
 if {![regexp -line {^create_clock } $text]} {
     error "view_sdc: $::env(VIEW_SDC_OUT).part has no clock"
 }
-if {$::env(SIGNOFF_MODE) eq "shift" && ![regexp -line {^set_case_analysis 1 \[get_ports \{scan_en\}\]} $text]} {
-    error "view_sdc: $::env(VIEW_SDC_OUT).part does not hold scan_en at 1"
+# The partitions hold scan_en at 1 in shift, and the top holds scan_mode.
+if {$::env(SIGNOFF_MODE) eq "shift" && ![regexp -line {^set_case_analysis 1 \[get_ports \{scan_(en|mode)\}\]} $text]} {
+    error "view_sdc: $::env(VIEW_SDC_OUT).part holds neither scan_en nor scan_mode at 1"
 }
 set channel [open $::env(VIEW_SDC_OUT) w]
 puts $channel "# Mode $::env(SIGNOFF_MODE) of $::env(VIEW_SDC), written on the final database by flow/lib/view_sdc.tcl."
