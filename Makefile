@@ -120,9 +120,10 @@ flat-timing:
 	for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-timing-$$run || status=1; done; \
 	exit $$status
 
-# Each level's hand-off SDC of each mode against the constraints that it was written from, on the
-# same sign-off netlists and parasitics as flat timing. The views are taken from build/views, or
-# from VIEW_CHECK_VIEWS, and the databases from VIEW_CHECK_SIGNOFF_OUT and VIEW_CHECK_PARTITIONS.
+# Each level's hand-off SDC of each mode and corner against the constraints that it was written
+# from, on the same sign-off netlists and parasitics as flat timing, at SS with the slow SDC and at
+# FF with the fast one. The views are taken from build/views, or from VIEW_CHECK_VIEWS, and the
+# databases from VIEW_CHECK_SIGNOFF_OUT and VIEW_CHECK_PARTITIONS.
 VIEW_SDC_RUNS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(VIEW_MODES)))
 VIEW_SDC_TARGETS := $(addprefix view-sdc-check-,$(VIEW_SDC_RUNS))
 

@@ -119,9 +119,10 @@ if {$mode eq "shift"} {
     set_input_delay {*}$ring_outside -max $late -add_delay [get_ports scan_en]
     set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
     # Each flop is timed against the scan enable's budget on its own clock. The pairs across the
-    # clocks time the same pin against the other clock, so they are dropped.
-    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    # clocks time the same pin against the other clock, so they keep only a bound of one shift
+    # period in place of the crossings' 943 ps below, and no hold check, as every crossing.
+    set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk] 10000
+    set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk] 10000
 }
 set ring_controls [get_ports {ring_rst_n scan_in[11]}]
 set_input_delay {*}$ring_outside -max $late $ring_controls

@@ -257,20 +257,27 @@ VIEW_NETLIST_CHECK = awk -v level=$(1) '$$1 == "module" {modules++; name = $$2; 
 	END {if (modules != 1 || name != level) {print FILENAME ": not the one module " level; exit 1} \
 	if (level == "ldpc_top" && (engines != 4 || frontends != 1)) {print FILENAME ": " engines + 0 " engines and " frontends + 0 " front ends"; exit 1}}' $(2)
 
+# Each SDC serves one corner, because its port budgets count from the register nearest that
+# corner's mean arrival, and it is read with that corner's role as sign-off reads it.
+VIEW_SDC_CORNERS := slow fast
+
+# $(1) level, $(2) mode, $(3) corner
 define flow_view_sdc
-$(VIEW_DIR)/$(1)/$(1)_$(2).sdc: $$($(1)_RESULTS)/6_final.odb $(VIEW_DIR)/$(1)/$(1)_slow.spef constraints/$(1).sdc $(VIEW_SDC_SCRIPT)
-	@mkdir -p build/$(1)/view_sdc_$(2)
-	$$(call flow_orfs,$(1)) WORK_HOME=$(CURDIR)/build/$(1)/view_sdc_$(2) CORNER=WC SIGNOFF_MODE=$(2) \
-		RUN_SCRIPT=$(CURDIR)/$(VIEW_SDC_SCRIPT) VIEW_DESIGN=$(CURDIR)/$$($(1)_RESULTS)/6_final.odb \
-		VIEW_SPEF=$(CURDIR)/$(VIEW_DIR)/$(1)/$(1)_slow.spef VIEW_SDC=constraints/$(1).sdc \
-		VIEW_SDC_OUT=$(CURDIR)/$$@ VIEW_PROJECT=$(CURDIR) \
-		run > build/$(1)/view_sdc_$(2).log 2>&1 || { tail -20 build/$(1)/view_sdc_$(2).log; exit 1; }
+$(VIEW_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $$($(1)_RESULTS)/6_final.odb $(VIEW_DIR)/$(1)/$(1)_$(3).spef constraints/$(1).sdc \
+		$(VIEW_SDC_SCRIPT) scripts/check_common.tcl $(call view_libraries,$(1),$(3))
+	@mkdir -p build/$(1)/view_sdc_$(2)_$(3)
+	$$(call flow_orfs,$(1)) WORK_HOME=$(CURDIR)/build/$(1)/view_sdc_$(2)_$(3) CORNER=$(call view_orfs_corner,$(3)) \
+		SIGNOFF_MODE=$(2) SIGNOFF_ROLE=$(3) RUN_SCRIPT=$(CURDIR)/$(VIEW_SDC_SCRIPT) \
+		VIEW_DESIGN=$(CURDIR)/$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$(CURDIR)/$(VIEW_DIR)/$(1)/$(1)_$(3).spef \
+		$(if $(call view_libraries,$(1),$(3)),VIEW_LIBRARIES='$(abspath $(call view_libraries,$(1),$(3)))') \
+		VIEW_SDC=constraints/$(1).sdc VIEW_SDC_OUT=$(CURDIR)/$$@ VIEW_PROJECT=$(CURDIR) \
+		run > build/$(1)/view_sdc_$(2)_$(3).log 2>&1 || { tail -20 build/$(1)/view_sdc_$(2)_$(3).log; exit 1; }
 endef
 
 define flow_views
 $(eval $(call flow_model_sdc,$(VIEW_DIR)/$(1),$(1)))
 $(foreach corner,$(view_corners),$(eval $(call flow_timing_view,$(1),$(corner),$(VIEW_DIR)/$(1),$$($(1)_RESULTS)/6_final.odb,$(VIEW_DIR)/$(1)/$(1)_$(corner).spef,view,$$(call view_note,$$@,$(1),$(corner)))))
-$(foreach mode,$(VIEW_MODES),$(eval $(call flow_view_sdc,$(1),$(mode))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(eval $(call flow_view_sdc,$(1),$(mode),$(corner)))))
 
 $(VIEW_DIR)/$(1)/$(1).gds: $$($(1)_RESULTS)/6_final.gds $(VIEW_GDS_SCRIPT) $(call view_partitions,$(1))
 	@mkdir -p $$(@D)
@@ -286,7 +293,7 @@ $(VIEW_DIR)/$(1)/$(1).v: $$($(1)_RESULTS)/6_final.odb
 
 .PHONY: $(1)-views
 $(1)-views: $(VIEW_DIR)/$(1)/$(1).gds $(VIEW_DIR)/$(1)/$(1).lef $(VIEW_DIR)/$(1)/$(1).v \
-	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(1)/$(1)_$(mode).sdc) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(VIEW_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc)) \
 	$(foreach corner,$(view_corners),$(VIEW_DIR)/$(1)/$(1)_$(corner).lib $(VIEW_DIR)/$(1)/$(1)_$(corner).spef)
 endef
 

@@ -17,7 +17,9 @@ set views [setting VIEW_CHECK_VIEWS $project/build/views]
 set signoff_out [setting VIEW_CHECK_SIGNOFF_OUT $project/build/signoff]
 set partition_views [setting VIEW_CHECK_PARTITIONS $project/build/ldpc_top/partitions]
 set reports [setting VIEW_CHECK_REPORTS $project/build/view_sdc_check/${level}_$mode]
-set view_sdc [setting VIEW_CHECK_SDC $views/$level/${level}_$mode.sdc]
+set view_sdcs [dict create \
+    SS [setting VIEW_CHECK_SLOW_SDC $views/$level/${level}_${mode}_slow.sdc] \
+    FF [setting VIEW_CHECK_FAST_SDC $views/$level/${level}_${mode}_fast.sdc]]
 set threads [setting VIEW_CHECK_THREADS 2]
 set window 1.0 ;# ps around the mean arrival, see TOLERANCE
 set run "$level $mode"
@@ -83,10 +85,10 @@ foreach {instance module} $partitions {
 read_spef $spef
 
 # CONSTRAINTS
-# The view SDC was written without SIGNOFF_ROLE, so the constraints take the figures that the
-# flow takes too, at both corners.
+# Both are read with the corner's role, as sign-off reads the constraints and as the view SDC of
+# this corner was written.
 set ::env(SIGNOFF_MODE) $mode
-unset -nocomplain ::env(SIGNOFF_ROLE)
+set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $corner]
 set ::clock_tree_built 1
 sta::redirect_file_begin $reports/${corner}_$session.read_sdc.log
 set failure [catch {
@@ -95,8 +97,9 @@ set failure [catch {
         read_sdc $project/constraints/$level.sdc
         set_propagated_clock [all_clocks]
     } else {
+        set view_sdc [setting VIEW_CHECK_SDC ""]
         if {![file exists $view_sdc]} {
-            error "no view SDC at $view_sdc"
+            error "no view SDC at '$view_sdc'"
         }
         read_sdc $view_sdc
     }
@@ -197,27 +200,6 @@ puts "INFO $title: [llength [sta::endpoints]] endpoints, [llength $warnings] SDC
 exit 0
 }
 
-# VIEW SDC REFERENCES
-if {![file exists $view_sdc]} {
-    error "no view SDC at $view_sdc"
-}
-set channel [open $view_sdc]
-set text [read $channel]
-close $channel
-set view_references [dict create]
-foreach {match clock pin} [regexp -all -inline -- {-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
-    dict set view_references $clock $pin 1
-}
-dict for {clock pins} $view_references {
-    if {[dict size $pins] != 1} {
-        error "$view_sdc counts the budgets of $clock from [dict size $pins] registers"
-    }
-    dict set view_references $clock [lindex [dict keys $pins] 0]
-}
-if {![dict size $view_references]} {
-    error "$view_sdc has no budget with a reference register"
-}
-
 # SESSIONS
 # Each SDC is read in a session of its own, because the budgets' input delays with a reference
 # pin can be neither replaced nor unset.
@@ -277,11 +259,41 @@ proc read_figures {file} {
     return $figures
 }
 
+# The reference register of each clock in a view SDC
+proc view_references {file} {
+    if {![file exists $file]} {
+        error "no view SDC at $file"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set references [dict create]
+    foreach {match clock pin} [regexp -all -inline -- {-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        dict set references $clock $pin 1
+    }
+    dict for {clock pins} $references {
+        if {[dict size $pins] != 1} {
+            error "$file counts the budgets of $clock from [dict size $pins] registers"
+        }
+        dict set references $clock [lindex [dict keys $pins] 0]
+    }
+    if {![dict size $references]} {
+        error "$file has no budget with a reference register"
+    }
+    return $references
+}
+
 set ::env(SIGNOFF_MODE) $mode
-set ::env(VIEW_CHECK_VIEW_REFERENCES) $view_references
 set ::env(VIEW_CHECK_REPORTS) $reports
-set ::env(VIEW_CHECK_SDC) $view_sdc
 foreach corner {SS FF} {
+    set view_sdc [dict get $view_sdcs $corner]
+    if {[catch {set references [view_references $view_sdc]} message]} {
+        judge 0 "view sdc $run $corner" $message "a view SDC with one reference register a clock"
+        continue
+    }
+    puts "INFO view sdc $run $corner: $view_sdc"
+    set ::env(VIEW_CHECK_VIEW_REFERENCES) $references
+    set ::env(VIEW_CHECK_SDC) $view_sdc
     set figures [dict create]
     set ready 1
     foreach source {constraints view} {

@@ -1,19 +1,35 @@
-# Constraints of one mode as plain SDC, for a reader without the project's scripts. The port
-# budgets count from the mean register arrival, so they are read on the final database with its
-# extracted parasitics and written with the reference register that they chose.
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# Constraints of one mode at one corner as plain SDC, for a reader without the project's scripts.
+# The port budgets count from the register nearest the mean clock arrival, which differs between
+# corners, so each corner's file is read on the final database with that corner's libraries and
+# parasitics and written with the reference register that it chose.
+source $::env(VIEW_PROJECT)/scripts/check_common.tcl
+
+set role $::env(SIGNOFF_ROLE)
+if {$role ni {slow fast}} {
+    error "view_sdc: unknown role '$role'"
+}
+set corner [dict get {slow SS fast FF} $role]
+
+# LIBERTY
+# The sequential views are read without the clock-gate arcs' when condition, as sign-off reads
+# them. With the kit's views, shift mode holds scan_en at 1 and OpenSTA then clocks no gated
+# register, which moves the mean arrival and with it the reference register.
+read_cell_libraries $corner $::env(OBJECTS_DIR)/liberty ""
+foreach view [setting VIEW_LIBRARIES ""] {
+    read_liberty $view
 }
 read_db $::env(VIEW_DESIGN)
 read_spef $::env(VIEW_SPEF)
 
-# The constraints name their files from the project's root.
+# CONSTRAINTS
+# SIGNOFF_ROLE stays set, so the constraints take the minimum delays of this corner.
 cd $::env(VIEW_PROJECT)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(VIEW_SDC_OUT).part
 
+# CHECKS
 set channel [open $::env(VIEW_SDC_OUT).part]
 set text [read $channel]
 close $channel
@@ -24,9 +40,11 @@ if {![regexp -line {^create_clock } $text]} {
 if {$::env(SIGNOFF_MODE) eq "shift" && ![regexp -line {^set_case_analysis 1 \[get_ports \{scan_(en|mode)\}\]} $text]} {
     error "view_sdc: $::env(VIEW_SDC_OUT).part holds neither scan_en nor scan_mode at 1"
 }
+
 set channel [open $::env(VIEW_SDC_OUT) w]
-puts $channel "# Mode $::env(SIGNOFF_MODE) of $::env(VIEW_SDC), written on the final database by flow/lib/view_sdc.tcl."
-puts $channel "# The reasons for its exceptions are given in that file."
+puts $channel "# Mode $::env(SIGNOFF_MODE) of $::env(VIEW_SDC) at the $role corner ($corner, SIGNOFF_ROLE=$role), written on the final"
+puts $channel "# database by flow/lib/view_sdc.tcl. Its port budgets count from the register nearest the mean clock"
+puts $channel "# arrival at $corner, so it times that corner only. The reasons for its exceptions are given in $::env(VIEW_SDC)."
 puts -nonewline $channel $text
 close $channel
 file delete $::env(VIEW_SDC_OUT).part
