@@ -210,6 +210,8 @@ export ECO_HOLD_SLACK_MARGIN = 0
 # Hold swaps of the same footprint aim 5 ps higher, which costs no cell and no route, as in the
 # partitions, whose hold flat timing reads a little worse than alone (run flat-top10).
 export ECO_HOLD_SWAP_MARGIN = 5
+# A net that its SLVT driver still leaves over the slew limit gets this buffer halfway along.
+export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_R
 export ECO_DETAILED_ROUTE_END_ITERATION = 6
 
 # The partitions' GDS are merged in from their routed databases. A top on placed partitions has

@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 foreach name {SDC_FILE RCX_RULES FILL_CELLS ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN
-    ECO_HOLD_SWAP_MARGIN ECO_DETAILED_ROUTE_END_ITERATION} {
+    ECO_HOLD_SWAP_MARGIN ECO_DETAILED_ROUTE_END_ITERATION ECO_SLEW_BUFFER} {
     if {![env_var_exists_and_non_empty $name]} {
         utl::error FLW 940 "eco_route: $name is not set"
     }
@@ -154,23 +154,26 @@ foreach inst [$block getInsts] {
 # 592 ps and cost 39 ps of setup (run engine-eco1). The swaps come before the global router
 # follows netlist changes, since it takes the wires off every net of a swapped cell (run
 # engine-eco2).
-set slew_file $::env(REPORTS_DIR)/5_4_eco_slew.rpt
-report_check_types -max_slew -violators > $slew_file
-set slew_drivers [dict create]
-set stream [open $slew_file]
-foreach line [split [read $stream] "\n"] {
-    if {![string match "*VIOLATED*" $line]} {
-        continue
+proc slew_drivers {slew_file} {
+    report_check_types -max_slew -violators > $slew_file
+    set drivers [dict create]
+    set stream [open $slew_file]
+    foreach line [split [read $stream] "\n"] {
+        if {![string match "*VIOLATED*" $line]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            dict set drivers [get_cells -of_objects $driver] 1
+        }
     }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
-    if {$pin eq ""} {
-        continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-        dict set slew_drivers [get_cells -of_objects $driver] 1
-    }
+    close $stream
+    return $drivers
 }
-close $stream
+set slew_drivers [slew_drivers $::env(REPORTS_DIR)/5_4_eco_slew.rpt]
 
 set slew_swaps 0
 foreach cell [dict keys $slew_drivers] {
@@ -283,6 +286,42 @@ note [format "eco setup_swaps %d hold_swaps %d setup_after_swaps_ps %.1f hold_af
 # netlist change from here on. Resized without it, the router's callbacks crashed.
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 log_cmd global_route -start_incremental
+
+# SLEW BUFFERS
+# A net that stays over its slew limit with an SLVT driver is held back by its wire. On
+# engine-final21 an INVx3 drove 154 um of route to two buffers (355 ps at SS), and an INVx8 would
+# still have given 318 ps. Such a net gets a buffer halfway between its driver and the mean of its
+# loads, and both halves are routed again below.
+set dbu [$block getDbUnitsPerMicron]
+set slew_buffers 0
+foreach cell [dict keys [slew_drivers $::env(REPORTS_DIR)/5_4_eco_slew_after_swaps.rpt]] {
+    set driver [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+    set sta_net [get_nets -of_objects $driver]
+    set net [sta::sta_to_db_net $sta_net]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {[$iterm isOutputSignal]} {
+            set driver_xy [list $x $y]
+            continue
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count || ![info exists driver_xy]} {
+        continue
+    }
+    set middle_x [expr {([lindex $driver_xy 0] + $sum_x / double($count)) / 2.0 / $dbu}]
+    set middle_y [expr {([lindex $driver_xy 1] + $sum_y / double($count)) / 2.0 / $dbu}]
+    unset driver_xy
+    log_cmd insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $sta_net \
+        -buffer_name eco_slew_buffer -net_name eco_slew_net -location [list $middle_x $middle_y]
+    incr slew_buffers
+}
+note "eco slew_buffers $slew_buffers"
 
 # Setup is repaired by sizing and threshold swaps only. Rebuffering builds its tree from the
 # net's global route, which on the engine reached 1 of 18 pins and stopped the repair (RSZ-0074).
