@@ -54,9 +54,8 @@ if {$mode eq "func"} {
 # one session and takes the FF figures, where this partition's own paths are shortest.
 set slow [expr {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"}]
 
-# Inputs keep a minimum of 0 where the station flop's clock-to-output exceeds the insertion
-# difference, so that the derived minimum is positive, and the partition's limits allow at most 0.
-# The load bus at FF derives -5 ps, so it takes that.
+# Every input keeps a minimum of 0. The station flop's clock-to-output exceeds the insertion
+# difference, so the derived minimum is positive, and the partition's limits allow at most 0.
 # An output must hold its data past the mean arrival for as long as its station flop may clock
 # after it, with the OCV window and the station flop's hold time added.
 # The output minima are derived from flat timing of the final databases (specification,
@@ -66,7 +65,7 @@ set slow [expr {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "sl
 # LOAD BUS
 set load_bus [get_ports {ld_valid ld_slot[*] ld_first ld_data[*] ld_syn[*]}]
 set_input_delay {*}$outside -max $late $load_bus
-set_input_delay {*}$outside -min [expr {$slow ? 0 : -5}] $load_bus
+set_input_delay {*}$outside -min 0 $load_bus
 
 # COMMANDS
 set commands [get_ports {cmd_thresh[*] cmd_limit[*] cmd_ul_valid cmd_ul_slot[*]}]
