@@ -85,9 +85,10 @@ foreach {instance module} $partitions {
 read_spef $spef
 
 # CONSTRAINTS
-# Both are read with the corner's role, as sign-off reads the constraints and as the view SDC of
-# this corner was written.
+# Both are read with the corner and its role set as sign-off sets them, which is how the view SDC
+# of this corner was written.
 set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $corner]
 set ::clock_tree_built 1
 sta::redirect_file_begin $reports/${corner}_$session.read_sdc.log
@@ -322,10 +323,11 @@ foreach corner {SS FF} {
     # Both SDCs carry the same delays, so a port path moves by the difference between the arrivals
     # of the two reference registers and any other path not at all. Each register is the one whose
     # mid arrival, halfway between early and late, lies nearest the clock's mean. The view session
-    # timed the same database in openroad and may see that mean a few tenths of a ps apart, so any
-    # register within 1 ps of it is as good a choice. Such registers still differ in their early and
-    # late arrivals, and their spread is the tolerance (early arrivals for hold, late for setup),
-    # with 0.05 ps added for rounding.
+    # timed the same database in openroad, where the mean leaves out the SRAMs' clock pins as
+    # sign-off's does. Here in sta it counts them, which puts it a few tenths of a ps apart (0.3 ps
+    # in the engine), so any register within 1 ps of it is as good a choice. Such registers still
+    # differ in their early and late arrivals, and their spread is the tolerance (early arrivals for
+    # hold, late for setup), with 0.05 ps added for rounding.
     set tolerance [dict create setup 0.05 hold 0.05]
     dict for {clock pin} [dict get $constraints references constraints] {
         if {![dict exists $constraints references view $clock]} {

@@ -22,7 +22,9 @@ read_db $::env(VIEW_DESIGN)
 read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS
-# SIGNOFF_ROLE stays set, so the constraints take the minimum delays of this corner.
+# The constraints see the corner and its role as sign-off sets them, so they take the minimum
+# delays of this corner.
+set ::env(SIGNOFF_CORNER) $corner
 cd $::env(VIEW_PROJECT)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)

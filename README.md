@@ -157,12 +157,12 @@ writes each level's report and picture under `build/`.
 |---|---|
 | `make LEVEL-final` | the level's routed database and GDS (`LEVEL` is `ldpc_engine`, `ldpc_frontend` or `ldpc_top`) |
 | `make abstracts` | the partitions' LEF and Liberty for the top, from their routed databases |
-| `make LEVEL-views` | the hand-off views of a level in `build/views/LEVEL/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
+| `make LEVEL-views` | the hand-off views of a level in `build/views/LEVEL/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode for SS and for FF |
 | `make views` | the hand-off views of every level |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own scripts (several hours) |
 | `make mutant-proofs` | the k-induction proofs of the top's two surviving mutants, each with a wrong property that must fail (seconds, outside CI) |
 | `make port-budgets` | the partitions' port budget minima derived from flat timing and judged against their SDC (part of `project-checks`) |
-| `make view-sdc-check` | each level's hand-off SDC timed against its constraints on the sign-off netlists (after `make views`) |
+| `make view-sdc-check` | each level's hand-off SDCs timed against its constraints on the sign-off netlists, the slow ones at SS and the fast ones at FF (after `make views`) |
 | `make project-checks` | the own scripts alone: flat timing (`scripts/flat_timing.tcl`), tap spread and clock-pin edges, port budgets, hold-buffer area and SLVT share, scan shift, four-state simulation, floorplan check |
 
 The own scripts cover the targets that `signoff` does not measure. Each prints
