@@ -9,15 +9,16 @@ and a register ring node on ``ring_clk`` on the south edge. The ports,
 registers and reset behaviour are specified in "Interfaces and registers", and
 the design in "Lisburn-LDPC decoder specification".
 
-These notes describe release 1.1, which built every level with ``make
-signoff`` from a clean checkout of commit a9bcd4c. Its sign-off runs are
-engine-final20, frontend-final12 and top-final12. Flat timing is run
-flat-top12, the tap report run taps-top12 and the port budgets run budgets13,
-all from the same run. The hand-off views of run views-top12 were written from
-the same databases, and run edge-final20 read the edge at the partitions' own
-clock ports on them. Every figure names the run that made it. Timing rests on
-the kit's SRAM views, which exist at the typical corner only, so every timing
-figure is an estimate.
+These notes describe release 1.2, which built every level from commit c7f49ab
+with the steps of ``make signoff`` in a clean clone. Its sign-off runs are
+engine-final23, frontend-final13 and top-final15. Flat timing is run
+flat-top13, the tap report run taps-top13 and the port budgets run budgets14,
+all from the same clone. The hand-off views of run views-top13 were written
+from the same databases. The levels' databases equal those of release 1.1, so
+run edge-final20, which read the edge at the partitions' own clock ports on
+release 1.1's databases, holds for them too. Every figure names the run that
+made it. Timing rests on the kit's SRAM views, which exist at the typical
+corner only, so every timing figure is an estimate.
 
 Outline and pins
 ----------------
@@ -83,15 +84,15 @@ chip's own drop up to the M9 straps is outside these figures.
 =================== ====== ================ ==================================
 level               share  VDD / VSS        run
 =================== ====== ================ ==================================
-top                 1.5%   1.24% / 1.24%    top-final12
-engine              1.0%   0.68% / 0.74%    engine-final20
-front end           1.0%   0.61% / 0.55%    frontend-final12
+top                 1.5%   1.24% / 1.24%    top-final15
+engine              1.0%   0.68% / 0.74%    engine-final23
+front end           1.0%   0.61% / 0.55%    frontend-final13
 =================== ====== ================ ==================================
 
 At the sustained workload (``test=workload``, TT) the block draws 482.4 mW (run
-top-final12). Of this, 473.6 mW is in the five partitions, 110.4 mW for each
-engine (run engine-final20) and 31.8 mW for the front end (run
-frontend-final12), and 8.7 mW in the top's own cells. The activity comes from a
+top-final15). Of this, 473.6 mW is in the five partitions, 110.4 mW for each
+engine (run engine-final23) and 31.8 mW for the front end (run
+frontend-final13), and 8.7 mW in the top's own cells. The activity comes from a
 simulation without cell delays, so glitch power is left out. For IR analysis
 each RAM 256x128 draws 2.0 mW and each register file 64x64 0.8 mW, 95.6 mW in
 all. The SRAMs' power is only what their Liberty views and these figures give,
@@ -131,7 +132,7 @@ Behind ``core_clk`` an H-tree runs to one tap buffer per partition:
   which is a ``BUFx4f_ASAP7_75t_SL`` for up to four flops and a
   ``BUFx12f_ASAP7_75t_SL`` for more.
 
-Arrivals at the taps, with the 5% derate (run taps-top12). The spread is judged
+Arrivals at the taps, with the 5% derate (run taps-top13). The spread is judged
 at SS:
 
 ============== =============== ================ =============== ================
@@ -149,7 +150,7 @@ At SS each tap lies within 3.1 ps of the five taps' mean of 193.5 ps. At TT
 the taps spread by 13.0 ps.
 
 Every partition clock pin meets the clock-pin edge budget of the
-specification, section "Clock-pin edge budget" (run taps-top12):
+specification, section "Clock-pin edge budget" (run taps-top13):
 
 =================== ================ ================ ================
 pins                SS (ps)          TT (ps)          FF (ps)
@@ -163,11 +164,11 @@ The sharper edge of any pin is 15.0 ps at the least (the front end at FF),
 above the floor of 10 ps.
 
 Over all 19,129 core-clock flops, the late arrivals from the pin run from
-359.6 to 438.9 ps at SS and from 238.7 to 321.7 ps at FF (run flat-top12).
+359.6 to 438.9 ps at SS and from 238.7 to 321.7 ps at FF (run flat-top13).
 Root to flop and the skew across the hierarchy follow from these ranges and
 are judged under "Flat timing". On its own the engine has 65.9 ps of clock
-skew (run engine-final20), the front end 43.1 ps (run frontend-final12) and the
-top 56.1 ps (run top-final12). The partitions' mean register arrivals are
+skew (run engine-final23), the front end 43.1 ps (run frontend-final13) and the
+top 56.1 ps (run top-final15). The partitions' mean register arrivals are
 given under "Partition budgets".
 
 What the chip's clock must do at ``core_clk``
@@ -176,7 +177,7 @@ What the chip's clock must do at ``core_clk``
 The top's port budgets count from a reference register, the core-clock
 register whose arrival lies nearest the mean of the top's flops, each flop
 taken midway between its early and late arrival. That mean, the top's
-insertion, is 372.8 ps at SS (run top-final12). The hand-off SDC is written at
+insertion, is 372.8 ps at SS (run top-final15). The hand-off SDC is written at
 the slow corner and names the register that it chose in each mode.
 
 The chip must therefore bring ``core_clk`` to the pin early by about that
@@ -254,7 +255,7 @@ ports                                      edge    clock         ``func``     ``
 ``ring_in_*``, ``ring_out_*``              south   ``ring_clk``  0 to 5 ns    0 to 5 ns
 ``scan_in[10:0]``, ``scan_out[10:0]``      south   ``core_clk``  0 to 425 ps  0 to 5 ns
 ``scan_in[11]``, ``scan_out[11]``          south   ``ring_clk``  0 to 425 ps  0 to 5 ns
-``scan_en``                                south   ``core_clk``  held at 0    0 to 5 ns
+``scan_en``                                south   both          held at 0    0 to 5 ns
 ``scan_mode``                              south   none          held at 0    held at 1
 ``core_rst_n``, ``ring_rst_n``             south   own clock     one period   one period
 ========================================== ======= ============= ============ ============
@@ -267,9 +268,12 @@ In ``shift`` the constraints hold ``scan_mode`` at 1 by case analysis and time
 ``scan_en`` with its budget (input delay 0 to 5,000 ps from the mean register
 arrival, like every other ``core_clk`` input). Its paths are timed for setup
 and hold to the scan-enable pin of every scan flop and clock gate in the top
-and to every partition's ``scan_en`` pin. The runs of release 1.1
-(top-final12, flat-top12 and views-top12) were made with ``scan_en`` held at
-1 in ``shift``, so none of their figures covers these paths.
+and to every partition's ``scan_en`` pin. In the ring flops' chain 11 it is
+timed on ``ring_clk`` with the same budget. Flat timing reaches all 19,369
+scan-enable pins from ``scan_en``, with hold +48.0 ps at SS and +36.5 ps at FF
+(worst at ``u_counters/passed_high[8]``) and setup +3,043 ps at SS (run
+flat-top13). The chip may therefore change ``scan_en`` no earlier than the
+reference register's clock edge and must settle it within 5 ns of it.
 
 Partition budgets
 -----------------
@@ -277,8 +281,8 @@ Partition budgets
 Each partition is timed against one set of port budgets, which the four
 engine copies share. Every delay counts from the partition's own mean register
 arrival (``at_mean_arrival core_clk``), which lies 231.4 ps (SS), 178.7 ps (TT)
-and 151.8 ps (FF) behind the engine's clock pin (run engine-final20) and
-237.2, 178.4 and 148.9 ps behind the front end's (run frontend-final12). Every
+and 151.8 ps (FF) behind the engine's clock pin (run engine-final23) and
+237.2, 178.4 and 148.9 ps behind the front end's (run frontend-final13). Every
 port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, the driver and
 load of the top's pins. In the top a partition port meets a station flop
 across the channel instead, and why the same driver and load stand for that
@@ -296,18 +300,18 @@ The minimum delay is the same in both modes, and the outputs have one figure
 for SS and one for FF. TT and any session that loads both corners take the FF
 figures. The minima are set by the method of the specification, section
 "Partition port budgets", and were derived again, pin by pin, on the
-databases of release 1.1 (run budgets13, ``make port-budgets`` in the release
-run, on flat-top12 against each partition alone). A pin's derived minimum is
+databases of release 1.2 (run budgets14, ``make port-budgets`` in the release
+run, on flat-top13 against each partition alone). A pin's derived minimum is
 its flat hold slack less its slack alone with a minimum of 0, and each group
 takes the lowest pin over the four engines, rounded down to 5 ps. The station
 flop's clock is not moved in that derivation, so the figures hold for the tree
-as built. Beside each group stands its worst flat hold slack (run flat-top12),
+as built. Beside each group stands its worst flat hold slack (run flat-top13),
 over the group's pins and, for the engine, over the four instances. One group
 is not covered: the engine's load bus at FF derives -5 ps (-3.4 ps at
-``u_engine3/ld_valid``) against the 0 with which the engine of release 1.1 was
-closed, a minimum 3.4 ps above what flat timing allows at that pin. Flat
-timing still meets its hold there (+30.6 ps). The engine's constraints give
-that group -5 ps at FF, which a new engine build will be closed against.
+``u_engine3/ld_valid``) against the 0 with which the engine is closed, a
+minimum 3.4 ps above what flat timing allows at that pin. Flat timing still
+meets its hold there (+30.6 ps). An engine closed on -5 ps did not pass
+sign-off (``runs/release.rst``, section "Release 1.2"), so the group keeps 0.
 
 Engine (``ldpc_engine``):
 
@@ -323,12 +327,11 @@ Engine (``ldpc_engine``):
      - flat hold, SS and FF (ps)
    * - load bus: ``ld_valid``, ``ld_slot``, ``ld_first``, ``ld_data``,
        ``ld_syn``
-     - input, max 200 or 6,000, min 0 (SS), -5 (FF)
+     - input, max 200 or 6,000, min 0
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +57.1 (SS) and -3.4 (FF). The engine of release 1.1 was
-       closed with 0 at FF, which the FF figure does not cover (listed
-       above).
+     - Derived at +57.1 (SS) and -3.4 (FF). The FF figure does not cover the
+       0 of the SDC (listed above).
      - +129.8, +30.6
    * - commands: ``cmd_thresh``, ``cmd_limit``, ``cmd_ul_valid``,
        ``cmd_ul_slot``
@@ -475,7 +478,7 @@ times no path through those partition pins there. In ``shift`` the top times
 budgets", while each partition alone holds its own ``scan_en`` at 1 in
 ``shift`` and times it in ``func`` against its 200 ps budget.
 
-In run flat-top12 every group meets hold at SS and FF.
+In run flat-top13 every group meets hold at SS and FF.
 
 Scan
 ----
@@ -530,32 +533,41 @@ file                              content
 ``LEVEL_slow.spef`` and so on     parasitics of the level's own nets
 ``LEVEL.v``                       netlist after the last stage. The top's names
                                   ``u_engine0`` to ``u_engine3`` and ``u_frontend``.
-``LEVEL_func.sdc``,               the constraints of each mode as plain SDC
-``LEVEL_shift.sdc``
+``LEVEL_func_slow.sdc``,          the constraints of each mode as plain SDC, one
+``LEVEL_func_fast.sdc``,          file for SS (``slow``) and one for FF (``fast``)
+``LEVEL_shift_slow.sdc``,
+``LEVEL_shift_fast.sdc``
 ================================= ==================================================
 
 The files beside these (``.lib.model``, ``.lib.arcs`` and ``LEVEL_model.sdc``)
 are steps on the way to the Liberty views.
 
-Run views-top12 wrote the views of every level with ``make views`` in the
-release clone of commit a9bcd4c, from the release databases.
+Run views-top13 wrote the views of every level with ``make views`` in the
+release clone, from the release databases.
 
 - Each Liberty corner is written in a session of its own, because with several
   corners loaded every view takes the slow clock-to-output.
 - The SDC for a Liberty view leaves out the ports' driving cell, and the view
   script sets the output load to zero, because the timing model would
   otherwise count both into every arc.
-- The port budgets of the SDC count from the mean register arrival, so each
-  mode is read on the final database with its parasitics and written out with
-  the reference register that it chose (``flow/lib/view_sdc.tcl``). The
-  reasons for its exceptions are in the constraints that it was written from.
-  Timed against those constraints (``make view-sdc-check``, run views-top12),
-  both partitions' ``func`` SDCs give their constraints' figures, but the
-  partitions' ``shift`` SDCs and the top's hold at FF in both modes differ at
-  port endpoints by up to 11.5 ps. Through the front end's ``shift`` SDC,
-  hold at FF reads -6.5 ps where its constraints read +5.0 ps. Until that is
-  mended, time the partitions' ``shift`` mode and the top's hold with the
-  constraints in ``constraints/`` rather than with those SDCs.
+- The port budgets of the SDC count from the register nearest the mean clock
+  arrival, and that register is not the same at SS and at FF. Each mode is
+  therefore written once for each corner (``flow/lib/view_sdc.tcl``), on the
+  final database with that corner's cell views and SPEF and with the corner's
+  sign-off role, so that the file also carries the corner's own minimum
+  delays. A ``slow`` file serves SS only and a ``fast`` file FF only. The
+  reasons for the exceptions are in the constraints that the files were
+  written from.
+- These sessions read the clock gates without their ``when`` condition, as
+  sign-off and flat timing do. With the kit's own views OpenSTA passes no
+  clock edge through a gate whose test input is held at 1, as it is in the
+  partitions' ``shift`` mode, and the mean would leave out the gated
+  registers.
+- ``make view-sdc-check`` times each file against the constraints that it was
+  written from, on the sign-off netlist and parasitics, the ``slow`` file at
+  SS and the ``fast`` file at FF. On run views-top13 every file gives its
+  constraints' worst slack within 0.6 ps, and no endpoint differs by more
+  than 0.6 ps (30 of 30 items pass).
 - The netlist is checked to hold its level alone, and the top's to name its
   five partitions. The engine's one netlist serves all four engine instances.
 
@@ -596,7 +608,7 @@ SRAMs are estimates.
 
 The views of the release partitions (written by ``make abstracts`` in the
 release run) were compared with flat timing in the views sessions of run
-flat-top12. The figure below is the largest amount by which the views read a
+flat-top13. The figure below is the largest amount by which the views read a
 pin's slack better than flat timing does, in ``func``:
 
 ================ ========================================== ======================================
@@ -680,7 +692,7 @@ or an unparsed line fails the run. ``make tap-spread`` quotes the
 flat runs' clock arrivals, so it follows ``make flat-timing``. Flat timing from
 the hand-off views has not been run on the release databases.
 
-Run flat-top12 (engine-final20, frontend-final12 and top-final12, sign-off
+Run flat-top13 (engine-final23, frontend-final13 and top-final15, sign-off
 netlists and parasitics) passes at SS and FF in both modes. Setup is judged at
 SS only:
 
@@ -696,11 +708,13 @@ worst hold through the front end's pins +80.1 ps                         +21.1 p
                                         (``u_frontend/ul_credit[3]``)    (``u_frontend/ld_data[72]``)
 root to flop                            438.9 ps                         321.7 ps
 skew across the hierarchy               79.3 ps                          83.0 ps
+hold from ``scan_en``, ``shift``        +48.0 ps                         +36.5 ps
+(19,369 scan-enable pins)               (``u_counters/passed_high[8]``)  (``u_counters/passed_high[8]``)
 ======================================= ================================ ================================
 
 - Flat setup at SS equals the engine's own sign-off figure (run
-  engine-final20).
-- Flat hold at FF equals the top's own sign-off figure (run top-final12). The
+  engine-final23).
+- Flat hold at FF equals the top's own sign-off figure (run top-final15). The
   ECO stage of each level aims hold at 5 ps (``ECO_HOLD_SWAP_MARGIN``) with
   threshold swaps of the same footprint, 88 in the engine, 7 in the front end
   and 46 in the top in the release run.
@@ -715,28 +729,30 @@ Every level reads SIGNOFF PASS with the lock check:
 ============== ================================================================
 level          state
 ============== ================================================================
-engine         SIGNOFF PASS, 29 checks (run engine-final20): setup +17.0 ps at
+engine         SIGNOFF PASS, 29 checks (run engine-final23): setup +17.0 ps at
                SS, hold +4.4 ps at FF, routing, DRC and LVS clean
-front end      SIGNOFF PASS, 29 checks (run frontend-final12): setup +4.5 ps at
+front end      SIGNOFF PASS, 29 checks (run frontend-final13): setup +4.5 ps at
                SS, hold +5.2 ps at FF, routing, DRC and LVS clean
-top            SIGNOFF PASS, 30 checks (run top-final12): setup +10.8 ps at SS
-               and hold +5.1 ps at FF through the partition views, port skew
-               18.5 ps, routing, DRC and LVS clean
+top            SIGNOFF PASS, 29 checks with its record written (run
+               top-final15): setup +10.8 ps at SS and hold +5.1 ps at FF
+               through the partition views in both modes, ``scan_en`` timed
+               in ``shift``, port skew 18.5 ps in ``func``, routing, DRC and
+               LVS clean
 ============== ================================================================
 
-``signoff run --release``, which compares each level with the record of these
-runs, passes on the engine and the front end. The top's had not ended when the
-release was recorded. The DRC deck of each level runs on a sample of windows.
+``signoff run --release`` had not run to its end on any level when the release
+was recorded. The DRC deck of each level runs on a sample of windows.
 LVS traces the metal to the cells' pins, because the kit has no LVS deck.
 
-The project's own scripts ran in the release run after the three sign-off
+The project's own scripts ran in the release clone after the three sign-off
 runs:
 
 ======================= ================================================================
 script                  result
 ======================= ================================================================
-flat timing             46 items pass (run flat-top12)
-tap report              every item passes (run taps-top12)
+flat timing             53 items pass in the flat sessions and 15 in the sessions
+                        through the views (run flat-top13)
+tap report              every item passes (run taps-top13)
 cell mix                6 items pass. Hold buffers take 4.11% (engine), 2.22% (front
                         end) and 7.59% (top) of cell area against 10%, and SLVT cells
                         1.0%, 3.8% and 3.1% against 35%.
@@ -745,13 +761,13 @@ four-state simulation   9 items pass
 floorplan check         56 items pass, 1 open: the engine's local utilization of
                         61.3% in the 20 um bin at (140, 0) um against 60%, which
                         stands in ``signoff/pending``
-port budgets            one group fails, the engine's load bus at FF (run budgets13,
+port budgets            one group fails, the engine's load bus at FF (run budgets14,
                         section "Partition budgets")
 ======================= ================================================================
 
-``make signoff`` therefore ended with an error, from the port budgets alone.
-After the release run, ``make view-sdc-check`` on the views of run views-top12
-failed 8 of its 30 items (section "Hand-off views").
+The release steps therefore ended with an error from the port budgets alone.
+``make view-sdc-check`` on the views of run views-top13 passes all 30 of its
+items (section "Hand-off views").
 
 Known limits
 ------------
@@ -761,7 +777,6 @@ Known limits
 
   - the engine's local utilization (section "Sign-off state")
   - the engine's load-bus minimum at FF (section "Partition budgets")
-  - the plain-SDC comparison of the views (section "Hand-off views")
   - the edge at the partitions' own clock ports, which the specification's
     driver makes slower than the clock-pin edge budget (section "Timing
     views"). It stands in ``signoff/pending`` as a tool item.

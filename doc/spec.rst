@@ -789,7 +789,10 @@ script stitches them by location. Each partition has two chains, and the top
 has one for its core flops and one for its ``ring_clk`` flops, twelve in all.
 Every chain reaches its own pin pair at the top, numbered as in "Interfaces and
 registers". In ``shift`` mode both clocks run at 10 ns and the port budgets are
-5 ns.
+5 ns. The partitions' ``shift`` constraints hold ``scan_en`` at 1. The top's
+time it as a port with its 5 ns budget on ``core_clk``, and on ``ring_clk`` for
+the ring flops of chain 11, so that its setup and hold are checked at every
+scan enable and partition ``scan_en`` pin.
 
 Clock gates sit behind the ``ldpc_clock_gate`` wrapper, and their test input is
 driven by ``scan_en``, so every gate is open during shift. The two reset

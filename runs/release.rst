@@ -1,6 +1,206 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 times the scan enable at the top in ``shift``, holds the top's
+aspect to 1.16:1 in the floorplan check, writes the hand-off SDCs once for each
+corner and adds a slew buffer step to the ECO stage. The levels' RTL,
+floorplans and flows up to the ECO stage are those of release 1.1.
+
+We built it in a clean clone with an empty ``build/``, beside the locked
+limits, with the steps of ``make signoff`` run one at a time (``FLOW_CORES=7``),
+so that the partitions' sign-off ran beside the top's flow and the top's
+sign-off could take ``--record``. The engine and the top were built from
+synthesis at commit c7f49ab. The front end was built through routing at commit
+9868054 and finished at 14302ae, and none of its inputs differs from
+c7f49ab's.
+
+============================== ======= ==============================================
+step                           ended   runs
+============================== ======= ==============================================
+front end to GDS               07:16   frontend-final13
+engine to GDS                  08:33   engine-final23
+partition views for the top    08:35   (``make abstracts``)
+top to GDS                     09:02   top-final15
+engine and front-end sign-off  08:47   ``make signoff-LEVEL``
+top sign-off                   09:25   ``signoff run ... --record``
+project scripts                09:22   flat-top13, taps-top13, budgets14
+hand-off views                 09:17   views-top13 (``make views``)
+============================== ======= ==============================================
+
+Every level came out as in release 1.1. The ECO stages made the same
+threshold swaps (88, 7 and 46 for hold) and no slew buffer, the slacks equal
+engine-final20's, frontend-final12's and top-final12's, and the tap report
+and flat timing give the same lines, apart from the new scan-enable items.
+The top's clock-tree stage found the scan enable's hold at +29.8 ps on its
+own estimate and added no delay.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The engine and the front end read the figures of release 1.1: setup +17.0
+and +4.5 ps at SS, hold +4.4 and +5.2 ps at FF, and the rest as in the table
+under "Release 1.1". The top reads setup +10.8 ps at SS and hold +5.1 ps at
+FF in both modes, IR drop 1.24% on each rail and the other figures of
+top-final12. In ``shift`` it now times ``scan_en``: setup +541.2 ps at SS
+(on a ring path), hold +15.1 ps at SS and +5.1 ps at FF, the latter on the
+codeword input as in ``func``. Through ``scan_en`` every top flop becomes a
+port register in ``shift``, so port skew there is 35.2 ps over 1,671 core-clock
+flops (limit 500 ps, 5% of the shift period). In ``func`` it is 13.9 to
+18.5 ps over 434 port flops (limit 47.2 ps).
+
+The top's constraints now time ``scan_en`` in ``shift``, which widens what
+the exceptions cover, so the top's figures were written again by ``--record``
+(``runs/signoff.csv``), and the record check is not applicable in that run.
+
+Scan enable
+~~~~~~~~~~~
+
+In ``shift`` the top's constraints hold only ``scan_mode`` by case analysis.
+``scan_en`` carries its 0 to 5 ns budget on ``core_clk``, and on ``ring_clk``
+for the 106 ring flops of chain 11. The pairs across the two clocks keep a
+bound of one shift period and no hold check, as every crossing. With false
+paths in their place, ``signoff run --early`` on the placed top failed its
+constrained check (``crossings/shift: core_clk to ring_clk: no bound on the
+paths to u_ring_node/limit[0]$_SDFFE_PN0P_/SE ... and 104 more``), so the
+bound stays.
+
+Flat timing now judges every scan-enable pin in ``shift``: each must be the
+end of a timed path from ``scan_en`` for setup and hold, and both must meet
+(run flat-top13)::
+
+    PASS scan enable hold reach flat shift FF: 19369 of 19369 scan-enable pins timed from scan_en (limit every one)
+    PASS scan enable hold flat shift FF: worst slack 36.5 ps at u_counters/passed_high[8]$_SDFF_PN0_/SE (limit 0 ps)
+    PASS scan enable hold flat shift SS: worst slack 48.0 ps at u_counters/passed_high[8]$_SDFF_PN0_/SE (limit 0 ps)
+    PASS scan enable setup flat shift SS: worst slack 3043.0 ps at u_engine1/u_load/chunk[5].u_gate/u_icg/SE (limit 0 ps)
+
+Through the partitions' views the same items cover the top's 1,812 scan
+enables and the five partition ``scan_en`` pins (1,817 pins): hold +45.1 ps at
+SS and +28.0 ps at FF, setup +3,118.1 ps at SS. Run on release 1.1's
+constraints, which hold ``scan_en`` at 1, the views session at FF fails both
+reach items (``0 of 1817 scan-enable pins timed from scan_en``). The rest of
+flat timing is unchanged: setup +17.0 ps at SS, hold +15.1 ps at SS and
++5.1 ps at FF, root to flop 438.9 ps, skew 79.3 and 83.0 ps, worst boundary
+``u_frontend/ld_data[72]`` at +21.1 ps at FF. Excerpts are in
+``runs/flat-top13.txt`` and ``runs/taps-top13.txt``.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+======================= ================================================================
+script                  result
+======================= ================================================================
+flat timing             every item passes in ``func`` and ``shift`` at SS and FF (flat-top13)
+tap report              spread 4.5 ps at SS, every pin's edge within its budget (taps-top13)
+cell mix                6 items pass
+scan shift              engine 7, front end 7 and top 31 items pass
+four-state              9 items pass
+floorplan check         56 pass, 1 open (the engine's local utilization, listed)
+port budgets            one group fails: the engine's load bus at FF (budgets14)
+======================= ================================================================
+
+The port budgets give the same miss as budgets13 (``derived -5.0 ps (-3.4 ps
+at u_engine3/ld_valid), SDC +0.0 ps``), because the engine that covered it
+failed sign-off (below).
+
+The floorplan check now accepts the top from 1.16:1, the figure that the
+specification derives. On a copy of the placed top stretched to 389.88 x
+345.00 um (trial fpcheck-aspect1) it fails the one item::
+
+    FAIL ldpc_top aspect: 389.88 x 345.00 um, 1.130:1, accepted 1.16 to 1.2
+
+and it passes the release top at 1.168:1.
+
+Views
+~~~~~
+
+Release 1.1 had one plain SDC a mode, written at SS with the kit's cell
+views and without a sign-off role, and its comparison with the constraints
+failed 8 of 30 items (run views-top12). We traced two causes on the databases
+of engine-final22, frontend-final13 and top-final14 (trial views-sdc1), in
+sessions like the view script's:
+
+- In ``shift`` the kit's views let no clock edge through any clock gate whose
+  test input is held at 1 (0 of 12 gates in the engine, 0 of 53 in the front
+  end). 248 of the engine's 2,525 register clock pins and 6,758 of the front
+  end's 7,423 then had no clock, and the mean moved to the rest. The front
+  end's ``shift`` file named ``u_staging/beat_data[14]``, 5.9 ps off the SS
+  mean and 11.7 ps off the FF mean.
+- The register nearest the mean at SS is not the one nearest it at FF (3.3 ps
+  apart in the engine), and the SS role has its own minima (the engine's
+  unload bus -85 ps against -55 ps), which one file cannot carry.
+- The top's single file named the slow partition views in its late derate,
+  which at FF matched nothing (read_sdc warning 353).
+
+The views now carry one SDC per mode and corner, each written with that
+corner's condition-free cell views, SPEF and role (``flow/lib/view_sdc.tcl``),
+and ``make view-sdc-check`` compares the ``slow`` files at SS and the ``fast``
+files at FF. In views-sdc1 the old files failed 4 items (the engine's
+``func`` hold at FF by 3.3 ps, the front end's ``shift`` by up to 11.5 ps) and
+the new ones passed 30 of 30, with 0.6 ps at most between them and the
+constraints at any endpoint. Each new file equals sign-off's own reading of
+the constraints (``effective.sdc``) at that mode and corner. Given to the
+wrong corners, the engine's ``func`` files fail hold at both, by 54.8 ps at SS
+and 58.3 ps at FF.
+
+On the release databases (run views-top13, ``make views`` and then ``make
+view-sdc-check`` in the release clone) every level's files pass all 30 items,
+with worst slacks within 0.6 ps of the constraints' and no endpoint more than
+0.6 ps apart (``runs/views-top13.txt``)::
+
+    PASS hold ldpc_frontend shift FF: WNS +5.0 ps with the constraints, +5.2 ps with the view SDC, difference +0.2 ps; ...
+
+Trials
+~~~~~~
+
+Engine load bus at -5 ps. Flat timing of release 1.1 derives a minimum of
+-5 ps for the engine's load-bus inputs at FF (run budgets13), where the
+engine's constraints keep 0. With -5 ps at FF the engine was built again in
+the release clone (run engine-final21). Its placement equals engine-final20's
+(densest bin 61.3% at (140, 0) um), but after the tree its hold repair went
+another way: setup +31.4 ps at SS and hold +6.2 ps at FF at the ECO stage,
+with no hold swap where engine-final20 needed 88. Sign-off failed one check::
+
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 2 pins over; worst wire7982/A 0.3549 ns (at most 0.32)
+
+The net is ``load_data[17]``, driven by an ``INVx3_ASAP7_75t_SL`` at
+(136.5, 5.5) um under the east corridor's mouth and routed over 154 um to two
+buffers at (103, 75) um. The ECO stage had already swapped the driver to SLVT.
+Timed on the sign-off netlist and parasitics, an ``INVx8`` there still gives
+318 ps, so the wire is the cause. The ECO stage now gives such a net a
+``BUFx4f_ASAP7_75t_R`` halfway between its driver and its loads. On a copy of
+the routed database (trial engine-ecoslew1) it added the one buffer, routed
+2 nets again with no router marker and left no slew violation, with slack
+unchanged.
+
+With that stage the engine was finished again (run engine-final22). Slew
+passed, but the routing and DRC checks failed on one new shape::
+
+    FAIL  routing      fail rules/Corner_Spacing/M3: 1 ... _1546_ and eco_slew_net8227 at 135.387 5.700 um
+    FAIL  drc          fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (135.39, 5.70)
+
+The new net leaves the driver's pin beside the wire of ``_1546_``, which the
+ECO route holds as special wiring, and the router does not check corner
+spacing against it. We did not try another route for it. The engine's
+constraints went back to a minimum of 0 (commit c7f49ab), so release 1.2
+keeps the engine of release 1.1 and the budget item stays open. The slew
+buffer step stays in the ECO stage, and its route can break corner spacing
+against held wires in the same way.
+
+A top built on engine-final22 (run top-final14) passed the timing groups of
+sign-off in both modes with ``scan_en`` timed in ``shift`` (``signoff run
+--only slack,sdc,constrained,exceptions``: hold +0.6 ps at FF, at
+``cw_in_data[26]``), and was then built again on the engine of release 1.1.
+
 Release 1.1
 -----------
 

@@ -1152,6 +1152,138 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - --
      - --
      - `Release run`_
+   * - engine-final21
+     - ldpc_engine
+     - trial for release 1.2 at commit 9868054: load-bus minimum -5 ps at FF; sign-off fails slew on ``load_data[17]`` (355 ps at SS, 2 pins)
+     - +31.4 (extracted)
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0
+     - 190.1 x 114.8
+     - 55.4
+     - `Release run`_
+   * - engine-ecoslew1
+     - ldpc_engine
+     - ECO stage with the slew buffer on a copy of engine-final21's routed database: 1 buffer, 2 nets routed again, 0 markers, 0 slew violations
+     - +31.4 (extracted)
+     - 0
+     - +6.2 at FF
+     - 0
+     - --
+     - 190.1 x 114.8
+     - --
+     - `Release run`_
+   * - engine-final22
+     - ldpc_engine
+     - engine-final21 finished again with the slew buffer (commit 14302ae): slew passes, routing and DRC fail on one M3 corner spacing at (135.39, 5.70) um; constraints reverted
+     - +31.4 (extracted)
+     - 0
+     - +6.2 at FF
+     - 0
+     - 1
+     - 190.1 x 114.8
+     - 55.4
+     - `Release run`_
+   * - top-final13
+     - ldpc_top
+     - top on engine-final21's views, stopped in its ECO stage when the engine changed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 389.9 x 333.7
+     - --
+     - `Release run`_
+   * - top-final14
+     - ldpc_top
+     - top on engine-final22's views with ``scan_en`` timed in ``shift``: the timing groups of sign-off pass in both modes (hold +0.6 ps at FF); not the release
+     - +31.4 (extracted)
+     - 0
+     - +0.6 at FF
+     - 0
+     - --
+     - 389.9 x 333.7
+     - --
+     - `Release run`_
+   * - views-sdc1
+     - all
+     - hand-off SDCs one per mode and corner on the databases of engine-final22, frontend-final13 and top-final14: 30 of 30 comparison items pass (0.6 ps at most), one SDC a mode fails 4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Release run`_
+   * - fpcheck-aspect1
+     - ldpc_top
+     - floorplan check with the top held to 1.16:1, on the placed top and on a copy stretched to 389.88 x 345.00 um: the copy fails the aspect item (1.130:1), the placed top passes (1.168:1)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 389.9 x 345.0
+     - --
+     - `Release run`_
+   * - frontend-final13
+     - ldpc_frontend
+     - release 1.2 clone: built through routing at commit 9868054 and finished at 14302ae with the same inputs as c7f49ab; ECO hold swaps (7, no cell), sign-off: every check passes, figures of frontend-final12
+     - +4.5 (extracted)
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 184.1 x 84.8
+     - 55.9
+     - `Release run`_
+   * - engine-final23
+     - ldpc_engine
+     - release 1.2 run from synthesis at commit c7f49ab, ECO hold swaps (88, no cell), sign-off: every check passes, figures of engine-final20
+     - +17.0 (extracted)
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0
+     - 190.1 x 114.8
+     - 55.4
+     - `Release run`_
+   * - top-final15
+     - ldpc_top
+     - release 1.2 run from synthesis at commit c7f49ab on the views of engine-final23 and frontend-final13, ``scan_en`` timed in ``shift`` (no delay needed, +29.8 ps at the tree), ECO hold swaps (46, no cell), sign-off with ``--record``: every check passes
+     - +10.8 (extracted)
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0
+     - 389.9 x 333.7
+     - --
+     - `Release run`_
+   * - flat-top13, taps-top13, budgets14
+     - all
+     - project scripts of release 1.2: flat timing with the scan-enable items (19,369 pins, hold +36.5 ps at FF), tap report, cell mix, scan shift, four-state, floorplan check (one open) and port budgets (engine load bus at FF not covered, 3.4 ps)
+     - +17.0 (flat, SS)
+     - 0
+     - +5.1 at FF (flat)
+     - --
+     - --
+     - --
+     - --
+     - `Release run`_
+   * - views-top13
+     - all
+     - ``make views`` and ``make view-sdc-check`` in the release 1.2 clone: SDCs one per mode and corner; every level's files pass all 30 comparison items, 0.6 ps at most at any endpoint
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Release run`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst

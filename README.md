@@ -8,57 +8,59 @@ slots each, and returns each sector with a pass/fail status word. The target is
 ASAP7 at 1.06 GHz (943 ps): four engine partitions (`ldpc_engine`), a front-end
 partition (`ldpc_frontend`) and the top (`ldpc_top`), with 67 SRAMs.
 
-![The routed top level (run top-final12): four engines above and below the band, the front end at its centre, and the station logic at the band's ends](runs/ldpc_top_final.png)
+![The routed top level (run top-final12, whose layout release 1.2 keeps): four engines above and below the band, the front end at its centre, and the station logic at the band's ends](runs/ldpc_top_final.png)
 
-This is release 1.1 of the decoder, built from commit a9bcd4c. Its figures
-come from one release run, `make signoff FLOW_CORES=7 SIGNOFF_CORES=10` from a
-clean checkout of that commit beside the locked limits, which rebuilt every
-level from RTL to GDS with the ECO stage and ran `signoff` on each and the
-project's own scripts (`runs/release.rst`). The commits after a9bcd4c change
-the records, the documents and one report script
-(`scripts/clock_port_edge.tcl`), not the flow of any level. The RTL was frozen
-at commit 139d5e1, and the changes after the freeze are listed in the
-specification, section "RTL freeze". Release 1.1 adds a tap buffer beside
-each engine's clock pin, the clock-pin edge budget, port budgets derived again
-on the final databases and the kept mutant proofs.
+This is release 1.2 of the decoder, built from commit c7f49ab with the steps
+of `make signoff` run one at a time in a clean clone beside the locked limits
+(`runs/release.rst`, section "Release 1.2"). The commits after c7f49ab change
+the hand-off SDCs (now one per mode and corner), the records and the
+documents, not the flow of any level. The RTL was frozen at commit 139d5e1,
+and the changes after the freeze are listed in the specification, section "RTL
+freeze". Release 1.2 times the scan enable at the top in `shift` mode, holds
+the top's aspect to 1.16:1 in the floorplan check and adds a slew buffer step
+to the ECO stage. Every level's database came out as in release 1.1.
 
 Every level reads SIGNOFF PASS, the lock check included, and the project
-scripts pass but three. The design is therefore **not signed off**: the engine's
+scripts pass but two. The design is therefore **not signed off**: the engine's
 local utilization stays 1.3 points over its limit in one bin, and one port
 budget group (the engine's load bus at FF) is 3.4 ps short of what flat timing
-derives, and the plain-SDC comparison of the hand-off views fails in shift
-mode and at the top. Each is listed under "Open items" with its figures.
+derives. Each is listed under "Open items" with its figures.
 
 - The engine (190.08 x 114.75 um, 21,812 um2) signs off: SIGNOFF PASS, 29
-  checks (run engine-final20). Setup +17.0 ps at SS, hold +4.4 ps at FF, IR
+  checks (run engine-final23). Setup +17.0 ps at SS, hold +4.4 ps at FF, IR
   drop 0.68% on VDD and 0.74% on VSS, routing, DRC, LVS and slew clean.
 - The front end (184.09 x 84.78 um, 15,607 um2) signs off: SIGNOFF PASS, 29
-  checks (run frontend-final12). Setup +4.5 ps at SS, hold +5.2 ps at FF, IR
+  checks (run frontend-final13). Setup +4.5 ps at SS, hold +5.2 ps at FF, IR
   drop 0.61% on VDD and 0.55% on VSS.
-- The top (389.88 x 333.72 um, 1.168:1) signs off: SIGNOFF PASS, 30 checks
-  (run top-final12). Setup +10.8 ps at SS, hold +5.1 ps at FF, IR drop 1.24%
-  on VDD and 1.24% on VSS, port skew 18.5 ps, routing, DRC and LVS clean.
-- Flat timing of the whole hierarchy (run flat-top12) meets setup (+17.0 ps at
+- The top (389.88 x 333.72 um, 1.168:1) signs off: SIGNOFF PASS, 29 checks
+  and the record written (run top-final15). Setup +10.8 ps at SS, hold +5.1 ps
+  at FF in both modes, IR drop 1.24% on VDD and 1.24% on VSS, routing, DRC
+  and LVS clean. In `shift` the scan enable is timed to every scan enable
+  and partition `scan_en` pin.
+- Flat timing of the whole hierarchy (run flat-top13) meets setup (+17.0 ps at
   SS) and hold (+15.1 ps at SS, +5.1 ps at FF) in both modes, and every
-  partition boundary (worst +21.1 ps at FF, `u_frontend/ld_data[72]`).
+  partition boundary (worst +21.1 ps at FF, `u_frontend/ld_data[72]`). In
+  `shift` all 19,369 scan-enable pins are timed from `scan_en`, with hold
+  +48.0 ps at SS and +36.5 ps at FF.
   Through the partitions' views the top reads every boundary pin whose flat
   slack is under 50 ps within 1.8 ps of flat timing.
-- Every partition clock pin meets the clock-pin edge budget (run taps-top12):
+- Every partition clock pin meets the clock-pin edge budget (run taps-top13):
   the engines' pins see 29.5 to 29.9 ps at SS, 22.4 to 22.8 ps at TT and
   19.2 to 20.6 ps at FF, the front end's 23.8, 18.3 and 15.8 ps, against
   ceilings of 45, 35 and 30 ps and a floor of 10 ps. The taps spread by
   4.5 ps at SS.
-- The hand-off views of every level (`make views`, run views-top12) are
-  written from the release databases. The integration notes describe them;
-  their plain-SDC comparison fails in shift mode and at the top ("Open
-  items").
+- The hand-off views of every level (`make views`, run views-top13) are
+  written from the release databases, with one plain SDC per mode and corner.
+  Timed against the constraints (`make view-sdc-check`), every file passes
+  all 30 items, no endpoint more than 0.6 ps apart.
 
 ## Releases
 
 | release | commit | verdict | record |
 |---|---|---|---|
 | 1.0 | 0d3c22b | SIGNOFF PASS at every level, also under `signoff run --release`; not signed off, one project check open (engine local utilization) | `runs/release.rst`, section "Release 1.0" |
-| 1.1 | a9bcd4c | SIGNOFF PASS at every level, lock check included; `signoff run --release` passes on the engine and front end, the top's not yet run to its end; not signed off, three project checks open (engine local utilization, engine load-bus budget at FF, plain-SDC comparison of the views) | `runs/release.rst`, section "Release 1.1" |
+| 1.1 | a9bcd4c | SIGNOFF PASS at every level, lock check included; `signoff run --release` passes on the engine and front end, the top's not run to its end; not signed off, three project checks open (engine local utilization, engine load-bus budget at FF, plain-SDC comparison of the views) | `runs/release.rst`, section "Release 1.1" |
+| 1.2 | c7f49ab | SIGNOFF PASS at every level, lock check included, the top's with its record written; `signoff run --release` not yet run to its end; not signed off, two project checks open (engine local utilization, engine load-bus budget at FF) | `runs/release.rst`, section "Release 1.2" |
 
 ## Targets and results
 
@@ -66,27 +68,28 @@ mode and at the top. Each is listed under "Open items" with its figures.
 |---|---|---|---|
 | sustained input rate | at least 113 data bits a cycle | 113.78 | `test=workload`, in every level's sign-off |
 | slot-pool rate at 3 iterations (model) | at least 113 | 113.50 (2.98 iterations at a raw error rate of 2.93e-3) | `python3 model/throughput.py` |
-| testbench | every run passes at every level | passes on RTL and on the synthesized and final netlists | runs engine-final20, frontend-final12, top-final12 |
+| testbench | every run passes at every level | passes on RTL and on the synthesized and final netlists | runs engine-final23, frontend-final13, top-final15 |
 | coverage | 90% of lines and branches | passes at every level | same runs |
 | mutants | 26 of 30 overall, 14 of 20 in control | passes at every level; the top's draw keeps two survivors that change nothing at the ports | same runs |
 | four-state simulation | no control output unknown after reset | 9 of 9 items pass | `make four-state` in the release run |
 | scan shift | every chain shifts | engine 7 items, front end 7, top 31, all pass | `make scan-shift` in the release run |
-| engine outline | 1.6 to 1.7:1, 56% | 190.08 x 114.75 um, 1.656:1, 55.4% of the rows at placement, 21,812 um2 | run engine-final20 |
-| front-end outline | no taller than its RAMs and rows need, 15,610 um2 | 184.09 x 84.78 um, 55.9% at placement, 15,607 um2 | run frontend-final12 |
-| top outline | at least 1.16:1, channels at most 10 um | 389.88 x 333.72 um, 1.168:1, channels 9.73 um at most | run top-final12, floorplan check |
+| engine outline | 1.6 to 1.7:1, 56% | 190.08 x 114.75 um, 1.656:1, 55.4% of the rows at placement, 21,812 um2 | run engine-final23 |
+| front-end outline | no taller than its RAMs and rows need, 15,610 um2 | 184.09 x 84.78 um, 55.9% at placement, 15,607 um2 | run frontend-final13 |
+| top outline | at least 1.16:1, channels at most 10 um | 389.88 x 333.72 um, 1.168:1, channels 9.73 um at most | run top-final15, floorplan check |
 | local utilization | about 60% at most | engine 61.3% in one bin (open), front end 59.8% | `scripts/check_floorplan.py` in the release run (56 pass, 1 open) |
-| clock insertion and skew (sign-off) | port skew within `signoff`'s bar | engine 231.4 ps, skew 65.9 ps, port skew 38.0 ps; front end 237.2 ps, 43.1 ps, 30.4 ps; top 372.8 ps, 56.1 ps, 18.5 ps | runs engine-final20, frontend-final12, top-final12 |
-| tap spread at SS | at most 20 ps, each tap within 10 ps of the mean | 4.5 ps, 190.5 to 195.0 ps, each tap within 3.1 ps | run taps-top12, `make tap-spread` |
-| clock-pin edge | ceilings 45, 35, 30 ps at SS, TT, FF; floor 10 ps | engines 29.9, 22.8, 20.6 ps at worst; front end 23.8, 18.3, 15.8 ps; sharpest edge 15.0 ps (front end, FF) | run taps-top12 |
-| skew across the hierarchy | at most 100 ps | 79.3 ps at SS, 83.0 ps at FF | run flat-top12 |
-| root to any flop | at most 600 ps | 438.9 ps at SS | run flat-top12 |
-| setup at SS, sign-off | 0 ps or better | engine +17.0, front end +4.5, top +10.8 ps | runs engine-final20, frontend-final12, top-final12 |
+| clock insertion and skew (sign-off) | port skew within `signoff`'s bar | engine 231.4 ps, skew 65.9 ps, port skew 38.0 ps; front end 237.2 ps, 43.1 ps, 30.4 ps; top 372.8 ps, 56.1 ps, 18.5 ps in `func` (35.2 ps in `shift`, over every top flop, limit 500 ps) | runs engine-final23, frontend-final13, top-final15 |
+| tap spread at SS | at most 20 ps, each tap within 10 ps of the mean | 4.5 ps, 190.5 to 195.0 ps, each tap within 3.1 ps | run taps-top13, `make tap-spread` |
+| clock-pin edge | ceilings 45, 35, 30 ps at SS, TT, FF; floor 10 ps | engines 29.9, 22.8, 20.6 ps at worst; front end 23.8, 18.3, 15.8 ps; sharpest edge 15.0 ps (front end, FF) | run taps-top13 |
+| skew across the hierarchy | at most 100 ps | 79.3 ps at SS, 83.0 ps at FF | run flat-top13 |
+| root to any flop | at most 600 ps | 438.9 ps at SS | run flat-top13 |
+| setup at SS, sign-off | 0 ps or better | engine +17.0, front end +4.5, top +10.8 ps | runs engine-final23, frontend-final13, top-final15 |
 | hold at FF, sign-off | 0 ps or better | engine +4.4, front end +5.2, top +5.1 ps | same runs |
 | hold buffers, SLVT | at most 10% of cell area, 35% of cells per level | hold buffers 4.11%, 2.22% and 7.59%; SLVT 1.0%, 3.8% and 3.1% | same runs, `make cell-mix` |
 | DRC, LVS, routing | clean | clean at every level | same runs |
 | IR drop | 1% in a partition, 1.5% at the top | engine 0.68% VDD, 0.74% VSS; front end 0.61%, 0.55%; top 1.24%, 1.24% | same runs |
 | power at the workload | as the specification | engine 110.4 mW, front end 31.8 mW, top 482.4 mW in all | same runs |
-| flat timing | setup and hold met across the hierarchy | setup +17.0 ps at SS; hold +15.1 ps at SS and +5.1 ps at FF; every boundary met | run flat-top12, `make flat-timing` |
+| scan enable in `shift` | setup and hold at every scan enable, 0 to 5 ns budget | 19,369 scan-enable pins timed; hold +48.0 ps at SS, +36.5 ps at FF; setup +3,043 ps at SS | run flat-top13; top sign-off top-final15 |
+| flat timing | setup and hold met across the hierarchy | setup +17.0 ps at SS; hold +15.1 ps at SS and +5.1 ps at FF; every boundary met | run flat-top13, `make flat-timing` |
 
 Each figure names its run, recorded in `runs/runs.rst`. Timing rests on the
 kit's abstract SRAM views, which exist at the typical corner only, so every
@@ -98,8 +101,8 @@ Each miss is listed here with its figure. The engine's local utilization and
 the clock edge at the partitions' clock ports also stand in `signoff/pending`.
 
 - Engine local utilization: the partial blockage at the east corridor's mouth
-  puts the bin at (140, 0) um at 61.3% of its rows against 60% (release run,
-  engine-final20). Without it
+  puts the bin at (140, 0) um at 61.3% of its rows against 60% (release runs,
+  engine-final20 and engine-final23). Without it
   the route keeps markers in the fan-out below the corridor (8 after 40 passes
   in engine-final12, 147 after 20 in engine-final17, 106 after 19 in
   engine-stacks2 with the rail stacks there removed). Five placement variants
@@ -107,15 +110,21 @@ the clock edge at the partitions' clock ports also stand in `signoff/pending`.
 - The ECO stage passes router markers on to sign-off. Rounds that route the
   nets of each marker again stopped on a held net's guides (DRT-0218) and are
   not in the flow (`runs/top_route.rst`). The release run's stages added no
-  cell and routed no net, so this did not arise there.
-- Port budgets (`make port-budgets`, run budgets13 in the release run): every
+  cell and routed no net, so this did not arise there. The stage's slew buffer
+  is routed against held wires in the same way, and on trial engine-final22
+  its new net broke M3 corner spacing against one of them (one marker at
+  sign-off's routing and DRC checks, none in the router).
+- Port budgets (`make port-budgets`, run budgets14 in the release run): every
   group but one is covered by its SDC minimum. The engine's load-bus inputs
   keep a minimum of 0 at FF, and flat timing derives -3.4 ps at
-  `u_engine3/ld_valid` (-5 ps rounded), so the engine was closed with that
+  `u_engine3/ld_valid` (-5 ps rounded), so the engine is closed with that
   pin's minimum 3.4 ps above what flat timing allows. Flat timing meets the
-  pin (+30.6 ps at FF). A minimum of -5 ps at FF and a new engine build close
-  it; neither is made. The integration notes' table ("Partition budgets")
-  gives the derivation of budgets13 and the flat holds of flat-top12.
+  pin (+30.6 ps at FF). An engine built with -5 ps at FF (trial
+  engine-final21) failed sign-off's slew check on one long net (355 ps at SS),
+  and with the ECO's slew buffer on it (engine-final22) the routing and DRC
+  checks on one corner spacing, so the minimum went back to 0. The
+  integration notes' table ("Partition budgets") gives the derivation and the
+  flat holds.
 - Clock edge at the partitions' own clock ports (tool item in
   `signoff/pending`): sign-off's constraint check wants the specification's
   driver on the clock port, and OpenSTA ignores an input transition beside
@@ -125,18 +134,14 @@ the clock edge at the partitions' clock ports also stand in `signoff/pending`.
   `scripts/clock_port_edge.tcl`), slower than the ceilings, so each partition
   is closed on a slower edge than the top gives it. The checks that stand in
   are the tap report, which holds the top's edge at every pin to the budget
-  (run taps-top12), the views, timed at the ceilings, and flat timing.
+  (run taps-top13), the views, timed at the ceilings, and flat timing. Tried
+  again with OpenROAD 26Q2: an input transition set after the driver leaves
+  the port's slew as the driver gives it.
 - Engine bus pins in two spans clear of the east corridor (run engine-pins1,
   densest bin 59.6% at placement) routed without marker and without the
   blockage in trial engine-pins2, but sign-off's slew check failed on a RAM
   output net (402 ps at SS against 320 ps). The change was taken back out, and
   the cause is not isolated.
-- Plain-SDC comparison of the release 1.1 views (`make view-sdc-check`, run
-  views-top12) fails 8 of its 30 items: both partitions' func SDCs pass, their
-  shift SDCs and the top's hold at FF in both modes differ from the
-  constraints by up to 11.5 ps at port endpoints. Through the front end's
-  shift SDC, hold at FF reads -6.5 ps against +5.0 ps with its constraints, so
-  that file must not be taken as it is (`runs/release.rst`, section "Views").
 - Two mutants of the top survive in its draw, one in the front end's
   accumulator and one on the core reset into the ring bridge's settings gate.
   Neither changes anything at the ports (specification, section
