@@ -13,8 +13,8 @@ partition (`ldpc_frontend`) and the top (`ldpc_top`), with 67 SRAMs.
 This is release 1.2 of the decoder, built from commit c7f49ab with the steps
 of `make signoff` run one at a time in a clean clone beside the locked limits
 (`runs/release.rst`, section "Release 1.2"). The commits after c7f49ab change
-the hand-off SDCs (now one per mode and corner), the records and the
-documents, not the flow of any level. The RTL was frozen at commit 139d5e1,
+the hand-off SDC script (the views were written at commit 75b0864), the
+records and the documents, not the flow of any level. The RTL was frozen at commit 139d5e1,
 and the changes after the freeze are listed in the specification, section "RTL
 freeze". Release 1.2 times the scan enable at the top in `shift` mode, holds
 the top's aspect to 1.16:1 in the floorplan check and adds a slew buffer step
