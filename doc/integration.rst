@@ -740,8 +740,8 @@ top            SIGNOFF PASS, 29 checks with its record written (run
                LVS clean
 ============== ================================================================
 
-``signoff run --release`` had not run to its end on any level when the release
-was recorded. The DRC deck of each level runs on a sample of windows.
+``signoff run --release``, which compares each level with the record of these
+runs, passes on all three levels (29, 29 and 30 checks). The DRC deck of each level runs on a sample of windows.
 LVS traces the metal to the cells' pins, because the kit has no LVS deck.
 
 The project's own scripts ran in the release clone after the three sign-off

@@ -61,8 +61,18 @@ The top's constraints now time ``scan_en`` in ``shift``, which widens what
 the exceptions cover, so the top's figures were written again by ``--record``
 (``runs/signoff.csv``), and the record check is not applicable in that run.
 
+After the top's record was committed (commit acb65e6), ``signoff run
+--release`` ran on each level in the release clone, each with its own
+``--out``::
+
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's record check passes its 19 items there.
+
 Scan enable
-~~~~~~~~~~~
+~~~~~~~~~~~~
 
 In ``shift`` the top's constraints hold only ``scan_mode`` by case analysis.
 ``scan_en`` carries its 0 to 5 ns budget on ``core_clk``, and on ``ring_clk``

@@ -1253,7 +1253,7 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - `Release run`_
    * - top-final15
      - ldpc_top
-     - release 1.2 run from synthesis at commit c7f49ab on the views of engine-final23 and frontend-final13, ``scan_en`` timed in ``shift`` (no delay needed, +29.8 ps at the tree), ECO hold swaps (46, no cell), sign-off with ``--record``: every check passes
+     - release 1.2 run from synthesis at commit c7f49ab on the views of engine-final23 and frontend-final13, ``scan_en`` timed in ``shift`` (no delay needed, +29.8 ps at the tree), ECO hold swaps (46, no cell), sign-off with ``--record``: every check passes, also under ``--release``
      - +10.8 (extracted)
      - 0
      - +5.1 at FF

@@ -33,7 +33,8 @@ derives. Each is listed under "Open items" with its figures.
   checks (run frontend-final13). Setup +4.5 ps at SS, hold +5.2 ps at FF, IR
   drop 0.61% on VDD and 0.55% on VSS.
 - The top (389.88 x 333.72 um, 1.168:1) signs off: SIGNOFF PASS, 29 checks
-  and the record written (run top-final15). Setup +10.8 ps at SS, hold +5.1 ps
+  with the record written (run top-final15), and 30 under `signoff run
+  --release`. Setup +10.8 ps at SS, hold +5.1 ps
   at FF in both modes, IR drop 1.24% on VDD and 1.24% on VSS, routing, DRC
   and LVS clean. In `shift` the scan enable is timed to every scan enable
   and partition `scan_en` pin.
@@ -60,7 +61,7 @@ derives. Each is listed under "Open items" with its figures.
 |---|---|---|---|
 | 1.0 | 0d3c22b | SIGNOFF PASS at every level, also under `signoff run --release`; not signed off, one project check open (engine local utilization) | `runs/release.rst`, section "Release 1.0" |
 | 1.1 | a9bcd4c | SIGNOFF PASS at every level, lock check included; `signoff run --release` passes on the engine and front end, the top's not run to its end; not signed off, three project checks open (engine local utilization, engine load-bus budget at FF, plain-SDC comparison of the views) | `runs/release.rst`, section "Release 1.1" |
-| 1.2 | c7f49ab | SIGNOFF PASS at every level, lock check included, the top's with its record written; `signoff run --release` not yet run to its end; not signed off, two project checks open (engine local utilization, engine load-bus budget at FF) | `runs/release.rst`, section "Release 1.2" |
+| 1.2 | c7f49ab | SIGNOFF PASS at every level, lock check included, the top's with its record written; `signoff run --release` passes on all three; not signed off, two project checks open (engine local utilization, engine load-bus budget at FF) | `runs/release.rst`, section "Release 1.2" |
 
 ## Targets and results
 
