@@ -177,8 +177,9 @@ What the chip's clock must do at ``core_clk``
 The top's port budgets count from a reference register, the core-clock
 register whose arrival lies nearest the mean of the top's flops, each flop
 taken midway between its early and late arrival. That mean, the top's
-insertion, is 372.8 ps at SS (run top-final15). The hand-off SDC is written at
-the slow corner and names the register that it chose in each mode.
+insertion, is 372.8 ps at SS (run top-final15). Each hand-off SDC is written
+at one corner, the ``slow`` file for SS and the ``fast`` file for FF, and names
+the register that it chose (section "Hand-off views").
 
 The chip must therefore bring ``core_clk`` to the pin early by about that
 insertion, or count it in its own balancing, so that the reference register is
