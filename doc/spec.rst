@@ -735,11 +735,15 @@ and on the front end the status output at SS to -35 ps, the events at SS to
 -80 ps and the unload bus input at FF to -5 ps. The project checks derive
 every group again and fail a group that its SDC minimum does not cover.
 
-Every input's derived minimum is positive, because the station flop's
-clock-to-output exceeds the insertion difference, so the inputs keep a
-minimum of 0, the highest that the partitions' limits allow, except the front
-end's unload bus at FF, whose lowest pin (+3.7 ps in run budgets12) leaves
-less than 5 ps. The outputs get
+The station flop's clock-to-output mostly exceeds the insertion difference,
+so the inputs keep a minimum of 0, the highest that the partitions' limits
+allow, except the front end's unload bus at FF, whose lowest pin (+3.7 ps in
+run budgets12) leaves less than 5 ps. Where a station flop clocks early and
+stands close to its pin, the top adds the delay instead. Its ECO stage gives
+every partition input at least the hold slack at FF that the input had in its
+partition alone with its minimum, plus 5 ps, and puts ``BUFx2_ASAP7_75t_R``
+delays at the pin's driver where it is short. Without them
+``u_engine3/ld_valid`` derived -3.4 ps in run budgets14. The outputs get
 negative minima, one figure for SS and one for FF. A flow session that loads
 both corners takes the FF figures, because the partition's own paths are
 shortest there; an SS figure is held by the partition's SS sign-off. The

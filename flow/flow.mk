@@ -228,6 +228,20 @@ endef
 
 $(foreach block,ldpc_engine ldpc_frontend,$(eval $(call flow_abstract,$(block))))
 
+# Each routed partition's own hold slack at its inputs at FF, the least that the top may leave them.
+INPUT_HOLD_SCRIPT := flow/lib/input_hold.tcl
+
+define flow_input_hold
+$(ABSTRACT_DIR)/$(1)_input_hold.tsv: $$($(1)_RESULTS)/6_final.odb $(ABSTRACT_DIR)/$(1)_fast.spef constraints/$(1).sdc $(INPUT_HOLD_SCRIPT)
+	@mkdir -p build/$(1)/input_hold
+	$$(call flow_orfs,$(1)) WORK_HOME=$(CURDIR)/build/$(1)/input_hold CORNER=BC \
+		RUN_SCRIPT=$(CURDIR)/$(INPUT_HOLD_SCRIPT) HOLD_DESIGN=$(CURDIR)/$$< \
+		HOLD_SPEF=$(CURDIR)/$(ABSTRACT_DIR)/$(1)_fast.spef HOLD_SDC=$(CURDIR)/constraints/$(1).sdc \
+		HOLD_TABLE=$(CURDIR)/$$@ run > build/$(1)/input_hold.log 2>&1 || { tail -20 build/$(1)/input_hold.log; exit 1; }
+endef
+
+$(foreach block,ldpc_engine ldpc_frontend,$(eval $(call flow_input_hold,$(block))))
+
 .PHONY: abstracts
 abstracts: ldpc_engine-abstract ldpc_frontend-abstract
 
@@ -326,6 +340,10 @@ $(TOP_VIEW_DIR)/$(1)_routing.lef: $(ABSTRACT_DIR)/$(1).lef $(TOP_VIEW_SCRIPT)
 	$(PYTHON) $(TOP_VIEW_SCRIPT) lef $$< $$@
 
 $(foreach corner,$(view_corners),$(eval $(call top_view_corner,$(1),$(corner))))
+
+$(TOP_VIEW_DIR)/$(1)_input_hold.tsv: $(ABSTRACT_DIR)/$(1)_input_hold.tsv
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
 
 define top_view_corner
@@ -347,7 +365,8 @@ $(ldpc_top_RESULTS)/3_place.odb: flow/lib/top_global_place.tcl flow/lib/scan_clo
 $(ldpc_top_RESULTS)/4_cts.odb: $(TOP_CLOCK_TREE)
 $(ldpc_top_RESULTS)/5_1_grt.odb: flow/ldpc_top/clock_common.tcl flow/ldpc_top/route_layers.tcl flow/ldpc_top/clock_routed.tcl
 $(ldpc_top_RESULTS)/5_route.odb: flow/ldpc_top/trunk_row_fill.tcl
-$(ldpc_top_RESULTS)/6_final.odb: flow/lib/upper_layer_rc.tcl
+$(ldpc_top_RESULTS)/6_final.odb: flow/lib/upper_layer_rc.tcl \
+	$(foreach block,ldpc_engine ldpc_frontend,$(TOP_VIEW_DIR)/$(block)_input_hold.tsv)
 
 .PHONY: top-views
 top-views: $(TOP_VIEWS)

@@ -213,6 +213,12 @@ export ECO_HOLD_SWAP_MARGIN = 5
 # A net that its SLVT driver still leaves over the slew limit gets this buffer halfway along.
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_R
 export ECO_DETAILED_ROUTE_END_ITERATION = 6
+# Each partition input keeps at least its partition's own hold slack at FF. The margin covers the
+# step from the flow's extraction and the partitions' views to sign-off's flat timing.
+export PARTITION_INPUT_HOLD_TABLES = $(VIEW_DIR)/ldpc_engine_input_hold.tsv \
+                                     $(VIEW_DIR)/ldpc_frontend_input_hold.tsv
+export PARTITION_INPUT_HOLD_MARGIN = 5
+export PARTITION_INPUT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # The partitions' GDS are merged in from their routed databases. A top on placed partitions has
 # none to merge, so only then are their cells left empty.

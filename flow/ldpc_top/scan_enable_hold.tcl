@@ -46,7 +46,7 @@ while {[scan_enable_hold] < $margin} {
     }
     # The new buffer drives the trunk and takes its old driver, so the chain grows at the trunk's end.
     insert_buffer -buffer_cell $delay_cell -net [$trunk getName] \
-        -buffer_name scan_enable_delay -net_name scan_enable_delay -location $location
+        -buffer_name scan_enable_delay -net_name scan_enable_net -location $location
     incr count
     estimate_parasitics -placement
 }

@@ -323,6 +323,89 @@ foreach cell [dict keys [slew_drivers $::env(REPORTS_DIR)/5_4_eco_slew_after_swa
 }
 note "eco slew_buffers $slew_buffers"
 
+# PARTITION INPUT HOLD
+# A level with hardened partitions leaves each partition input at least the hold slack that the
+# input had in its partition alone at FF (input_hold.tcl), plus a margin, so that the partition's
+# minimum input delay holds. Where a station flop clocks early and stands close to its pin, hold
+# at the pin is met and the budget is not: u_engine3/ld_valid had +30.6 ps flat against +34.0 ps
+# in the engine alone, a derived minimum of -3.4 ps against the engine's 0 (run budgets14). Such
+# a pin gets delay buffers at its driver. Measured at the clock tree stage instead, on placement
+# parasitics, the step buffered 20 pins of which routed timing needed one, and the route that
+# followed changed enough to miss setup on scan_out[2] (run top-inhold1).
+proc partition_pin_hold {pin} {
+    set worst ""
+    foreach path [find_timing_paths -to $pin -path_delay min -scenes fast -sort_by_slack \
+        -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {[string is double -strict $slack] && abs($slack) < 1e20
+            && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set input_buffers 0
+if {[env_var_exists_and_non_empty PARTITION_INPUT_HOLD_TABLES]} {
+    set alone [dict create]
+    foreach table $::env(PARTITION_INPUT_HOLD_TABLES) {
+        set module [regsub {_input_hold\.tsv$} [file tail $table] ""]
+        set stream [open $table]
+        gets $stream header
+        while {[gets $stream line] >= 0} {
+            lassign [split $line \t] port slack
+            if {![string is double -strict $slack]} {
+                utl::error FLW 954 "eco_route: unparsed line in $table: $line"
+            }
+            dict set alone $module $port $slack
+        }
+        close $stream
+    }
+
+    set checked 0
+    foreach inst [$block getInsts] {
+        set module [[$inst getMaster] getName]
+        if {![dict exists $alone $module]} {
+            continue
+        }
+        dict for {port slack} [dict get $alone $module] {
+            set pin [get_pins [$inst getName]/$port]
+            set before_slack [partition_pin_hold $pin]
+            if {$before_slack eq ""} {
+                continue
+            }
+            incr checked
+            set target [expr {$slack + $::env(PARTITION_INPUT_HOLD_MARGIN)}]
+            set driver [[[$inst findITerm $port] getNet] getFirstOutput]
+            if {$driver eq "NULL" || $driver eq ""} {
+                utl::error FLW 955 "eco_route: [$inst getName]/$port has no driving cell"
+            }
+            lassign [$driver getAvgXY] found x y
+            set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            set count 0
+            while {[partition_pin_hold $pin] < $target} {
+                if {$count == 8} {
+                    utl::error FLW 956 [format "eco_route: %s/%s still %.1f ps after %d buffers, %.1f ps needed" \
+                        [$inst getName] $port [partition_pin_hold $pin] $count $target]
+                }
+                # Each new buffer takes the pin alone, so the chain grows towards the pin.
+                log_cmd insert_buffer -buffer_cell $::env(PARTITION_INPUT_HOLD_BUFFER) -load_pins [list $pin] \
+                    -buffer_name partition_input_delay -net_name partition_input_net -location $location
+                incr count
+            }
+            if {$count} {
+                note [format "eco partition_input %s/%s hold_ps %.1f alone_ps %.1f buffers %d after_ps %.1f" \
+                    [$inst getName] $port $before_slack $slack $count [partition_pin_hold $pin]]
+                incr input_buffers $count
+            }
+        }
+    }
+    if {$checked == 0} {
+        utl::error FLW 957 "eco_route: no partition input pin has a timed hold path"
+    }
+    note "eco partition_input_pins $checked buffers $input_buffers"
+}
+
 # Setup is repaired by sizing and threshold swaps only. Rebuffering builds its tree from the
 # net's global route, which on the engine reached 1 of 18 pins and stopped the repair (RSZ-0074).
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -skip_buffering \
