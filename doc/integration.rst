@@ -9,14 +9,17 @@ and a register ring node on ``ring_clk`` on the south edge. The ports,
 registers and reset behaviour are specified in "Interfaces and registers", and
 the design in "Lisburn-LDPC decoder specification".
 
-These notes describe release 1.2, which built every level from commit c7f49ab
-with the steps of ``make signoff`` in a clean clone. Its sign-off runs are
-engine-final23, frontend-final13 and top-final15. Flat timing is run
-flat-top13, the tap report run taps-top13 and the port budgets run budgets14,
-all from the same clone. The hand-off views of run views-top13 were written
-from the same databases. The levels' databases equal those of release 1.1, so
-run edge-final20, which read the edge at the partitions' own clock ports on
-release 1.1's databases, holds for them too. Every figure names the run that
+These notes describe release 1.3. It keeps release 1.2's partitions, built
+from commit c7f49ab with the steps of ``make signoff`` in a clean clone (sign-off
+runs engine-final23 and frontend-final13), and its top through routing. The
+top's ECO stage was run again at commit 02bf6c0 with the new partition input
+step (section "Partition budgets"), and the top signed off as run
+top-final16. Flat timing is run flat-top14, the tap report run taps-top14 and
+the port budgets run budgets15, all from the same clone. The hand-off views of
+run views-top14 were written from the same databases. The partitions'
+databases equal those of release 1.1, so run edge-final20, which read the edge
+at the partitions' own clock ports on release 1.1's databases, holds for them
+too. Every figure names the run that
 made it. Timing rests on the kit's SRAM views, which exist at the typical
 corner only, so every timing figure is an estimate.
 
@@ -84,13 +87,13 @@ chip's own drop up to the M9 straps is outside these figures.
 =================== ====== ================ ==================================
 level               share  VDD / VSS        run
 =================== ====== ================ ==================================
-top                 1.5%   1.24% / 1.24%    top-final15
+top                 1.5%   1.24% / 1.24%    top-final16
 engine              1.0%   0.68% / 0.74%    engine-final23
 front end           1.0%   0.61% / 0.55%    frontend-final13
 =================== ====== ================ ==================================
 
 At the sustained workload (``test=workload``, TT) the block draws 482.4 mW (run
-top-final15). Of this, 473.6 mW is in the five partitions, 110.4 mW for each
+top-final16). Of this, 473.6 mW is in the five partitions, 110.4 mW for each
 engine (run engine-final23) and 31.8 mW for the front end (run
 frontend-final13), and 8.7 mW in the top's own cells. The activity comes from a
 simulation without cell delays, so glitch power is left out. For IR analysis
@@ -132,7 +135,7 @@ Behind ``core_clk`` an H-tree runs to one tap buffer per partition:
   which is a ``BUFx4f_ASAP7_75t_SL`` for up to four flops and a
   ``BUFx12f_ASAP7_75t_SL`` for more.
 
-Arrivals at the taps, with the 5% derate (run taps-top13). The spread is judged
+Arrivals at the taps, with the 5% derate (run taps-top14). The spread is judged
 at SS:
 
 ============== =============== ================ =============== ================
@@ -150,7 +153,7 @@ At SS each tap lies within 3.1 ps of the five taps' mean of 193.5 ps. At TT
 the taps spread by 13.0 ps.
 
 Every partition clock pin meets the clock-pin edge budget of the
-specification, section "Clock-pin edge budget" (run taps-top13):
+specification, section "Clock-pin edge budget" (run taps-top14):
 
 =================== ================ ================ ================
 pins                SS (ps)          TT (ps)          FF (ps)
@@ -164,11 +167,11 @@ The sharper edge of any pin is 15.0 ps at the least (the front end at FF),
 above the floor of 10 ps.
 
 Over all 19,129 core-clock flops, the late arrivals from the pin run from
-359.6 to 438.9 ps at SS and from 238.7 to 321.7 ps at FF (run flat-top13).
+359.6 to 438.9 ps at SS and from 238.7 to 321.7 ps at FF (run flat-top14).
 Root to flop and the skew across the hierarchy follow from these ranges and
 are judged under "Flat timing". On its own the engine has 65.9 ps of clock
 skew (run engine-final23), the front end 43.1 ps (run frontend-final13) and the
-top 56.1 ps (run top-final15). The partitions' mean register arrivals are
+top 56.1 ps (run top-final16). The partitions' mean register arrivals are
 given under "Partition budgets".
 
 What the chip's clock must do at ``core_clk``
@@ -177,7 +180,7 @@ What the chip's clock must do at ``core_clk``
 The top's port budgets count from a reference register, the core-clock
 register whose arrival lies nearest the mean of the top's flops, each flop
 taken midway between its early and late arrival. That mean, the top's
-insertion, is 372.8 ps at SS (run top-final15). Each hand-off SDC is written
+insertion, is 372.8 ps at SS (run top-final16). Each hand-off SDC is written
 at one corner, the ``slow`` file for SS and the ``fast`` file for FF, and names
 the register that it chose (section "Hand-off views").
 
@@ -273,7 +276,7 @@ and to every partition's ``scan_en`` pin. In the ring flops' chain 11 it is
 timed on ``ring_clk`` with the same budget. Flat timing reaches all 19,369
 scan-enable pins from ``scan_en``, with hold +48.0 ps at SS and +36.5 ps at FF
 (worst at ``u_counters/passed_high[8]``) and setup +3,043 ps at SS (run
-flat-top13). The chip may therefore change ``scan_en`` no earlier than the
+flat-top14). The chip may therefore change ``scan_en`` no earlier than the
 reference register's clock edge and must settle it within 5 ns of it.
 
 Partition budgets
@@ -301,18 +304,23 @@ The minimum delay is the same in both modes, and the outputs have one figure
 for SS and one for FF. TT and any session that loads both corners take the FF
 figures. The minima are set by the method of the specification, section
 "Partition port budgets", and were derived again, pin by pin, on the
-databases of release 1.2 (run budgets14, ``make port-budgets`` in the release
-run, on flat-top13 against each partition alone). A pin's derived minimum is
+databases of release 1.3 (run budgets15, ``make port-budgets`` in the release
+run, on flat-top14 against each partition alone). A pin's derived minimum is
 its flat hold slack less its slack alone with a minimum of 0, and each group
 takes the lowest pin over the four engines, rounded down to 5 ps. The station
 flop's clock is not moved in that derivation, so the figures hold for the tree
-as built. Beside each group stands its worst flat hold slack (run flat-top13),
-over the group's pins and, for the engine, over the four instances. One group
-is not covered: the engine's load bus at FF derives -5 ps (-3.4 ps at
-``u_engine3/ld_valid``) against the 0 with which the engine is closed, a
-minimum 3.4 ps above what flat timing allows at that pin. Flat timing still
-meets its hold there (+30.6 ps). An engine closed on -5 ps did not pass
-sign-off (``runs/release.rst``, section "Release 1.2"), so the group keeps 0.
+as built. Beside each group stands its worst flat hold slack (run flat-top14),
+over the group's pins and, for the engine, over the four instances. Every
+group is covered.
+
+The top keeps the inputs' side of the budget itself. Its ECO stage reads each
+partition input's hold slack at FF in the partition alone, with the
+partition's own constraints (``build/top_pd/abstracts/LEVEL_input_hold.tsv``),
+and buffers any partition pin whose hold through the views falls short of that
+slack plus 5 ps. In release 1.3 it put two ``BUFx2_ASAP7_75t_R`` on
+``u_engine3/ld_valid``, whose station flop clocks early and stands close to
+the pin. That pin read 28.8 ps against 34.2 ps alone and derived -3.4 ps in
+release 1.2 (run budgets14). It now derives +15.9 ps.
 
 Engine (``ldpc_engine``):
 
@@ -331,9 +339,8 @@ Engine (``ldpc_engine``):
      - input, max 200 or 6,000, min 0
      - bus station flop
      - ``at_mean_arrival``, ``BUFx4_ASAP7_75t_R``, 10 fF
-     - Derived at +57.1 (SS) and -3.4 (FF). The FF figure does not cover the
-       0 of the SDC (listed above).
-     - +129.8, +30.6
+     - Derived at +85.3 (SS) and +15.9 (FF), kept at 0.
+     - +156.4, +35.5
    * - commands: ``cmd_thresh``, ``cmd_limit``, ``cmd_ul_valid``,
        ``cmd_ul_slot``
      - input, max 200 or 6,000, min 0
@@ -479,7 +486,7 @@ times no path through those partition pins there. In ``shift`` the top times
 budgets", while each partition alone holds its own ``scan_en`` at 1 in
 ``shift`` and times it in ``func`` against its 200 ps budget.
 
-In run flat-top13 every group meets hold at SS and FF.
+In run flat-top14 every group meets hold at SS and FF.
 
 Scan
 ----
@@ -543,8 +550,9 @@ file                              content
 The files beside these (``.lib.model``, ``.lib.arcs`` and ``LEVEL_model.sdc``)
 are steps on the way to the Liberty views.
 
-Run views-top13 wrote the views of every level with ``make views`` in the
-release clone, from the release databases.
+Run views-top14 wrote the views of the top with ``make ldpc_top-views`` in the
+release clone, from the release database. The partitions' views are those of
+run views-top13, written from the same partition databases.
 
 - Each Liberty corner is written in a session of its own, because with several
   corners loaded every view takes the slow clock-to-output.
@@ -566,7 +574,7 @@ release clone, from the release databases.
   registers.
 - ``make view-sdc-check`` times each file against the constraints that it was
   written from, on the sign-off netlist and parasitics, the ``slow`` file at
-  SS and the ``fast`` file at FF. On run views-top13 every file gives its
+  SS and the ``fast`` file at FF. On run views-top14 every file gives its
   constraints' worst slack within 0.6 ps, and no endpoint differs by more
   than 0.6 ps (30 of 30 items pass).
 - The netlist is checked to hold its level alone, and the top's to name its
@@ -609,7 +617,7 @@ SRAMs are estimates.
 
 The views of the release partitions (written by ``make abstracts`` in the
 release run) were compared with flat timing in the views sessions of run
-flat-top13. The figure below is the largest amount by which the views read a
+flat-top14. The figure below is the largest amount by which the views read a
 pin's slack better than flat timing does, in ``func``:
 
 ================ ========================================== ======================================
@@ -693,7 +701,7 @@ or an unparsed line fails the run. ``make tap-spread`` quotes the
 flat runs' clock arrivals, so it follows ``make flat-timing``. Flat timing from
 the hand-off views has not been run on the release databases.
 
-Run flat-top13 (engine-final23, frontend-final13 and top-final15, sign-off
+Run flat-top14 (engine-final23, frontend-final13 and top-final16, sign-off
 netlists and parasitics) passes at SS and FF in both modes. Setup is judged at
 SS only:
 
@@ -715,10 +723,10 @@ hold from ``scan_en``, ``shift``        +48.0 ps                         +36.5 p
 
 - Flat setup at SS equals the engine's own sign-off figure (run
   engine-final23).
-- Flat hold at FF equals the top's own sign-off figure (run top-final15). The
+- Flat hold at FF equals the top's own sign-off figure (run top-final16). The
   ECO stage of each level aims hold at 5 ps (``ECO_HOLD_SWAP_MARGIN``) with
   threshold swaps of the same footprint, 88 in the engine, 7 in the front end
-  and 46 in the top in the release run.
+  and 46 in the top in the release runs.
 - Through the partitions' views the top reads the closest boundary pin,
   ``u_frontend/ld_data[72]`` at FF, at +20.9 ps.
 
@@ -735,14 +743,15 @@ engine         SIGNOFF PASS, 29 checks (run engine-final23): setup +17.0 ps at
 front end      SIGNOFF PASS, 29 checks (run frontend-final13): setup +4.5 ps at
                SS, hold +5.2 ps at FF, routing, DRC and LVS clean
 top            SIGNOFF PASS, 29 checks with its record written (run
-               top-final15): setup +10.8 ps at SS and hold +5.1 ps at FF
+               top-final16): setup +10.8 ps at SS and hold +5.1 ps at FF
                through the partition views in both modes, ``scan_en`` timed
                in ``shift``, port skew 18.5 ps in ``func``, routing, DRC and
                LVS clean
 ============== ================================================================
 
 ``signoff run --release``, which compares each level with the record of these
-runs, passes on all three levels (29, 29 and 30 checks). The DRC deck of each level runs on a sample of windows.
+runs, passes on all three levels (29, 29 and 30 checks), the partitions' in
+release 1.2's runs on the same databases. The DRC deck of each level runs on a sample of windows.
 LVS traces the metal to the cells' pins, because the kit has no LVS deck.
 
 The project's own scripts ran in the release clone after the three sign-off
@@ -752,22 +761,22 @@ runs:
 script                  result
 ======================= ================================================================
 flat timing             53 items pass in the flat sessions and 15 in the sessions
-                        through the views (run flat-top13)
-tap report              every item passes (run taps-top13)
+                        through the views (run flat-top14)
+tap report              every item passes (run taps-top14)
 cell mix                6 items pass. Hold buffers take 4.11% (engine), 2.22% (front
                         end) and 7.59% (top) of cell area against 10%, and SLVT cells
                         1.0%, 3.8% and 3.1% against 35%.
-scan shift              45 items pass
+scan shift              45 items pass, the top's 31 in the release 1.3 run and the
+                        partitions' 14 in release 1.2's run on the same netlists
 four-state simulation   9 items pass
 floorplan check         56 items pass, 1 open: the engine's local utilization of
                         61.3% in the 20 um bin at (140, 0) um against 60%, which
                         stands in ``signoff/pending``
-port budgets            one group fails, the engine's load bus at FF (run budgets14,
-                        section "Partition budgets")
+port budgets            every group of both partitions passes at SS and FF (run
+                        budgets15, section "Partition budgets")
 ======================= ================================================================
 
-The release steps therefore ended with an error from the port budgets alone.
-``make view-sdc-check`` on the views of run views-top13 passes all 30 of its
+``make view-sdc-check`` on the views of run views-top14 passes all 30 of its
 items (section "Hand-off views").
 
 Known limits
@@ -777,7 +786,6 @@ Known limits
   signed off while these stay open:
 
   - the engine's local utilization (section "Sign-off state")
-  - the engine's load-bus minimum at FF (section "Partition budgets")
   - the edge at the partitions' own clock ports, which the specification's
     driver makes slower than the clock-pin edge budget (section "Timing
     views"). It stands in ``signoff/pending`` as a tool item.

@@ -742,8 +742,9 @@ run budgets12) leaves less than 5 ps. Where a station flop clocks early and
 stands close to its pin, the top adds the delay instead. Its ECO stage gives
 every partition input at least the hold slack at FF that the input had in its
 partition alone with its minimum, plus 5 ps, and puts ``BUFx2_ASAP7_75t_R``
-delays at the pin's driver where it is short. Without them
-``u_engine3/ld_valid`` derived -3.4 ps in run budgets14. The outputs get
+delays at the pin's driver where it is short. ``u_engine3/ld_valid`` derived
+-3.4 ps without them (run budgets14) and +15.9 ps with two (run budgets15).
+The outputs get
 negative minima, one figure for SS and one for FF. A flow session that loads
 both corners takes the FF figures, because the partition's own paths are
 shortest there; an SS figure is held by the partition's SS sign-off. The

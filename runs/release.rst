@@ -1,6 +1,123 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 closes the engine's load-bus budget at FF from the top's side.
+The top's ECO stage now gives every partition input at least the hold slack at
+FF that the input had in its partition alone, plus 5 ps, and buffers a short
+pin at its driver (``flow/lib/eco_route.tcl``, tables from
+``flow/lib/input_hold.tcl``). Nothing before the top's ECO stage changed in
+content. The ECO script is also the partitions' last stage, but the new step
+runs only where the tables are given, and the renamed delay net of the
+scan-enable step is made only when that step adds a delay, which release 1.2's
+tree stage did not.
+
+We therefore built it in a clone of main whose ``build/`` was a copy of the
+release 1.2 clone's, with the working tree at commit 02bf6c0's flow and
+``FLOW_CORES=7``. The partitions, their sign-off runs and views and the top
+through routing are release 1.2's. ``make`` was told to keep the partitions'
+final databases and the top's clock tree database (``-o``), whose
+prerequisites include the two changed scripts. The partitions' input hold
+tables were written, and the top's ECO stage, sign-off and project scripts
+were run again:
+
+============================== ======= ==============================================
+step                           ended   runs
+============================== ======= ==============================================
+partitions' input hold tables  10:51   (``make`` of ``LEVEL_input_hold.tsv``)
+top ECO stage to GDS           11:47   top-final16
+top sign-off                   12:14   ``signoff run ... --record``
+project scripts                12:19   flat-top14, taps-top14, budgets15
+hand-off views of the top      12:17   views-top14 (``make ldpc_top-views``)
+top release bars               12:56   ``signoff run ... --release``
+============================== ======= ==============================================
+
+The ECO stage's report on the top::
+
+    eco setup_swaps 0 hold_swaps 46 setup_after_swaps_ps 11.8 hold_after_swaps_ps 4.6
+    eco partition_input u_engine3/ld_valid hold_ps 28.8 alone_ps 34.2 buffers 2 after_ps 47.1
+    eco partition_input_pins 1035 buffers 2
+    eco added_cells 2 resized_cells 0 swapped_cells 46 removed_cells 0
+    eco rerouted_nets 3
+    after router_markers 0 in_rerouted_area 0
+    after slow setup wns_ps 11.8 tns_ps 0.0
+    after fast hold wns_ps 4.6 tns_ps 0.0
+
+Of the 1,035 partition input pins with a timed hold path, only
+``u_engine3/ld_valid`` fell short. Its station flop
+(``u_bus_station/ld_valid[3]``) drives the pin through one inverter.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS ldpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every item reads as in top-final15 but for the two new nets: setup +10.8 ps at
+SS (``u_engine1/scan_out[0]`` to ``scan_out[2]``, 0.02 ps less), hold +5.1 ps
+at FF, cell area 1,755.8 um2, 12,539 nets. ``--record`` wrote the top's
+figures to ``runs/signoff.csv``. With that record in place, ``signoff run
+--release`` on the top, with its own ``--out``, passes, its record check 19
+of 19::
+
+    SIGNOFF PASS ldpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partitions' ``--release`` runs are release 1.2's, on the same databases.
+
+Port budgets
+~~~~~~~~~~~~
+
+Run budgets15 covers every group of both partitions at SS and FF::
+
+    PASS budget ldpc_engine func FF load bus: derived +15.0 ps (+15.9 ps at u_engine3/ld_valid), SDC +0.0 ps (limit SDC at most the derived minimum)
+    PASS budget ldpc_engine func SS load bus: derived +85.0 ps (+85.3 ps at u_engine1/ld_valid), SDC +0.0 ps (limit SDC at most the derived minimum)
+
+In budgets14 the same pin derived -3.4 ps at FF. Its flat hold rose from
++30.6 to +49.9 ps, and the engine alone reads +34.0 ps there. The other
+groups' lines equal budgets14's.
+
+Flat timing (run flat-top14) gives flat-top13's lines but for
+``u_engine3``, whose worst boundary hold at FF is now +32.2 ps at
+``cmd_thresh[1]`` (+30.6 ps at ``ld_valid`` before), and the views' setup at
+SS, 10.1 ps against 10.2 ps. Excerpts are in ``runs/flat-top14.txt``. The tap
+report (run taps-top14) gives exactly taps-top13's lines
+(``runs/taps-top13.txt``), compared by ``diff``.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+======================= ================================================================
+script                  result
+======================= ================================================================
+flat timing             every item passes in ``func`` and ``shift`` at SS and FF (flat-top14)
+tap report              as taps-top13: spread 4.5 ps at SS, every pin's edge within its budget
+cell mix                6 items pass; hold buffers 7.59% of the top's cell area
+scan shift              the top's 31 items pass; the partitions' 14 are release 1.2's
+four-state              9 items pass
+floorplan check         56 pass, 1 open (the engine's local utilization, listed)
+port budgets            every group passes (budgets15)
+view SDC comparison     30 of 30 items pass, 0.6 ps apart at most (views-top14)
+======================= ================================================================
+
+Not run again: the partitions' flows, sign-off and ``--release`` runs and
+scan shift, which are release 1.2's on the same databases.
+
+Trial
+~~~~~
+
+The step first ran at the top's clock tree stage, on placement parasitics
+(trial top-inhold1). There it read the pins up to 17 ps lower than routing
+did (``u_engine0/ld_data[24]`` at 18.4 ps against 35.5 ps flat) and buffered
+20 pins with 21 ``BUFx2``. The global route that followed lengthened the east
+core tree (latest flop 424.8 ps against 413.4 ps, skew 64.7 against 53.3 ps),
+the ECO stage found hold at -15.5 ps at FF on 203 endpoints and made 369
+threshold swaps, and setup ended at -10.8 ps at SS on ``scan_out[2]``,
+identically at 7 and 8 threads. The step therefore went to the ECO stage,
+where the top's routed parasitics are read.
+
 Release 1.2
 -----------
 

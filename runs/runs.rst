@@ -1284,6 +1284,50 @@ level's last full sign-off run, as ``signoff run --record`` writes them.
      - --
      - --
      - `Release run`_
+   * - top-inhold1
+     - ldpc_top
+     - trial: partition input hold step at the clock tree stage on placement parasitics (21 ``BUFx2`` on 20 pins, one of them short on routed parasitics); the global route then lengthened the east core tree (latest flop 424.8 against 413.4 ps), the ECO stage made 369 hold swaps and 28 cells, and setup missed on ``scan_out[2]``, the same at 7 and 8 threads; not signed off
+     - -10.8 (flow's extraction)
+     - -10.8
+     - +0.1 at FF
+     - 0
+     - 0 markers
+     - 389.9 x 333.7
+     - --
+     - `Release run`_
+   * - top-final16
+     - ldpc_top
+     - release 1.3: release 1.2's top through routing, ECO stage again at commit 02bf6c0 with the partition input step (2 ``BUFx2`` on ``u_engine3/ld_valid``, 3 nets rerouted, no marker), sign-off with ``--record``: every check passes, also under ``--release``
+     - +10.8 (extracted)
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0
+     - 389.9 x 333.7
+     - --
+     - `Release run`_
+   * - flat-top14, taps-top14, budgets15
+     - all
+     - project scripts of release 1.3: flat timing as flat-top13 but for ``u_engine3``'s worst boundary hold (+32.2 ps at FF), tap report with taps-top13's lines, cell mix, the top's scan shift, four-state, floorplan check (one open) and port budgets (every group covered, engine load bus +15.9 ps at FF)
+     - +17.0 (flat, SS)
+     - 0
+     - +5.1 at FF (flat)
+     - --
+     - --
+     - --
+     - --
+     - `Release run`_
+   * - views-top14
+     - all
+     - ``make ldpc_top-views`` and ``make view-sdc-check`` in the release 1.3 clone, beside views-top13's partition views: every level's files pass all 30 comparison items, 0.6 ps at most at any endpoint
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Release run`_
 
 .. _Engine floorplan: engine_floorplan.rst
 .. _First mutant runs: mutants_first.rst

@@ -35,7 +35,7 @@ ldpc_top,bench_cycles,28381
 ldpc_top,bench_data_bits_per_cycle,113.78
 ldpc_top,bench_window_end_ns,21766.3
 ldpc_top,bench_window_start_ns,2348.1
-ldpc_top,cell_area_um2,1755.65
+ldpc_top,cell_area_um2,1755.8
 ldpc_top,core_area_um2,130111
 ldpc_top,die_area_um2,130111
 ldpc_top,excepted_endpoints,5683
@@ -44,7 +44,7 @@ ldpc_top,hold_slack_ns,0.0051
 ldpc_top,max_delays_ns,10.943
 ldpc_top,period_ns,0.943
 ldpc_top,power_mw,482.351
-ldpc_top,setup_slack_ns,0.010808
+ldpc_top,setup_slack_ns,0.010784
 ldpc_top,synth_cells,7438
 ldpc_top,timed_endpoints,11463
-ldpc_top,wire_length_um,223495
+ldpc_top,wire_length_um,223496
