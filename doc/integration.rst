@@ -15,8 +15,9 @@ runs engine-final23 and frontend-final13), and its top through routing. The
 top's ECO stage was run again at commit 02bf6c0 with the new partition input
 step (section "Partition budgets"), and the top signed off as run
 top-final16. Flat timing is run flat-top14, the tap report run taps-top14 and
-the port budgets run budgets15, all from the same clone. The hand-off views of
-run views-top14 were written from the same databases. The partitions'
+the port budgets run budgets15, all from the same clone. The top's hand-off
+views (run views-top14) were written from the same databases, and the
+partitions' are those of run views-top13. The partitions'
 databases equal those of release 1.1, so run edge-final20, which read the edge
 at the partitions' own clock ports on release 1.1's databases, holds for them
 too. Every figure names the run that
