@@ -31,7 +31,7 @@ top ECO stage to GDS           11:47   top-final16
 top sign-off                   12:14   ``signoff run ... --record``
 project scripts                12:19   flat-top14, taps-top14, budgets15
 hand-off views of the top      12:17   views-top14 (``make ldpc_top-views``)
-top release bars               12:56   ``signoff run ... --release``
+top release bars               12:53   ``signoff run ... --release``
 ============================== ======= ==============================================
 
 The ECO stage's report on the top::
